@@ -190,7 +190,7 @@ A request is accepted at a rising edge at which ``deq_req_valid[l]`` and ``deq_r
 - A request on an empty queue is accepted and waits for a cell.
 - A queue holds at most 4 accepted requests that are not yet answered. A further request to it waits at the head of its lane, and the lane's ``deq_req_ready`` goes low until it can be taken. Other queues' requests behind it on that lane wait too.
 - Requests of several lanes to one queue in one cycle are taken in lane order, lane 0 first.
-- ``deq_nonempty[q]`` is high while queue q's linked cells exceed its accepted requests. A request or a linked cell shows in it within 6 cycles.
+- ``deq_nonempty[q]`` is high while queue q's linked cells exceed its accepted requests. An accepted request shows in it at most 6 cycles after the edge that accepted it, and a linked cell at most 12 cycles after its descriptor was at the pins.
 
 One queue is served at one cell per release round trip, at least one cell every 9 cycles while it has cells and requests.
 
