@@ -1,0 +1,678 @@
+Thika-QM specification
+======================
+
+Thika-QM is the cut-through queue manager of a 32-port 100GbE switch with lossless RoCE priority flow control. Packets arrive as 256-byte cells on 32 ingress ports in eight priorities. For every cell the block decides whether it may be stored, hands out a packet-buffer address for it, links it into one of 256 egress queues (32 egress ports by 8 priorities) before the packet's last cell has arrived, and raises or releases the pause (XOFF) of its ingress port and priority. The egress scheduler then takes cells out of the queues one at a time. The chip has one Thika-QM, built in ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C).
+
+The block is split into four identical ingress slices of eight ports each and one egress engine, all hardened partitions, and the top level, which holds the pin registers, the crossbar between the partitions, the shared-pool accountant and the register port. What is seen at the ports and registers is stated in the *Thika-QM interface*, which is binding. This document is the plan behind it: the units, their pipelines and memories, the clocks, resets and test structures, the floorplan, and the derivation of the main sizes and margins. The unit notes give the microarchitecture in detail.
+
+Data flow
+---------
+
+We follow one cell through the block. Say port 3 of slice 1 receives the first cell of a 600-byte packet for egress port 20 at priority 3. Its queue is 20 × 8 + 3 = 163. The descriptor is at the pins in cycle c.
+
+#. The top registers the descriptor by its pin, and the slice registers it again at its boundary.
+#. The slice's arrival pipeline reads the port-priority's counters, charges the cell to its guaranteed, shared or headroom allowance, and decides whether XOFF rises. The decision is registered at edge c+3.
+#. The link unit pops a free pointer, drives the packet-buffer write address ``{slice, pointer}`` and writes the cell's link entry. The address is at the pins in cycle c+6.
+#. The cell is linked to the tail of sub-queue 163 in slice 1, and an enqueue message goes to the egress engine, which raises ``deq_nonempty[163]``.
+#. The egress scheduler requests a cell of queue 163 on one of its four lanes. The egress engine picks a slice that holds a head of the queue, the one whose packet is under way or else the next in round-robin order, and sends it a release command.
+#. Slice 1 reads the sub-queue head and its link entry, drives the packet-buffer read address and sends the answer descriptor, which the egress engine forwards on lane 1. The pointer goes back to the free list, and the allowance that the cell was charged to is credited, which may release XOFF.
+
+The second and third cells of the packet follow the same way. Each is linked behind the one before as it arrives. The first cell can then be on its way out while the third is still arriving.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Partition
+     - Unit
+     - Contents
+   * - ``qm_slice`` (four instances, ``u_slice0`` to ``u_slice3``)
+     - ``qm_slice_arrival``
+     - Descriptor input register, per-port packet state, admission, the counter loop with its three counter memories, XOFF and XON, headroom-occupied flags, pool charges and releases, slice registers and drop counters.
+   * -
+     - ``qm_slice_link``
+     - Free list, pointer allocation, buffer addresses, link memories with their write queue, heads and tails, the release pipeline, and the messages to and from the egress engine.
+   * - ``qm_egress`` (``u_egress``)
+     -
+     - Per-queue cell and request counts, the four request lanes, release selection, answers and ``deq_nonempty``.
+   * - ``thika_qm`` (top)
+     -
+     - Pin registers, register port block and its clock crossing, register bus, shared-pool accountant, crossbar.
+
+A slice learns its index from its ``slice_id`` input, which the top ties. No partition has parameters at instantiation, and one slice master serves all four instances.
+
+.. list-table:: First size estimates
+   :header-rows: 1
+
+   * - Level
+     - Requirement's estimate
+     - Plan's estimate
+     - Macros
+   * - Slice (each)
+     - 20,000 cells
+     - 24,000 cells, since the XON copies add about 4,000
+     - 15
+   * - Egress engine
+     - 22,000 cells
+     - 35,000 to 45,000 cells
+     - none
+   * - Top's own logic
+     - 12,000 cells
+     - 12,000 cells
+     - none
+   * - Whole block
+     - 114,000 cells
+     - 143,000 to 153,000 cells
+     - 60
+
+Our estimate is above the requirement's figure because the egress engine's per-queue state and its four-way count update are larger than first thought (finding R10 of the design review). Trial synthesis replaces both columns, and no function is cut to meet a count.
+
+Slice
+-----
+
+Each slice runs two pipelines at one cell per cycle. The arrival pipeline admits and links arriving cells, and the release pipeline takes release commands from the egress engine and returns the cells. Usage only rises on an arrival and only falls on a release, so XOFF is decided in the arrival pipeline and XON in the release pipeline.
+
+Arrival pipeline and counter loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Arrival stages (descriptor at the pins in cycle c)
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - c
+     - Top pin register
+   * - c+1
+     - Slice input register, per-port packet state looked up
+   * - c+2
+     - Admissions and releases A memories sample the port-priority's address
+   * - c+3
+     - Admission decision, ``xoff`` register, pool charge, ``arrival_*`` to the link unit
+   * - c+4
+     - Admissions memory written, buffer write address registered at the slice boundary
+   * - c+5
+     - Top pin register for the buffer address
+
+The counter loop reads at c+2, decides at c+3 and writes at c+4. The next cell of the same port-priority reads at c+3, before that write has landed. Every cell therefore takes the updates of the two cells ahead of it, and of every release in flight, by forwarding. Cells of one port-priority can then arrive back to back, and a release that hits the same entry in the same cycle as an arrival is counted exactly once. The slice notes give the forwarding paths.
+
+Usage of an allowance is admitted count minus released count, modulo 2^16. The admissions memory is written by the arrival pipeline, releases A and B by the release pipeline, and each has one reader. Releases A is read by the counter loop and releases B by the release pipeline, and the two pipelines do not compete for a read port.
+
+Link and release pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every arrival writes its own link entry and at most one link, either from the previous cell of its packet or from the last cell of the sub-queue's tail packet. The link memories are eight banks, and two writes in one cycle can hit the same bank. Writes therefore pass through a short write queue. A packet that is still arriving when the next packet of its sub-queue starts keeps that successor in its port's state until its own last cell is written.
+
+A release reads the sub-queue head, then the head cell's link entry, and then drives the buffer read address, sends the answer and returns the pointer. An arrival and a release of the same sub-queue can meet, and a link write can still sit in the write queue when the release reads that entry (finding R1). Both cases are settled at one point. The release reads its entry through the write queue and the arrival stages and takes the newest value. In one stage with a fixed order, the arrival's choice (link to the previous cell, or become the head) is decided against the release's result (next cell present or not). The write queue is shallower than the arrival-to-release latency.
+
+The heads memory is written by both pipelines but has one write port (R5). Head writes from arrivals wait in a two-entry buffer, which the release's head read searches, and drain in a cycle without a release head write. When the buffer is full the release pipeline stalls for a cycle. The egress engine's release commands are held back by credits (8 per slice), and a stall loses no command.
+
+The free list hands out pointers 0 to 2,047 from a counter after reset and needs no initialization pass. It holds four pointers per 64-bit word, and the words alternate between the two single-port macros with staging registers on both sides. One pop word and one push word can then be served in the same cycle (R16). When the memory part is empty, pops take pointers straight from the push staging.
+
+Minimum pointer reuse distance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The packet buffer must read a cell before its address is written again. The rule at the pins is in the *Thika-QM interface* (Ingress and packet buffer). An address is not written again before the cycle after its read has appeared at the pins. The write address and the read address both leave the slice from a boundary register and then pass one top pin register, so the rule holds at the pins when it holds at the slice boundary. There the write-address register must load a reused pointer at least one edge after the answer register has loaded its read. The slice link notes give the distance in cycles that the free list and the arrival stages put between the two, and the testbench checks the rule with a scoreboard of live addresses.
+
+Memories
+~~~~~~~~
+
+.. list-table:: Slice memories (15 macros, 4,822 um² in all)
+   :header-rows: 1
+   :widths: 14 18 6 36 13 13
+
+   * - Memory
+     - Macro
+     - Count
+     - Word contents
+     - Read by
+     - Written by
+   * - Link
+     - ``fakeregfile_128x64``
+     - 8
+     - Two 32-bit entries, banks interleaved on the pointer's low bits
+     - release
+     - arrival, through the write queue
+   * - Free list
+     - ``fakeram_256x64``
+     - 2
+     - Four 16-bit pointer slots, words alternating between the macros
+     - pop
+     - push
+   * - Heads
+     - ``fakeregfile_64x64``
+     - 1
+     - Four 16-bit head pointers
+     - release
+     - release, and arrival through the two-entry buffer
+   * - Tails
+     - ``fakeregfile_64x64``
+     - 1
+     - Four 16-bit tail states
+     - arrival
+     - arrival
+   * - Admissions
+     - ``fakeregfile_64x64``
+     - 1
+     - Guaranteed, shared and headroom admitted counts, 16 bits each
+     - counter loop
+     - counter loop
+   * - Releases A
+     - ``fakeregfile_64x64``
+     - 1
+     - The same three released counts
+     - counter loop
+     - release
+   * - Releases B
+     - ``fakeregfile_64x64``
+     - 1
+     - Copy of releases A
+     - release
+     - release
+
+A link entry needs 30 of its 32 bits:
+
+.. list-table:: Link entry
+   :header-rows: 1
+
+   * - Part
+     - Field
+     - Bits
+   * - Cell
+     - Next cell pointer, or the byte count on a last cell
+     - 11
+   * -
+     - Next present
+     - 1
+   * -
+     - Last cell
+     - 1
+   * -
+     - Allowance charged (none, guaranteed, shared, headroom)
+     - 2
+   * -
+     - Local ingress port
+     - 3
+   * - Packet (on a last cell)
+     - First cell of the next packet in the sub-queue
+     - 11
+   * -
+     - Present
+     - 1
+
+The counter memories are SRAMs that no reset clears. After every core reset the slice writes zero to all 64 words of the three of them in parallel, which takes 64 cycles (R8). Per sub-queue, a head-present flag and an empty flag are kept in flops.
+
+Admission
+---------
+
+The admission order, the shared limit and the outcomes (admitted, dropped, truncated) are given in the *Thika-QM interface*, Admission. Here we show why its reserves are sized as they are.
+
+Pointer reserve and truncation markers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every cell needs more than 8 free pointers, counting only pointers that the pop side can reach and deducting the cell that is being decided in the cycle before. A later cell that fails is not simply dropped, because the cells of its packet ahead of it are already linked and may be on their way out. It becomes a truncation marker: it takes a pointer without the check, is linked as the packet's last cell with zero bytes, and is charged to no allowance.
+
+A port has at most one open packet, so a slice has at most 8 packets that may still need a marker. Let F be the free pointers and k the number of ports whose open packet has admitted cells and no last cell yet. Then F ≥ k at all times:
+
+- An admitted cell needs F > 8 ≥ k before it, and leaves F ≥ 8 ≥ k.
+- A marker takes one pointer and closes the packet of its port, and F and k both fall by one.
+- An admitted last cell closes a packet and a release adds a pointer, and neither can break the bound.
+
+A marker is only needed by a port that is counted in k, so F ≥ 1 whenever a marker pops. The free list is never popped empty. For example, with 9 free pointers a first cell on port 0 passes the check and leaves 8. Later cells of ports 1 to 7 then fail the check and each becomes a marker, which leaves 1, still enough for the marker that port 0 may need (R4).
+
+Shared reserve
+~~~~~~~~~~~~~~
+
+The shared pool is counted for the whole block, but pointers belong to each slice (R3). A shared charge therefore also needs the slice's free pointers above ``SHARED_RESERVE``. The reserve is what the slice must keep for its guaranteed allowances, its lossless headroom and the port reserve. With 8 ports per priority, ``SHARED_RESERVE`` must be at least 8 times the sum of ``GUARANTEED[r]`` over all priorities, plus 8 times the sum of ``HEADROOM[r]`` over the lossless priorities, plus 8.
+
+At the reset settings (guaranteed 4 for every priority, priorities 3 and 4 lossless with 80 cells of headroom) this is 64 × 4 + 2 × 8 × 80 + 8 = 256 + 1,280 + 8 = 1,544, which is the register's reset value. At every shared charge F ≥ 1,545, which covers 8 + (256 − G) + (1,280 − H) for the guaranteed cells G and headroom cells H in use. Shared cells therefore do not take a pointer that a guaranteed or headroom cell may still need. One slice can then hold at most 2,048 − 1,544 = 504 shared cells.
+
+Software that changes ``GUARANTEED``, ``HEADROOM`` or ``LOSSLESS`` must keep ``SHARED_RESERVE`` at or above this sum, or a lossless cell may find no pointer while XOFF is low.
+
+The pool and its guard
+~~~~~~~~~~~~~~~~~~~~~~
+
+The accountant in the top adds up to four shared charges and four shared releases a cycle and sends every slice the free count, ``POOL_SIZE`` less the cells in use less a guard of 32, never below zero. The shared limit of a port-priority is that count shifted right by ``ALPHA[r]`` and then by the drop precedence, and zero at precedence 3 (R15).
+
+The reset value of ``POOL_SIZE`` is 4 × (2,048 − 1,544) = 4 × 504 = 2,016, which is what the four slices can hold in shared cells at the reset reserve. The free count after reset is 2,016 − 32 = 1,984.
+
+A charge reaches the free count that the slices compare against after a loop of at most 8 cycles: the slice's decision register, the top's input register, the count, the broadcast register, and the slice's input and limit registers. The top note gives the exact stages, and the loop must not grow past 8. A slice charges at most one cell a cycle. A decision therefore sees a count that misses at most 8 charges of each slice, its own included, or 4 × 8 = 32 in all. A charge needs S below the shared limit, so the free count that it saw was at least 1, and at most ``POOL_SIZE`` − 33 cells were in use then. The 32 unseen charges bring that to at most ``POOL_SIZE`` − 1, and the pool is never overdrawn. Releases reach the count late as well, but that only makes the count low for a few cycles.
+
+With every slice under load, the dynamic limit shares the pool out. N port-priorities congested at the same alpha settle where each holds S = F / 2^alpha and F = 1,984 − N·S, so S = 1,984 / (2^alpha + N). At alpha 1 one congested port-priority could take 661 cells, but its slice's reserve stops it at 504. Four take 330 each, and eight take 198 each.
+
+XOFF and XON
+------------
+
+The rules are stated in the *Thika-QM interface*, XOFF and XON. A fixed XOFF threshold is not enough once the shared limit falls below it (R2). If lossy load holds the free count at 600, the shared limit at alpha 2 is 150, and a lossless port-priority with XOFF at 200 stops taking shared cells at 150 and spills into headroom with XOFF still low. The effective XOFF level is therefore the lower of ``XOFF[r]`` and the current shared limit, and any headroom charge raises XOFF. The effective XON level keeps the same gap below it, ``XOFF[r] − XON[r]``, and never goes below zero.
+
+.. list-table:: Effective levels at the reset settings (XOFF 64, XON 48, alpha 1)
+   :header-rows: 1
+
+   * - Free count
+     - Shared limit
+     - Effective XOFF
+     - Effective XON
+   * - 1,984 (idle)
+     - 992
+     - 64
+     - 48
+   * - 100
+     - 50
+     - 50
+     - 34
+   * - 40
+     - 20
+     - 20
+     - 4
+   * - 20
+     - 10
+     - 10
+     - 0
+   * - 0 or 1
+     - 0
+     - 0
+     - 0
+
+XON is decided in the release pipeline on every release of a port-priority in XOFF (R7). It compares shared usage against the effective XON level, from flop copies of the port-priority's shared and headroom admitted counts (64 × 2 × 16 flops) and the released counts read from releases B. An earlier form of the plan checked XON only in cycles without an arriving cell. Seven ports of 64-byte packets offer 7 × 148.8 = 1,042 Mcells/s, more than the 900 M cycles. A descriptor can then arrive in every cycle, and XON would not be checked. The same compare keeps the headroom-occupied flag, which is set on a headroom charge and cleared when headroom usage returns to zero.
+
+XON at zero shared usage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A release also clears XOFF when it leaves S at zero, whatever the effective XON level is (R17). Take the row with a free count of 20 above. The shared limit is 10 and the effective XON level is zero. A lossless port-priority that reaches 10 shared cells is paused, and then drains 9, 8, and so on down to 0. "S below zero" never holds, so XOFF stays set. Once its last cell is gone the port-priority has no release left to run the check, and it stays paused for good, even after the pool recovers. Clearing at S = 0 ends this.
+
+For the same reason an arrival raises XOFF from the shared level only when S is above zero. With a shared limit of zero the effective XOFF level is zero, and "S at least zero" would pause a port-priority that holds no shared cell at all, for example one that only uses its guaranteed cells, and the next release would clear it again. With "above zero" the set and clear conditions on S cannot hold together. A headroom charge still raises XOFF at any S. When an arrival that sets XOFF and a release that clears it meet in the same cycle, the arrival wins.
+
+Revision B0 adds a term to the clear. In A0 a release clears XOFF when S falls low even while headroom still holds cells. If the shared level climbs back to the limit before those cells drain, the next pause has less than a full headroom to absorb its round trip. B0 also waits for headroom usage to reach zero.
+
+XOFF latency
+~~~~~~~~~~~~
+
+Headroom is sized for the pause round trip, and the XOFF latency is therefore fixed at no more than 6 cycles from the descriptor at the pins to ``xoff`` at the pins.
+
+.. list-table:: XOFF path (descriptor at the pins in cycle c)
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - c
+     - Top pin register for ``ing_desc``
+   * - c+1
+     - Slice input register
+   * - c+2
+     - Counter memories sample the read address
+   * - c+3
+     - Decision and ``xoff`` register at the slice boundary
+   * - c+4
+     - Top pin register for ``xoff``
+
+``xoff`` is at the pins in cycle c+5, one cycle inside the limit. The spare cycle is kept in reserve. The route itself is short, because the slices sit against the west edge next to the XOFF pins.
+
+Egress engine
+-------------
+
+Per queue the egress engine keeps in flops a signed 15-bit cell count (cells linked less requests accepted), a 3-bit count of requests accepted and not yet answered, an outstanding-release flag, an in-packet flag, the active slice and a round-robin pointer. Per queue and slice (1,024) it keeps a head-present flag, set and cleared by the slices' availability messages and answers. Each cycle every count takes up to four enqueues (one per slice) and up to four accepted requests, and ``deq_nonempty`` is the registered count-above-zero vector.
+
+Each lane has a request buffer with a registered ready. A queue takes at most 4 accepted, unanswered requests, and requests of several lanes to one queue in one cycle are taken in lane order (R6). Release selection runs in two steps. Per queue, the candidate slice is the active slice inside a packet, and otherwise the next slice with a head present after the queue's round-robin pointer. Per slice, a round-robin arbiter over the 256 queues picks one with a pending request, no outstanding release and that slice as candidate. A slice therefore gets at most one release command a cycle, and a queue has one release in flight at a time, which keeps its cells in order and its packets whole.
+
+Release round trip
+~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Release round trip of one queue
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 0
+     - Egress release command register
+   * - 1
+     - Slice input register
+   * - 2
+     - Heads memory samples the address
+   * - 3
+     - Link memory samples the address
+   * - 4
+     - Slice answer register, with the buffer read address
+   * - 5
+     - Egress input register
+   * - 6
+     - Queue state updated
+
+The next command to the same queue can leave at edge 7, and one queue is served at 900 / 7 = 128.6 Mcells/s (R13). One queue feeds one 100GbE egress port. Among packets of 128 bytes and up, the most cells per second come with 257-byte packets, which take two cells for 277 bytes on the wire (preamble and gap included). That is 2 × 100 Gb/s / (277 × 8 bit) = 90.25 Mcells/s. The limit is 9 cycles (100 Mcells/s), since 10 cycles would give 90 Mcells/s, just short. A top pipeline stage on the crossbar adds a cycle each way, and at most one stage fits in each direction.
+
+Throughput
+----------
+
+Each slice admits one cell and releases one cell per cycle, 900 Mcells/s each way. On the wire a packet costs its own bytes plus 20 bytes of preamble and inter-packet gap, and it needs one cell per started 256 bytes.
+
+.. list-table:: Cell rate of 8 ports at 100 Gb/s
+   :header-rows: 1
+
+   * - Packet bytes
+     - Bytes on the wire
+     - Cells
+     - Mcells/s per port
+     - Mcells/s per slice
+   * - 64
+     - 84
+     - 1
+     - 148.8
+     - 1,190.5
+   * - 128
+     - 148
+     - 1
+     - 84.5
+     - 675.7
+   * - 256
+     - 276
+     - 1
+     - 45.3
+     - 362.3
+   * - 257
+     - 277
+     - 2
+     - 90.25
+     - 722.0
+   * - 513
+     - 533
+     - 3
+     - 70.4
+     - 562.9
+   * - 1,522
+     - 1,542
+     - 6
+     - 48.6
+     - 389.1
+
+A 128-byte packet takes 148 × 8 = 1,184 bit times, or 11.84 ns at 100 Gb/s, and 8 ports send 675.7 Mcells/s. The worst case for packets of 128 bytes and up is 257 bytes, at 722 Mcells/s per slice, which is 80% of the cycles. The remaining 20% of the cycles cover the release pipeline's stalls on a full heads write buffer. Below 128 bytes the slice cannot carry line rate, as the requirements accept. The testbench's workload run offers descriptors in at least 85% of the cycles on every slice and measures the lowest admit or release rate of any slice against 722 Mcells/s.
+
+Pointer space and headroom
+--------------------------
+
+The pointer space per slice, ``POINTER_SPACE``, was planned at 2,048 with a range of 1,024 to 4,096. The fixed memories allow only 1,024 and 2,048 (R14). The link memories hold 8 × 128 × 64 = 65,536 bits, or 32 bits per entry at 2,048 and 16 at 4,096, against the 30 that an entry needs. The free list holds 2 × 256 × 4 = 2,048 slots, and the 13-bit buffer address holds the slice index and an 11-bit pointer. The macros are the same at 1,024 and 2,048, so the smaller value saves a pointer bit and nothing more, and we build 2,048.
+
+Pause round trip
+~~~~~~~~~~~~~~~~
+
+Headroom must absorb what arrives between the cell that raises XOFF and the last cell that the link partner sends before it stops. We assume:
+
+- a maximum frame of 1,522 bytes (1,542 bytes on the wire);
+- 10 m of cable at 5 ns/m, with PHY and FEC latency counted as extra cable length;
+- the partner's response time that IEEE 802.3 (Annex 31B, PAUSE reaction timing) allows at 100 Gb/s, 394 pause quanta of 512 bit times each;
+- 256-byte cells, with full-size frames taking 6 cells for 1,542 bytes on the wire, or 257 wire bytes per cell.
+
+.. list-table:: Pause round trip at 100 Gb/s (1 byte = 80 ps)
+   :header-rows: 1
+
+   * - Part
+     - Time
+     - Bytes on the wire
+   * - XOFF latency, 6 cycles
+     - 6.7 ns
+     - 83
+   * - Our MAC finishes a maximum frame before the PFC frame
+     - 123 ns
+     - 1,542
+   * - PFC frame
+     - 6.7 ns
+     - 84
+   * - Cable out and back, 2 × 10 m
+     - 100 ns
+     - 1,250
+   * - Partner response, 394 quanta
+     - 2.02 us
+     - 25,216
+   * - Partner finishes a maximum frame
+     - 123 ns
+     - 1,542
+   * - Total
+     - 2.38 us
+     - 29,717
+
+At 257 wire bytes per cell, the round trip fills 29,717 / 257 = 116 cells. At 100 m of cable it is 40,967 bytes, or 160 cells.
+
+The reset settings give each lossless port-priority 80 cells, or 20 KB. Those take 80 × 257 = 20,560 wire bytes. The fixed parts above take 3,251 and 10 m of cable 1,250, which leaves 16,059 bytes, or 250 pause quanta for the partner's response. The reset settings therefore cover a partner that stops within 250 quanta on a 10 m link (75 quanta at 100 m), but not the 394 quanta that the standard allows. A link that needs the full bound is served by one lossless priority, as the next table shows.
+
+.. list-table:: Headroom per lossless port-priority
+   :header-rows: 1
+
+   * - Pointer space
+     - Lossless priorities
+     - Shared per slice
+     - Headroom
+     - Covers at 10 m
+   * - 2,048
+     - 2 (reset)
+     - 504
+     - 80 cells
+     - 250 quanta
+   * - 2,048
+     - 1
+     - 504
+     - 160 cells
+     - 394 quanta up to 100 m
+   * - 2,048
+     - 2
+     - none
+     - 111 cells
+     - 375 quanta
+   * - 1,024
+     - 2
+     - 252
+     - 31 cells
+     - 54 quanta
+   * - 1,024
+     - 1
+     - 252
+     - 63 cells
+     - 182 quanta
+
+The headroom column follows from the pointers left after the guaranteed cells (256), the port reserve (8) and the shared cells, divided among 8 ports per lossless priority. For one lossless priority at 2,048 we get (2,048 − 8 − 256 − 504) / 8 = 160, with the same ``SHARED_RESERVE`` of 1,544 and ``POOL_SIZE`` of 2,016 as at reset. Two lossless priorities cannot cover the standard's bound even without a shared pool, (2,048 − 264) / 16 = 111 < 116. At 1,024 no setting covers it, since even one lossless priority with no shared pool gets (1,024 − 264) / 8 = 95 cells.
+
+The table counts full-size frames. Smaller frames fill cells worse. A run of 257-byte frames stores 2 cells per 277 wire bytes, 138.5 bytes per cell, so the same round trip costs 1.86 times as many cells. Jumbo frames of 9,216 bytes add 2 × 7,694 wire bytes for the two frames in progress, about 60 cells.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - all partitions and the top's core logic
+   * - ``reg_clk``
+     - 10 ns
+     - 10 ns
+     - the register port's pin registers and its side of the handshake
+
+In ``func`` both ``scan_en`` and ``test_mode`` are low, and in ``shift`` both are high. ``reg_clk`` is asynchronous to ``clk``. The only crossing is the register port's four-phase handshake. The request and acknowledge go through two-flop synchronizers behind a wrapper, and the address and data cross as qualified data, held stable while the request (or, for read data, the acknowledge) is high. Each crossing path is bounded by a maximum delay of one core period (1.111 ns) without clock latency, and its hold check is removed. No clock groups or full false paths are used.
+
+Timing is closed at SS, 0.63 V, 100 C with 5% OCV and a 10% derate on the SRAMs, which have only a typical view, and hold also at FF. Setup uncertainty is 30 ps and hold uncertainty 10 ps. The SRAM clock-to-output is 218 ps typical and 240 ps with the derate. A path between registers has room for about 20 gate levels at SS, and a path from an SRAM read for fewer. SLVT cells are at most 28% of the cells at every level, and LVT is unrestricted.
+
+Port budgets at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements give the time that the outside world takes of each port's period. It is counted from the mean clock arrival at the registers, and the block has the rest of the period less the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Outside
+     - Left inside the block
+   * - ``ing_valid``, ``ing_desc``
+     - west
+     - 500 ps
+     - 581 ps
+   * - ``buf_*``
+     - notch
+     - 390 ps
+     - 691 ps
+   * - ``deq_req_valid``, ``deq_req_queue``
+     - south
+     - 555 ps
+     - 526 ps
+   * - ``deq_req_ready``, ``deq_rsp_*``, ``deq_nonempty``
+     - south
+     - 555 ps
+     - 526 ps
+   * - ``xoff``
+     - west
+     - 610 ps
+     - 471 ps
+   * - ``reg_*``
+     - south-west corner
+     - 4 ns of 10 ns
+     - 5.97 ns
+
+Every top port except clocks, resets and test pins is registered in one top flop placed by its pin (R11). The path inside the block is then a buffer and a few microns of wire, and the budgets hold wherever the partitions' own registers sit. The top's clock tree delivers each partition's clock pin early by that partition's insertion delay, as its timing views give it. The pin registers and the port registers of the partitions then see the clock together.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is registered at both ends. A partition output comes from a register, and a partition input goes straight to one. A path between two partitions, or between a partition and a top register, is then the driving side's clock-to-output and path to its pin, the top's wire, and the receiving side's path from its pin to the register with setup. We give each partition input and each partition output 40% of the period, 444 ps, inside the partition. Its constraints set the outside at 60%, 667 ps, against the mean clock arrival. The top's wire gets what is left of the cycle, 1,111 − 30 − 2 × 444 = 193 ps.
+
+A scan flop's clock-to-output at SS is about 80 ps at a light load, so 444 ps leaves ample room for the route from the register to the partition's edge. On the top's side, M7 has 12.5 Ω and 0.147 fF per micron in the kit's extraction settings, and a route with an RVT buffer every 100 to 200 um costs roughly 50 to 60 ps per 100 um at the slow corner. The 193 ps therefore carry about 350 um. The longest route is the crossbar to slice 0, about 200 um when the egress engine's slice pins sit on its north-west corner and each slice's crossbar pins on the south part of its east edge. A route that cannot meet 193 ps gets LVT repeaters first and a top stage second, and a stage on the crossbar counts in the release round trip.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through a two-flop synchronizer in each partition and in the top. Every other flop has a synchronous reset, since no ASAP7 scan flop has an asynchronous one. In ``test_mode`` the synchronizer passes the pin straight through, which keeps the reset controllable during test.
+
+A core reset alone returns all core logic to its reset values and loses the cells and requests in flight. The ``reg_clk`` side keeps its state, and a register request that is pending holds its acknowledge until the core is out of reset. After the reset each slice clears its counter memories. Edge 0 is the first rising edge with ``rst_n`` high. The synchronizer releases after edge 1, and the 64-cycle clear then ends near edge 66. Descriptors are accepted from cycle 80 at the pins (*Thika-QM interface*, Resets), and the first of them reads the counters at edge 82, some 16 cycles after the clear. The egress engine raises ``deq_req_ready`` from the same cycle, and the testbench sees one first accepting cycle for both. Until then, descriptors are ignored and ``deq_req_ready`` is low. Output pin registers of ``xoff``, ``deq_nonempty``, ``deq_rsp_valid`` and ``buf_*_valid`` are low within 3 cycles of ``rst_n`` falling, since the synchronizer drops its output at once and the pin registers clear at the next edge.
+
+``reg_rst_n`` alone resets the ``reg_clk`` side of the handshake. ``reg_ack`` goes low, a request that the core side already took is completed there without an acknowledge, and traffic is not disturbed.
+
+Scan and clock gating
+---------------------
+
+All flops except the synchronizers are scan flops. Each clock domain has chains of its own of at most about 600 flops, and no chain crosses a partition boundary.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Expected flops
+     - Bits of ``scan_in``, ``scan_out``
+   * - Slice s
+     - 8
+     - about 4,500 (2,048 of them XON copies)
+     - 8s to 8s+7
+   * - Egress engine
+     - 16
+     - about 7,400
+     - 32 to 47
+   * - Top, ``clk``
+     - 4
+     - about 1,100 (mostly pin registers)
+     - 48 to 51
+   * - Top, ``reg_clk``
+     - 1
+     - about 100
+     - 52
+
+Loading a 600-flop chain at 100 MHz takes 6 us. The chains are stitched in the layout, and a shift simulation through every chain is part of sign-off.
+
+Clock gates are ICG cells behind a wrapper, with the test enable on ``scan_en``. They sit on register groups that load together: the egress engine's count groups, and the slices' configuration registers and per-port state. The counter loop's flop copies, the counters and the XOFF state run on free-running clocks. SRAM enables are held off while ``scan_en`` is high, and shifting cannot write a memory.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Every SRAM input has a 50 ps hold time in the typical-only view, and a slice has 2,010 SRAM inputs (8 × 144 + 5 × 142 + 2 × 74). One or two hold buffers on each would take the slice past its utilization (R12). Each SRAM clock pin therefore gets an insertion target about 50 ps earlier than the registers around it. A register that launches into the SRAM then does so 50 ps after the SRAM's capture edge, which covers the hold time, and the read data leaves 50 ps earlier, which gives the read path those 50 ps. Paths into the SRAM lose the same 50 ps, but they come straight from registers.
+
+Floorplan
+---------
+
+The die is an L wrapped around the packet buffer's notch, which takes 40% of the width and 45% of the height at the north-east corner. The four slices are stacked in the west column, slice 0 at the north, and each spans the column's width. Every slice then reaches the west edge for its descriptors and XOFF bits. The egress engine sits in the east arm against the south edge, where the scheduler pins are, and the top logic lies between it and the notch.
+
+.. list-table:: Outlines, first estimates (set by trial synthesis)
+   :header-rows: 1
+
+   * - Block
+     - Outline
+     - Place
+   * - Slice
+     - about 160 × 95 um
+     - west column, slice 0 north
+   * - Egress engine
+     - about 110 × 145 um
+     - east arm, against the south edge
+   * - Top logic
+     - about 117 × 70 um
+     - east arm, between the egress engine and the notch
+   * - Die
+     - about 293 × 422 um bounding box
+     - notch 117 × 190 um at the north-east corner
+
+The die follows from the slices. The column is 4 um of pin registers on the west, 160 um of slice and a 12 um channel on the east, 176 um in all, which is 60% of 293 um. The height is 4 × 95 + 3 × 12 = 416 um of slices and channels plus a 6 um margin on the south, where the register port wires run, or 422 um. The notch is then 0.40 × 293 = 117 um wide and 0.45 × 422 = 190 um high, and the east arm is 117 um wide and 232 um high. The L holds 123,646 − 22,256 = 101,390 um².
+
+The outlines come from 50% utilization. For a slice we count about 4,500 scan flops at 0.36 um² and 19,500 other cells at about 0.1 um², or 3,600 um² of cells, which needs 7,200 um² at 50%. The 15 macros take 4,822 um² and about 1,300 um² more with 1 um halos. The sum, 13,300 um², leaves about 12% of the 15,200 um² outline for hold repair and the channels to the macro pins. The egress engine at 40,000 cells (7,400 flops) comes to about 6,000 um² of cells and 12,000 um² at 50%, inside the 15,950 um² outline. The east arm has room to grow the egress engine northward if trial synthesis comes in higher.
+
+Inside a slice, the macros are grouped next to the logic that uses them: the link banks between the arrival and release logic, the counter memories by the counter loop, and the free list, heads and tails near the arrival pipeline. All their pins are on one edge (M4), so they are mirrored in pairs with their pin edges facing a shared channel.
+
+Pins
+~~~~
+
+.. list-table:: Top pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Signals
+   * - West
+     - ``ing_valid``, ``ing_desc``, ``xoff``, each slice's next to it
+     - 356
+   * - Notch, west edge
+     - ``buf_*`` of slices 0 and 1
+     - 56
+   * - Notch, south edge
+     - ``buf_*`` of slices 2 and 3
+     - 56
+   * - South
+     - ``deq_*``
+     - 36 in, 360 out
+   * - South-west corner
+     - ``reg_*``, ``reg_clk``, ``reg_rst_n``
+     - 50 in, 33 out, and 2
+   * - South, at the foot of the column
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - 4
+   * - Next to the partition they feed
+     - ``scan_in``, ``scan_out`` (slice chains on the west, egress and top chains on the south)
+     - 106
+
+Slices 0 and 1 face the notch's west edge across the channel with their buffer addresses. Slices 2 and 3 reach the notch's south edge through the channel that opens into the east arm, a route of about 150 to 170 um from slice 3 (R11). The pin registers for these ports sit by the notch pins.
+
+The crossbar leaves the egress engine westward and turns north along the column's east channel to each slice's east edge. It turns the L's corner once. Per slice it carries 45 wires to the egress engine (enqueue, availability, answers and credit) and 9 back (release commands). The pool adds 16 wires per slice and the register bus about 80 per partition, about 600 wires in all along the column's east channel. A 12 um channel has about 187 tracks on M7, 250 on M5 and 333 on M3, and M7 also runs over the slices, which leaves room for power. The top logic's own area and the channels are where routing runs out first, and the top placement's congestion map is read before any channel is widened.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Partitions route on M1 to M6 and bring their power straps up to M6 as block pins. The top routes signals up to M7, which is vertical, so top wires cross partitions only from north to south and turn in the channels. M8 and M9 carry the power mesh, fed from bumps on M9, which the IR analysis takes as its sources.
+
+The static IR limit of 2% per rail is shared between the levels, since their drops add: 0.5% inside a partition and 1.5% in the top, or 3.5 mV and 10.5 mV at the nominal 0.7 V. Each SRAM is taken at 2 mW, 30 mW per slice and 120 mW for the 60 macros. Channels between partitions are plain and at most 12 um wide.
+
+Revision B0
+-----------
+
+Revision A0 is the base. Revision B0 adds the two changes of the requirements as scripts on the routed slice, with at most 200 cells added or moved per partition, and the SRAMs, ports, clock tree and top database unchanged.
+
+- The new XON rule adds headroom usage to the XON compare in the release pipeline. A0 already keeps the headroom-occupied flag there, so the change is one more term, and that path keeps slack for it.
+- The lossless-drop flag and its port-priority are 7 flops. They must see a drop and a register write in any cycle, so they join a free-running clock leaf next to the counter loop and the register read path, not a configuration leaf that opens only on writes (R9). A0 places spare gates and a few spare scan flops there after global placement.
+
+Both change scripts are tried on the routed slice before A0 is frozen, counting the cells added or moved, with equivalence against the patched RTL, timing, and a scan shift simulation through the changed chain.
+
+Verification
+------------
+
+The specification and a Python reference model come before the RTL. The top-level testbench is self-checking and written from the *Thika-QM interface* by an engineer who writes none of the RTL, and each partition is tested where it stands in it. Its workload run measures the lowest slice rate against 722 Mcells/s and the longest XOFF latency against 6 cycles, and gives the activity for power. The *Thika-QM verification* note lists the runs.
+
+The release protocol between the egress engine and a slice (enqueue, availability, release and answer, with cut-through) and the slice's link pipeline are model-checked at two slices, two ports, one queue and four pointers, for order, loss, duplication, packet interleaving and deadlock. The pipeline model contains the link write queue as a variable delay, the heads write buffer and the pointer reserve. The *Thika-QM models* note gives what the models found, what they leave out and the test made from each counterexample. The *Thika-QM design review* maps every review finding to the run that covers it.
