@@ -3,7 +3,7 @@ Thika-QM specification
 
 Thika-QM is the cut-through queue manager of a 32-port 100GbE switch with lossless RoCE priority flow control. Packets arrive as 256-byte cells on 32 ingress ports in eight priorities. For every cell the block decides whether it may be stored, hands out a packet-buffer address for it, links it into one of 256 egress queues (32 egress ports by 8 priorities) before the packet's last cell has arrived, and raises or releases the pause (XOFF) of its ingress port and priority. The egress scheduler then takes cells out of the queues one at a time. The chip has one Thika-QM, built in ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C).
 
-The block is split into four identical ingress slices of eight ports each and one egress engine, all hardened partitions, and the top level, which holds the pin registers, the crossbar between the partitions, the shared-pool accountant and the register port. What is seen at the ports and registers is stated in the *Thika-QM interface*, which is binding. This document is the plan behind it: the units, their pipelines and memories, the clocks, resets and test structures, the floorplan, and the derivation of the main sizes and margins. The unit notes give the microarchitecture in detail.
+The block is split into four identical ingress slices of eight ports each and one egress engine, all hardened partitions, and the top level, which holds the pin registers, the crossbar between the partitions, the shared-pool accountant and the register port. What is seen at the ports and registers is stated in the *Thika-QM interface*, which is binding, and the unit notes give the microarchitecture in detail.
 
 Data flow
 ---------
@@ -212,7 +212,7 @@ The admission order, the shared limit and the outcomes (admitted, dropped, trunc
 Pointer reserve and truncation markers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every cell needs more than 8 free pointers, counting only pointers that the pop side can reach and deducting the cell that is being decided in the cycle before. A later cell that fails is not simply dropped, because the cells of its packet ahead of it are already linked and may be on their way out. It becomes a truncation marker: it takes a pointer without the check, is linked as the packet's last cell with zero bytes, and is charged to no allowance.
+Every cell needs more than 8 free pointers. The count takes only pointers that the pop side can reach, less those of the cells decided ahead of it that the link unit has not yet popped. A later cell that fails is not simply dropped, because the cells of its packet ahead of it are already linked and may be on their way out. It becomes a truncation marker: it takes a pointer without the check, is linked as the packet's last cell with zero bytes, and is charged to no allowance.
 
 A port has at most one open packet, so a slice has at most 8 packets that may still need a marker. Let F be the free pointers and k the number of ports whose open packet has admitted cells and no last cell yet. Then F ≥ k at all times:
 
@@ -240,7 +240,7 @@ The reset value of ``POOL_SIZE`` is 4 × (2,048 − 1,544) = 4 × 504 = 2,016, w
 
 A charge reaches the free count that the slices compare against after a loop of at most 8 cycles: the slice's decision register, the top's input register, the count, the broadcast register, and the slice's input and limit registers. The top note gives the exact stages, and the loop must not grow past 8. A slice charges at most one cell a cycle. A decision therefore sees a count that misses at most 8 charges of each slice, its own included, or 4 × 8 = 32 in all. A charge needs S below the shared limit, so the free count that it saw was at least 1, and at most ``POOL_SIZE`` − 33 cells were in use then. The 32 unseen charges bring that to at most ``POOL_SIZE`` − 1, and the pool is never overdrawn. Releases reach the count late as well, but that only makes the count low for a few cycles.
 
-With every slice under load, the dynamic limit shares the pool out. N port-priorities congested at the same alpha settle where each holds S = F / 2^alpha and F = 1,984 − N·S, so S = 1,984 / (2^alpha + N). At alpha 1 one congested port-priority could take 661 cells, but its slice's reserve stops it at 504. Four take 330 each, and eight take 198 each.
+With every slice under load, the dynamic limit shares the pool out. N port-priorities congested at the same alpha settle where each holds S = F / 2^alpha and F = 1,984 − N·S, so S = 1,984 / (2^alpha + N). At alpha 1 one congested port-priority could take 661 cells, but the reserve of its slice stops it at 504. Four, one in each slice, take 330 each, and eight, two in each slice, take 198 each.
 
 XOFF and XON
 ------------
@@ -537,9 +537,9 @@ Every top port except clocks, resets and test pins is registered in one top flop
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every partition port is registered at both ends. A partition output comes from a register, and a partition input goes straight to one. A path between two partitions, or between a partition and a top register, is then the driving side's clock-to-output and path to its pin, the top's wire, and the receiving side's path from its pin to the register with setup. We give each partition input and each partition output 40% of the period, 444 ps, inside the partition. Its constraints set the outside at 60%, 667 ps, against the mean clock arrival. The top's wire gets what is left of the cycle, 1,111 − 30 − 2 × 444 = 193 ps.
+Every partition port is registered at both ends. A partition output comes from a register placed by its pin, and a partition input goes straight to a register placed by its pin. Seen from one partition, the outside of a port is then the far register and the top's wire. The far register costs about 100 ps at SS, its clock-to-output (about 80 ps for a scan flop at a light load) with a buffer, or a buffer with its setup. For the wire we allow 300 ps. M7 has 12.5 Ω and 0.147 fF per micron in the kit's extraction settings, and a route with an RVT buffer every 100 to 200 um costs roughly 50 to 60 ps per 100 um at the slow corner, so 300 ps carry about 500 um. The longest route, the crossbar to slice 0, is about 200 um when the egress engine's slice pins sit on its north-west corner and each slice's crossbar pins on the south part of its east edge.
 
-A scan flop's clock-to-output at SS is about 80 ps at a light load, so 444 ps leaves ample room for the route from the register to the partition's edge. On the top's side, M7 has 12.5 Ω and 0.147 fF per micron in the kit's extraction settings, and a route with an RVT buffer every 100 to 200 um costs roughly 50 to 60 ps per 100 um at the slow corner. The 193 ps therefore carry about 350 um. The longest route is the crossbar to slice 0, about 200 um when the egress engine's slice pins sit on its north-west corner and each slice's crossbar pins on the south part of its east edge. A route that cannot meet 193 ps gets LVT repeaters first and a top stage second, and a stage on the crossbar counts in the release round trip.
+The outside is thus about 400 ps, and we round it up to 40% of the period, 444 ps, for every partition input and output, counted from the mean clock arrival. The partition keeps 1,111 − 444 − 30 = 637 ps for its own side of the port, of which its register and buffer need about 100 ps. A flat path is then about 100 + 300 + 100 ps, well inside the cycle, and the flat timing across the levels checks the sum. A route that cannot meet its share gets LVT repeaters first and a top stage second, and a stage on the crossbar counts in the release round trip.
 
 Resets
 ------
@@ -614,9 +614,9 @@ The die is an L wrapped around the packet buffer's notch, which takes 40% of the
 
 The die follows from the slices. The column is 4 um of pin registers on the west, 160 um of slice and a 12 um channel on the east, 176 um in all, which is 60% of 293 um. The height is 4 × 95 + 3 × 12 = 416 um of slices and channels plus a 6 um margin on the south, where the register port wires run, or 422 um. The notch is then 0.40 × 293 = 117 um wide and 0.45 × 422 = 190 um high, and the east arm is 117 um wide and 232 um high. The L holds 123,646 − 22,256 = 101,390 um².
 
-The outlines come from 50% utilization. For a slice we count about 4,500 scan flops at 0.36 um² and 19,500 other cells at about 0.1 um², or 3,600 um² of cells, which needs 7,200 um² at 50%. The 15 macros take 4,822 um² and about 1,300 um² more with 1 um halos. The sum, 13,300 um², leaves about 12% of the 15,200 um² outline for hold repair and the channels to the macro pins. The egress engine at 40,000 cells (7,400 flops) comes to about 6,000 um² of cells and 12,000 um² at 50%, inside the 15,950 um² outline. The east arm has room to grow the egress engine northward if trial synthesis comes in higher.
+The outlines come from 50% utilization. For a slice we count about 4,500 scan flops at 0.36 um² and 19,500 other cells at about 0.1 um², or 3,600 um² of cells, which needs 7,200 um² at 50%. The 15 macros take 4,822 um², and their 2 um halos add about 2,800 um². The sum, about 14,800 um², only just fits the 15,200 um² outline and leaves little for hold repair. The slice outline is therefore the part of the plan most likely to move, and a wider slice widens the column and the die with it. The egress engine at 40,000 cells (7,400 flops) comes to about 6,000 um² of cells and 12,000 um² at 50%, inside the 15,950 um² outline. The east arm has room to grow the egress engine northward if trial synthesis comes in higher.
 
-Inside a slice, the macros are grouped next to the logic that uses them: the link banks between the arrival and release logic, the counter memories by the counter loop, and the free list, heads and tails near the arrival pipeline. All their pins are on one edge (M4), so they are mirrored in pairs with their pin edges facing a shared channel.
+Inside a slice, the macros are grouped next to the logic that uses them: the link banks between the arrival and release logic, the counter memories by the counter loop, and the free list, heads and tails near the arrival pipeline. All their pins are on one edge (M4), and they are placed in mirrored pairs along the north and south edges of the slice, which leaves the middle to the logic.
 
 Pins
 ~~~~
@@ -645,8 +645,8 @@ Pins
    * - South, at the foot of the column
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
      - 4
-   * - Next to the partition they feed
-     - ``scan_in``, ``scan_out`` (slice chains on the west, egress and top chains on the south)
+   * - South, at the foot of the column and under the egress engine
+     - ``scan_in``, ``scan_out``
      - 106
 
 Slices 0 and 1 face the notch's west edge across the channel with their buffer addresses. Slices 2 and 3 reach the notch's south edge through the channel that opens into the east arm, a route of about 150 to 170 um from slice 3 (R11). The pin registers for these ports sit by the notch pins.
@@ -658,7 +658,7 @@ Layers and power
 
 Partitions route on M1 to M6 and bring their power straps up to M6 as block pins. The top routes signals up to M7, which is vertical, so top wires cross partitions only from north to south and turn in the channels. M8 and M9 carry the power mesh, fed from bumps on M9, which the IR analysis takes as its sources.
 
-The static IR limit of 2% per rail is shared between the levels, since their drops add: 0.5% inside a partition and 1.5% in the top, or 3.5 mV and 10.5 mV at the nominal 0.7 V. Each SRAM is taken at 2 mW, 30 mW per slice and 120 mW for the 60 macros. Channels between partitions are plain and at most 12 um wide.
+The static IR limit of 2% per rail is shared between the levels, because their drops add. A partition takes 0.5% and the top 1.5%, or 3.5 mV and 10.5 mV at the nominal 0.7 V. Each SRAM is taken at 2 mW, 30 mW per slice and 120 mW for the 60 macros. Channels between partitions are plain and at most 12 um wide.
 
 Revision B0
 -----------
