@@ -177,7 +177,9 @@ For a lossless port-priority, the effective XOFF level is the lower of ``XOFF[r]
 - A released cell of a port-priority in XOFF clears XOFF if afterwards S is below the effective XON level, or S is zero.
 - In revision B0, the release also needs H to be zero afterwards.
 
-The ``xoff`` bit rises at most 6 cycles after the descriptor that sets it was at the pins. When an arrival that sets XOFF and a release that clears it act on one port-priority in the same cycle, the arrival wins and XOFF stays set.
+The ``xoff`` bit rises at most 6 cycles after the descriptor that sets it was at the pins, and falls at most 6 cycles after the answer of the release that clears it was at ``deq_rsp_valid``. When an arrival that sets XOFF and a release that clears it act on one port-priority in the same cycle, the arrival wins and XOFF stays set.
+
+Clearing a priority's bit in ``LOSSLESS`` lowers its ``xoff`` bits within 6 cycles of the write's acknowledge; cells already charged to headroom stay charged until they are released.
 
 Per port-priority the slice also keeps a headroom-occupied flag, set when a cell is charged to headroom and cleared when H returns to zero.
 
@@ -325,6 +327,8 @@ Registers are 32-bit words. ``reg_addr[15:12]`` selects the partition and ``reg_
      - 13:0
      - 1984
      - The free count sent to the slices, after the guard (read only).
+
+Software keeps ``SHARED_RESERVE`` at least 8 times the sum of ``GUARANTEED`` plus 8 times the sum of ``HEADROOM`` over lossless priorities plus 8, and ``POOL_SIZE`` at most 4 times (2048 less ``SHARED_RESERVE``). Outside these rules lossless cells can be dropped, but the pointer reserve still holds.
 
 A write to a setting takes effect for cells that arrive at the pins at least 8 cycles after the write's acknowledge was raised on the core side, that is, by the time ``reg_ack`` is seen high at the pins. The reset values give every slice a working configuration for two lossless priorities (3 and 4), derived in the specification.
 
