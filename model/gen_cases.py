@@ -314,6 +314,11 @@ def headroom_xoff():
     case.traffic(1, [(0, 3, 0, case.sizes(6), 0)])
 
     case.status([1], [0x1C, 0x24, 0x18])
+
+    case.note("priority 4 made lossy lowers its XOFF bits and keeps its headroom flags")
+    case.write(slice_word(1, LOSSLESS), 0x08)
+    case.read(slice_word(1, XOFF_STATE))
+    case.read(slice_word(1, HEADROOM_OCCUPIED))
     case.drain()
     case.status([1], [0x1C, 0x24, 0x18])
     return case

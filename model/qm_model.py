@@ -303,6 +303,11 @@ class Slice:
             table[index] = data & (0x7 if group == 1 else 0xFFFF)
         elif word == LOSSLESS_WORD:
             self.lossless = data & 0xFF
+            for port_priority in range(PORTS * PRIORITIES):
+                if not self.is_lossless(port_priority % PRIORITIES):
+                    self.xoff[port_priority] = 0
+                    for bits in self.other_readings.values():
+                        bits[port_priority] = 0
         elif word == SHARED_RESERVE_WORD:
             self.shared_reserve = data & 0xFFF
         elif word == DROP_CELLS_WORD:

@@ -236,6 +236,15 @@ class Flow(unittest.TestCase):
         self.assertEqual(slice_.xoff[4], 1)
         self.assertTrue(slice_.xoff_agrees(4))
 
+    def test_lossy_again_lowers_xoff(self):
+        qm = self.qm["A0"]
+        self.fill(qm)
+        qm.write(0x0028, 0x08)
+        self.assertEqual(qm.read(0x0030), 0)
+        self.assertEqual(qm.read(0x0032), 1 << 4)
+        qm.write(0x0028, 0x18)
+        self.assertEqual(qm.read(0x0030), 0)
+
     def test_lossless_drop_flag(self):
         qm = self.qm["B0"]
         qm.write(0x0024, 1)
