@@ -1,0 +1,59 @@
+# thika_qm, scan shift mode (ps, fF)
+
+# Core clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Register clock
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [get_clocks reg_clk]
+set_clock_uncertainty -hold 10 [get_clocks reg_clk]
+
+# Test pins
+# Every scan flop shifts.
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register [at_mean_arrival reg_clk]
+
+# Every port at 100 MHz
+set inputs [get_ports {test_mode ing_* deq_req_valid deq_req_queue* scan_in*}]
+set outputs [get_ports {buf_* deq_req_ready deq_rsp_* deq_nonempty* xoff* scan_out*}]
+set_input_delay {*}$core -max 4000 $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max 4000 $outputs
+set_output_delay {*}$core -min 0 $outputs
+
+# Register port
+set_input_delay {*}$register -max 4000 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_input_delay {*}$register -min 0 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_output_delay {*}$register -max 4000 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata*}]
+
+# Register handshake crossing
+# The request and its address and data cross into clk, and the acknowledge and read data
+# back into reg_clk, each behind a two-flop synchronizer on the handshake bit. Bound every
+# crossing path to one core period so that the held bus has settled before the synchronized
+# bit can select it, and drop the hold checks, which have no meaning between asynchronous clocks.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# Resets
+# rst_n and reg_rst_n are asserted asynchronously and released through synchronizers in their
+# own domains, so their paths are bounded to one functional core period and have no hold check.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
