@@ -1,0 +1,64 @@
+# Synthesis of one level: gatesyn tools/synth.tcl LEVEL OUTDIR SOURCES..
+lassign $argv level out
+set sources [lrange $argv 2 end]
+set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+file mkdir $out
+
+set_thread_count 4
+
+# Slow corner, three thresholds; the first file sets the units, the macros' views come last
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [glob $kit/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+  }
+  read_liberty $kit/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64} {
+  read_liberty $kit/$macro.lib
+}
+
+# Partitions as black boxes at the top, or as their own views once written
+set partitions {}
+if {$level eq "thika_qm"} {
+  foreach partition {qm_slice qm_egress} {
+    set view build/$partition/views/$partition.slow.lib
+    if {[file exists $view]} {
+      read_liberty $view
+    } else {
+      lappend partitions $partition
+    }
+  }
+}
+
+# Cells
+# DFFHQx4 has no scan twin, and the scan flops go in by layout.
+set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF*_ASAP7_75t_*}
+set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
+
+# Registers pair by name with the RTL
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+if {$level eq "thika_qm"} {
+  set_reset_inputs {rst_n reg_rst_n}
+} else {
+  set_reset_inputs rst_n
+}
+
+set options {}
+foreach partition $partitions {
+  lappend options -blackbox $partition
+}
+read_rtl -top $level {*}$options $sources
+
+read_sdc -read_dir /opt/signoff constraints/$level/func.sdc
+
+synthesize -stages $out/stages
+
+report_results > $out/results.txt
+report_cell_usage > $out/cells.txt
+report_estimate > $out/estimate.txt
+report_checks -path_count 20 > $out/paths.txt
+write_netlist $out/$level.v
+write_reference -findings $out/reference.findings $out/reference.v

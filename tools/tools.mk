@@ -1,0 +1,54 @@
+# Tool commands and the rules that run them
+
+SYNTH := gatesyn
+LAYOUT := laypnr -exit -no_splash
+EQUIV := eqcheck
+SIMULATE := poppy
+
+KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(KIT_LIBS)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MACRO_LIBS := $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64,$(KIT_LIBS)/$(macro).lib)
+
+# Synthesis, one script for every level. The sources are listed by the flow's make include.
+define synthesis_rule
+build/$(1)/synth/$(1).v: tools/synth.tcl constraints/$(1)/func.sdc $$$$(RTL_$(1))
+	mkdir -p build/$(1)/synth
+	$$(SYNTH) tools/synth.tcl $(1) build/$(1)/synth $$(RTL_$(1)) > build/$(1)/synth/synth.log 2>&1 \
+	  || { tail -20 build/$(1)/synth/synth.log; exit 1; }
+	grep -h FLOW-040 build/$(1)/synth/synth.log
+endef
+.SECONDEXPANSION:
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rule,$(level))))
+
+# Equivalence of a layout's netlist with the RTL, at the pins of the macros. The checker wants
+# its inputs one folder below its own, on a path without links, and scan shift held off.
+empty :=
+space := $(empty) $(empty)
+comma := ,
+define equivalence_rule
+build/$(1)/equiv/$(2).pass: build/$(1)/$(2).v build/$(1)/synth/$(1).v
+	rm -rf build/$(1)/equiv/$(2) && mkdir -p build/$(1)/equiv/$(2)/inputs
+	cp -r build/$(1)/synth/reference.v build/$(1)/synth/reference.v.boxes build/$(1)/synth/stages \
+	  build/$(1)/$(2).v build/$(1)/equiv/$(2)/inputs/
+	{ echo "input_paths:"; \
+	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/$(2).v', 'inputs/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$$(subst $$(space),$$(comma) ,$$(CELL_LIBS) $$(MACRO_LIBS))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['inputs/stages']"; \
+	  echo "report_json: report.json"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "threads: 4"; \
+	} > build/$(1)/equiv/$(2)/job.yaml
+	cd $$$$(realpath build/$(1)/equiv/$(2)) && $$(EQUIV) --config job.yaml > equiv.log 2>&1 \
+	  || { tail -30 equiv.log; exit 1; }
+	tail -3 build/$(1)/equiv/$(2)/equiv.log
+	touch $$@
+endef
+$(foreach level,qm_slice qm_egress,$(eval $(call equivalence_rule,$(level),globalplace)))
