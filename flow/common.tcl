@@ -1,0 +1,80 @@
+# Setup shared by the layout stages
+
+set level $::env(LEVEL)
+set build build/$level
+set platform $::env(FLOW_HOME)/platforms/asap7
+set macros {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64}
+source flow/settings/$level.tcl
+
+# Runs repeat exactly only at a fixed thread count.
+set_thread_count 4
+
+proc read_libraries {} {
+  global platform macros
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  }
+  foreach macro $macros {
+    read_liberty $platform/lib/NLDM/$macro.lib
+  }
+}
+
+proc read_physical {} {
+  global platform macros
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+  }
+}
+
+# Any query in the constraints that matches nothing stops the stage. The timer only warns of
+# such a query (STA-0366 for a port), so its warnings are caught as the file is read.
+proc read_constraints {mode} {
+  global level
+  tee -variable text [list read_sdc constraints/$level/$mode.sdc]
+  set unmatched [regexp -all -inline -line {^\[WARNING STA-[0-9]+\].* not found\.$} $text]
+  if {[llength $unmatched]} {
+    error "constraints/$level/$mode.sdc names what does not exist: [lindex $unmatched 0]"
+  }
+}
+
+# Every timing endpoint must be constrained.
+proc check_constraints {} {
+  global build
+  set report $build/reports/check_setup.txt
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops > $report
+  set channel [open $report]
+  set text [string trim [read $channel]]
+  close $channel
+  if {$text ne ""} {
+    puts $text
+    error "constraint gaps, see $report"
+  }
+}
+
+proc set_wire_values {} {
+  global platform
+  source $platform/setRC.tcl
+}
+
+proc save_stage {stage} {
+  global build
+  write_db $build/$stage.odb
+  write_def $build/$stage.def
+}
+
+proc load_stage {stage} {
+  global build
+  read_libraries
+  read_db $build/$stage.odb
+  read_constraints func
+  set_wire_values
+}
+
+file mkdir $build/reports

@@ -1,0 +1,52 @@
+# Layout stages. Each writes build/LEVEL/STAGE.odb and a DEF, and starts from the database
+# of the stage before it.
+
+RTL_COMMON := rtl/qm_pkg.sv $(wildcard rtl/common/*.sv)
+RTL_qm_slice := $(RTL_COMMON) $(wildcard rtl/slice/*.sv)
+RTL_qm_egress := $(RTL_COMMON) $(wildcard rtl/egress/*.sv)
+# The partitions are black boxes at the top, declared by their own top files.
+RTL_thika_qm := $(RTL_COMMON) $(wildcard rtl/top/*.sv) rtl/slice/qm_slice.sv rtl/egress/qm_egress.sv
+
+FLOW_COMMON := flow/common.tcl flow/checks.tcl
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power_grid.tcl flow/scan_swap.tcl
+
+define layout_rules
+build/$(1)/floorplan.odb: build/$(1)/synth/$(1).v $(FLOORPLAN_SCRIPTS) $(FLOW_COMMON) flow/settings/$(1).tcl constraints/$(1)/func.sdc
+	LEVEL=$(1) $$(LAYOUT) flow/floorplan.tcl > build/$(1)/floorplan.log 2>&1 \
+	  || { tail -30 build/$(1)/floorplan.log; exit 1; }
+
+build/$(1)/globalplace.odb: build/$(1)/floorplan.odb flow/globalplace.tcl $(FLOW_COMMON) flow/settings/$(1).tcl
+	LEVEL=$(1) $$(LAYOUT) flow/globalplace.tcl > build/$(1)/globalplace.log 2>&1 \
+	  || { tail -30 build/$(1)/globalplace.log; exit 1; }
+
+build/$(1)/place.odb: build/$(1)/globalplace.odb flow/place.tcl $(FLOW_COMMON) flow/settings/$(1).tcl
+	LEVEL=$(1) $$(LAYOUT) flow/place.tcl > build/$(1)/place.log 2>&1 \
+	  || { tail -30 build/$(1)/place.log; exit 1; }
+	grep -E "^(wns|tns|worst slack|Design area)" build/$(1)/place.log
+
+build/$(1)/globalplace.v: build/$(1)/globalplace.odb ;
+build/$(1)/place.def: build/$(1)/place.odb ;
+
+# Floorplan and scan targets of the placed design, and the same check on planted faults
+build/$(1)/%.checked: build/$(1)/%.odb scripts/check_floorplan.py tests/check_floorplan_faults.py
+	python3 scripts/check_floorplan.py --level $(1) --def build/$(1)/$$*.def
+	python3 tests/check_floorplan_faults.py --level $(1) --def build/$(1)/$$*.def
+	touch $$@
+
+doc/images/$(1).png: build/$(1)/place.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=$(1) IMAGE=$$@ openroad -exit -no_splash flow/image.tcl > build/$(1)/image.log 2>&1 \
+	  || { tail -10 build/$(1)/image.log; exit 1; }
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-globalplace $(1)-place
+$(1)-synth: build/$(1)/synth/$(1).v
+$(1)-floorplan: build/$(1)/floorplan.odb
+$(1)-globalplace: build/$(1)/globalplace.odb
+$(1)-place: build/$(1)/place.odb build/$(1)/place.checked doc/images/$(1).png
+endef
+$(foreach level,qm_slice qm_egress,$(eval $(call layout_rules,$(level))))
+
+# Through global placement of the slice, held to the floorplan targets and proved equal to
+# the RTL. It fails on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro or an unconnected supply.
+.PHONY: ci-layout
+ci-layout: build/qm_slice/globalplace.checked build/qm_slice/equiv/globalplace.pass

@@ -1,0 +1,19 @@
+# Picture of a placed level, from its DEF
+set level $::env(LEVEL)
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def build/$level/place.def
+
+# Cells, macros and pins over the M6 straps
+set options {}
+foreach layer {M1 M2 M3 M4 M5 V1 V2 V3 V4 V5} {
+  lappend options -display_option [list Layers/$layer false]
+}
+
+save_image -width 800 {*}$options $::env(IMAGE)

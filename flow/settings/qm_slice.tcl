@@ -1,0 +1,60 @@
+# qm_slice layout settings
+
+# Floorplan
+# The core holds the synthesized cells, the scan flops' extra width and this share for
+# repair and the clock tree at 50% utilization, macros included.
+set utilization 0.50
+set repair_margin 0.15
+# Core height over width. The slice spans the width of the die's west column.
+set aspect_ratio 0.55
+set core_margin 1.08
+set macro_halo 2.0
+# Narrowest channel between macro units, for the pins' escape and their hold buffers
+set macro_channel 12
+set tap_distance 24
+
+# Macros by query: master and instance pattern, in the order in which they are placed
+set macro_groups {
+  counters   {fakeregfile_64x64  u_arrival.*}
+  free_list  {fakeram_256x64     u_link.*}
+  links      {fakeregfile_128x64 u_link.*}
+  heads      {fakeregfile_64x64  u_link.*head*}
+  tails      {fakeregfile_64x64  u_link.*tail*}
+}
+
+# Macro rows along the north and south core edges, west to east. A pair is mirrored back
+# to back, so that its pins face the channels on either side.
+set macro_rows {
+  north {{counters:0 counters:1} {tails:0 links:0} {links:1 links:2} {links:3 heads:0}}
+  south {{counters:2} {free_list:0 free_list:1} {links:4 links:5} {links:6 links:7}}
+}
+
+# Pins by edge
+# Descriptors come from the die's west edge and the XOFF bits go back there. The packet
+# buffer, the crossbar, the pool accountant and the register bus are all reached through
+# the column's east channel.
+set pin_layers {M4 M5}
+set pins_west {ing_* xoff*}
+set pins_east {clk rst_n scan_en test_mode scan_in* scan_out* slice_id* buf_* pool_* enq_* avail_* rsp_* rel_* cfg_*}
+set pins_north {}
+set pins_south {}
+
+# Power grid
+set supply_pin_layer M6
+set strap_pitch 5.4
+
+# Global placement
+set placement_density 0.55
+
+# Clock tree, planned
+# The SRAM clock pins are hung on the register tree about this much earlier than the flops
+# around them, which covers their 50 ps input hold and gives the read path the same time.
+set sram_clock_advance 50
+
+# Routing
+set routing_layers M2-M6
+
+# Scan
+# Flops of the two-flop synchronizers stay plain.
+set scan_exclude {*.stage1* *.stage2*}
+set scan_chain_length 600
