@@ -70,3 +70,24 @@ proc check_supplies {{legal 1}} {
   }
   puts "supplies: every pin on VDD or VSS, grids whole"
 }
+
+# Threshold mix: SLVT at most 28% of the cells, macros and physical cells aside
+proc check_threshold_mix {} {
+  set counts {R 0 L 0 SL 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+      dict incr counts $flavour
+    }
+  }
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  set share [expr {100.0 * [dict get $counts SL] / $total}]
+  puts [format "thresholds: %d cells, RVT %d, LVT %d, SLVT %d (%.1f%%)" $total \
+    [dict get $counts R] [dict get $counts L] [dict get $counts SL] $share]
+  if {$share > 28} {
+    error [format "SLVT is %.1f%% of the cells, over 28%%" $share]
+  }
+}

@@ -22,14 +22,14 @@ build/$(1)/globalplace.odb: build/$(1)/floorplan.odb flow/globalplace.tcl $(FLOW
 build/$(1)/place.odb: build/$(1)/globalplace.odb flow/place.tcl $(FLOW_COMMON) flow/settings/$(1).tcl
 	LEVEL=$(1) $$(LAYOUT) flow/place.tcl > build/$(1)/place.log 2>&1 \
 	  || { tail -30 build/$(1)/place.log; exit 1; }
-	grep -E "^(wns|tns|worst slack|Design area)" build/$(1)/place.log
+	grep -E "^(worst slack|tns|thresholds|Design area)" build/$(1)/place.log
 
 build/$(1)/globalplace.v: build/$(1)/globalplace.odb ;
 build/$(1)/place.def: build/$(1)/place.odb ;
 
 # Floorplan and scan targets of the placed design, and the same check on planted faults
 build/$(1)/%.checked: build/$(1)/%.odb scripts/check_floorplan.py tests/check_floorplan_faults.py
-	python3 scripts/check_floorplan.py --level $(1) --def build/$(1)/$$*.def
+	python3 scripts/check_floorplan.py --level $(1) --def build/$(1)/$$*.def $$(if $$(filter place,$$*),--legal)
 	python3 tests/check_floorplan_faults.py --level $(1) --def build/$(1)/$$*.def
 	touch $$@
 

@@ -10,9 +10,9 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64} {
 }
 read_def build/$level/place.def
 
-# Cells, macros and pins over the M6 straps
+# Cells and macros, without the wires
 set options {}
-foreach layer {M1 M2 M3 M4 M5 V1 V2 V3 V4 V5} {
+foreach layer {M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5} {
   lappend options -display_option [list Layers/$layer false]
 }
 

@@ -14,12 +14,13 @@ check_placement -verbose
 check_constraints
 check_macros
 check_supplies
+check_threshold_mix
 
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/reports/place_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build/reports/place_hold.txt
 report_design_area > $build/reports/place_area.txt
-report_wns -digits 1
+report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_design_area

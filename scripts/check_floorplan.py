@@ -78,12 +78,16 @@ def read_def(path):
             (float(place.group(1)) / units, float(place.group(2)) / units) if place else None,
             use.group(1) if use else "SIGNAL",
         )
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count, _, step, _ = (int(value) for value in match.groups())
+        rows.append((x / units, y / units, (x + count * step) / units, y / units + 0.27))
     special_layers = set(re.findall(r"\b(M\d|Pad)\b", " ".join(parts.get("SPECIALNETS", []))))
     nets = {}
     for item in parts.get("NETS", []):
         name = item.split()[1]
         nets[name] = re.findall(r"\( (\S+) (\S+) \)", item)
-    return die, components, pins, special_layers, nets
+    return die, components, pins, special_layers, nets, rows
 
 
 def box(component, masters):
@@ -167,11 +171,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--legal", action="store_true", help="the cells are legalized, so none may lie in a keep-out")
     arguments = parser.parse_args()
 
     value, words, _ = read_settings(arguments.level)
     masters = read_lef_masters()
-    die, components, pins, special_layers, nets = read_def(arguments.def_path)
+    die, components, pins, special_layers, nets, rows = read_def(arguments.def_path)
     limits = tomllib.loads((ROOT / "signoff" / f"{arguments.level}.limits.toml").read_text())
     faults = []
 
@@ -214,16 +219,22 @@ def main():
         blocking = [other for other in boxes if other != name and overlaps(front, boxes[other])]
         if blocking:
             faults.append(f"macro {name} has its pins facing {blocking[0]} across less than {channel} um")
-    keep_outs = {name: (b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for name, b in boxes.items()}
-    intruders = 0
-    for name, item in components.items():
-        if name in macros or item[1] == "UNPLACED":
-            continue
-        cell = box(item, masters)
-        if any(overlaps(cell, keep_out) for keep_out in keep_outs.values()):
-            intruders += 1
-    if intruders:
-        faults.append(f"{intruders} cells inside the {halo} um keep-outs of the macros")
+    # Keep-outs: no row reaches into one, and once legal no cell lies in one
+    keep_outs = {name: (b[0] - halo + 1e-3, b[1] - halo + 1e-3, b[2] + halo - 1e-3, b[3] + halo - 1e-3)
+                 for name, b in boxes.items()}
+    crossing = [row for row in rows if any(overlaps(row, keep_out) for keep_out in keep_outs.values())]
+    if crossing:
+        faults.append(f"{len(crossing)} rows reach into the {halo} um keep-outs of the macros")
+    if arguments.legal:
+        intruders = 0
+        for name, item in components.items():
+            if name in macros or item[1] == "UNPLACED":
+                continue
+            cell = box(item, masters)
+            if any(overlaps(cell, keep_out) for keep_out in keep_outs.values()):
+                intruders += 1
+        if intruders:
+            faults.append(f"{intruders} cells inside the {halo} um keep-outs of the macros")
     print(f"macros: {len(macros)}, keep-outs {halo} um, channels {channel} um")
 
     # Pins by edge, on the pin layers

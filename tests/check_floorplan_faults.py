@@ -25,10 +25,11 @@ def main():
     pin = re.search(r"(- ing_valid \+ NET ing_valid.*?\+ PLACED \( )(\d+)( \d+ \))", text, re.S)
     text = text.replace(pin.group(0), f"{pin.group(1)}{die_width - 42}{pin.group(3)}", 1)
 
-    # A cell inside the macro's keep-out, just beside its lower left corner
-    cell = re.search(r"^(\s*- \S+ (?:INV|BUF)\S+ .*?\+ PLACED \( )(-?\d+) (-?\d+)( \) \S+ ;)", text, re.M | re.S)
+    # A row reaching into the macro's keep-out, one micron left of its lower left corner
+    row = re.search(r"^ROW \S+ (\S+) -?\d+ -?\d+ (\S+) DO \d+ BY 1 STEP (\d+) 0 ;$", text, re.M)
     x, y = int(macro.group(3)), int(macro.group(4))
-    text = text.replace(cell.group(0), f"{cell.group(1)}{x - 1000} {y + 2000}{cell.group(4)}", 1)
+    planted = f"ROW ROW_PLANTED {row.group(1)} {x - 1000 - 20 * int(row.group(3))} {y + 2160} {row.group(2)} DO 20 BY 1 STEP {row.group(3)} 0 ;"
+    text = text.replace(row.group(0), row.group(0) + "\n" + planted, 1)
 
     spoiled = ROOT / "build" / arguments.level / "spoiled.def"
     spoiled.write_text(text)
@@ -36,7 +37,7 @@ def main():
                           "--level", arguments.level, "--def", str(spoiled)],
                          capture_output=True, text=True)
     print(run.stdout)
-    expected = [f"macro {macro.group(1)} is turned", "pin ing_valid is on the east edge", "inside the"]
+    expected = [f"macro {macro.group(1)} is turned", "pin ing_valid is on the east edge", "rows reach into the"]
     missed = [fault for fault in expected if fault not in run.stdout]
     passed = 3 - len(missed)
     if run.returncode != 1:

@@ -6,27 +6,34 @@
 set utilization 0.50
 set repair_margin 0.15
 # Core height over width. The slice spans the width of the die's west column.
-set aspect_ratio 0.55
+set aspect_ratio 0.58
 set core_margin 1.08
 set macro_halo 2.0
 # Narrowest channel between macro units, for the pins' escape and their hold buffers
 set macro_channel 12
 set tap_distance 24
 
+# Scan
+# Flops of the two-flop synchronizers stay plain.
+set scan_exclude {*.stage1* *.stage2*}
+set scan_chain_length 600
+
 # Macros by query: master and instance pattern, in the order in which they are placed
 set macro_groups {
-  counters   {fakeregfile_64x64  u_arrival.*}
+  admissions {fakeregfile_64x64  u_arrival.*admissions*}
+  releases_a {fakeregfile_64x64  u_arrival.*releases_a*}
+  releases_b {fakeregfile_64x64  u_arrival.*releases_b*}
   free_list  {fakeram_256x64     u_link.*}
   links      {fakeregfile_128x64 u_link.*}
-  heads      {fakeregfile_64x64  u_link.*head*}
-  tails      {fakeregfile_64x64  u_link.*tail*}
+  heads      {fakeregfile_64x64  u_link.*heads*}
+  tails      {fakeregfile_64x64  u_link.*tails*}
 }
 
 # Macro rows along the north and south core edges, west to east. A pair is mirrored back
 # to back, so that its pins face the channels on either side.
 set macro_rows {
-  north {{counters:0 counters:1} {tails:0 links:0} {links:1 links:2} {links:3 heads:0}}
-  south {{counters:2} {free_list:0 free_list:1} {links:4 links:5} {links:6 links:7}}
+  north {{admissions:0 releases_a:0} {tails:0 links:0} {links:1 links:2} {links:3 heads:0}}
+  south {{releases_b:0} {free_list:0 free_list:1} {links:4 links:5} {links:6 links:7}}
 }
 
 # Pins by edge
@@ -53,8 +60,3 @@ set sram_clock_advance 50
 
 # Routing
 set routing_layers M2-M6
-
-# Scan
-# Flops of the two-flop synchronizers stay plain.
-set scan_exclude {*.stage1* *.stage2*}
-set scan_chain_length 600

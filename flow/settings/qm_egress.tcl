@@ -1,0 +1,40 @@
+# qm_egress layout settings
+
+# Floorplan
+# The core holds the synthesized cells, the scan flops' extra width and this share for
+# repair and the clock tree at 50% utilization.
+set utilization 0.50
+set repair_margin 0.15
+# Core height over width. The engine stands in the east arm against the south edge.
+set aspect_ratio 1.3
+set core_margin 1.08
+set tap_distance 24
+set macro_groups {}
+set macro_rows {}
+set macro_halo 0
+set macro_channel 0
+
+# Scan
+# Flops of the two-flop synchronizers stay plain.
+set scan_exclude {*.stage1* *.stage2*}
+set scan_chain_length 600
+
+# Pins by edge
+# The scheduler's pins are on the die's south edge, under the engine. The crossbar leaves
+# westward for the slices' column, and the register bus and test pins come from the top
+# logic above.
+set pin_layers {M4 M5}
+set pins_west {enq_* avail_* rsp_* rel_*}
+set pins_east {}
+set pins_north {clk rst_n scan_en test_mode scan_in* scan_out* cfg_*}
+set pins_south {deq_*}
+
+# Power grid
+set supply_pin_layer M6
+set strap_pitch 5.4
+
+# Global placement
+set placement_density 0.55
+
+# Routing
+set routing_layers M2-M6
