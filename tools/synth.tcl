@@ -21,7 +21,7 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64} {
 set partitions {}
 if {$level eq "thika_qm"} {
   foreach partition {qm_slice qm_egress} {
-    set view build/$partition/views/$partition.slow.lib
+    set view build/$partition/views/$partition.SS.lib
     if {[file exists $view]} {
       read_liberty $view
     } else {
