@@ -9,13 +9,14 @@ source flow/settings/$level.tcl
 # Runs repeat exactly only at a fixed thread count.
 set_thread_count 4
 
-proc read_libraries {} {
+# The SRAMs have a typical view only, which serves every corner.
+proc read_libraries {{corner SS}} {
   global platform macros
   foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
     }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   foreach macro $macros {
     read_liberty $platform/lib/NLDM/$macro.lib
@@ -69,9 +70,9 @@ proc save_stage {stage} {
   write_def $build/$stage.def
 }
 
-proc load_stage {stage} {
+proc load_stage {stage {corner SS}} {
   global build
-  read_libraries
+  read_libraries $corner
   read_db $build/$stage.odb
   read_constraints func
   set_wire_values

@@ -33,15 +33,25 @@ build/$(1)/%.checked: build/$(1)/%.odb scripts/check_floorplan.py tests/check_fl
 	python3 tests/check_floorplan_faults.py --level $(1) --def build/$(1)/$$*.def
 	touch $$@
 
+# Views for the top: the abstract with the slow model, then the fast and typical ones
+build/$(1)/views/$(1).SS.lib: build/$(1)/place.odb flow/abstract.tcl
+	CORNER=SS LEVEL=$(1) $$(LAYOUT) flow/abstract.tcl > build/$(1)/abstract.SS.log 2>&1 \
+	  || { tail -30 build/$(1)/abstract.SS.log; exit 1; }
+build/$(1)/views/$(1).%.lib: build/$(1)/views/$(1).SS.lib
+	CORNER=$$* LEVEL=$(1) $$(LAYOUT) flow/abstract.tcl > build/$(1)/abstract.$$*.log 2>&1 \
+	  || { tail -30 build/$(1)/abstract.$$*.log; exit 1; }
+build/$(1)/views/$(1).lef: build/$(1)/views/$(1).SS.lib ;
+
 doc/images/$(1).png: build/$(1)/place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) IMAGE=$$@ openroad -exit -no_splash flow/image.tcl > build/$(1)/image.log 2>&1 \
 	  || { tail -10 build/$(1)/image.log; exit 1; }
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-globalplace $(1)-place
+.PHONY: $(1)-synth $(1)-floorplan $(1)-globalplace $(1)-place $(1)-views
 $(1)-synth: build/$(1)/synth/$(1).v
 $(1)-floorplan: build/$(1)/floorplan.odb
 $(1)-globalplace: build/$(1)/globalplace.odb
 $(1)-place: build/$(1)/place.odb build/$(1)/place.checked doc/images/$(1).png
+$(1)-views: $(foreach corner,SS FF TT,build/$(1)/views/$(1).$(corner).lib)
 endef
 $(foreach level,qm_slice qm_egress,$(eval $(call layout_rules,$(level))))
 
