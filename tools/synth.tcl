@@ -61,4 +61,3 @@ report_cell_usage > $out/cells.txt
 report_estimate > $out/estimate.txt
 report_checks -path_count 20 > $out/paths.txt
 write_netlist $out/$level.v
-write_reference -findings $out/reference.findings $out/reference.v

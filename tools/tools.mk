@@ -10,26 +10,34 @@ CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$
 MACRO_LIBS := $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64,$(KIT_LIBS)/$(macro).lib)
 
 # Synthesis, one script for every level. The sources are listed by the flow's make include.
+# The reference for the equivalence checks is read from the same sources right after, without
+# the scan outputs, which the RTL ties low until layout stitches the chains.
 define synthesis_rule
 build/$(1)/synth/$(1).v: tools/synth.tcl constraints/$(1)/func.sdc $$$$(RTL_$(1))
 	mkdir -p build/$(1)/synth
 	$$(SYNTH) tools/synth.tcl $(1) build/$(1)/synth $$(RTL_$(1)) > build/$(1)/synth/synth.log 2>&1 \
 	  || { tail -20 build/$(1)/synth/synth.log; exit 1; }
+	$$(SYNTH) ref --top $(1) $$(foreach lib,$$(filter %SEQ_RVT_SS_nldm_220123.lib,$$(CELL_LIBS)) $$(MACRO_LIBS),--lib $$(lib)) \
+	  $(if $(filter thika_qm,$(1)),--blackbox qm_slice --blackbox qm_egress) \
+	  --remove-port scan_out -o build/$(1)/synth/reference.v $$(RTL_$(1)) > build/$(1)/synth/reference.log 2>&1 \
+	  || { tail -20 build/$(1)/synth/reference.log; exit 1; }
 	grep -h FLOW-040 build/$(1)/synth/synth.log
 endef
 .SECONDEXPANSION:
 $(foreach level,$(LEVELS),$(eval $(call synthesis_rule,$(level))))
 
 # Equivalence of a layout's netlist with the RTL, at the pins of the macros. The checker wants
-# its inputs one folder below its own, on a path without links, and scan shift held off.
+# its inputs one folder below its own, on a path without links. Scan shift is held off, and the
+# scan outputs, which the RTL ties low until the chains are stitched, are left out of both.
 empty :=
 space := $(empty) $(empty)
 comma := ,
 define equivalence_rule
-build/$(1)/equiv/$(2).pass: build/$(1)/$(2).v build/$(1)/synth/$(1).v
+build/$(1)/equiv/$(2).pass: build/$(1)/$(2).v build/$(1)/synth/$(1).v tools/drop_port.py
 	rm -rf build/$(1)/equiv/$(2) && mkdir -p build/$(1)/equiv/$(2)/inputs
-	cp -r build/$(1)/synth/reference.v build/$(1)/synth/reference.v.boxes build/$(1)/synth/stages \
-	  build/$(1)/$(2).v build/$(1)/equiv/$(2)/inputs/
+	cp build/$(1)/synth/reference.v build/$(1)/synth/reference.v.boxes build/$(1)/equiv/$(2)/inputs/
+	python3 tools/drop_port.py build/$(1)/$(2).v build/$(1)/equiv/$(2)/inputs/$(2).v scan_out
+	cp -r build/$(1)/synth/stages build/$(1)/equiv/$(2)/inputs/
 	{ echo "input_paths:"; \
 	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
 	  echo "  - ['inputs/$(2).v', 'inputs/reference.v.boxes']"; \
