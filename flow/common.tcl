@@ -21,6 +21,11 @@ proc read_libraries {{corner SS}} {
   foreach macro $macros {
     read_liberty $platform/lib/NLDM/$macro.lib
   }
+  if {[info exists ::partitions]} {
+    foreach partition $::partitions {
+      read_liberty build/$partition/views/$partition.$corner.lib
+    }
+  }
 }
 
 proc read_physical {} {
@@ -31,6 +36,11 @@ proc read_physical {} {
   }
   foreach macro $macros {
     read_lef $platform/lef/$macro.lef
+  }
+  if {[info exists ::partitions]} {
+    foreach partition $::partitions {
+      read_lef build/$partition/views/$partition.lef
+    }
   }
 }
 

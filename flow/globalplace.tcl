@@ -6,6 +6,7 @@ load_stage floorplan
 set_routing_layers -signal $routing_layers
 
 global_placement -timing_driven -density $placement_density
+source flow/scan_stitch.tcl
 
 check_constraints
 check_macros

@@ -18,6 +18,8 @@ set macro_channel 0
 # Flops of the two-flop synchronizers stay plain.
 set scan_exclude {*.stage1* *.stage2*}
 set scan_chain_length 600
+# Chains by clock, by the index of their scan_in and scan_out bits
+set scan_chains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}}
 
 # Pins by edge
 # The scheduler's pins are on the die's south edge, under the engine. The crossbar leaves

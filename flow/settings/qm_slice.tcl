@@ -17,6 +17,8 @@ set tap_distance 24
 # Flops of the two-flop synchronizers stay plain.
 set scan_exclude {*.stage1* *.stage2*}
 set scan_chain_length 600
+# Chains by clock, by the index of their scan_in and scan_out bits
+set scan_chains {clk {0 1 2 3 4 5 6 7}}
 
 # Macros by query: master and instance pattern, in the order in which they are placed
 set macro_groups {

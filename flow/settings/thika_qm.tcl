@@ -1,0 +1,57 @@
+# thika_qm layout settings
+
+# Partitions, read as their placed abstracts and timing views
+set partitions {qm_slice qm_egress}
+
+# Floorplan
+# The die is an L around the packet buffer's notch at the north-east corner, which takes
+# 40% of the width and 45% of the height. The four slices stand in the west column, slice 0
+# to the north, and the egress engine in the east arm against the south edge. The channels
+# hold the pin flops and the crossbar: a west one for the descriptor and XOFF flops, an east
+# one along the column for the crossbar and the buffer-address flops, and a south one for the
+# scheduler's flops and the register port.
+set notch_width 0.40
+set notch_height 0.45
+set core_margin 1.08
+set channel_west 10.8
+set channel_east 10.8
+set channel_south 10.8
+set channel_north 2.16
+set channel_between_slices 5.4
+set slice_order {u_slice0 u_slice1 u_slice2 u_slice3}
+set egress u_egress
+set partition_halo 1.08
+set tap_distance 24
+set utilization 0.50
+set macro_halo 1.08
+set macro_channel 0
+
+# Scan
+# Flops of the two-flop synchronizers stay plain.
+set scan_exclude {*.stage1* *.stage2*}
+set scan_chain_length 600
+# Chains by clock, by the index of their scan_in and scan_out bits
+set scan_chains {clk {48 49 50 51} reg_clk {52}}
+
+# Pins by edge. The buffer addresses go to the notch's two edges, the others to the outer edges.
+set pin_layers {M4 M5}
+set pins_west {ing_* xoff*}
+set pins_east {}
+set pins_north {}
+set pins_south {deq_* reg_* clk rst_n reg_clk reg_rst_n scan_en test_mode scan_in* scan_out*}
+set pins_notch {buf_*}
+# Slices 0 and 1 face the notch's west edge, slices 2 and 3 reach its south edge.
+set notch_west_slices {0 1}
+set notch_south_slices {2 3}
+# The register port sits at the south-west corner, the scheduler's pins under the engine.
+set register_port_span 60
+
+# Power grid
+set supply_pin_layer M9
+set strap_pitch 5.4
+
+# Global placement
+set placement_density 0.45
+
+# Routing
+set routing_layers M2-M7
