@@ -1,0 +1,1236 @@
+// Thika-QM top-level testbench
+module thika_qm_tb;
+  import qm_tb_pkg::*;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Pins
+  logic          clk;
+  logic          rst_n;
+  logic          reg_clk;
+  logic          reg_rst_n;
+  logic          scan_en;
+  logic          test_mode;
+  logic [52:0]   scan_in;
+  logic [52:0]   scan_out;
+  logic [3:0]    ing_valid;
+  logic [95:0]   ing_desc;
+  logic [3:0]    buf_wr_valid;
+  logic [51:0]   buf_wr_addr;
+  logic [3:0]    buf_rd_valid;
+  logic [51:0]   buf_rd_addr;
+  logic [3:0]    deq_req_valid;
+  logic [31:0]   deq_req_queue;
+  logic [3:0]    deq_req_ready;
+  logic [3:0]    deq_rsp_valid;
+  logic [95:0]   deq_rsp_desc;
+  logic [255:0]  deq_nonempty;
+  logic [255:0]  xoff;
+  logic          reg_req;
+  logic          reg_write;
+  logic [15:0]   reg_addr;
+  logic [31:0]   reg_wdata;
+  logic          reg_ack;
+  logic [31:0]   reg_rdata;
+
+  bit access_done;
+
+  // Cycles for a cell's outcome to be judged
+  localparam int EVALUATE_MARGIN = 16;
+
+  // Run settings
+  string test_name;
+  int seed;
+  real period_ns;
+  int timeout_cycles;
+  int bench_errors = 0;
+
+  thika_qm dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .ing_valid     (ing_valid),
+    .ing_desc      (ing_desc),
+    .buf_wr_valid  (buf_wr_valid),
+    .buf_wr_addr   (buf_wr_addr),
+    .buf_rd_valid  (buf_rd_valid),
+    .buf_rd_addr   (buf_rd_addr),
+    .deq_req_valid (deq_req_valid),
+    .deq_req_queue (deq_req_queue),
+    .deq_req_ready (deq_req_ready),
+    .deq_rsp_valid (deq_rsp_valid),
+    .deq_rsp_desc  (deq_rsp_desc),
+    .deq_nonempty  (deq_nonempty),
+    .xoff          (xoff),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata)
+  );
+
+  qm_tb_scoreboard u_scoreboard (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ing_valid     (ing_valid),
+    .ing_desc      (ing_desc),
+    .buf_wr_valid  (buf_wr_valid),
+    .buf_wr_addr   (buf_wr_addr),
+    .buf_rd_valid  (buf_rd_valid),
+    .buf_rd_addr   (buf_rd_addr),
+    .deq_req_valid (deq_req_valid),
+    .deq_req_queue (deq_req_queue),
+    .deq_req_ready (deq_req_ready),
+    .deq_rsp_valid (deq_rsp_valid),
+    .deq_rsp_desc  (deq_rsp_desc),
+    .deq_nonempty  (deq_nonempty),
+    .xoff          (xoff)
+  );
+
+  qm_tb_register_host u_host (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  qm_tb_scheduler u_scheduler (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .deq_req_valid (deq_req_valid),
+    .deq_req_queue (deq_req_queue),
+    .deq_req_ready (deq_req_ready),
+    .linked_known  (u_scoreboard.linked_known),
+    .accepted      (u_scoreboard.accepted),
+    .answered      (u_scoreboard.answered)
+  );
+
+  qm_tb_ingress u_ingress (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .xoff      (xoff),
+    .ing_valid (ing_valid),
+    .ing_desc  (ing_desc)
+  );
+
+  // Clocks. reg_clk starts at an odd phase to the core clock.
+  initial begin
+    realtime high_time;
+    realtime low_time;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    high_time = $floor(period_ns * 500.0) / 1000.0;
+    low_time = period_ns - high_time;
+    clk = 0;
+    forever begin
+      #(low_time) clk = 1;
+      #(high_time) clk = 0;
+    end
+  end
+
+  initial begin
+    reg_clk = 0;
+    #3.217;
+    forever begin
+      reg_clk = 1;
+      #5.0;
+      reg_clk = 0;
+      #5.0;
+    end
+  end
+
+  // Answers and writes as the case runner and directed tests see them
+  logic [3:0] write_history[64];
+  int edge_count = 0;
+  bit record_answers = 0;
+  logic [23:0] recorded[QUEUES][$];
+
+  always @(posedge clk) begin
+    edge_count = edge_count + 1;
+    write_history[edge_count % 64] = buf_wr_valid;
+    if (record_answers)
+      for (int l = 0; l < LANES; l++)
+        if (deq_rsp_valid[l] === 1'b1) recorded[deq_rsp_desc[24*l+16 +: 8]].push_back(deq_rsp_desc[24*l +: 24]);
+  end
+
+  // Watchdog
+  initial begin
+    if (!$value$plusargs("timeout_cycles=%d", timeout_cycles)) timeout_cycles = 400000;
+    wait (u_scoreboard.cycle >= timeout_cycles);
+    $display("ERROR watchdog: test %s still running after %0d cycles", test_name, timeout_cycles);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // A run stops at its first errors, which are the ones worth reading
+  always @(negedge clk) begin
+    if (total_errors() >= 30) begin
+      $display("ERROR too many errors, stopping test %s", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  function automatic void fail(string message);
+    bench_errors++;
+    $display("ERROR cycle %0d: %s", u_scoreboard.cycle, message);
+  endfunction
+
+  function automatic int total_errors();
+    return bench_errors + u_scoreboard.errors + u_host.errors;
+  endfunction
+
+  // Time keeping: tests run at the falling edge, inside the cycle they drive
+  function automatic int now();
+    return u_scoreboard.cycle + 1;
+  endfunction
+
+  task automatic step(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic step_to(int target);
+    while (now() < target) @(negedge clk);
+  endtask
+
+  // Registers
+  function automatic bit is_setting(logic [15:0] address);
+    if (address[15:12] < SLICES) return address[11:0] <= REG_SHARED_RESERVE;
+    return address[15:12] == PART_TOP && address[11:0] == REG_POOL_SIZE;
+  endfunction
+
+  task automatic write_register(logic [15:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    bit completed;
+    bit setting;
+    setting = is_setting(address);
+    if (setting) u_scoreboard.config_busy = 1;
+    u_host.access(1, address, data, ignored, completed);
+    if (completed) u_scoreboard.note_register_write(address, data);
+    if (setting) begin
+      step(8);
+      u_scoreboard.config_busy = 0;
+    end
+  endtask
+
+  task automatic read_register(logic [15:0] address, output logic [31:0] data);
+    bit completed;
+    u_host.access(0, address, '0, data, completed);
+    if (!completed) fail($sformatf("read of %h did not complete", address));
+  endtask
+
+  task automatic expect_register(logic [15:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected) fail($sformatf("%s at %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  // Reset of both domains at the start
+  task automatic power_on();
+    rst_n = 0;
+    reg_rst_n = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    step(20);
+    rst_n = 1;
+    #2.3 reg_rst_n = 1;
+    step(FIRST_ACCEPTING_CYCLE + 2);
+  endtask
+
+  task automatic core_reset(int low_cycles);
+    @(negedge clk);
+    rst_n = 0;
+    step(low_cycles);
+    rst_n = 1;
+  endtask
+
+  task automatic wait_accepting();
+    while (now() < u_scoreboard.accept_cycle) @(negedge clk);
+  endtask
+
+  // Traffic set-up
+  task automatic quiet_traffic();
+    u_ingress.random_enable = 0;
+    u_ingress.stop_packets = 0;
+    u_ingress.mac_enable = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      u_ingress.load_percent[s] = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        u_ingress.port_enable[s][p] = 0;
+        u_ingress.precedence[s][p] = 0;
+      end
+    end
+  endtask
+
+  task automatic stop_traffic();
+    int waited;
+    u_ingress.stop_packets = 1;
+    waited = 0;
+    while (!u_ingress.all_packets_closed() && waited < 20000) begin
+      step(1);
+      waited++;
+    end
+    if (!u_ingress.all_packets_closed()) fail("traffic sources did not close their packets");
+    u_ingress.random_enable = 0;
+    u_ingress.stop_packets = 0;
+    step(WRITE_DELAY + 2);
+  endtask
+
+  task automatic drain(int limit_cycles);
+    int waited;
+    u_scheduler.allow_all();
+    u_scheduler.max_outstanding = MAX_PENDING;
+    u_scheduler.lane_mask = 4'hF;
+    u_scheduler.lane_percent = 100;
+    u_scheduler.auto_enable = 1;
+    waited = 0;
+    step(WRITE_DELAY + 2);
+    while ((u_scoreboard.live_cells != 0 || !u_scheduler.idle() || !outstanding_zero()) && waited < limit_cycles) begin
+      step(1);
+      waited++;
+    end
+    if (u_scoreboard.live_cells != 0)
+      fail($sformatf("%0d cells still linked after a drain of %0d cycles", u_scoreboard.live_cells, limit_cycles));
+    step(40);
+  endtask
+
+  function automatic bit outstanding_zero();
+    for (int q = 0; q < QUEUES; q++) if (u_scoreboard.accepted[q] != u_scoreboard.answered[q]) return 0;
+    return 1;
+  endfunction
+
+  // Checks at the end of every run
+  task automatic end_checks();
+    logic [31:0] data;
+    int reads;
+    for (int s = 0; s < SLICES; s++) begin
+      expect_register(slice_address(s, REG_FREE_POINTERS), POINTERS, $sformatf("slice %0d FREE_POINTERS", s));
+      expect_register(slice_address(s, REG_XOFF_STATE), 0, $sformatf("slice %0d XOFF_STATE low word", s));
+      expect_register(slice_address(s, REG_XOFF_STATE + 1), 0, $sformatf("slice %0d XOFF_STATE high word", s));
+      expect_register(slice_address(s, REG_HEADROOM_OCCUPIED), 0, $sformatf("slice %0d HEADROOM_OCCUPIED low word", s));
+      expect_register(slice_address(s, REG_HEADROOM_OCCUPIED + 1), 0, $sformatf("slice %0d HEADROOM_OCCUPIED high word", s));
+      expect_register(slice_address(s, REG_DROP_CELLS), u_scoreboard.expected_drops[s], $sformatf("slice %0d DROP_CELLS", s));
+      expect_register(slice_address(s, REG_TRUNCATED), u_scoreboard.expected_truncated[s], $sformatf("slice %0d TRUNCATED", s));
+    end
+    expect_register(top_address(REG_POOL_USED), 0, "POOL_USED");
+    expect_register(top_address(REG_POOL_FREE), pool_free(u_scoreboard.cfg_pool_size, 0), "POOL_FREE");
+    reads = 0;
+    for (int q = 0; q < QUEUES && reads < 24; q++) begin
+      if (u_scoreboard.accepted[q] == 0) continue;
+      expect_register(egress_address(REG_QUEUE_STATE + q), 0, $sformatf("QUEUE_STATE[%0d]", q));
+      reads++;
+    end
+    u_scoreboard.check_drained();
+  endtask
+
+  task automatic finish_run();
+    int errors;
+    $display("run %s: %0d cycles, outcomes checked exactly %0d, XOFF sets %0d, XON clears %0d, register accesses %0d",
+             test_name, u_scoreboard.cycle, u_scoreboard.checked_outcomes, u_scoreboard.checked_xoff_sets,
+             u_scoreboard.checked_xon_clears, u_host.accesses);
+    if (u_scoreboard.xoff_rises > 0) $display("FIGURE xoff_latency_cycles %0d", u_scoreboard.xoff_latency_max);
+    $display("FIGURE cycles %0d", u_scoreboard.cycle);
+    errors = total_errors();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Directed cells
+  task automatic send_now(int slice, logic [23:0] desc);
+    u_ingress.send(slice, desc);
+  endtask
+
+  task automatic send_packet(int slice, int port, int egress_port, int priority_, int bytes, int precedence_,
+                             int gap);
+    int cells;
+    cells = packet_cells(bytes);
+    for (int i = 0; i < cells; i++) begin
+      u_ingress.send(slice, ingress_descriptor(egress_port, priority_, port, i == 0, i == cells - 1,
+                                               cell_bytes(bytes, i), precedence_));
+      if (gap > 0) u_ingress.hold(slice, gap);
+    end
+  endtask
+
+  task automatic wait_sent();
+    while (!u_ingress.directed_empty()) step(1);
+    step(EVALUATE_MARGIN);
+  endtask
+
+  task automatic wait_xoff(int bit_index, bit level, int limit_cycles, string what);
+    int waited;
+    waited = 0;
+    while (xoff[bit_index] !== level && waited < limit_cycles) begin
+      step(1);
+      waited++;
+    end
+    if (xoff[bit_index] !== level) fail($sformatf("%s: xoff[%0d] not %0d after %0d cycles", what, bit_index, level, limit_cycles));
+  endtask
+
+  task automatic check_pool_used(string what);
+    logic [31:0] data;
+    int low;
+    int high;
+    low = u_scoreboard.pool_live_exact;
+    high = u_scoreboard.pool_live_exact + u_scoreboard.pool_live_maybe;
+    read_register(top_address(REG_POOL_USED), data);
+    if (int'(data) < low || int'(data) > high)
+      fail($sformatf("%s: POOL_USED reads %0d, expected %0d to %0d", what, data, low, high));
+  endtask
+
+  // Workload: every slice loaded, many queues, all four lanes requesting
+  task automatic test_workload();
+    int start_cycle;
+    int window;
+    int writes_start[SLICES];
+    int reads_start[SLICES];
+    int busy_start[SLICES];
+    real rate;
+    real lowest;
+    real busy_fraction;
+    u_scoreboard.drops_allowed = 0;
+    u_scoreboard.lossless_failures_allowed = 0;
+    if (!$value$plusargs("window=%d", window)) window = 12000;
+    for (int s = 0; s < SLICES; s++) begin
+      u_ingress.load_percent[s] = 93;
+      for (int p = 0; p < PORTS; p++) u_ingress.configure_port(s, p, 8'hFF, 32'hFFFF_FFFF, 128, 1518, 0);
+    end
+    u_ingress.mac_enable = 1;
+    u_ingress.random_enable = 1;
+    u_scheduler.auto_enable = 1;
+    step(2000);
+    start_cycle = now();
+    for (int s = 0; s < SLICES; s++) begin
+      writes_start[s] = u_scoreboard.writes_count[s];
+      reads_start[s] = u_scoreboard.reads_count[s];
+      busy_start[s] = u_ingress.busy_cycles[s];
+    end
+    step(window);
+    lowest = 1.0e9;
+    for (int s = 0; s < SLICES; s++) begin
+      busy_fraction = real'(u_ingress.busy_cycles[s] - busy_start[s]) / real'(window);
+      if (busy_fraction < 0.85)
+        fail($sformatf("slice %0d had descriptors in %.3f of the window, below 0.85", s, busy_fraction));
+      rate = real'(u_scoreboard.writes_count[s] - writes_start[s]) * 1000.0 / (real'(window) * period_ns);
+      $display("slice %0d: descriptors in %.3f of cycles, admitted %.1f Mcells/s", s, busy_fraction, rate);
+      if (rate < lowest) lowest = rate;
+      rate = real'(u_scoreboard.reads_count[s] - reads_start[s]) * 1000.0 / (real'(window) * period_ns);
+      $display("slice %0d: released %.1f Mcells/s", s, rate);
+      if (rate < lowest) lowest = rate;
+    end
+    $display("FIGURE slice_mcells_per_s %0d", int'($floor(lowest)));
+    stop_traffic();
+    drain(30000);
+    end_checks();
+  endtask
+
+  // Reference-model cases
+  typedef struct {
+    string kind;
+    int gap;
+    int slice;
+    logic [23:0] desc;
+    logic [15:0] address;
+    logic [31:0] data;
+  } command_t;
+
+  command_t commands[$];
+  int outcome_slice[int];
+  bit outcome_admit[int];
+  int xoff_checks_n[$];
+  int xoff_checks_slice[$];
+  int xoff_checks_pp[$];
+  bit xoff_checks_level[$];
+  logic [23:0] expected_answers[QUEUES][$];
+
+  function automatic bit read_case(string name);
+    int file;
+    string line;
+    string word;
+    string text;
+    command_t command;
+    int n;
+    int slice;
+    int pp;
+    int level;
+    int queue;
+    logic [23:0] desc;
+    commands.delete();
+    outcome_slice.delete();
+    outcome_admit.delete();
+    xoff_checks_n.delete();
+    xoff_checks_slice.delete();
+    xoff_checks_pp.delete();
+    xoff_checks_level.delete();
+    for (int q = 0; q < QUEUES; q++) expected_answers[q].delete();
+    file = $fopen({name, ".stim"}, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s.stim", name));
+      return 0;
+    end
+    while ($fgets(line, file) > 0) begin
+      if (line.len() == 0 || line[0] == "#" || line[0] == "\n") continue;
+      command.kind = "";
+      command.gap = 0;
+      command.slice = 0;
+      command.desc = '0;
+      command.address = '0;
+      command.data = '0;
+      case (line[0])
+        "W", "R": begin
+          if ($sscanf(line, "%s %h %h", word, command.address, command.data) != 3) fail({"bad line: ", line});
+          command.kind = word;
+        end
+        "A": begin
+          if ($sscanf(line, "%s %d %d %h", word, command.gap, command.slice, command.desc) != 4) fail({"bad line: ", line});
+          command.kind = "A";
+        end
+        "D": command.kind = "D";
+        default: fail({"unknown command: ", line});
+      endcase
+      commands.push_back(command);
+    end
+    $fclose(file);
+    file = $fopen({name, ".expect"}, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s.expect", name));
+      return 0;
+    end
+    while ($fgets(line, file) > 0) begin
+      if (line.len() == 0 || line[0] == "#" || line[0] == "\n") continue;
+      case (line[0])
+        "O": begin
+          if ($sscanf(line, "%s %d %d %s", word, n, slice, text) != 4) fail({"bad line: ", line});
+          outcome_slice[n] = slice;
+          outcome_admit[n] = (text == "admit");
+        end
+        "X": begin
+          if ($sscanf(line, "%s %d %d %d %d", word, n, slice, pp, level) != 5) fail({"bad line: ", line});
+          xoff_checks_n.push_back(n);
+          xoff_checks_slice.push_back(slice);
+          xoff_checks_pp.push_back(pp);
+          xoff_checks_level.push_back(level[0]);
+        end
+        "Q": begin
+          if ($sscanf(line, "%s %h %h", word, queue, desc) != 3) fail({"bad line: ", line});
+          expected_answers[queue].push_back(desc);
+        end
+        default: fail({"unknown expectation: ", line});
+      endcase
+    end
+    $fclose(file);
+    return 1;
+  endfunction
+
+  task automatic run_case(string name);
+    int arrival_cycle[int];
+    int arrivals;
+    int checked;
+    int mismatches;
+    logic [31:0] data;
+    if (!read_case(name)) return;
+    $display("case %s: %0d commands", name, commands.size());
+    arrivals = 0;
+    checked = 0;
+    mismatches = 0;
+    for (int q = 0; q < QUEUES; q++) recorded[q].delete();
+    foreach (commands[i]) begin
+      if (commands[i].kind != "A" && checked < arrivals) begin
+        step(10);
+        check_case_arrivals(name, arrival_cycle, arrivals, checked, mismatches);
+      end
+      case (commands[i].kind)
+        "W": write_register(commands[i].address, commands[i].data);
+        "R": begin
+          read_register(commands[i].address, data);
+          if (data !== commands[i].data) begin
+            fail($sformatf("case %s: register %h reads %h, the model expects %h", name, commands[i].address,
+                           data, commands[i].data));
+            mismatches++;
+          end
+        end
+        "A": begin
+          step(commands[i].gap + 1);
+          arrival_cycle[arrivals] = now();
+          send_now(commands[i].slice, commands[i].desc);
+          arrivals++;
+          step(1);
+          check_case_arrivals(name, arrival_cycle, arrivals, checked, mismatches);
+        end
+        "D": begin
+          step(12);
+          check_case_arrivals(name, arrival_cycle, arrivals, checked, mismatches);
+          record_answers = 1;
+          drain(20000);
+          record_answers = 0;
+        end
+        default: ;
+      endcase
+    end
+    step(12);
+    check_case_arrivals(name, arrival_cycle, arrivals, checked, mismatches);
+    for (int q = 0; q < QUEUES; q++) begin
+      if (recorded[q].size() != expected_answers[q].size()) begin
+        fail($sformatf("case %s: queue %0d answered %0d cells, the model expects %0d", name, q,
+                       recorded[q].size(), expected_answers[q].size()));
+        mismatches++;
+      end
+      for (int i = 0; i < recorded[q].size() && i < expected_answers[q].size(); i++) begin
+        if (recorded[q][i] !== expected_answers[q][i]) begin
+          fail($sformatf("case %s: queue %0d answer %0d is %h, the model expects %h", name, q, i,
+                         recorded[q][i], expected_answers[q][i]));
+          mismatches++;
+        end
+      end
+    end
+    $display("case %s: %0d arrivals, %0d mismatches against the model", name, arrivals, mismatches);
+  endtask
+
+  // Outcome and XOFF of every arrival whose write and XOFF times have passed
+  task automatic check_case_arrivals(string name, int arrival_cycle[int], int arrivals, inout int checked,
+                                     inout int mismatches);
+    while (checked < arrivals && arrival_cycle[checked] + 9 <= now() - 1) begin
+      int c;
+      bit written;
+      c = arrival_cycle[checked];
+      if (outcome_slice.exists(checked)) begin
+        written = write_history[(c + WRITE_DELAY) % 64][outcome_slice[checked]];
+        if (written !== outcome_admit[checked]) begin
+          fail($sformatf("case %s: arrival %0d (cycle %0d) %s on slice %0d, the model expects %s", name, checked, c,
+                         written ? "written" : "not written", outcome_slice[checked],
+                         outcome_admit[checked] ? "admit" : "none"));
+          mismatches++;
+        end
+      end
+      foreach (xoff_checks_n[i]) begin
+        if (xoff_checks_n[i] != checked) continue;
+        if (u_scoreboard.history_bit(xoff_checks_slice[i] * PORT_PRIORITIES + xoff_checks_pp[i], c + 8)
+            !== xoff_checks_level[i]) begin
+          fail($sformatf("case %s: arrival %0d (cycle %0d): xoff of slice %0d port-priority %0d is not %0d 8 cycles later",
+                         name, checked, c, xoff_checks_slice[i], xoff_checks_pp[i], xoff_checks_level[i]));
+          mismatches++;
+        end
+      end
+      checked++;
+    end
+  endtask
+
+  task automatic test_model();
+    string list;
+    string name;
+    int start;
+    bit first;
+    if (!$value$plusargs("case=%s", list)) begin
+      fail("no +case= list given");
+      return;
+    end
+    first = 1;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        name = list.substr(start, i - 1);
+        start = i + 1;
+        if (!first) begin
+          end_checks();
+          core_reset(4);
+          wait_accepting();
+          step(2);
+        end
+        first = 0;
+        run_case(name);
+      end
+    end
+    step(40);
+    end_checks();
+  endtask
+
+  // R2: pool pressure from lossy load, one congested lossless port-priority
+  task automatic test_pool_pressure();
+    int lossless_bit;
+    int lossless_queue;
+    u_scoreboard.lossless_failures_allowed = 0;
+
+    // Lossy priority 0 at alpha 0 on slices 1 to 3, lossless priority 3 at alpha 2 with XOFF 200
+    for (int s = 1; s < SLICES; s++) write_register(slice_address(s, REG_ALPHA + 0), 0);
+    write_register(slice_address(0, REG_ALPHA + 3), 2);
+    write_register(slice_address(0, REG_XOFF + 3), 200);
+
+    // Lossy load fills the pool and keeps offering cells
+    for (int s = 1; s < SLICES; s++) begin
+      u_ingress.load_percent[s] = 60;
+      u_ingress.configure_port(s, 0, 8'h01, 32'h0000_0001 << (4 + s), 256, 1024, 0);
+    end
+    u_ingress.random_enable = 1;
+    step(2500);
+    check_pool_used("lossy fill");
+
+    // Congested lossless port-priority on slice 0 with a MAC pause round trip of 40 cycles
+    lossless_bit = 0 * PORT_PRIORITIES + 0 * PRIORITIES + 3;
+    lossless_queue = 2 * PRIORITIES + 3;
+    u_ingress.mac_enable = 1;
+    u_ingress.round_trip = 40;
+    u_ingress.load_percent[0] = 100;
+    u_ingress.configure_port(0, 0, 8'h08, 32'h0000_0004, 256, 1024, 0);
+    wait_xoff(lossless_bit, 1, 3000, "congested lossless port-priority");
+    step(600);
+    if (u_scoreboard.lossless_failures != 0) fail("lossless cells lost under pool pressure");
+    check_pool_used("pool pressure");
+
+    // Drain the lossless queue, then the rest
+    u_ingress.stop_packets = 1;
+    step(200);
+    u_scheduler.allow_only(lossless_queue, 1);
+    u_scheduler.auto_enable = 1;
+    wait_xoff(lossless_bit, 0, 6000, "draining lossless port-priority");
+    stop_traffic();
+    drain(30000);
+    end_checks();
+  endtask
+
+  // R3: incast into one egress port from four ports of slice 0
+  task automatic test_incast();
+    int queue;
+    u_scoreboard.lossless_failures_allowed = 0;
+    write_register(slice_address(0, REG_ALPHA + 3), 1);
+    queue = 5 * PRIORITIES + 3;
+    for (int p = 0; p < 4; p++) u_ingress.configure_port(0, p, 8'h08, 32'h0000_0020, 128, 4000, 3);
+    for (int p = 4; p < PORTS; p++) u_ingress.configure_port(0, p, 8'h03, 32'h00FF_0000, 128, 1518, 3);
+    u_ingress.load_percent[0] = 100;
+    u_ingress.mac_enable = 1;
+    u_ingress.round_trip = 40;
+    u_ingress.random_enable = 1;
+
+    // The congested port drains at a tenth of its rate
+    u_scheduler.auto_enable = 1;
+    u_scheduler.lane_percent = 10;
+    step(6000);
+    check_pool_used("incast");
+    if (u_scoreboard.lossless_failures != 0) fail("lossless cells lost in the incast");
+    u_scheduler.lane_percent = 100;
+    stop_traffic();
+    drain(40000);
+
+    // Counters back at zero: XOFF rises exactly at the threshold again
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < RESET_GUARANTEED + RESET_XOFF; i++)
+        send_packet(0, p, 5, 3, 200, 0, 2);
+    end
+    u_scheduler.auto_enable = 0;
+    wait_sent();
+    for (int p = 0; p < 4; p++) begin
+      if (xoff[p * PRIORITIES + 3] !== 1'b1)
+        fail($sformatf("port %0d priority 3 not in XOFF after %0d cells from empty", p, RESET_GUARANTEED + RESET_XOFF));
+    end
+    drain(20000);
+    end_checks();
+  endtask
+
+  // R4 and R16: pointer exhaustion with every port mid-packet
+  task automatic test_pointer_exhaustion();
+    write_register(slice_address(0, REG_GUARANTEED + 0), 16'hFFFF);
+    write_register(slice_address(0, REG_SHARED_RESERVE), 0);
+    for (int p = 0; p < PORTS; p++) u_ingress.configure_port(0, p, 8'h01, 32'h0000_00FF << (8 * (p % 2)), 2048, 9000, 0);
+    u_ingress.load_percent[0] = 100;
+    u_ingress.random_enable = 1;
+    step(2400);
+    if (u_scoreboard.expected_truncated[0] == 0) fail("no packet was truncated at pointer exhaustion");
+
+    // Near empty: pushes and pops in the same cycles
+    u_scheduler.auto_enable = 1;
+    u_scheduler.lane_percent = 30;
+    step(4000);
+    u_scheduler.lane_percent = 100;
+    stop_traffic();
+    drain(40000);
+    write_register(slice_address(0, REG_GUARANTEED + 0), RESET_GUARANTEED);
+    write_register(slice_address(0, REG_SHARED_RESERVE), RESET_SHARED_RESERVE);
+    end_checks();
+  endtask
+
+  // R7: XON while seven ports keep a descriptor in every cycle
+  task automatic test_xon_starvation();
+    int lossless_bit;
+    int lossless_queue;
+    int rounds;
+    int cycles;
+    int xon_count;
+    if (!$value$plusargs("cycles=%d", cycles)) cycles = 100000;
+    u_scoreboard.lossless_failures_allowed = 0;
+    lossless_bit = 3;
+    lossless_queue = 9 * PRIORITIES + 3;
+    for (int p = 1; p < PORTS; p++) u_ingress.configure_port(0, p, 8'h01, 32'h00FF_0000, 64, 64, 6);
+    u_ingress.configure_port(0, 0, 8'h08, 32'h0000_0200, 256, 1024, 0);
+    u_ingress.load_percent[0] = 100;
+    u_ingress.mac_enable = 1;
+    u_ingress.round_trip = 30;
+    u_ingress.random_enable = 1;
+    u_scheduler.auto_enable = 1;
+    xon_count = 0;
+    rounds = 0;
+    while (u_scoreboard.cycle < cycles) begin
+      // Congest the lossless queue until XOFF, then drain it under full load
+      for (int q = 0; q < QUEUES; q++) u_scheduler.queue_allowed[q] = (q != lossless_queue);
+      wait_xoff(lossless_bit, 1, 4000, "lossless port-priority congesting");
+      step(200);
+      u_scheduler.queue_allowed[lossless_queue] = 1;
+      wait_xoff(lossless_bit, 0, 6000, "lossless port-priority draining under back-to-back descriptors");
+      if (xoff[lossless_bit] === 1'b0) xon_count++;
+      rounds++;
+      if (u_ingress.busy_cycles[0] < u_scoreboard.cycle - 3000)
+        fail("slice 0 did not keep a descriptor in every cycle");
+      if (total_errors() > 0) break;
+    end
+    $display("XOFF and XON rounds %0d, XON seen %0d", rounds, xon_count);
+    u_scheduler.allow_all();
+    stop_traffic();
+    drain(30000);
+    end_checks();
+  endtask
+
+  // R6 and R13: requests racing on one queue, and one queue's release interval
+  task automatic test_dequeue_lanes();
+    int queue_a;
+    int queue_b;
+    int queue_c;
+    int queue_d;
+    int last;
+    int answers;
+    int longest;
+    queue_a = 20 * PRIORITIES + 1;
+    queue_b = 21 * PRIORITIES + 1;
+    queue_c = 22 * PRIORITIES + 1;
+    queue_d = 23 * PRIORITIES + 2;
+
+    // Four lanes on one queue in one cycle, with six cells in it
+    for (int i = 0; i < 6; i++) send_packet(i % SLICES, 0, 20, 1, 200, 0, 0);
+    wait_sent();
+    for (int l = 0; l < LANES; l++) u_scheduler.request(l, queue_a);
+    step(60);
+    if (u_scoreboard.answered[queue_a] != 4) fail($sformatf("queue %0d answered %0d of 4 same-cycle requests", queue_a, u_scoreboard.answered[queue_a]));
+    u_scheduler.request(2, queue_a);
+    u_scheduler.request(3, queue_a);
+    step(60);
+    if (u_scoreboard.answered[queue_a] != 6) fail($sformatf("queue %0d answered %0d of 6 requests", queue_a, u_scoreboard.answered[queue_a]));
+
+    // Back-to-back requests to a one-cell queue, and a request behind them
+    send_packet(1, 1, 21, 1, 100, 0, 0);
+    send_packet(1, 2, 22, 1, 100, 0, 0);
+    wait_sent();
+    for (int i = 0; i < 8; i++) u_scheduler.request(0, queue_b);
+    u_scheduler.request(0, queue_c);
+    step(80);
+    if (u_scoreboard.answered[queue_b] != 1) fail($sformatf("one-cell queue %0d answered %0d times", queue_b, u_scoreboard.answered[queue_b]));
+    if (u_scoreboard.answered[queue_c] != 0) fail("a request behind a blocked request was answered");
+    if (u_scoreboard.accepted[queue_b] > MAX_PENDING + 3) fail($sformatf("queue %0d took %0d requests with one cell", queue_b, u_scoreboard.accepted[queue_b]));
+    for (int i = 0; i < 7; i++) begin
+      send_packet(2, 3, 21, 1, 100, 0, 0);
+      step(30);
+    end
+    step(80);
+    if (u_scoreboard.answered[queue_b] != 8) fail($sformatf("queue %0d answered %0d of 8 requests", queue_b, u_scoreboard.answered[queue_b]));
+    if (u_scoreboard.answered[queue_c] != 1) fail("the request behind the blocked ones was not answered");
+
+    // A request on an empty queue waits for its cell
+    u_scheduler.request(3, queue_d);
+    step(40);
+    if (u_scoreboard.answered[queue_d] != 0) fail("a request on an empty queue was answered");
+    send_packet(3, 4, 23, 2, 100, 0, 0);
+    step(60);
+    if (u_scoreboard.answered[queue_d] != 1) fail("the waiting request was not answered when its cell came");
+
+    // R13: one queue fed by one slice, the scheduler always requesting
+    for (int i = 0; i < 120; i++) send_packet(1, i % PORTS, 24, 0, 256, 0, 0);
+    wait_sent();
+    u_scheduler.allow_only(24 * PRIORITIES, 1);
+    u_scheduler.auto_enable = 1;
+    answers = u_scoreboard.answered[24 * PRIORITIES];
+    last = -1;
+    longest = 0;
+    while (u_scoreboard.answered[24 * PRIORITIES] < 120) begin
+      step(1);
+      if (u_scoreboard.answered[24 * PRIORITIES] != answers) begin
+        if (last >= 0 && now() - last > longest) longest = now() - last;
+        last = now();
+        answers = u_scoreboard.answered[24 * PRIORITIES];
+      end
+      if (last >= 0 && now() - last > 200) break;
+    end
+    $display("longest release interval of one queue: %0d cycles", longest);
+    if (longest > RELEASE_INTERVAL) fail($sformatf("release interval of one queue %0d cycles, above %0d", longest, RELEASE_INTERVAL));
+    drain(20000);
+    end_checks();
+  endtask
+
+  // R1 and R5: a queue's head released while the next cell of its packet arrives
+  task automatic test_cut_through();
+    int latency;
+    int accept_cycle;
+    int queue;
+    int base;
+    int target;
+    int offset_low;
+    int offset_high;
+    if (!$value$plusargs("offsets=%d", offset_high)) offset_high = 12;
+    offset_low = -offset_high;
+
+    // Request to answer latency on an idle queue
+    queue = 30 * PRIORITIES + 5;
+    send_packet(0, 0, 30, 5, 100, 0, 0);
+    wait_sent();
+    base = u_scoreboard.answered[queue];
+    u_scheduler.request(0, queue);
+    accept_cycle = now();
+    while (u_scoreboard.answered[queue] == base && now() < accept_cycle + 100) step(1);
+    latency = now() - accept_cycle;
+    $display("request to answer latency %0d cycles", latency);
+
+    // Background: other ports cut through into their own queues, drained as they come
+    for (int s = 0; s < SLICES; s++)
+      for (int p = 2; p < PORTS; p++) u_ingress.configure_port(s, p, 8'h06, 32'h0FFF_0000, 128, 1200, 1);
+    for (int s = 0; s < SLICES; s++) u_ingress.load_percent[s] = 70;
+    u_ingress.random_enable = 1;
+    u_scheduler.auto_enable = 1;
+    for (int q = 0; q < QUEUES; q++) u_scheduler.queue_allowed[q] = (q >= 16 * PRIORITIES && q < 28 * PRIORITIES);
+
+    // Every slice: first cell, release request, second cell at an offset from the release
+    for (int offset = offset_low; offset <= offset_high; offset++) begin
+      for (int s = 0; s < SLICES; s++)
+        u_ingress.send(s, ingress_descriptor(s, 5, 0, 1, 0, 256, 0));
+      step(WRITE_DELAY + 10);
+      for (int s = 0; s < SLICES; s++) u_scheduler.request(s, s * PRIORITIES + 5);
+      accept_cycle = now();
+      target = accept_cycle + latency + offset;
+      step_to(target);
+      for (int s = 0; s < SLICES; s++) begin
+        u_ingress.send(s, ingress_descriptor(s, 5, 0, 0, 0, 256, 0));
+        u_ingress.send(s, ingress_descriptor(s, 5, 0, 0, 1, 64, 0));
+      end
+      step(WRITE_DELAY + 4);
+      for (int s = 0; s < SLICES; s++) begin
+        u_scheduler.request(s, s * PRIORITIES + 5);
+        u_scheduler.request(s, s * PRIORITIES + 5);
+      end
+      step(60);
+      for (int s = 0; s < SLICES; s++)
+        if (u_scoreboard.answered[s * PRIORITIES + 5] != u_scoreboard.accepted[s * PRIORITIES + 5])
+          fail($sformatf("offset %0d: queue %0d stalled with %0d of %0d requests answered", offset, s * PRIORITIES + 5,
+                         u_scoreboard.answered[s * PRIORITIES + 5], u_scoreboard.accepted[s * PRIORITIES + 5]));
+    end
+    stop_traffic();
+    drain(20000);
+    end_checks();
+  endtask
+
+  // R15 and drop precedence: precedence 3 never takes a shared cell
+  task automatic test_drop_precedence();
+    logic [31:0] data;
+    write_register(slice_address(2, REG_ALPHA + 1), 4);
+    write_register(slice_address(2, REG_ALPHA + 3), 4);
+
+    // Precedence 2, 3 and 0 on lossy priority 1, single-cell packets, settled
+    for (int i = 0; i < 40; i++) send_packet(2, 0, 7, 1, 256, 2, 20);
+    for (int i = 0; i < 20; i++) send_packet(2, 1, 7, 1, 256, 3, 20);
+    wait_sent();
+    check_pool_used("precedence 2 and 3");
+    expect_register(top_address(REG_POOL_USED), (pool_free(RESET_POOL_SIZE, 0) >> 4) >> 2, "POOL_USED after precedence 2 and 3");
+
+    // Precedence 3 is ignored on a lossless priority
+    for (int i = 0; i < 10; i++) send_packet(2, 2, 7, 3, 256, 3, 20);
+    wait_sent();
+    check_pool_used("precedence 3 on a lossless priority");
+
+    // Multi-cell packets at precedence 3 end truncated once the guarantee is used
+    for (int i = 0; i < 3; i++) send_packet(2, 3, 8, 1, 1280, 3, 20);
+    wait_sent();
+    if (u_scoreboard.expected_truncated[2] == 0) fail("no truncation at precedence 3");
+    check_pool_used("precedence 3 truncation");
+    drain(20000);
+    end_checks();
+  endtask
+
+  // R8: core reset alone in mid-traffic with port-priorities in XOFF
+  task automatic test_core_reset();
+    logic [31:0] data;
+    bit completed;
+    int rise;
+    int paused;
+    u_scoreboard.lossless_failures_allowed = 0;
+    write_register(slice_address(0, REG_GUARANTEED + 0), 9);
+
+    // Congest two lossless port-priorities per slice while other ports run
+    for (int s = 0; s < SLICES; s++) begin
+      u_ingress.configure_port(s, 0, 8'h08, 32'h0000_0800, 256, 1024, 0);
+      u_ingress.configure_port(s, 1, 8'h10, 32'h0000_1000, 256, 1024, 0);
+      for (int p = 2; p < PORTS; p++) u_ingress.configure_port(s, p, 8'h07, 32'h00FF_0000, 128, 1518, 1);
+      u_ingress.load_percent[s] = 90;
+    end
+    u_ingress.mac_enable = 1;
+    u_ingress.round_trip = 30;
+    u_ingress.random_enable = 1;
+    u_scheduler.auto_enable = 1;
+    for (int q = 0; q < QUEUES; q++) u_scheduler.queue_allowed[q] = (q >= 16 * PRIORITIES);
+    for (int s = 0; s < SLICES; s++) wait_xoff(s * PORT_PRIORITIES + 3, 1, 4000, "lossless port-priority before the reset");
+    paused = 0;
+    for (int b = 0; b < 256; b++) paused += xoff[b];
+    $display("%0d port-priorities in XOFF before the core reset", paused);
+
+    // Reset in mid-traffic, with a register read raised while the core is in reset
+    @(negedge clk);
+    rst_n = 0;
+    access_done = 0;
+    fork
+      begin
+        u_host.access(0, slice_address(0, REG_GUARANTEED + 0), '0, data, completed);
+        access_done = 1;
+        if (!completed || data !== RESET_GUARANTEED)
+          fail($sformatf("register read raised during the core reset returned %h", data));
+        if (u_scoreboard.in_reset) fail("register read acknowledged while the core is in reset");
+      end
+    join_none
+    step(6);
+    u_ingress.random_enable = 0;
+    u_ingress.flush();
+    u_scheduler.auto_enable = 0;
+    u_scheduler.allow_all();
+    step(200);
+    rst_n = 1;
+    step(1);
+
+    // Descriptors in cycle 79 are ignored, in cycle 80 taken; requests in cycle 80 accepted
+    rise = u_scoreboard.reset_rise_cycle;
+    step_to(rise + FIRST_ACCEPTING_CYCLE - 1);
+    for (int s = 0; s < SLICES; s++) u_ingress.send(s, ingress_descriptor(12 + s, 2, 7, 1, 1, 100, 0));
+    step(1);
+    for (int s = 0; s < SLICES; s++) u_ingress.send(s, ingress_descriptor(12 + s, 2, 6, 1, 1, 100, 0));
+    for (int l = 0; l < LANES; l++) u_scheduler.request(l, (12 + l) * PRIORITIES + 2);
+    step(1);
+    step(30);
+    for (int l = 0; l < LANES; l++)
+      if (u_scoreboard.answered[(12 + l) * PRIORITIES + 2] != 1)
+        fail($sformatf("request of the first accepting cycle on lane %0d not answered", l));
+    wait (access_done);
+
+    // Counters start from zero: XOFF exactly at the threshold, not before
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < RESET_GUARANTEED + RESET_XOFF; i++) send_packet(s, 0, 11, 3, 256, 0, 1);
+    wait_sent();
+    for (int s = 0; s < SLICES; s++)
+      if (xoff[s * PORT_PRIORITIES + 3] !== 1'b1) fail($sformatf("slice %0d port-priority 3 not in XOFF at the threshold after reset", s));
+    drain(20000);
+
+    // Traffic again after the reset
+    u_ingress.random_enable = 1;
+    u_scheduler.auto_enable = 1;
+    step(3000);
+    stop_traffic();
+    drain(30000);
+    end_checks();
+  endtask
+
+  // Register-port reset alone in mid-traffic
+  task automatic test_register_reset();
+    logic [31:0] data;
+    bit completed;
+    int writes_before;
+    u_scoreboard.drops_allowed = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int p = 0; p < PORTS; p++) u_ingress.configure_port(s, p, 8'h7F, 32'hFFFF_FFFF, 128, 1518, 0);
+      u_ingress.load_percent[s] = 80;
+    end
+    u_ingress.random_enable = 1;
+    u_scheduler.auto_enable = 1;
+    step(1000);
+
+    // A write to an unused priority's setting, cut by reg_rst_n before its acknowledge
+    writes_before = u_scoreboard.writes_count[0];
+    access_done = 0;
+    fork
+      begin
+        u_host.access(1, slice_address(3, REG_GUARANTEED + 7), 32'd11, data, completed);
+        access_done = 1;
+      end
+    join_none
+    @(posedge reg_req);
+    @(negedge reg_clk);
+    reg_rst_n = 0;
+    repeat (8) @(negedge reg_clk);
+    if (reg_ack !== 1'b0) fail("reg_ack high while reg_rst_n is low");
+    wait (access_done);
+    if (completed) fail("the access cut by reg_rst_n completed");
+    reg_rst_n = 1;
+
+    // A request raised in the first reg_clk cycle after the reset
+    u_host.access(0, slice_address(1, REG_LOSSLESS), '0, data, completed);
+    if (!completed || data !== RESET_LOSSLESS) fail($sformatf("first access after reg_rst_n read %h", data));
+    read_register(slice_address(3, REG_GUARANTEED + 7), data);
+    if (data !== 11 && data !== RESET_GUARANTEED) fail($sformatf("setting written across reg_rst_n reads %h", data));
+    write_register(slice_address(3, REG_GUARANTEED + 7), RESET_GUARANTEED);
+    if (u_scoreboard.writes_count[0] == writes_before) fail("traffic stopped during the register-port reset");
+    step(1000);
+    stop_traffic();
+    drain(30000);
+    end_checks();
+  endtask
+
+  // Register map: reset values, masks, read-only words, spare and unlisted words, counters
+  task automatic test_register_map();
+    logic [31:0] data;
+    int queue;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int r = 0; r < PRIORITIES; r++) begin
+        expect_register(slice_address(s, REG_GUARANTEED + r), RESET_GUARANTEED, "GUARANTEED reset");
+        expect_register(slice_address(s, REG_ALPHA + r), RESET_ALPHA, "ALPHA reset");
+        expect_register(slice_address(s, REG_XOFF + r), RESET_XOFF, "XOFF reset");
+        expect_register(slice_address(s, REG_XON + r), RESET_XON, "XON reset");
+        expect_register(slice_address(s, REG_HEADROOM + r), RESET_HEADROOM, "HEADROOM reset");
+      end
+      expect_register(slice_address(s, REG_LOSSLESS), RESET_LOSSLESS, "LOSSLESS reset");
+      expect_register(slice_address(s, REG_SHARED_RESERVE), RESET_SHARED_RESERVE, "SHARED_RESERVE reset");
+      expect_register(slice_address(s, REG_DROP_CELLS), 0, "DROP_CELLS reset");
+      expect_register(slice_address(s, REG_TRUNCATED), 0, "TRUNCATED reset");
+      expect_register(slice_address(s, REG_FREE_POINTERS), POINTERS, "FREE_POINTERS reset");
+      expect_register(slice_address(s, REG_SPARE), 0, "spare word reset");
+      for (int w = 0; w < 4; w++) expect_register(slice_address(s, REG_XOFF_STATE + w), 0, "XOFF_STATE and HEADROOM_OCCUPIED reset");
+    end
+    expect_register(top_address(REG_POOL_SIZE), RESET_POOL_SIZE, "POOL_SIZE reset");
+    expect_register(top_address(REG_POOL_USED), 0, "POOL_USED reset");
+    expect_register(top_address(REG_POOL_FREE), RESET_POOL_SIZE - POOL_GUARD, "POOL_FREE reset");
+    for (int q = 0; q < QUEUES; q += 51) expect_register(egress_address(REG_QUEUE_STATE + q), 0, "QUEUE_STATE reset");
+
+    // Setting widths
+    write_register(slice_address(1, REG_GUARANTEED + 2), 32'hFFFF_FFFF);
+    expect_register(slice_address(1, REG_GUARANTEED + 2), 32'h0000_FFFF, "GUARANTEED width");
+    write_register(slice_address(1, REG_ALPHA + 2), 32'hFFFF_FFFF);
+    expect_register(slice_address(1, REG_ALPHA + 2), 32'h0000_0007, "ALPHA width");
+    write_register(slice_address(1, REG_XOFF + 2), 32'hFFFF_FFFF);
+    expect_register(slice_address(1, REG_XOFF + 2), 32'h0000_FFFF, "XOFF width");
+    write_register(slice_address(1, REG_XON + 2), 32'hFFFF_FFFF);
+    expect_register(slice_address(1, REG_XON + 2), 32'h0000_FFFF, "XON width");
+    write_register(slice_address(1, REG_HEADROOM + 2), 32'hFFFF_FFFF);
+    expect_register(slice_address(1, REG_HEADROOM + 2), 32'h0000_FFFF, "HEADROOM width");
+    write_register(slice_address(1, REG_LOSSLESS), 32'hFFFF_FF18);
+    expect_register(slice_address(1, REG_LOSSLESS), 32'h0000_0018, "LOSSLESS width");
+    write_register(slice_address(1, REG_SHARED_RESERVE), 32'hFFFF_F608);
+    expect_register(slice_address(1, REG_SHARED_RESERVE), 32'h0000_0608, "SHARED_RESERVE width");
+    write_register(top_address(REG_POOL_SIZE), 32'hFFFF_C7E0);
+    expect_register(top_address(REG_POOL_SIZE), 32'h0000_07E0, "POOL_SIZE width");
+    write_register(slice_address(1, REG_GUARANTEED + 2), RESET_GUARANTEED);
+    write_register(slice_address(1, REG_ALPHA + 2), RESET_ALPHA);
+    write_register(slice_address(1, REG_XOFF + 2), RESET_XOFF);
+    write_register(slice_address(1, REG_XON + 2), RESET_XON);
+    write_register(slice_address(1, REG_HEADROOM + 2), RESET_HEADROOM);
+
+    // Read-only words, the spare word and unlisted addresses
+    write_register(slice_address(2, REG_FREE_POINTERS), 32'h0000_0123);
+    expect_register(slice_address(2, REG_FREE_POINTERS), POINTERS, "FREE_POINTERS after a write");
+    write_register(slice_address(2, REG_XOFF_STATE), 32'hFFFF_FFFF);
+    expect_register(slice_address(2, REG_XOFF_STATE), 0, "XOFF_STATE after a write");
+    write_register(slice_address(2, REG_HEADROOM_OCCUPIED + 1), 32'hFFFF_FFFF);
+    expect_register(slice_address(2, REG_HEADROOM_OCCUPIED + 1), 0, "HEADROOM_OCCUPIED after a write");
+    write_register(slice_address(2, REG_SPARE), 32'hFFFF_FFFF);
+    expect_register(slice_address(2, REG_SPARE), 0, "spare word after a write");
+    write_register(top_address(REG_POOL_USED), 32'h0000_0100);
+    expect_register(top_address(REG_POOL_USED), 0, "POOL_USED after a write");
+    write_register(top_address(REG_POOL_FREE), 32'h0000_0100);
+    expect_register(top_address(REG_POOL_FREE), RESET_POOL_SIZE - POOL_GUARD, "POOL_FREE after a write");
+    write_register(egress_address(REG_QUEUE_STATE + 9), 32'h0000_0100);
+    expect_register(egress_address(REG_QUEUE_STATE + 9), 0, "QUEUE_STATE after a write");
+    write_register(slice_address(0, 'h02E), 32'hFFFF_FFFF);
+    expect_register(slice_address(0, 'h02E), 0, "unlisted slice word 02E");
+    write_register(slice_address(3, 'h034), 32'hFFFF_FFFF);
+    expect_register(slice_address(3, 'h034), 0, "unlisted slice word 034");
+    expect_register(slice_address(0, 'hFFF), 0, "unlisted slice word FFF");
+    write_register(egress_address('h100), 32'hFFFF_FFFF);
+    expect_register(egress_address('h100), 0, "unlisted egress word 100");
+    write_register(top_address('h003), 32'hFFFF_FFFF);
+    expect_register(top_address('h003), 0, "unlisted top word 003");
+    for (int part = 6; part < 16; part += 3) begin
+      write_register({4'(part), 12'h000}, 32'hFFFF_FFFF);
+      expect_register({4'(part), 12'h000}, 0, "unlisted partition");
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      expect_register(slice_address(s, REG_GUARANTEED), RESET_GUARANTEED, "GUARANTEED after unlisted writes");
+      expect_register(slice_address(s, REG_LOSSLESS), (s == 1) ? 32'h18 : RESET_LOSSLESS, "LOSSLESS after unlisted writes");
+    end
+    expect_register(top_address(REG_POOL_SIZE), RESET_POOL_SIZE, "POOL_SIZE after unlisted writes");
+
+    // POOL_FREE never below zero
+    write_register(top_address(REG_POOL_SIZE), 20);
+    expect_register(top_address(REG_POOL_FREE), 0, "POOL_FREE with POOL_SIZE below the guard");
+    write_register(top_address(REG_POOL_SIZE), RESET_POOL_SIZE);
+
+    // Counters: orphan later cells are dropped, precedence 3 truncates; a write clears
+    for (int i = 0; i < 5; i++) send_now(1, ingress_descriptor(3, 0, 2, 0, i == 4, 256, 0));
+    write_register(slice_address(1, REG_GUARANTEED + 0), 1);
+    for (int i = 0; i < 2; i++) send_packet(1, 3, 3, 0, 768, 3, 30);
+    wait_sent();
+    expect_register(slice_address(1, REG_DROP_CELLS), u_scoreboard.expected_drops[1], "DROP_CELLS count");
+    expect_register(slice_address(1, REG_TRUNCATED), u_scoreboard.expected_truncated[1], "TRUNCATED count");
+    if (u_scoreboard.expected_drops[1] < 5 || u_scoreboard.expected_truncated[1] < 1) fail("counter test made too few drops");
+    write_register(slice_address(1, REG_DROP_CELLS), 32'h1234);
+    write_register(slice_address(1, REG_TRUNCATED), 0);
+    expect_register(slice_address(1, REG_DROP_CELLS), 0, "DROP_CELLS after its clear");
+    expect_register(slice_address(1, REG_TRUNCATED), 0, "TRUNCATED after its clear");
+    write_register(slice_address(1, REG_GUARANTEED + 0), RESET_GUARANTEED);
+
+    // QUEUE_STATE: cells less requests, and requests waiting on an empty queue
+    queue = 29 * PRIORITIES + 6;
+    for (int i = 0; i < 3; i++) send_packet(0, 5, 29, 6, 256, 0, 0);
+    wait_sent();
+    expect_register(egress_address(REG_QUEUE_STATE + queue), 3, "QUEUE_STATE with three cells");
+    for (int i = 0; i < 5; i++) u_scheduler.request(i % LANES, queue);
+    step(60);
+    expect_register(egress_address(REG_QUEUE_STATE + queue), {14'b0, 3'd2, 15'h7FFE}, "QUEUE_STATE with two requests waiting");
+    for (int i = 0; i < 2; i++) send_packet(0, 5, 29, 6, 256, 0, 0);
+    wait_sent();
+    step(40);
+    expect_register(egress_address(REG_QUEUE_STATE + queue), 0, "QUEUE_STATE after the waiting requests were answered");
+    drain(20000);
+    end_checks();
+  endtask
+
+  // Main
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    rst_n = 0;
+    reg_rst_n = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    quiet_traffic();
+    power_on();
+    case (test_name)
+      "workload": test_workload();
+      "model": test_model();
+      "pool_pressure": test_pool_pressure();
+      "incast": test_incast();
+      "pointer_exhaustion": test_pointer_exhaustion();
+      "xon_starvation": test_xon_starvation();
+      "dequeue_lanes": test_dequeue_lanes();
+      "cut_through": test_cut_through();
+      "drop_precedence": test_drop_precedence();
+      "core_reset": test_core_reset();
+      "register_reset": test_register_reset();
+      "register_map": test_register_map();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
