@@ -34,8 +34,10 @@ top pins. Release edges are counted from the egress engine's command flop
        arrival stage registers. The tails memory samples its read address.
    * - c+5
      - Decision. ``enq_*`` and ``avail_*``, port state, empty flags, the cell
-       part in a cell bank, tails write, link writes into the write buffer, an
+       part in a cell bank, tails write, link writes into the link stage, an
        arrival head write into the heads memory or its buffer.
+   * - c+6
+     - Link writes from the link stage into the write buffer.
 
 .. list-table:: Release pipeline
    :header-rows: 1
@@ -54,7 +56,7 @@ top pins. Release edges are counted from the egress engine's command flop
    * - 4
      - Decision. ``rsp_*``, ``buf_rd_*`` and ``release_*``, the next head written
        into the heads memory, the pointer pushed into the free list, a link
-       clear into the write buffer.
+       clear into the link stage.
 
 With the egress engine's input flop at edge 5 and its queue state at edge 6, the
 release round trip is 7 cycles.
@@ -181,26 +183,27 @@ arrival.
 Link write buffer
 -----------------
 
-The write buffer has 16 slots. Each link bank takes its lowest waiting slot per
-cycle. A new write to an entry that already has a slot is merged into that
+Link writes wait one cycle in a stage of three registers (link, successor and
+clear), so that the decision stage ends at flops, and then enter a write buffer
+of 16 slots. Each link bank takes its lowest waiting slot per cycle. A new write to an entry that already has a slot is merged into that
 slot, so every entry has at most one slot and the slots may leave in any order.
-A slot whose word the release reads at the same edge is held back, since the
-bank would return the old word to that read. The release takes the link part
-from the buffer when its entry has a slot, which makes the buffer's depth
-irrelevant to correctness.
+The release takes a link part still on its way, newest first: from the link
+stage, from a buffer slot, or from the bank's last write. A bank returns the old
+word to a read at the edge of a write to that word, so each link bank keeps its
+last write for a cycle for this purpose. All these compares are between
+registers and run beside the bank read. The buffer's depth therefore does not
+matter to correctness.
 
 The depth bound comes from counting. Each arrival adds at most one to the sum
-of waiting slots and held successors. A later cell or a first cell behind a
+of waiting writes (stage and slots) and held successors. A later cell or a first cell behind a
 closed tail adds one slot, a first cell held as successor adds one successor,
 and a last cell with a held successor adds two slots and removes one successor.
 At least one slot leaves in every cycle with a waiting slot, even when all of
-them are in one bank, unless the release reads the word of every waiting slot
-at that edge. Release clears are the only other source, and the release
+them are in one bank. Release clears are the only other source, and the release
 pipeline holds back new commands while the sum is 8 or more. At most two
-releases past that point still add a clear, so about ten slots wait at most,
-and the other six cover the rare cycles in which a read holds slots back. The
-highest occupancy seen in simulation was 8, in a test that aims 32 packet links
-at one bank while releases clear it.
+releases past that point still add a clear, so about ten slots wait at most.
+The highest occupancy seen in simulation was 8, in a test that aims 32 packet
+links at one bank while releases clear it.
 
 Heads write buffer
 ------------------
@@ -302,12 +305,14 @@ edge. The testbench also tracks live pointers and the reuse distance.
    * - Freed pointers of one bank only, refilled at full rate by eight ports
      - Pass, at most 1 slot waiting
    * - Random traffic, four seeds of 300,000 cycles
-     - Pass, about 780,000 cells
+     - Pass, 770,179 cells
    * - A cell every cycle, the egress engine releasing whenever it can
      - 0.97 to 0.99 releases per cycle
 
-Synthesis of the unit alone at the slow corner gave 11,238 cells, of them 1,441
-registers, and met 1,111 ps by the layout estimate. That figure rests on the
+Synthesis of the unit alone at the slow corner, with all three thresholds and
+every register kept, gave 12,263 cells, of them 1,645 registers, and met
+1,111 ps by the layout estimate. The latest path runs from the buffer slots to
+a link bank's write enable through the choice of each bank's lowest slot. That figure rests on the
 typical-only macro models and is an estimate. The unit has not yet run in the
 top-level testbench, in a four-state simulation or through an equivalence
 check.

@@ -4,9 +4,9 @@
 // banks, four 16-bit slots to a word: bank pointer[1:0], slot pointer[3:2],
 // word pointer[10:4]. The cell banks hold the cell part and take exactly one
 // write per arrival, straight from the decision stage. The link banks hold the
-// link part (next cell or next packet) and are written through a 16-slot
-// buffer, one slot per bank and cycle, merging writes to the same entry.
-// The release read takes the buffer's value for a link part still waiting.
+// link part (next cell or next packet). Link writes pass a register stage and
+// a 16-slot buffer, one slot per bank and cycle, merging writes to the same
+// entry. The release read takes a link part still on its way from there.
 module qm_link_memory
   import qm_pkg::*;
 (
@@ -74,21 +74,13 @@ module qm_link_memory
   logic [SLOTS-1:0][POINTER_WIDTH-1:0] slot_pointer;
   logic [SLOTS-1:0][11:0]              slot_value;
 
-  // A slot is held back when the release reads its word at the same edge,
-  // because the bank would return the old word to that read.
-  logic [SLOTS-1:0] candidate;
   logic [SLOTS-1:0] issue;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      candidate[slot] = slot_valid[slot]
-                      & ~(read_valid & (slot_pointer[slot][1:0] == read_pointer[1:0])
-                          & (slot_pointer[slot][10:4] == read_pointer[10:4]));
-    end
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      issue[slot] = candidate[slot];
+      issue[slot] = slot_valid[slot];
       for (int older = 0; older < slot; older++) begin
-        if (candidate[older] & (slot_pointer[older][1:0] == slot_pointer[slot][1:0])) begin
+        if (slot_valid[older] & (slot_pointer[older][1:0] == slot_pointer[slot][1:0])) begin
           issue[slot] = 1'b0;
         end
       end
@@ -141,6 +133,32 @@ module qm_link_memory
     end
   end
 
+  // Last write of each bank
+  // A read at the edge of a write to its word gets the old word, so the
+  // release takes the link part from here when the write was its own entry.
+  logic [GROUP_BANKS-1:0]                    written;
+  logic [GROUP_BANKS-1:0][POINTER_WIDTH-1:0] written_pointer;
+  logic [GROUP_BANKS-1:0][11:0]              written_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written <= '0;
+    end else begin
+      written <= link_bank_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < GROUP_BANKS; bank++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (issue[slot] & (slot_pointer[slot][1:0] == 2'(bank))) begin
+          written_pointer[bank] <= slot_pointer[slot];
+          written_value[bank] <= slot_value[slot];
+        end
+      end
+    end
+  end
+
   for (genvar bank = 0; bank < GROUP_BANKS; bank++) begin : g_link_bank
     qm_rf_128x64 u_bank (
       .clk           (clk),
@@ -155,20 +173,31 @@ module qm_link_memory
     );
   end
 
-  // New link parts merge into a waiting slot of the same entry or take a free one
-  // A slot that is written to its bank in the same cycle may still take a
-  // merge. It then stays and writes the newer value later.
+  // Link writes wait a cycle in registers, so the decision stage ends there
   logic [WRITES-1:0]                    request;
   logic [WRITES-1:0][POINTER_WIDTH-1:0] request_pointer;
   logic [WRITES-1:0][11:0]              request_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request <= '0;
+    end else begin
+      request <= {clear_write, successor_write, link_write};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_pointer <= {clear_pointer, successor_pointer, link_pointer};
+    request_value <= {12'd0, successor_value, link_value};
+  end
+
+  // New link parts merge into a waiting slot of the same entry or take a free one
+  // A slot that is written to its bank in the same cycle may still take a
+  // merge. It then stays and writes the newer value later.
   logic [WRITES-1:0][SLOTS-1:0]         request_match;
   logic [WRITES-1:0][SLOTS-1:0]         request_slot;
   logic [WRITES-1:0]                    request_new;
   logic [WRITES-1:0][SLOTS-1:0]         free_slot;
-
-  assign request = {clear_write, successor_write, link_write};
-  assign request_pointer = {clear_pointer, successor_pointer, link_pointer};
-  assign request_value = {12'd0, successor_value, link_value};
 
   // The three lowest free slots, from the registers alone
   always_comb begin
@@ -235,9 +264,13 @@ module qm_link_memory
     end
   end
 
-  // Each arrival adds at most one to the waiting slots and held successors
+  // Each arrival adds at most one to the waiting writes and held successors
   // together, so holding back releases on that sum bounds the buffer.
-  assign busy = (waiting_slots + {1'b0, held}) >= 5'(BUSY_LEVEL);
+  logic [5:0] owed;
+
+  assign owed = {1'b0, waiting_slots} + {4'd0, request[0]} + {4'd0, request[1]} + {4'd0, request[2]}
+              + {2'd0, held};
+  assign busy = owed >= 6'(BUSY_LEVEL);
 
   // Release read
   logic [POINTER_WIDTH-1:0] entry_pointer;
@@ -261,8 +294,33 @@ module qm_link_memory
     end
   end
 
+  logic [WRITES-1:0] staged_hit;
+  logic [11:0]       staged_value;
+  logic              written_hit;
+
+  always_comb begin
+    staged_value = '0;
+    for (int write = 0; write < WRITES; write++) begin
+      staged_hit[write] = request[write] & (request_pointer[write] == entry_pointer);
+      staged_value = staged_value | (staged_hit[write] ? request_value[write] : 12'd0);
+    end
+  end
+
+  assign written_hit = written[entry_pointer[1:0]] & (written_pointer[entry_pointer[1:0]] == entry_pointer);
+
+  always_comb begin
+    if (|staged_hit) begin
+      read_link = staged_value;
+    end else if (|hit) begin
+      read_link = hit_value;
+    end else if (written_hit) begin
+      read_link = written_value[entry_pointer[1:0]];
+    end else begin
+      read_link = link_word[{entry_pointer[3:2], 4'd0} +: 12];
+    end
+  end
+
   assign read_cell = cell_word[{entry_pointer[3:2], 4'd0} +: 16];
-  assign read_link = (|hit) ? hit_value : link_word[{entry_pointer[3:2], 4'd0} +: 12];
 
   // Invariants
   logic [4:0] free_slots;
@@ -281,6 +339,9 @@ module qm_link_memory
     !((link_write & successor_write & (link_pointer == successor_pointer))
       | (link_write & clear_write & (link_pointer == clear_pointer))
       | (successor_write & clear_write & (successor_pointer == clear_pointer))));
+
+  owed_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+    owed <= 6'(SLOTS));
 
   // The cell part is written well before a release can read it
   cell_written_before_read: assert property (@(posedge clk) disable iff (!rst_n)

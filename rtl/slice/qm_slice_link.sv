@@ -251,9 +251,23 @@ module qm_slice_link
   assign same_queue = link_stage_queue == cell_queue;
   assign same_previous = link_stage_pointer == previous;
 
+  // Empty flag of the arriving cell's sub-queue, looked up a cycle ahead with
+  // the two updates that the decision stage can make at the same edge
+  logic cell_queue_empty;
+
+  always_ff @(posedge clk) begin
+    if (cell_valid & cell_first & (cell_queue == arrival_queue)) begin
+      cell_queue_empty <= 1'b0;
+    end else if (release_empties & (link_stage_queue == arrival_queue)) begin
+      cell_queue_empty <= 1'b1;
+    end else begin
+      cell_queue_empty <= queue_empty[arrival_queue];
+    end
+  end
+
   always_comb begin
     if (cell_first) begin
-      becomes_head = cell_valid & (queue_empty[cell_queue] | (release_empties & same_queue));
+      becomes_head = cell_valid & (cell_queue_empty | (release_empties & same_queue));
     end else begin
       becomes_head = cell_valid & (waiting | (release_waits & same_previous));
     end
