@@ -50,6 +50,31 @@ module qm_egress_queue_array
     end
   end
 
+  // Decoders
+  logic [QUEUES-1:0] lane_decode [4];
+  logic [QUEUES-1:0] answer_decode [4];
+  logic [QUEUES-1:0] avail_decode [4];
+
+  for (genvar s = 0; s < 4; s++) begin : g_decode
+    qm_egress_decoder u_lane (
+      .valid (head_valid[s]),
+      .queue (head_queue[QUEUE_WIDTH*s +: QUEUE_WIDTH]),
+      .match (lane_decode[s])
+    );
+
+    qm_egress_decoder u_answer (
+      .valid (answer_valid[s]),
+      .queue (answer_queue[QUEUE_WIDTH*s +: QUEUE_WIDTH]),
+      .match (answer_decode[s])
+    );
+
+    qm_egress_decoder u_avail (
+      .valid (avail_valid[s]),
+      .queue (avail_queue[QUEUE_WIDTH*s +: QUEUE_WIDTH]),
+      .match (avail_decode[s])
+    );
+  end
+
   logic [3:0] take [QUEUES];
   logic [2:0] pending [QUEUES];
 
@@ -67,19 +92,18 @@ module qm_egress_queue_array
       logic [3:0] lane_match;
       logic [3:0] answer_match;
       logic [3:0] avail_match;
-      logic [3:0] queue_grant;
-      logic [3:0] queue_request;
+      logic       granted;
+      logic       requesting;
+      logic [1:0] slice;
 
       for (genvar s = 0; s < 4; s++) begin : g_slice
-        assign lane_match[s] = head_valid[s]
-                             & (head_queue[QUEUE_WIDTH*s +: QUEUE_WIDTH] == QUEUE_WIDTH'(Q));
-        assign answer_match[s] = answer_valid[s]
-                               & (answer_queue[QUEUE_WIDTH*s +: QUEUE_WIDTH] == QUEUE_WIDTH'(Q));
-        assign avail_match[s] = avail_valid[s]
-                              & (avail_queue[QUEUE_WIDTH*s +: QUEUE_WIDTH] == QUEUE_WIDTH'(Q));
-        assign queue_grant[s] = grant[s][Q];
-        assign request[s][Q] = queue_request[s];
+        assign lane_match[s] = lane_decode[s][Q];
+        assign answer_match[s] = answer_decode[s][Q];
+        assign avail_match[s] = avail_decode[s][Q];
+        assign request[s][Q] = requesting & (slice == 2'(s));
       end
+
+      assign granted = grant[0][Q] | grant[1][Q] | grant[2][Q] | grant[3][Q];
 
       qm_egress_queue u_queue (
         .clk                 (clk),
@@ -91,8 +115,9 @@ module qm_egress_queue_array
         .answer_last         (answer_last),
         .answer_head_present (answer_head_present),
         .avail_match         (avail_match),
-        .grant               (queue_grant),
-        .request             (queue_request),
+        .granted             (granted),
+        .requesting          (requesting),
+        .slice               (slice),
         .pending             (pending[Q])
       );
     end
