@@ -1,9 +1,9 @@
 // The egress engine counts the cells of every queue and turns the scheduler's
 // dequeue requests into release commands to the slices. Requests wait in four
 // lane buffers until their queue has fewer than four pending, and each slice's
-// arbiter then picks one eligible queue per cycle. The slices' answers come
-// back on the lane of their slice and end the release, seven cycles after
-// the command left.
+// arbiter then picks one requesting queue per cycle. The slices' answers go
+// out on the lane of their slice and end the release, so one queue can get
+// a new command every seven cycles.
 module qm_egress
   import qm_pkg::*;
 (
