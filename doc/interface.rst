@@ -190,8 +190,8 @@ A request is accepted at a rising edge at which ``deq_req_valid[l]`` and ``deq_r
 
 - Cells of one queue are answered in the order in which they were linked, per packet; a packet's cells are never interleaved with those of another packet of the same queue. Packets of one queue from different slices may be answered in any order between packets.
 - A request on an empty queue is accepted and waits for a cell.
-- A queue holds at most 4 accepted requests that are not yet answered. A further request to it waits at the head of its lane, and the lane's ``deq_req_ready`` goes low until it can be taken. Other queues' requests behind it on that lane wait too.
-- Requests of several lanes to one queue in one cycle are taken in lane order, lane 0 first.
+- Each lane keeps its accepted requests in order in a buffer of 6. A request is taken from the head of its lane into its queue's pending requests while that queue has fewer than 4 pending requests that are not yet answered. A request to a queue with 4 pending waits at the head of its lane, and the requests behind it on that lane wait too. ``deq_req_ready`` goes low when the lane's buffer could not take the requests that may still arrive, so no accepted request is ever lost.
+- A queue takes at most one request per cycle. Requests at the heads of several lanes for one queue are taken in lane order, lane 0 first.
 - ``deq_nonempty[q]`` is high while queue q's linked cells exceed its accepted requests. An accepted request shows in it at most 6 cycles after the edge that accepted it, and a linked cell at most 12 cycles after its descriptor was at the pins.
 
 One queue is served at one cell per release round trip, at least one cell every 9 cycles while it has cells and requests.
@@ -301,7 +301,7 @@ Registers are 32-bit words. ``reg_addr[15:12]`` selects the partition and ``reg_
      - ``QUEUE_STATE[q]``
      - 17:0
      - 0
-     - Queue q: bits 14:0 the signed cell count (linked cells less accepted requests), bits 17:15 the accepted requests not yet answered (read only).
+     - Queue q: bits 14:0 the signed cell count (linked cells less accepted requests), bits 17:15 the pending requests, taken from the lanes and not yet answered (read only).
 
 .. list-table:: Top registers
    :header-rows: 1
