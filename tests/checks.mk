@@ -1,0 +1,102 @@
+# Reset check in four states and scan shift simulation
+
+include tools/checks.mk
+
+CHECKS := build/checks
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+.PHONY: xcheck xcheck-rtl xcheck-netlist scan-shift
+
+# Cell models. The kit has Verilog for the RVT cells only, so the LVT and SLVT cells get
+# renamed copies, outside the repository.
+$(CHECKS)/cells/models.f:
+	mkdir -p $(@D)
+	for group in AO INVBUF OA SEQ SIMPLE; do \
+	  source=$$(ls $(KIT_VERILOG)/asap7sc7p5t_$${group}_RVT_TT_*.v) || exit 1; \
+	  cp $$source $(@D)/$${group}_R.v; \
+	  for vt in L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$source > $(@D)/$${group}_$$vt.v; \
+	  done; \
+	done
+	{ for vt in R L SL; do for group in AO INVBUF OA SEQ SIMPLE; do echo "-v $(@D)/$${group}_$$vt.v"; done; done; \
+	  echo "-v $(KIT_VERILOG)/empty.v"; } > $@
+
+# Reset check: four states on every slice, a random two-state start, and each planted fault
+# (a counter memory left uncleared) caught by the bench alone
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	mkdir -p $(CHECKS)/xcheck
+	for slice in 0 1 2 3; do \
+	  $(call xcheck_simulation,tests/xcheck/files.f,1,$(CHECKS)/xcheck/rtl_slice$$slice.log,+slice=$$slice) \
+	    || { grep -m 20 -E "ERROR|FATAL|error" $(CHECKS)/xcheck/rtl_slice$$slice.log; exit 1; }; \
+	  grep "^xcheck: slice" $(CHECKS)/xcheck/rtl_slice$$slice.log; \
+	done
+	$(call xcheck_random_simulation,tests/xcheck/files.f,7,$(CHECKS)/xcheck/rtl_random.log,+slice=2) \
+	  || { grep -m 20 -E "ERROR|FATAL|error" $(CHECKS)/xcheck/rtl_random.log; exit 1; }
+	grep "^xcheck: slice" $(CHECKS)/xcheck/rtl_random.log
+	python3 tests/xcheck/plant_faults.py --files tests/xcheck/files.f --out $(CHECKS)/xcheck/faults > /dev/null
+	for fault in admissions_clear releases_clear; do \
+	  log=$(CHECKS)/xcheck/fault_$$fault.log; \
+	  if $(call xcheck_bench_only_simulation,$(CHECKS)/xcheck/faults/$$fault/files.f,1,$$log); then \
+	    echo "xcheck: fault $$fault was not caught"; exit 1; \
+	  fi; \
+	  grep -q "cycle [0-9]*: unknown" $$log || { echo "xcheck: fault $$fault failed for another reason"; tail -5 $$log; exit 1; }; \
+	  echo "xcheck: fault $$fault caught: $$(grep -m 1 -o 'cycle [0-9]*: unknown [a-z_]*' $$log)"; \
+	done
+
+# The same bench with both partitions as synthesized netlists
+xcheck-netlist: build/qm_slice/synth/qm_slice.v build/qm_egress/synth/qm_egress.v $(CHECKS)/cells/models.f
+	mkdir -p $(CHECKS)/xcheck
+	{ echo build/qm_slice/synth/qm_slice.v; echo build/qm_egress/synth/qm_egress.v; cat $(CHECKS)/cells/models.f; \
+	  grep -v -e "rtl/slice$$" -e "rtl/egress$$" -e "$(KIT_VERILOG)" -e "stdcell" tests/xcheck/files.f; } > $(CHECKS)/xcheck/netlist.f
+	for slice in 0 3; do \
+	  $(call xcheck_simulation,$(CHECKS)/xcheck/netlist.f,1,$(CHECKS)/xcheck/netlist_slice$$slice.log,+slice=$$slice) \
+	    || { grep -m 20 -E "ERROR|FATAL|error" $(CHECKS)/xcheck/netlist_slice$$slice.log; exit 1; }; \
+	  grep "^xcheck: slice" $(CHECKS)/xcheck/netlist_slice$$slice.log; \
+	done
+
+# Scan shift. The chains are traced from the netlist written right after stitching, and each
+# stage's netlist must then shift through them. A copy with two scan inputs swapped must fail.
+SCAN_LEVELS := qm_slice qm_egress thika_qm
+SCAN_STAGES ?= globalplace place
+SCAN_MACROS := rtl/macros/fakeram_256x64.sv rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeregfile_64x64.sv
+scan_partitions = $(if $(filter thika_qm,$(1)),qm_slice qm_egress)
+
+$(CHECKS)/scan/qm_egress.chains.json $(CHECKS)/scan/qm_slice.chains.json: $(CHECKS)/scan/%.chains.json: build/%/globalplace.odb scripts/scan_chains.py
+	mkdir -p $(@D)
+	python3 scripts/scan_chains.py build/$*/globalplace.v --top $* -o $@
+$(CHECKS)/scan/thika_qm.chains.json: build/thika_qm/globalplace.odb scripts/scan_chains.py $(CHECKS)/scan/qm_slice.chains.json $(CHECKS)/scan/qm_egress.chains.json
+	python3 scripts/scan_chains.py build/thika_qm/globalplace.v --top thika_qm \
+	  --partition $(CHECKS)/scan/qm_slice.chains.json --partition $(CHECKS)/scan/qm_egress.chains.json -o $@
+
+$(CHECKS)/scan/%_tb.sv: $(CHECKS)/scan/%.chains.json tests/scan/scan_bench.py
+	python3 tests/scan/scan_bench.py $< -o $@
+
+# Level, stage
+define scan_rule
+$(CHECKS)/scan/$(1).$(2).pass: $(foreach level,$(1) $(call scan_partitions,$(1)),build/$(level)/$(2).odb) \
+    $(CHECKS)/scan/$(1)_tb.sv $(CHECKS)/cells/models.f
+	{ $$(foreach level,$(1) $(call scan_partitions,$(1)),echo build/$$(level)/$(2).v;) \
+	  for model in $(SCAN_MACROS); do echo $$$$model; done; cat $(CHECKS)/cells/models.f; \
+	  echo $(CHECKS)/scan/$(1)_tb.sv; } > $(CHECKS)/scan/$(1).$(2).f
+	$$(call scan_simulation,$(CHECKS)/scan/$(1).$(2).f,$(CHECKS)/scan/$(1).$(2).log) \
+	  || { grep -m 20 -E "ERROR|FATAL|error" $(CHECKS)/scan/$(1).$(2).log; exit 1; }
+	grep "^scan shift $(1)" $(CHECKS)/scan/$(1).$(2).log | sed "s/^scan shift $(1)/& at $(2)/"
+	touch $$@
+endef
+$(foreach level,$(SCAN_LEVELS),$(foreach stage,$(SCAN_STAGES),$(eval $(call scan_rule,$(level),$(stage)))))
+
+$(CHECKS)/scan/%.broken.pass: $(CHECKS)/scan/%.globalplace.pass tests/scan/break_chain.py
+	python3 tests/scan/break_chain.py build/$*/globalplace.v $(CHECKS)/scan/$*.chains.json -o $(CHECKS)/scan/$*.broken.v
+	sed "s#^build/$*/globalplace.v#$(CHECKS)/scan/$*.broken.v#" $(CHECKS)/scan/$*.globalplace.f > $(CHECKS)/scan/$*.broken.f
+	if $(call scan_simulation,$(CHECKS)/scan/$*.broken.f,$(CHECKS)/scan/$*.broken.log); then \
+	  echo "scan shift $*: the broken chain was not caught"; exit 1; \
+	fi
+	grep -q "chain [0-9]* \(cycle\|flop\)" $(CHECKS)/scan/$*.broken.log \
+	  || { echo "scan shift $*: the broken copy failed for another reason"; tail -5 $(CHECKS)/scan/$*.broken.log; exit 1; }
+	echo "scan shift $*: broken chain caught, $$(grep -o "[0-9]* errors" $(CHECKS)/scan/$*.broken.log)"
+	touch $@
+
+scan-shift: $(foreach level,$(SCAN_LEVELS),$(foreach stage,$(SCAN_STAGES),$(CHECKS)/scan/$(level).$(stage).pass) \
+  $(CHECKS)/scan/$(level).broken.pass)
