@@ -6,6 +6,7 @@ SIGNOFF_CORES ?= 4
 -include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
+-include tests/checks.mk
 
 .PHONY: all ci function early design-json
 
