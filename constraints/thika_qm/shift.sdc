@@ -57,3 +57,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # own domains, so their paths are bounded to one functional core period and have no hold check.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# Partition resets
+# Every partition takes the raw rst_n into a synchronizer of its own, so its reset pin ends a
+# path that is bounded like the top's own synchronizer, with no hold check.
+set_max_delay 1111 -ignore_clock_latency -to [get_pins {u_slice*/rst_n u_egress/rst_n}]
+set_false_path -hold -to [get_pins {u_slice*/rst_n u_egress/rst_n}]
