@@ -8,14 +8,14 @@ RTL_qm_egress := $(RTL_COMMON) $(wildcard rtl/egress/*.sv)
 RTL_thika_qm := $(RTL_COMMON) $(wildcard rtl/top/*.sv) rtl/slice/qm_slice.sv rtl/egress/qm_egress.sv
 
 FLOW_COMMON := flow/common.tcl flow/checks.tcl
-FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power_grid.tcl flow/scan_swap.tcl
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power_grid.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 
 define layout_rules
 build/$(1)/floorplan.odb: build/$(1)/synth/$(1).v $(FLOORPLAN_SCRIPTS) $(FLOW_COMMON) flow/settings/$(1).tcl constraints/$(1)/func.sdc
-	LEVEL=$(1) $$(LAYOUT) flow/floorplan.tcl > build/$(1)/floorplan.log 2>&1 \
+	LEVEL=$(1) $$(LAYOUT) flow/$(2).tcl > build/$(1)/floorplan.log 2>&1 \
 	  || { tail -30 build/$(1)/floorplan.log; exit 1; }
 
-build/$(1)/globalplace.odb: build/$(1)/floorplan.odb flow/globalplace.tcl $(FLOW_COMMON) flow/settings/$(1).tcl
+build/$(1)/globalplace.odb: build/$(1)/floorplan.odb flow/globalplace.tcl flow/scan_stitch.tcl $(FLOW_COMMON) flow/settings/$(1).tcl
 	LEVEL=$(1) $$(LAYOUT) flow/globalplace.tcl > build/$(1)/globalplace.log 2>&1 \
 	  || { tail -30 build/$(1)/globalplace.log; exit 1; }
 
@@ -42,9 +42,11 @@ build/$(1)/views/$(1).%.lib: build/$(1)/views/$(1).SS.lib
 	  || { tail -30 build/$(1)/abstract.$$*.log; exit 1; }
 build/$(1)/views/$(1).lef: build/$(1)/views/$(1).SS.lib ;
 
-doc/images/$(1).png: build/$(1)/place.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen LEVEL=$(1) IMAGE=$$@ openroad -exit -no_splash flow/image.tcl > build/$(1)/image.log 2>&1 \
+# Picture of the placed level, with a palette to keep it small
+doc/images/$(1).png: build/$(1)/place.odb flow/image.tcl scripts/png_palette.py
+	QT_QPA_PLATFORM=offscreen LEVEL=$(1) IMAGE=$$@ WIDTH=800 openroad -exit -no_splash flow/image.tcl > build/$(1)/image.log 2>&1 \
 	  || { tail -10 build/$(1)/image.log; exit 1; }
+	python3 scripts/png_palette.py $$@
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-globalplace $(1)-place $(1)-views
 $(1)-synth: build/$(1)/synth/$(1).v
@@ -53,7 +55,14 @@ $(1)-globalplace: build/$(1)/globalplace.odb
 $(1)-place: build/$(1)/place.odb build/$(1)/place.checked doc/images/$(1).png
 $(1)-views: $(foreach corner,SS FF TT,build/$(1)/views/$(1).$(corner).lib)
 endef
-$(foreach level,qm_slice qm_egress,$(eval $(call layout_rules,$(level))))
+$(foreach level,qm_slice qm_egress,$(eval $(call layout_rules,$(level),floorplan)))
+$(eval $(call layout_rules,thika_qm,top_floorplan))
+
+# The top starts from the partitions' placed views.
+PARTITION_VIEWS := $(foreach level,qm_slice qm_egress,build/$(level)/views/$(level).lef \
+  $(foreach corner,SS FF TT,build/$(level)/views/$(level).$(corner).lib))
+build/thika_qm/synth/thika_qm.v: $(PARTITION_VIEWS)
+build/thika_qm/floorplan.odb: flow/top_floorplan.tcl flow/top_power_grid.tcl
 
 # Through global placement of the slice, held to the floorplan targets and proved equal to
 # the RTL. It fails on an unconstrained endpoint, a constraint that matches nothing, an

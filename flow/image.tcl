@@ -8,12 +8,17 @@ foreach vt {R L SL} {
 foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64} {
   read_lef $platform/lef/$macro.lef
 }
+if {$level eq "thika_qm"} {
+  foreach partition {qm_slice qm_egress} {
+    read_lef build/$partition/views/$partition.lef
+  }
+}
 read_def build/$level/place.def
 
 # Cells and macros, without the wires
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer false]
 }
 
-save_image -width 800 {*}$options $::env(IMAGE)
+save_image -width $::env(WIDTH) {*}$options $::env(IMAGE)

@@ -1,7 +1,8 @@
 # Scan chains stitched by location after global placement
-# The flops of each clock are cut into as many horizontal bands as that clock has chains,
-# equal in count, and each band is threaded in a serpentine of 10 um strips. The kit's scan
-# flop has only QN, so every chain inverts from flop to flop.
+# The flops of each clock are cut into as many bands as that clock has chains, equal in
+# count and running away from the scan edge. Each band is threaded in a serpentine of an
+# even number of strips, so that its chain starts and ends at the scan edge, where its pins
+# are then put. The kit's scan flop has only QN, so every chain inverts from flop to flop.
 
 set block [ord::get_db_block]
 
@@ -19,13 +20,64 @@ proc port_net {name} {
   return $net
 }
 
+# A pin goes on the free M4 (west) or M5 (south) track nearest to the flop's projection,
+# two tracks clear of every other pin on that edge.
+proc track_of {along} {
+  expr {round(($along - 0.012) / 0.048)}
+}
+set taken {}
+set die [$block getDieArea]
+set stitched {}
+foreach {clock chains} $scan_chains {
+  foreach chain $chains {
+    lappend stitched "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in $stitched} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {$scan_side eq "west" && [$box xMin] == [$die xMin]} {
+        set track [track_of [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+      } elseif {$scan_side eq "south" && [$box yMin] == [$die yMin]} {
+        set track [track_of [expr {([$box xMin] + [$box xMax]) / 2000.0}]]
+      } else {
+        continue
+      }
+      lappend taken [expr {$track - 1}] $track [expr {$track + 1}]
+    }
+  }
+}
+proc place_scan_pin {name flop} {
+  global scan_side taken die
+  lassign [[[ord::get_db_block] findInst $flop] getLocation] x y
+  set track [track_of [expr {($scan_side eq "west" ? $y : $x) / 1000.0}]]
+  while {$track in $taken} {
+    incr track
+  }
+  lappend taken [expr {$track - 1}] $track [expr {$track + 1}]
+  set along [expr {0.012 + $track * 0.048}]
+  if {$scan_side eq "west"} {
+    place_pin -pin_name $name -layer M4 -location [list [expr {[$die xMin] / 1000.0 + 0.048}] $along] -pin_size {0.096 0.024}
+  } else {
+    place_pin -pin_name $name -layer M5 -location [list $along [expr {[$die yMin] / 1000.0 + 0.048}]] -pin_size {0.024 0.096}
+  }
+}
+
 foreach {clock chains} $scan_chains {
   set flops {}
   foreach cell [all_registers -clock $clock -cells] {
     set inst [$block findInst [get_full_name $cell]]
     if {[string match SDF* [[$inst getMaster] getName]]} {
       lassign [$inst getLocation] x y
-      lappend flops [list [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      # Across the scan edge first, along it second
+      if {$scan_side eq "west"} {
+        lappend flops [list [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      } else {
+        lappend flops [list [$inst getName] [expr {$y / 1000.0}] [expr {$x / 1000.0}]]
+      }
     }
   }
   set flops [lsort -real -index 2 $flops]
@@ -36,10 +88,12 @@ foreach {clock chains} $scan_chains {
   foreach chain $chains {
     set band [lrange $flops 0 [expr {$per_chain - 1}]]
     set flops [lrange $flops $per_chain end]
-    set bottom [lindex $band 0 2]
+    set low [lindex $band 0 2]
+    set span [expr {[lindex $band end 2] - $low + 1e-3}]
+    set strips [expr {2 * max(1, round($span / 20.0))}]
     set ordered {}
     foreach flop $band {
-      set strip [expr {int(([lindex $flop 2] - $bottom) / 10.0)}]
+      set strip [expr {int(([lindex $flop 2] - $low) / $span * $strips)}]
       set key [expr {$strip % 2 ? -[lindex $flop 1] : [lindex $flop 1]}]
       lappend ordered [list [lindex $flop 0] $strip $key]
     }
@@ -53,6 +107,10 @@ foreach {clock chains} $scan_chains {
       $input connect $net
       set net [[$inst findITerm QN] getNet]
     }
+
+    # Pins on the scan edge beside the chain's ends
+    place_scan_pin "scan_in\[$chain\]" [lindex $ordered 0 0]
+    place_scan_pin "scan_out\[$chain\]" [lindex $ordered end 0]
 
     # The scan output took a tie cell in synthesis, which goes with it
     set output [$block findBTerm "scan_out\[$chain\]"]

@@ -65,13 +65,43 @@ tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $partition_halo -halo_width_y $partition_halo
 
+# Scan pins of the partitions' chains, level with the partitions' own: the slices' on the
+# west edge, the engine's on the south edge
+proc partition_pin {instance pin} {
+  set inst [[ord::get_db_block] findInst $instance]
+  set box [[[$inst getMaster] findMTerm $pin] getBBox]
+  lassign [$inst getLocation] x y
+  list [expr {($x + ([$box xMin] + [$box xMax]) / 2) / 1000.0}] [expr {($y + ([$box yMin] + [$box yMax]) / 2) / 1000.0}]
+}
+set chain 0
+foreach instance $slice_order {
+  for {set bit 0} {$bit < 8} {incr bit} {
+    foreach direction {in out} {
+      lassign [partition_pin $instance "scan_$direction\[$bit\]"] x y
+      place_pin -pin_name "scan_$direction\[[expr {$chain + $bit}]\]" -layer M4 -location [list 0.048 $y] -pin_size {0.096 0.024}
+    }
+  }
+  incr chain 8
+}
+for {set bit 0} {$bit < 16} {incr bit} {
+  foreach direction {in out} {
+    lassign [partition_pin $egress "scan_$direction\[$bit\]"] x y
+    place_pin -pin_name "scan_$direction\[[expr {$chain + $bit}]\]" -layer M5 -location [list $x 0.048] -pin_size {0.024 0.096}
+  }
+}
+
 # Pins on the outer edges
-set_io_pin_constraint -pin_names [lmap port [get_ports {ing_* xoff*}] {get_full_name $port}] -region left:*
+set top_chains [concat {*}[lmap {clock chains} $scan_chains {set chains}]]
+set west [lmap port [get_ports {ing_* xoff*}] {get_full_name $port}]
+foreach bit $top_chains {
+  lappend west "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+set_io_pin_constraint -pin_names $west -region left:*
 set_io_pin_constraint -pin_names [lmap port [get_ports reg_*] {get_full_name $port}] -region bottom:0-$register_port_span
 set egress_left [lindex $origin($egress) 0]
 set_io_pin_constraint -pin_names [lmap port [get_ports deq_*] {get_full_name $port}] \
   -region bottom:$egress_left-[expr {$egress_left + $egress_width}]
-set_io_pin_constraint -pin_names [lmap port [get_ports {clk rst_n scan_en test_mode scan_in* scan_out*}] {get_full_name $port}] \
+set_io_pin_constraint -pin_names [lmap port [get_ports {clk rst_n scan_en test_mode}] {get_full_name $port}] \
   -region bottom:$register_port_span-$egress_left
 
 # Buffer-address pins on the notch's edges, each slice's group in the stretch nearest to it

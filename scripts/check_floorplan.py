@@ -30,7 +30,7 @@ def read_settings(level):
 def read_lef_masters():
     masters = {}
     lef = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lef"
-    for path in lef.glob("*.lef"):
+    for path in list(lef.glob("*.lef")) + list((ROOT / "build").glob("*/views/*.lef")):
         name = None
         for line in path.read_text().splitlines():
             fields = line.split()
@@ -55,8 +55,13 @@ def sections(text):
 def read_def(path):
     text = pathlib.Path(path).read_text()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [float(value) / units for value in re.search(
-        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    corners = re.search(r"DIEAREA ((?:\( -?\d+ -?\d+ \) )+);", text).group(1)
+    points = [(float(x) / units, float(y) / units) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", corners)]
+    xs, ys = [x for x, _ in points], [y for _, y in points]
+    die = [min(xs), min(ys), max(xs), max(ys)]
+    # A die of four or more corners other than a box has its notch at the inner corner
+    inner = [point for point in points if point[0] not in (die[0], die[2]) and point[1] not in (die[1], die[3])]
+    die.append(inner[0] if inner else None)
     parts = sections(text)
     components = {}
     for item in parts.get("COMPONENTS", []):
@@ -174,7 +179,7 @@ def main():
     parser.add_argument("--legal", action="store_true", help="the cells are legalized, so none may lie in a keep-out")
     arguments = parser.parse_args()
 
-    value, words, _ = read_settings(arguments.level)
+    value, words, interpreter = read_settings(arguments.level)
     masters = read_lef_masters()
     die, components, pins, special_layers, nets, rows = read_def(arguments.def_path)
     limits = tomllib.loads((ROOT / "signoff" / f"{arguments.level}.limits.toml").read_text())
@@ -185,18 +190,39 @@ def main():
     if unplaced:
         faults.append(f"{len(unplaced)} instances unplaced, first {unplaced[0]}")
 
-    # Utilization: cells, taps and macros over the core
+    # Utilization of a partition: cells, taps and macros over the core
     margin = float(value("core_margin"))
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    used = sum(masters[item[0]]["width"] * masters[item[0]]["height"] for item in components.values())
-    utilization = 100 * used / core_area
-    target = 100 * float(value("utilization"))
-    print(f"utilization {utilization:.1f}% of {core_area:.0f} um2, target {target:.0f}%")
-    if utilization > target + 1:
-        faults.append(f"utilization {utilization:.1f}% is over the target of {target:.0f}%")
-    if utilization < target - 12:
-        faults.append(f"utilization {utilization:.1f}% is far under the target of {target:.0f}%, the outline is oversized")
+    notch = die[4]
+    if interpreter.eval("info exists utilization") == "1":
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        used = sum(masters[item[0]]["width"] * masters[item[0]]["height"] for item in components.values())
+        utilization = 100 * used / core_area
+        target = 100 * float(value("utilization"))
+        print(f"utilization {utilization:.1f}% of {core_area:.0f} um2, target {target:.0f}%")
+        if utilization > target + 1:
+            faults.append(f"utilization {utilization:.1f}% is over the target of {target:.0f}%")
+        if utilization < target - 12:
+            faults.append(f"utilization {utilization:.1f}% is far under the target of {target:.0f}%, the outline is oversized")
+
+    # Channels between the partitions of a top: at most the specification's 12 um
+    if interpreter.eval("info exists partitions") == "1":
+        blocks = {name: box(item, masters) for name, item in components.items()
+                  if item[0] in words("partitions")}
+        for name, first in blocks.items():
+            for other, second in blocks.items():
+                if name >= other:
+                    continue
+                beside = first[1] < second[3] and second[1] < first[3]
+                above = first[0] < second[2] and second[0] < first[2]
+                gap = max(second[0] - first[2], first[0] - second[2]) if beside else \
+                    max(second[1] - first[3], first[1] - second[3]) if above else None
+                between = [third for third, box3 in blocks.items() if third not in (name, other)
+                           and overlaps(box3, (min(first[0], second[0]), min(first[1], second[1]),
+                                               max(first[2], second[2]), max(first[3], second[3])))]
+                if gap is not None and not between and gap > 12 + 1e-6:
+                    faults.append(f"the channel between {name} and {other} is {gap:.1f} um, over 12")
+        print(f"partitions: {len(blocks)}, channels held to 12 um")
 
     # Macros: in the core, in an orientation whose pin edge faces a free channel, with their keep-outs clear
     macros = {name: item for name, item in components.items() if masters[item[0]]["class"].startswith("BLOCK")}
@@ -240,11 +266,14 @@ def main():
     # Pins by edge, on the pin layers
     edges = {"west": words("pins_west"), "east": words("pins_east"),
              "north": words("pins_north"), "south": words("pins_south")}
+    if notch:
+        edges["notch"] = words("pins_notch")
     pin_layers = words("pin_layers")
     for name, (layer, place, use) in pins.items():
         if use in ("POWER", "GROUND"):
             continue
-        wanted = [edge for edge, patterns in edges.items() if any(fnmatch.fnmatchcase(name, p) for p in patterns)]
+        exact = [edge for edge, patterns in edges.items() if name in patterns]
+        wanted = exact or [edge for edge, patterns in edges.items() if any(fnmatch.fnmatchcase(name, p) for p in patterns)]
         if not wanted:
             faults.append(f"pin {name} has no edge in the settings")
             continue
@@ -253,6 +282,9 @@ def main():
             continue
         x, y = place
         distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+        if notch:
+            distances["notch"] = min(abs(x - notch[0]) if y >= notch[1] else 1e9,
+                                     abs(y - notch[1]) if x >= notch[0] else 1e9)
         edge = min(distances, key=distances.get)
         if edge != wanted[0]:
             faults.append(f"pin {name} is on the {edge} edge, not the {wanted[0]}")

@@ -20,18 +20,11 @@ def main():
     settings.eval(f"source {{{ROOT / 'flow' / 'settings' / (arguments.level + '.tcl')}}}")
     expected = []
 
-    # A pin of the west or south edge moved to the opposite edge
-    die_width, die_height = (int(value) for value in re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text).groups())
-    for edge, opposite in (("west", "east"), ("south", "north")):
-        patterns = settings.splitlist(settings.eval(f"set pins_{edge}"))
-        if patterns:
-            break
-    prefix = patterns[0].rstrip("*")
-    pin = re.search(rf"(- ({re.escape(prefix)}\S*) \+ NET .*?\+ PLACED \( )(\d+) (\d+)( \))", text, re.S)
-    x, y = int(pin.group(3)), int(pin.group(4))
-    moved = f"{die_width - x} {y}" if edge == "west" else f"{x} {die_height - y}"
-    text = text.replace(pin.group(0), f"{pin.group(1)}{moved}{pin.group(5)}", 1)
-    expected.append(f"pin {pin.group(2)} is on the {opposite} edge")
+    # A pin of the west edge moved to the south edge, 20 um from the corner
+    prefix = settings.splitlist(settings.eval("set pins_west"))[0].rstrip("*")
+    pin = re.search(rf"(- ({re.escape(prefix)}\S*) \+ NET .*?\+ (?:PLACED|FIXED) \( )(\d+) (\d+)( \))", text, re.S)
+    text = text.replace(pin.group(0), f"{pin.group(1)}20000 48{pin.group(5)}", 1)
+    expected.append(f"pin {pin.group(2)} is on the south edge")
 
     # A scan flop whose SE leaves the scan enable tree
     flop = re.search(r"\( (\S+) SE \) ", text)

@@ -18,7 +18,8 @@ set macro_channel 0
 # Flops of the two-flop synchronizers stay plain.
 set scan_exclude {*.stage1* *.stage2*}
 set scan_chain_length 600
-# Chains by clock, by the index of their scan_in and scan_out bits
+# Chains by clock, by the index of their scan_in and scan_out bits, with their pins on one edge
+set scan_side south
 set scan_chains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}}
 
 # Pins by edge
@@ -28,8 +29,8 @@ set scan_chains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}}
 set pin_layers {M4 M5}
 set pins_west {enq_* avail_* rsp_* rel_*}
 set pins_east {}
-set pins_north {clk rst_n scan_en test_mode scan_in* scan_out* cfg_*}
-set pins_south {deq_*}
+set pins_north {clk rst_n scan_en test_mode cfg_*}
+set pins_south {deq_* scan_in* scan_out*}
 
 # Power grid
 set supply_pin_layer M6

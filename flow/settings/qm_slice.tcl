@@ -17,7 +17,8 @@ set tap_distance 24
 # Flops of the two-flop synchronizers stay plain.
 set scan_exclude {*.stage1* *.stage2*}
 set scan_chain_length 600
-# Chains by clock, by the index of their scan_in and scan_out bits
+# Chains by clock, by the index of their scan_in and scan_out bits, with their pins on one edge
+set scan_side west
 set scan_chains {clk {0 1 2 3 4 5 6 7}}
 
 # Macros by query: master and instance pattern, in the order in which they are placed
@@ -43,8 +44,8 @@ set macro_rows {
 # buffer, the crossbar, the pool accountant and the register bus are all reached through
 # the column's east channel.
 set pin_layers {M4 M5}
-set pins_west {ing_* xoff*}
-set pins_east {clk rst_n scan_en test_mode scan_in* scan_out* slice_id* buf_* pool_* enq_* avail_* rsp_* rel_* cfg_*}
+set pins_west {ing_* xoff* scan_in* scan_out*}
+set pins_east {clk rst_n scan_en test_mode slice_id* buf_* pool_* enq_* avail_* rsp_* rel_* cfg_*}
 set pins_north {}
 set pins_south {}
 
