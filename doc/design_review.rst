@@ -1,7 +1,7 @@
 Thika-QM design review
 ======================
 
-The plan was reviewed against the requirements before any design work, by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed, and the specification carries every fix below. R17 was added later, when the XON levels were worked out for the specification. A later change to the architecture gets the same review.
+The plan was reviewed against the requirements before any design work, by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed, and the specification carries every fix below. R17 was added later, when the XON levels were worked out for the specification. A later change to the architecture gets the same review. R18 to R25 review the changes made during RTL design (the split link entry, the heads write buffer, the sub-queue flags, the egress lanes and the pool guard). We worked their cases on the unit notes and the RTL, and the figures come from scratch simulations of the units. A change that held up under its cases is listed as checked.
 
 The last column names the testbench run (*Thika-QM verification*) or the layout run that covers each finding.
 
@@ -99,3 +99,43 @@ The last column names the testbench run (*Thika-QM verification*) or the layout 
      - serious
      - A release also clears XOFF when it leaves S at zero, and an arrival raises XOFF from the shared level only when S is above zero.
      - ``pool_pressure``, draining the paused port-priority to zero under a low free count.
+   * - R18
+     - The link unit holds back release commands while its waiting link writes and held successors add up to 8. When the eight ports of one slice send packets into one sub-queue, each port holds the next port's packet as its successor, up to 7 at once, so one or two link writes in flight reach the level. With packets of 1 to 6 cells in 80% of the cycles and a backlog of 1,300 single-cell packets in 64 other sub-queues released as fast as the slice allows, the slice released 0.49 cells per cycle (438 Mcells/s, below the 722 that the requirements need). The same load spread over eight sub-queues gave 0.92. At a cell every cycle the figures were 0.36 and 0.88.
+     - serious
+     - A held successor owes a write only when its port's last cell arrives, so it is left out of the sum, and releases are held at 6 waiting or staged writes. From 5, the seven successor writes, three clears in flight and one arrival bring the buffer to 16 at most. With that change the same runs gave 0.93 and 0.87, the unit's own tests still passed, and no more than 6 slots waited.
+     - ``incast``, with a backlog of other queues released during it, and ``workload``, each with the lowest slice release rate against 722 Mcells/s.
+   * - R19
+     - Queue 11 (egress port 1, lossless priority 3) holds one cell, and its only source is a port-priority that is paused by its shared cells in queue 19 (egress port 2). The scheduler serves egress ports 0 to 7 on lane 0 and requests queue 11 once a cycle while ``deq_nonempty[11]`` is high, which may lag by 6 cycles. Six requests for queue 11 are accepted, then one for queue 19. One is answered, four fill the pending count, and the sixth waits at the head of lane 0 for another cell of queue 11. That cell never comes, because the pause ends only when queue 19 drains, so the lane waits for good. In a scratch run of the egress engine the request for queue 19 was still unanswered after 5,000 cycles, and one more cell of queue 11 released it.
+     - serious
+     - The interface gains a rule for the scheduler: at most 4 accepted, unanswered requests per queue, which it counts from its own requests and the queue field of the answers. A request then never waits at a lane head for a full queue. Four requests cover the 7-cycle round trip of one queue with room to spare. A larger pending count would not help, because a scheduler that keeps asking fills any count.
+     - ``four_lanes``, with the scheduler at the rule's limit on every lane and a check that no lane head waits for a full queue, and ``xon_drain``, with the source of a requested queue paused.
+   * - R20
+     - Queue 11 holds 2,000 cells. Lane 0 carries a request for queue 11 in every cycle, and lane 1 one request for queue 11 followed by one for queue 19. The pending count of queue 11 falls below 4 once per answer, every 7 cycles, and lane 0's head wins each time, so lane 1's head is never taken. In 5,000 cycles of the scratch run queue 11 was answered 714 times and queue 19 not at all, until lane 0 stopped.
+     - minor
+     - The rule of R19 limits the requests of one queue on all lanes together to 4, so a lane head for a queue with fewer than 4 pending waits only while lower lanes take theirs, one cycle each. The lane order stays as the interface states it.
+     - ``four_lanes``, with one queue requested on all four lanes at the rule's limit and the wait of every lane head bounded.
+   * - R21
+     - Split link entry. The release of head C1 meets the link write from C2 decided 0 to 4 cycles before the release's decision. In the same cycle the decision order settles it, and after that the release finds the link in the link stage, a buffer slot, the bank's last write (for a read at the write's edge) or the bank. A later cell's next-present comes from its port's previous cell, which changes exactly when the next cell is decided, and a pointer is not freed before its release. The buffer sum rises by at most one per arrival, and above 10 at least one slot leaves per cycle, so with the stall at 8 and three clears still in flight it stays at 14 or below. The clear pass writes word n of every bank at edge n + 2 and has cleared words 0 to 86 when the first link write can land at edge 88 (descriptors from cycle 80). Pointer k is handed out at edge 84 + k or later, and a bank takes at most two link writes per pointer of its own, so the pass stays ahead. A freed pointer is pushed at the edge that loads ``buf_rd_addr`` and popped one edge later at the earliest, the interface's minimum at the pins. The clear of a pointer's old life merges with the first link write of its new life, which wins.
+     - checked, no fault
+     - No fault. The specification (Link and release pipeline, Memories) still describes one 32-bit entry with a next-present bit, a write queue shallower than the arrival-to-release latency and a head-present flag per sub-queue, and must follow the unit note.
+     - ``cut_through``, with the release moved from 6 cycles before to 6 after the next cell, ``pointer_exhaustion`` for the reuse distance, ``reset_core`` with a descriptor in cycle 80, and the link pipeline model.
+   * - R22
+     - Heads write buffer of 8 with the stall at 6. The buffer grows only in a cycle with both a release write and an arriving head. Once 6 entries wait, the releases issued in the two cycles before still write, so the buffer reaches 8 and no more. A release's search retires the entry it finds, which then leaves without a write and cannot overwrite the next head later. An entry that drains at the edge of the search is still found. When a release finds no successor and an arrival becomes the head of that sub-queue in the same cycle, the release writes nothing, so the two never meet on the port. An entry can wait through any run of release writes, and the search finds it meanwhile. With 0.53 arriving heads per cycle while a backlog drained, the slice still released 0.92 cells per cycle.
+     - checked, no fault
+     - No fault. The specification still describes the plan's two-entry buffer.
+     - ``cut_through``, draining a backlog while other ports cut through, ``workload``, and the assertion of one heads write per cycle.
+   * - R23
+     - No head-present flag per sub-queue. Port 0's packet A (cells A1, A2) is the open tail and port 1's first cell B1 is held as its successor. A1 is released before A2 arrives, finds no successor from port 0's state, answers no head and marks port 0 waiting. A2 becomes the head, sends ``avail`` and writes B1 into its own packet link. A2's release then moves the head to B1 and clears the valid bit. A2 arriving in the cycle of A1's decision becomes the head at once, and a cycle earlier it is linked and found by forwarding. If B ends before A, B's last cell becomes the closed tail and a later packet links behind it, while A's last cell writes no tail. A tail written at the edge of the next arrival's read is forwarded. The egress engine applies an answer before an ``avail`` of the same cycle.
+     - checked, no fault
+     - No fault.
+     - ``cut_through``, with a successor packet held while the head packet's first cell is released before its second, and the release moved across the second cell's arrival.
+   * - R24
+     - Egress lane buffer of 6 with registered ready. Ready is set only while the fill, the request in the input flop and the last three ready values total 5 or less. A request and a take in every cycle keep the total at 5, so a lane carries a request per cycle, and without takes the sixth entry is the last that can arrive. A queue takes one request per cycle and only while pending is under 4, and an answer removes one, so the 3-bit count stops at 4 and no request is lost. A request accepted at edge n is in the count at n + 3 and shows at the pins in cycle n + 6, inside the bound of 6. A cell whose enqueue message leaves at c + 5 shows in cycle c + 11, inside 12.
+     - checked, no fault
+     - No fault. R19 and R20 cover the waits that the lane order and the pending limit allow.
+     - ``four_lanes``, with four lanes on one queue in one cycle and a request every cycle on each lane, and ``workload`` for the nonempty latencies.
+   * - R25
+     - Pool guard of 32. A charge loads the slice's ``pool_charge`` at edge 0, the accountant's input register at 1, the count at 2 and the broadcast at 3. The slice's port flop takes the free count at 4 and the limit register at 5, the limit enters the lookup stage at 6, and the first decision based on it loads at 7. A decision therefore misses 7 charges of each slice, its own included, or 28 in all. A charge needs a free count of at least 1, so at most ``POOL_SIZE`` − 33 + 28 = ``POOL_SIZE`` − 5 cells are in use. A scratch run of the four slices and the accountant, with every slice charging in every cycle, agreed. The pool was never overdrawn with the guard at 27, and at 26 it went one cell over.
+     - checked, no fault
+     - No fault. The guard leaves room for one top stage on the charge or broadcast path, not two. The top note counts 8 edges, with 4 from the slice's input register to its decision where the RTL has 3.
+     - ``pool_pressure``, with all four slices charging every cycle at a low ``POOL_SIZE`` and ``POOL_USED`` never above it.
