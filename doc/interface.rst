@@ -191,6 +191,7 @@ A request is accepted at a rising edge at which ``deq_req_valid[l]`` and ``deq_r
 - Cells of one queue are answered in the order in which they were linked, per packet; a packet's cells are never interleaved with those of another packet of the same queue. Packets of one queue from different slices may be answered in any order between packets.
 - A request on an empty queue is accepted and waits for a cell.
 - Each lane keeps its accepted requests in order in a buffer of 6. A request is taken from the head of its lane into its queue's pending requests while that queue has fewer than 4 pending requests that are not yet answered. A request to a queue with 4 pending waits at the head of its lane, and the requests behind it on that lane wait too. ``deq_req_ready`` goes low when the lane's buffer could not take the requests that may still arrive, so no accepted request is ever lost.
+- The scheduler keeps at most 4 accepted, unanswered requests per queue, counted from the edge that accepts a request to the cycle its answer is at ``deq_rsp_valid``. The block tolerates more, which wait in their lane, but a lane whose head waits for a cell that never comes then blocks every request behind it.
 - A queue takes at most one request per cycle. Requests at the heads of several lanes for one queue are taken in lane order, lane 0 first.
 - ``deq_nonempty[q]`` is high while queue q's linked cells exceed its accepted requests. An accepted request shows in it at most 6 cycles after the edge that accepted it, and a linked cell at most 12 cycles after its descriptor was at the pins.
 
