@@ -1,0 +1,10 @@
+run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,utilization_pct,notes
+slice-place-1,2026-12-19,a006205,qm_slice,place,0.0525,0.0,0.0097,,,3703,25595,49,first complete slice RTL from the working tree (22482 synthesized cells); chains not stitched
+egress-place-1,2026-12-19,a3b3992,qm_egress,place,0.0147,0.0,0.0075,,,8715,76440,46,egress RTL before its first commit (71100 synthesized cells); chains not stitched
+egress-place-2,2026-12-19,e60c298,qm_egress,place,-0.0411,-0.174,0.0073,,,7876,67409,47,RTL of d674716 (61441 synthesized cells); chains stitched
+top-place-1,2026-12-19,e60c298,thika_qm,place,-0.3905,-2.7467,0.0109,,,4374,6861,62,scan ports of every chain on the south edge; see top-scan-ports.rst
+top-place-2,2026-12-19,3135fca,thika_qm,place,0.0261,0.0,0.0112,0.0980,,4363,6780,62.0,scan pins at the chains' ends; die 338.26 x 451.44 um; partitions as placed views
+slice-place-2,2026-12-19,3135fca,qm_slice,place,0.0529,0.0,0.0052,0.0996,,4082,28945,49.3,arrival unit from the working tree (25654 synthesized cells); chains of 691 flops; see slice-scan-chains.rst
+egress-place-3,2026-12-19,3135fca,qm_egress,place,0.0166,0.0,0.0048,0.0999,,7850,66669,46.5,RTL of b455c7f (61019 synthesized cells)
+slice-ci-1,2026-12-19,3135fca,qm_slice,globalplace,,,,0.0996,,,,,make ci-layout from a clean build in 39 s with synthesis and equivalence (EQUIVALENT); fails on the chain length
+slice-gating-1,2026-12-19,3135fca,qm_slice,synth,,,,,,3038,22925,,inferred clock gates at 16 bits or more against 25654 cells without; not adopted; see clock-gating.rst
