@@ -103,7 +103,7 @@ The last column names the testbench run (*Thika-QM verification*) or the layout 
      - The link unit holds back release commands while its waiting link writes and held successors add up to 8. When the eight ports of one slice send packets into one sub-queue, each port holds the next port's packet as its successor, up to 7 at once, so one or two link writes in flight reach the level. With packets of 1 to 6 cells in 80% of the cycles and a backlog of 1,300 single-cell packets in 64 other sub-queues released as fast as the slice allows, the slice released 0.49 cells per cycle (438 Mcells/s, below the 722 that the requirements need). The same load spread over eight sub-queues gave 0.92. At a cell every cycle the figures were 0.36 and 0.88.
      - serious
      - A held successor owes a write only when its port's last cell arrives, so it is left out of the sum, and releases are held at 6 waiting or staged writes. From 5, the seven successor writes, three clears in flight and one arrival bring the buffer to 16 at most. With that change the same runs gave 0.93 and 0.87, the unit's own tests still passed, and no more than 6 slots waited.
-     - ``incast``, with a backlog of other queues released during it, and ``workload``, each with the lowest slice release rate against 722 Mcells/s.
+     - The unit testbench's incast of eight ports into one sub-queue with the backlog released (*Slice link and release unit*, Verification so far), at 0.93 releases per cycle. ``incast``, with a backlog of other queues released during it and the lowest slice release rate against 722 Mcells/s.
    * - R19
      - Queue 11 (egress port 1, lossless priority 3) holds one cell, and its only source is a port-priority that is paused by its shared cells in queue 19 (egress port 2). The scheduler serves egress ports 0 to 7 on lane 0 and requests queue 11 once a cycle while ``deq_nonempty[11]`` is high, which may lag by 6 cycles. Six requests for queue 11 are accepted, then one for queue 19. One is answered, four fill the pending count, and the sixth waits at the head of lane 0 for another cell of queue 11. That cell never comes, because the pause ends only when queue 19 drains, so the lane waits for good. In a scratch run of the egress engine the request for queue 19 was still unanswered after 5,000 cycles, and one more cell of queue 11 released it.
      - serious

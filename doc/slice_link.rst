@@ -194,16 +194,36 @@ last write for a cycle for this purpose. All these compares are between
 registers and run beside the bank read. The buffer's depth therefore does not
 matter to correctness.
 
-The depth bound comes from counting. Each arrival adds at most one to the sum
-of waiting writes (stage and slots) and held successors. A later cell or a first cell behind a
-closed tail adds one slot, a first cell held as successor adds one successor,
-and a last cell with a held successor adds two slots and removes one successor.
-At least one slot leaves in every cycle with a waiting slot, even when all of
-them are in one bank. Release clears are the only other source, and the release
-pipeline holds back new commands while the sum is 8 or more. At most two
-releases past that point still add a clear, so about ten slots wait at most.
-The highest occupancy seen in simulation was 8, in a test that aims 32 packet
-links at one bank while releases clear it.
+The release pipeline holds back new commands while 6 or more link writes wait,
+counting the stage and the slots. Held successors are left out of the count. A
+held successor owes its write only when its port's last cell arrives, and in an
+incast, where each port holds the next port's packet, counting them held back
+releases with only one or two writes in flight.
+
+The depth bound comes from counting. Cell parts never enter the buffer, because
+an arrival writes exactly one cell bank, which has a write port of its own. An
+arrival adds at most one to the waiting link writes and the held successors
+together. A later cell or a first cell behind a closed tail adds one write, a
+first cell held as successor adds one successor, and a last cell with a held
+successor adds two writes and removes one successor. At least one slot leaves in
+every cycle in which 6 or more writes wait, even when all of them are in one
+bank, since the stage holds at most three. A merge also takes a write away.
+
+At most seven successors are held at once. A port holds one only while its own
+packet is open and another packet follows it, and the port whose first cell was
+held most recently holds none. Release clears are the only other source of link
+writes. A clear enters the stage three cycles after its command is issued, so
+after the last cycle below the level, the releases issued in that cycle and in
+the two before it can still add a clear each. From 5 writes in that cycle, the
+arrivals can therefore add 7 writes net of the drain by using up the held
+successors, and the clears add 3, which makes 15 at most against 16 slots.
+
+For example, ports 1 to 7 each hold a successor, every pointer is in bank 0, and
+5 writes wait when three releases of last cells with a next packet are issued in
+a row. Seven last cells, one a cycle on ports 1 to 7, each add a link write and
+a successor write while one slot leaves, so the count rises by one a cycle, and
+the three clears land on top. A level of 7 would still fit with no slot to
+spare. The assertions check both the held count and the bound of 15.
 
 Heads write buffer
 ------------------
@@ -266,6 +286,9 @@ Assertions
      - The allocated pointer is not the previous cell of an open packet.
    * - ``write_buffer_no_overflow``
      - New link writes find free slots.
+   * - ``owed_bounded``, ``held_successors_bounded``
+     - At most 15 link writes wait in the stage and the slots, and at most 7
+       successors are held.
    * - ``one_slot_per_entry``
      - The release's forwarding finds at most one slot.
    * - ``clear_pass_ahead_of_links``, ``clear_pass_ahead_of_reads``
@@ -297,7 +320,7 @@ edge. The testbench also tracks live pointers and the reuse distance.
        later cell, a next packet and a held successor
      - Pass, the same-cycle case hit in each
    * - Own and link writes in one bank, 32 packet links into one bank
-     - Pass, at most 8 slots waiting
+     - Pass, at most 5 slots waiting
    * - Backlog of eight sub-queues drained while other ports cut through
      - Pass
    * - Every pointer in use, then release and refill
@@ -305,14 +328,28 @@ edge. The testbench also tracks live pointers and the reuse distance.
    * - Freed pointers of one bank only, refilled at full rate by eight ports
      - Pass, at most 1 slot waiting
    * - Random traffic, four seeds of 300,000 cycles
-     - Pass, 770,179 cells
+     - Pass, 778,515 cells, 7 successors held at most
    * - A cell every cycle, the egress engine releasing whenever it can
      - 0.97 to 0.99 releases per cycle
+   * - Eight ports into one sub-queue in 80% of cycles, packets of 1 to 6
+       cells, while 1,300 single-cell packets in 64 other sub-queues are
+       released as fast as the unit allows, three seeds
+     - 0.93 releases per cycle, 0.45 to 0.49 with held successors counted
+   * - The same at a cell every cycle
+     - 0.87 to 0.91 releases per cycle, 0.34 to 0.36 with held successors
+       counted
+   * - The same load over two or eight sub-queues
+     - 0.90 to 0.96 releases per cycle
+   * - Every free pointer in bank 0, eight ports into one sub-queue at full
+       rate
+     - Pass, at most 13 writes waiting, 7 successors held
 
 Synthesis of the unit alone at the slow corner, with all three thresholds and
-every register kept, gave 12,263 cells, of them 1,645 registers, and met
-1,111 ps by the layout estimate. The latest path runs from the buffer slots to
-a link bank's write enable through the choice of each bank's lowest slot. That figure rests on the
-typical-only macro models and is an estimate. The unit has not yet run in the
-top-level testbench, in a four-state simulation or through an equivalence
-check.
+every register kept, gave 12,815 cells, of them 1,645 registers, and met
+1,111 ps by the layout estimate with 7 ps to spare. The latest path runs from the
+buffer slots to a link bank's write address through the choice of each bank's
+lowest slot. The hold-back change removed an adder, but the mapper restructured
+the slot logic around it, and equivalent forms of the compare gave 12,583 to
+12,815 cells (12,263 before the change). These figures rest on the typical-only
+macro models and are estimates. The unit has not yet run in the top-level
+testbench, in a four-state simulation or through an equivalence check.

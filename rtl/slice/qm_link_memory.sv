@@ -35,17 +35,19 @@ module qm_link_memory
   output logic [15:0]              read_cell,
   output logic [11:0]              read_link,
 
-  // Successors held in port state, each owing one link write
-  input  logic [3:0]               held,
-
   // Buffer filling up, the release pipeline holds back
   output logic                     busy
 );
 
   localparam int GROUP_BANKS = 4;
   localparam int SLOTS = 16;
-  localparam int BUSY_LEVEL = 8;
+  localparam int BUSY_LEVEL = 6;
   localparam int WRITES = 3;
+
+  // Most writes that can wait: the hold-back level less one, a second write
+  // for each of the seven held successors, and a clear from each of the three
+  // releases already past the hold-back point
+  localparam int OWED_LIMIT = BUSY_LEVEL - 1 + (PORTS_PER_SLICE - 1) + 3;
 
   // Cell banks
   logic [GROUP_BANKS-1:0]       cell_bank_write;
@@ -264,12 +266,11 @@ module qm_link_memory
     end
   end
 
-  // Each arrival adds at most one to the waiting writes and held successors
-  // together, so holding back releases on that sum bounds the buffer.
+  // Held successors are left out of the sum. Counting them stalled releases
+  // for good in an incast, where each port holds the next port's packet.
   logic [5:0] owed;
 
-  assign owed = {1'b0, waiting_slots} + {4'd0, request[0]} + {4'd0, request[1]} + {4'd0, request[2]}
-              + {2'd0, held};
+  assign owed = {1'b0, waiting_slots} + {4'd0, request[0]} + {4'd0, request[1]} + {4'd0, request[2]};
   assign busy = owed >= 6'(BUSY_LEVEL);
 
   // Release read
@@ -341,7 +342,7 @@ module qm_link_memory
       | (successor_write & clear_write & (successor_pointer == clear_pointer))));
 
   owed_bounded: assert property (@(posedge clk) disable iff (!rst_n)
-    owed <= 6'(SLOTS));
+    owed <= 6'(OWED_LIMIT));
 
   // The cell part is written well before a release can read it
   cell_written_before_read: assert property (@(posedge clk) disable iff (!rst_n)

@@ -287,16 +287,7 @@ module qm_slice_link
   logic successor_write;
   logic clear_write;
 
-  logic [3:0] held_successors;
-
   assign successor_write = cell_valid & cell_last & successor_valid;
-
-  always_comb begin
-    held_successors = '0;
-    for (int port = 0; port < PORTS_PER_SLICE; port++) begin
-      held_successors = held_successors + {3'd0, port_successor_valid[port]};
-    end
-  end
   assign clear_write = link_stage_valid & entry_last & entry_link[11];
 
   qm_link_memory u_link_memory (
@@ -318,7 +309,6 @@ module qm_slice_link
     .read_pointer      (head_pointer),
     .read_cell         (entry_cell),
     .read_link         (entry_link),
-    .held              (held_successors),
     .busy              (link_busy)
   );
 
@@ -449,5 +439,19 @@ module qm_slice_link
 
   one_successor_per_port: assert property (@(posedge clk) disable iff (!rst_n)
     hold_successor |-> (!port_successor_valid[tail_port] & (tail_port != cell_port)));
+
+  // The link buffer bound counts on seven held successors at most. The port
+  // of the cell held most recently holds none, since its packet is the newest.
+  logic [3:0] held_successors;
+
+  always_comb begin
+    held_successors = '0;
+    for (int port = 0; port < PORTS_PER_SLICE; port++) begin
+      held_successors = held_successors + {3'd0, port_successor_valid[port]};
+    end
+  end
+
+  held_successors_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+    held_successors <= 4'(PORTS_PER_SLICE - 1));
 
 endmodule
