@@ -38,8 +38,8 @@ Ports
      - Scan shift enable and test mode. Both are low in functional operation.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 53 each
-     - Scan chains: 8 per slice (slice s on bits 8s to 8s+7), 16 of the egress engine (bits 32 to 47), 4 of the top's core-clock flops (48 to 51) and 1 of its register-clock flops (52).
+     - 61 each
+     - Scan chains: 10 per slice (slice s on bits 10s to 10s+9), 16 of the egress engine (bits 40 to 55), 4 of the top's core-clock flops (56 to 59) and 1 of its register-clock flops (60).
    * - ``ing_valid[s]``
      - in
      - 4

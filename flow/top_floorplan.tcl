@@ -75,13 +75,13 @@ proc partition_pin {instance pin} {
 }
 set chain 0
 foreach instance $slice_order {
-  for {set bit 0} {$bit < 8} {incr bit} {
+  for {set bit 0} {$bit < $slice_chains} {incr bit} {
     foreach direction {in out} {
       lassign [partition_pin $instance "scan_$direction\[$bit\]"] x y
       place_pin -pin_name "scan_$direction\[[expr {$chain + $bit}]\]" -layer M4 -location [list 0.048 $y] -pin_size {0.096 0.024}
     }
   }
-  incr chain 8
+  incr chain $slice_chains
 }
 for {set bit 0} {$bit < 16} {incr bit} {
   foreach direction {in out} {

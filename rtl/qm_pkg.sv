@@ -17,7 +17,7 @@ package qm_pkg;
   localparam int QUEUE_WIDTH = 8;
 
   // Scan chains per level
-  localparam int SLICE_SCAN_CHAINS = 8;
+  localparam int SLICE_SCAN_CHAINS = 10;
   localparam int EGRESS_SCAN_CHAINS = 16;
   localparam int TOP_CORE_SCAN_CHAINS = 4;
   localparam int TOP_REG_SCAN_CHAINS = 1;

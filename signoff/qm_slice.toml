@@ -6,6 +6,25 @@ synth = "build/qm_slice/synth/qm_slice.v"
 def = "build/qm_slice/final.def"
 gds = "build/qm_slice/final.gds"
 
+# Partition port budgets: both ends of every partition port are registers, so the outside of a
+# port is the far register's clock-to-output or setup and the top's wire, 40% of the period
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/qm_slice/func.sdc"]

@@ -19,7 +19,7 @@ set scan_exclude {*.stage1* *.stage2*}
 set scan_chain_length 600
 # Chains by clock, by the index of their scan_in and scan_out bits, with their pins on one edge
 set scan_side west
-set scan_chains {clk {0 1 2 3 4 5 6 7}}
+set scan_chains {clk {0 1 2 3 4 5 6 7 8 9}}
 
 # Macros by query: master and instance pattern, in the order in which they are placed
 set macro_groups {

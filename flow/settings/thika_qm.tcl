@@ -31,18 +31,20 @@ set scan_exclude {*.stage1* *.stage2*}
 set scan_chain_length 600
 # Chains by clock, by the index of their scan_in and scan_out bits, with their pins on one edge
 set scan_side west
-set scan_chains {clk {48 49 50 51} reg_clk {52}}
+set scan_chains {clk {56 57 58 59} reg_clk {60}}
+# Chains of each slice, ahead of the engine's at the top's scan ports
+set slice_chains 10
 
 # Pins by edge. The buffer addresses go to the notch's two edges, the others to the outer edges.
 set pin_layers {M4 M5}
 # The scan pins of the slices' chains are on the west edge beside each slice, those of the
-# engine's chains (32 to 47) on the south edge under it, and the top's own at their chains' ends.
+# engine's chains (40 to 55) on the south edge under it, and the top's own at their chains' ends.
 set pins_west {ing_* xoff* scan_in* scan_out*}
 set pins_east {}
 set pins_north {}
 set pins_south [concat {deq_* reg_* clk rst_n reg_clk reg_rst_n scan_en test_mode} \
-  [lmap bit {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46 47} {format scan_in\[%d\] $bit}] \
-  [lmap bit {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46 47} {format scan_out\[%d\] $bit}]]
+  [lmap bit {40 41 42 43 44 45 46 47 48 49 50 51 52 53 54 55} {format scan_in\[%d\] $bit}] \
+  [lmap bit {40 41 42 43 44 45 46 47 48 49 50 51 52 53 54 55} {format scan_out\[%d\] $bit}]]
 set pins_notch {buf_*}
 # Slices 0 and 1 face the notch's west edge, slices 2 and 3 reach its south edge.
 set notch_west_slices {0 1}
