@@ -22,3 +22,14 @@ function:
 	  signoff run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
 	    --out build/signoff/function/$$level || exit 1; \
 	done
+
+# Constraints and taps before routing: the slice on its placed DEF, the others on their netlists
+early: build/qm_slice/globalplace.def build/qm_egress/synth/qm_egress.v build/thika_qm/synth/thika_qm.v
+	signoff run signoff/qm_slice.toml --early build/qm_slice/globalplace.def -j $(SIGNOFF_CORES)
+	signoff run signoff/qm_egress.toml --early build/qm_egress/synth/qm_egress.v -j $(SIGNOFF_CORES)
+	signoff run signoff/thika_qm.toml --early build/thika_qm/synth/thika_qm.v -j $(SIGNOFF_CORES)
+
+build/qm_slice/globalplace.def: build/qm_slice/globalplace.odb ;
+
+# The continuous-integration run
+ci: design-json function ci-layout early xcheck
