@@ -515,10 +515,10 @@ module qm_tb_scoreboard
     end else begin
       cells[id].outcome = OUT_TRUNCATED;
       expected_truncated[slice]++;
+      port_dropping[slice][port] = !cells[id].last;
       link_cell(id, packet, -1, 1);
       packets[packet].closed = 1;
       port_packet[slice][port] = -1;
-      port_dropping[slice][port] = !cells[id].last;
       note_lossless_failure(id);
     end
     pending_evaluation.push_back(id);

@@ -543,6 +543,7 @@ module thika_qm_tb;
     int mismatches;
     logic [31:0] data;
     if (!read_case(name)) return;
+    u_scheduler.auto_enable = 0;
     $display("case %s: %0d commands", name, commands.size());
     arrivals = 0;
     checked = 0;
@@ -577,6 +578,7 @@ module thika_qm_tb;
           record_answers = 1;
           drain(20000);
           record_answers = 0;
+          u_scheduler.auto_enable = 0;
         end
         default: ;
       endcase
@@ -938,6 +940,7 @@ module thika_qm_tb;
   // R15 and drop precedence: precedence 3 never takes a shared cell
   task automatic test_drop_precedence();
     logic [31:0] data;
+    int shared;
     write_register(slice_address(2, REG_ALPHA + 1), 4);
     write_register(slice_address(2, REG_ALPHA + 3), 4);
 
@@ -946,7 +949,9 @@ module thika_qm_tb;
     for (int i = 0; i < 20; i++) send_packet(2, 1, 7, 1, 256, 3, 20);
     wait_sent();
     check_pool_used("precedence 2 and 3");
-    expect_register(top_address(REG_POOL_USED), (pool_free(RESET_POOL_SIZE, 0) >> 4) >> 2, "POOL_USED after precedence 2 and 3");
+    shared = 0;
+    while (shared < shared_limit(pool_free(RESET_POOL_SIZE, shared), 4, 2)) shared++;
+    expect_register(top_address(REG_POOL_USED), shared, "POOL_USED after precedence 2 and 3");
 
     // Precedence 3 is ignored on a lossless priority
     for (int i = 0; i < 10; i++) send_packet(2, 2, 7, 3, 256, 3, 20);
