@@ -9,21 +9,24 @@ source flow/settings/$level.tcl
 # Runs repeat exactly only at a fixed thread count.
 set_thread_count 4
 
-# The SRAMs have a typical view only, which serves every corner.
-proc read_libraries {{corner SS}} {
+# The SRAMs have a typical view only, which serves every corner. With a scene named, the
+# libraries are read for that scene alone.
+proc read_libraries {{corner SS} {scene {}}} {
   global platform macros
+  set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
+  # Files by release, since the kit ships the fast RVT SIMPLE library twice.
   foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      read_liberty {*}$options $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
     }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty {*}$options $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   foreach macro $macros {
-    read_liberty $platform/lib/NLDM/$macro.lib
+    read_liberty {*}$options $platform/lib/NLDM/$macro.lib
   }
   if {[info exists ::partitions]} {
     foreach partition $::partitions {
-      read_liberty build/$partition/views/$partition.$corner.lib
+      read_liberty {*}$options build/$partition/views/$partition.$corner.lib
     }
   }
 }
@@ -71,6 +74,11 @@ proc check_constraints {} {
     if {$pin eq "" || [string match "Warning:*unconstrained endpoints*" $pin] || [regexp {^\[(WARNING|INFO) } $pin]} {
       continue
     }
+    # An input that nothing reads is listed too, though it has no path to constrain.
+    set port [[ord::get_db_block] findBTerm $pin]
+    if {$port ne "NULL" && [$port getIoType] eq "INPUT" && ([$port getNet] eq "NULL" || ![llength [[$port getNet] getITerms]])} {
+      continue
+    }
     set bounded 0
     if {![string match "Warning:*" $pin] && [llength [get_pins -quiet $pin]]} {
       tee -quiet -variable text [list report_checks -to [get_pins $pin] -path_delay max -format end]
@@ -100,6 +108,18 @@ proc save_stage {stage} {
 proc load_stage {stage {corner SS}} {
   global build
   read_libraries $corner
+  read_db $build/$stage.odb
+  read_constraints func
+  set_wire_values
+}
+
+# Slow and fast corners in one session, for repairs that must hold setup and hold at once
+proc load_corners {stage} {
+  global build
+  define_corners SS FF
+  foreach corner {SS FF} {
+    read_libraries $corner $corner
+  }
   read_db $build/$stage.odb
   read_constraints func
   set_wire_values

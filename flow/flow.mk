@@ -33,6 +33,12 @@ build/$(1)/%.checked: build/$(1)/%.odb scripts/check_floorplan.py tests/check_fl
 	python3 tests/check_floorplan_faults.py --level $(1) --def build/$(1)/$$*.def
 	touch $$@
 
+# Clock tree and repair at both corners
+build/$(1)/cts.odb: build/$(1)/place.odb flow/cts.tcl flow/sram_clocks.tcl $(FLOW_COMMON) flow/settings/$(1).tcl
+	LEVEL=$(1) $$(LAYOUT) flow/cts.tcl > build/$(1)/cts.log 2>&1 \
+	  || { tail -30 build/$(1)/cts.log; exit 1; }
+	grep -E "^(sram clocks|cells added|worst slack|tns|thresholds|Design area)" build/$(1)/cts.log
+
 # Views for the top: the abstract with the slow model, then the fast and typical ones
 build/$(1)/views/$(1).SS.lib: build/$(1)/place.odb flow/abstract.tcl
 	CORNER=SS LEVEL=$(1) $$(LAYOUT) flow/abstract.tcl > build/$(1)/abstract.SS.log 2>&1 \
@@ -48,11 +54,12 @@ doc/images/$(1).png: build/$(1)/place.odb flow/image.tcl scripts/png_palette.py
 	  || { tail -10 build/$(1)/image.log; exit 1; }
 	python3 scripts/png_palette.py $$@
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-globalplace $(1)-place $(1)-views
+.PHONY: $(1)-synth $(1)-floorplan $(1)-globalplace $(1)-place $(1)-cts $(1)-views
 $(1)-synth: build/$(1)/synth/$(1).v
 $(1)-floorplan: build/$(1)/floorplan.odb
 $(1)-globalplace: build/$(1)/globalplace.odb
 $(1)-place: build/$(1)/place.odb build/$(1)/place.checked doc/images/$(1).png
+$(1)-cts: build/$(1)/cts.odb
 $(1)-views: $(foreach corner,SS FF TT,build/$(1)/views/$(1).$(corner).lib)
 endef
 $(foreach level,qm_slice qm_egress,$(eval $(call layout_rules,$(level),floorplan)))

@@ -39,5 +39,18 @@ set strap_pitch 5.4
 # Global placement
 set placement_density 0.55
 
+# Clock tree
+# LVT buffers throughout. The skew bound keeps the tree builder from spending skew on timing.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 60
+set clock_cluster_size 24
+
+# Repair after the tree, in ps. The hold margin covers the few ps by which hold inside a
+# partition reads worse in flat timing than alone.
+set setup_margin 20
+set hold_margin 10
+
 # Routing
 set routing_layers M2-M6
