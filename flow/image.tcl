@@ -1,5 +1,6 @@
-# Picture of a placed level, from its DEF
+# Picture of a placed or routed level, from its DEF
 set level $::env(LEVEL)
+set stage $::env(STAGE)
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -13,12 +14,16 @@ if {$level eq "thika_qm"} {
     read_lef build/$partition/views/$partition.lef
   }
 }
-read_def build/$level/place.def
+read_def build/$level/$stage.def
 
-# Cells and macros, without the wires
+# Cells and macros, with the signal wires once routed
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
-  lappend options -display_option [list Layers/$layer false]
+if {$stage eq "place"} {
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+    lappend options -display_option [list Layers/$layer false]
+  }
+} else {
+  lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
 }
 
 save_image -width $::env(WIDTH) {*}$options $::env(IMAGE)

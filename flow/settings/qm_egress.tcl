@@ -54,3 +54,8 @@ set hold_margin 10
 
 # Routing
 set routing_layers M2-M6
+# Share of each layer's tracks held back from global routing, as the platform's default
+set layer_adjustment 0.25
+# Rows take the threshold of their cells, so every threshold needs its own fill.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
