@@ -25,8 +25,11 @@ module qm_tb_scheduler
   int held_queue[LANES];
   int directed[LANES][$];
   int round_robin = 0;
+  int first_lane = 0;
   int accepted_count[LANES];
   int presented[QUEUES];
+  int held_cycles[LANES];
+  int longest_wait[LANES];
 
   initial begin
     deq_req_valid = '0;
@@ -38,6 +41,8 @@ module qm_tb_scheduler
     for (int l = 0; l < LANES; l++) begin
       holding[l] = 0;
       accepted_count[l] = 0;
+      held_cycles[l] = 0;
+      longest_wait[l] = 0;
     end
   end
 
@@ -71,11 +76,20 @@ module qm_tb_scheduler
     return -1;
   endfunction
 
-  // Acceptance at the edge
+  function automatic void clear_waits();
+    for (int l = 0; l < LANES; l++) longest_wait[l] = 0;
+  endfunction
+
+  // Acceptance at the edge, and how long each request waited for it
   always @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
+      if (holding[l] && deq_req_valid[l]) begin
+        held_cycles[l]++;
+        if (held_cycles[l] > longest_wait[l]) longest_wait[l] = held_cycles[l];
+      end
       if (holding[l] && deq_req_valid[l] && deq_req_ready[l] === 1'b1) begin
         holding[l] = 0;
+        held_cycles[l] = 0;
         presented[held_queue[l]]--;
         accepted_count[l]++;
       end
@@ -89,10 +103,15 @@ module qm_tb_scheduler
       for (int l = 0; l < LANES; l++) begin
         if (holding[l]) presented[held_queue[l]]--;
         holding[l] = 0;
+        held_cycles[l] = 0;
         directed[l].delete();
       end
     end else begin
-      for (int l = 0; l < LANES; l++) begin
+      // Lanes take turns at picking first, so that every lane carries requests
+      first_lane = (first_lane + 1) % LANES;
+      for (int i = 0; i < LANES; i++) begin
+        int l;
+        l = (first_lane + i) % LANES;
         if (holding[l]) continue;
         if (directed[l].size() > 0) begin
           held_queue[l] = directed[l].pop_front();

@@ -832,6 +832,9 @@ module qm_tb_scoreboard
     if (mask[1]) begin
       if (mask == CHARGE_S) pool_live_exact++;
       else pool_live_maybe++;
+      if (mask == CHARGE_S && pool_live_exact > cfg_pool_size)
+        fail($sformatf("shared charge of the cell of cycle %0d takes the pool to %0d cells, above POOL_SIZE %0d",
+                       d, pool_live_exact, cfg_pool_size));
       charge.cycle = d;
       charge.id = id;
       charge.exact = (mask == CHARGE_S);

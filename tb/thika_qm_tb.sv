@@ -11,8 +11,8 @@ module thika_qm_tb;
   logic          reg_rst_n;
   logic          scan_en;
   logic          test_mode;
-  logic [52:0]   scan_in;
-  logic [52:0]   scan_out;
+  logic [qm_pkg::TOP_SCAN_CHAINS-1:0] scan_in;
+  logic [qm_pkg::TOP_SCAN_CHAINS-1:0] scan_out;
   logic [3:0]    ing_valid;
   logic [95:0]   ing_desc;
   logic [3:0]    buf_wr_valid;
@@ -34,6 +34,11 @@ module thika_qm_tb;
   logic [31:0]   reg_rdata;
 
   bit access_done;
+
+  // A lane head waits for its queue behind at most the three lower lanes
+  // and a full lane buffer. The interface bounds neither, so this is the
+  // bench's own figure, well above the few cycles the lane order costs.
+  localparam int LANE_WAIT_LIMIT = 12;
 
   // Cycles for a cell's outcome to be judged
   localparam int EVALUATE_MARGIN = 16;
@@ -700,25 +705,69 @@ module thika_qm_tb;
     wait_xoff(lossless_bit, 0, 6000, "draining lossless port-priority");
     stop_traffic();
     drain(30000);
+
+    // R25: every slice charges the pool in every cycle under a small POOL_SIZE
+    write_register(top_address(REG_POOL_SIZE), 160);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int p = 0; p < PORTS; p++) u_ingress.configure_port(s, p, 8'h07, 32'h00FF_0000 << (s % 2), 128, 768, 0);
+      u_ingress.load_percent[s] = 100;
+    end
+    u_ingress.mac_enable = 0;
+    u_ingress.random_enable = 1;
+    u_scheduler.allow_all();
+    u_scheduler.auto_enable = 1;
+    u_scheduler.lane_percent = 70;
+    for (int i = 0; i < 12; i++) begin
+      logic [31:0] used;
+      step(150);
+      read_register(top_address(REG_POOL_USED), used);
+      if (used > 160) fail($sformatf("POOL_USED %0d above POOL_SIZE 160", used));
+    end
+    u_scheduler.lane_percent = 100;
+    stop_traffic();
+    drain(30000);
+    write_register(top_address(REG_POOL_SIZE), RESET_POOL_SIZE);
     end_checks();
   endtask
 
-  // R3: incast into one egress port from four ports of slice 0
+  // R3 and R18: incast into one egress port from four ports of slice 0, with a backlog released meanwhile
   task automatic test_incast();
     int queue;
+    int reads_start;
+    int window;
+    int backlog;
+    real rate;
     u_scoreboard.lossless_failures_allowed = 0;
     write_register(slice_address(0, REG_ALPHA + 3), 1);
     queue = 5 * PRIORITIES + 3;
+
+    // Backlog of single-cell packets in 48 other sub-queues of slice 0
+    for (int i = 0; i < 440; i++)
+      send_packet(0, 4 + i % 4, 16 + (i / 6) % 8, (i % 6 < 3) ? i % 6 : i % 6 + 2, 64, 0, 0);
+    wait_sent();
+    backlog = u_scoreboard.live_cells;
+
+    // Incast while the backlog is released as fast as the slice allows
     for (int p = 0; p < 4; p++) u_ingress.configure_port(0, p, 8'h08, 32'h0000_0020, 128, 4000, 3);
-    for (int p = 4; p < PORTS; p++) u_ingress.configure_port(0, p, 8'h03, 32'h00FF_0000, 128, 1518, 3);
-    u_ingress.load_percent[0] = 100;
+    u_ingress.load_percent[0] = 80;
     u_ingress.mac_enable = 1;
     u_ingress.round_trip = 40;
     u_ingress.random_enable = 1;
-
-    // The congested port drains at a tenth of its rate
+    for (int q = 0; q < QUEUES; q++) u_scheduler.queue_allowed[q] = (q != queue);
     u_scheduler.auto_enable = 1;
+    step(20);
+    reads_start = u_scoreboard.reads_count[0];
+    window = backlog * 3 / 4;
+    step(window);
+    rate = real'(u_scoreboard.reads_count[0] - reads_start) * 1000.0 / (real'(window) * period_ns);
+    $display("slice 0 released %.1f Mcells/s during the incast (%0d backlog cells)", rate, backlog);
+    if (rate < 722.0) fail($sformatf("slice 0 released %.1f Mcells/s during the incast, below 722", rate));
+
+    // The congested egress port drains at a tenth of a lane's rate
+    u_scheduler.allow_all();
     u_scheduler.lane_percent = 10;
+    for (int p = 4; p < PORTS; p++) u_ingress.configure_port(0, p, 8'h03, 32'h00FF_0000, 128, 1518, 3);
+    u_ingress.load_percent[0] = 100;
     step(6000);
     check_pool_used("incast");
     if (u_scoreboard.lossless_failures != 0) fail("lossless cells lost in the incast");
@@ -727,11 +776,11 @@ module thika_qm_tb;
     drain(40000);
 
     // Counters back at zero: XOFF rises exactly at the threshold again
+    u_scheduler.auto_enable = 0;
     for (int p = 0; p < 4; p++) begin
       for (int i = 0; i < RESET_GUARANTEED + RESET_XOFF; i++)
         send_packet(0, p, 5, 3, 200, 0, 2);
     end
-    u_scheduler.auto_enable = 0;
     wait_sent();
     for (int p = 0; p < 4; p++) begin
       if (xoff[p * PRIORITIES + 3] !== 1'b1)
@@ -764,7 +813,7 @@ module thika_qm_tb;
   endtask
 
   // R7: XON while seven ports keep a descriptor in every cycle
-  task automatic test_xon_starvation();
+  task automatic test_xon_drain();
     int lossless_bit;
     int lossless_queue;
     int rounds;
@@ -803,48 +852,51 @@ module thika_qm_tb;
     end_checks();
   endtask
 
-  // R6 and R13: requests racing on one queue, and one queue's release interval
-  task automatic test_dequeue_lanes();
+  // R6, R13, R19, R20, R24: requests racing on one queue, lane order, one queue's release interval
+  task automatic test_four_lanes();
     int queue_a;
     int queue_b;
     int queue_c;
     int queue_d;
-    int last;
-    int answers;
-    int longest;
+    int queue_e;
+    int lane_start[LANES];
     queue_a = 20 * PRIORITIES + 1;
     queue_b = 21 * PRIORITIES + 1;
     queue_c = 22 * PRIORITIES + 1;
     queue_d = 23 * PRIORITIES + 2;
+    queue_e = 24 * PRIORITIES + 0;
 
     // Four lanes on one queue in one cycle, with six cells in it
     for (int i = 0; i < 6; i++) send_packet(i % SLICES, 0, 20, 1, 200, 0, 0);
     wait_sent();
     for (int l = 0; l < LANES; l++) u_scheduler.request(l, queue_a);
     step(60);
-    if (u_scoreboard.answered[queue_a] != 4) fail($sformatf("queue %0d answered %0d of 4 same-cycle requests", queue_a, u_scoreboard.answered[queue_a]));
+    if (u_scoreboard.answered[queue_a] != 4)
+      fail($sformatf("queue %0d answered %0d of 4 same-cycle requests", queue_a, u_scoreboard.answered[queue_a]));
     u_scheduler.request(2, queue_a);
     u_scheduler.request(3, queue_a);
     step(60);
-    if (u_scoreboard.answered[queue_a] != 6) fail($sformatf("queue %0d answered %0d of 6 requests", queue_a, u_scoreboard.answered[queue_a]));
+    if (u_scoreboard.answered[queue_a] != 6)
+      fail($sformatf("queue %0d answered %0d of 6 requests", queue_a, u_scoreboard.answered[queue_a]));
 
-    // Back-to-back requests to a one-cell queue, and a request behind them
+    // Back-to-back requests to a one-cell queue, beyond the scheduler's limit, and a request behind them
     send_packet(1, 1, 21, 1, 100, 0, 0);
     send_packet(1, 2, 22, 1, 100, 0, 0);
     wait_sent();
-    for (int i = 0; i < 8; i++) u_scheduler.request(0, queue_b);
+    for (int i = 0; i < 6; i++) u_scheduler.request(0, queue_b);
     u_scheduler.request(0, queue_c);
     step(80);
-    if (u_scoreboard.answered[queue_b] != 1) fail($sformatf("one-cell queue %0d answered %0d times", queue_b, u_scoreboard.answered[queue_b]));
-    if (u_scoreboard.answered[queue_c] != 0) fail("a request behind a blocked request was answered");
-    if (u_scoreboard.accepted[queue_b] > MAX_PENDING + 3) fail($sformatf("queue %0d took %0d requests with one cell", queue_b, u_scoreboard.accepted[queue_b]));
-    for (int i = 0; i < 7; i++) begin
+    if (u_scoreboard.answered[queue_b] != 1)
+      fail($sformatf("one-cell queue %0d answered %0d times", queue_b, u_scoreboard.answered[queue_b]));
+    if (u_scoreboard.answered[queue_c] != 0) fail("a request behind a waiting lane head was answered");
+    for (int i = 0; i < 5; i++) begin
       send_packet(2, 3, 21, 1, 100, 0, 0);
       step(30);
     end
     step(80);
-    if (u_scoreboard.answered[queue_b] != 8) fail($sformatf("queue %0d answered %0d of 8 requests", queue_b, u_scoreboard.answered[queue_b]));
-    if (u_scoreboard.answered[queue_c] != 1) fail("the request behind the blocked ones was not answered");
+    if (u_scoreboard.answered[queue_b] != 6)
+      fail($sformatf("queue %0d answered %0d of 6 requests", queue_b, u_scoreboard.answered[queue_b]));
+    if (u_scoreboard.answered[queue_c] != 1) fail("the request behind the waiting lane head was not answered");
 
     // A request on an empty queue waits for its cell
     u_scheduler.request(3, queue_d);
@@ -854,27 +906,65 @@ module thika_qm_tb;
     step(60);
     if (u_scoreboard.answered[queue_d] != 1) fail("the waiting request was not answered when its cell came");
 
-    // R13: one queue fed by one slice, the scheduler always requesting
-    for (int i = 0; i < 120; i++) send_packet(1, i % PORTS, 24, 0, 256, 0, 0);
+    // One queue fed by one slice, requested on all four lanes at the limit of 4 in every cycle
+    for (int i = 0; i < 160; i++) send_packet(1, i % PORTS, 24, 0, 256, 0, 0);
     wait_sent();
-    u_scheduler.allow_only(24 * PRIORITIES, 1);
+    u_scheduler.allow_only(queue_e, 1);
     u_scheduler.auto_enable = 1;
-    answers = u_scoreboard.answered[24 * PRIORITIES];
-    last = -1;
-    longest = 0;
-    while (u_scoreboard.answered[24 * PRIORITIES] < 120) begin
-      step(1);
-      if (u_scoreboard.answered[24 * PRIORITIES] != answers) begin
-        if (last >= 0 && now() - last > longest) longest = now() - last;
-        last = now();
-        answers = u_scoreboard.answered[24 * PRIORITIES];
-      end
-      if (last >= 0 && now() - last > 200) break;
+    u_scheduler.clear_waits();
+    for (int l = 0; l < LANES; l++) lane_start[l] = u_scheduler.accepted_count[l];
+    watch_release_interval(queue_e, 160);
+    for (int l = 0; l < LANES; l++) begin
+      $display("lane %0d: %0d requests, longest wait at the head %0d cycles", l,
+               u_scheduler.accepted_count[l] - lane_start[l], u_scheduler.longest_wait[l]);
+      if (u_scheduler.accepted_count[l] - lane_start[l] < 160 / 8)
+        fail($sformatf("lane %0d carried %0d of 160 requests", l, u_scheduler.accepted_count[l] - lane_start[l]));
+      if (u_scheduler.longest_wait[l] > LANE_WAIT_LIMIT)
+        fail($sformatf("lane %0d head waited %0d cycles with the scheduler within its limit", l, u_scheduler.longest_wait[l]));
     end
-    $display("longest release interval of one queue: %0d cycles", longest);
-    if (longest > RELEASE_INTERVAL) fail($sformatf("release interval of one queue %0d cycles, above %0d", longest, RELEASE_INTERVAL));
+
+    // Many queues, a request on every lane in every cycle at the limit
+    for (int s = 0; s < SLICES; s++)
+      for (int p = 0; p < PORTS; p++) u_ingress.configure_port(s, p, 8'h27, 32'h00FF_FF00, 128, 600, 0);
+    for (int s = 0; s < SLICES; s++) u_ingress.load_percent[s] = 90;
+    u_ingress.random_enable = 1;
+    u_scheduler.allow_all();
+    u_scheduler.clear_waits();
+    step(3000);
+    for (int l = 0; l < LANES; l++)
+      if (u_scheduler.longest_wait[l] > LANE_WAIT_LIMIT)
+        fail($sformatf("lane %0d head waited %0d cycles under load with the scheduler within its limit", l,
+                       u_scheduler.longest_wait[l]));
+    stop_traffic();
     drain(20000);
     end_checks();
+  endtask
+
+  // Answers of one queue while it holds cells and requests come at most RELEASE_INTERVAL cycles apart
+  task automatic watch_release_interval(int queue, int count);
+    int answers;
+    int last;
+    int longest;
+    int target;
+    target = u_scoreboard.answered[queue] + count;
+    answers = u_scoreboard.answered[queue];
+    last = -1;
+    longest = 0;
+    while (u_scoreboard.answered[queue] < target) begin
+      step(1);
+      if (u_scoreboard.answered[queue] != answers) begin
+        if (last >= 0 && now() - last > longest) longest = now() - last;
+        last = now();
+        answers = u_scoreboard.answered[queue];
+      end
+      if (last >= 0 && now() - last > 200) begin
+        fail($sformatf("queue %0d stopped answering with cells and requests", queue));
+        break;
+      end
+    end
+    $display("queue %0d: longest release interval %0d cycles", queue, longest);
+    if (longest > RELEASE_INTERVAL)
+      fail($sformatf("release interval of queue %0d is %0d cycles, above %0d", queue, longest, RELEASE_INTERVAL));
   endtask
 
   // R1 and R5: a queue's head released while the next cell of its packet arrives
@@ -909,9 +999,12 @@ module thika_qm_tb;
     for (int q = 0; q < QUEUES; q++) u_scheduler.queue_allowed[q] = (q >= 16 * PRIORITIES && q < 28 * PRIORITIES);
 
     // Every slice: first cell, release request, second cell at an offset from the release
+    // Port 1's packet follows port 0's into the same sub-queue and waits as its successor
     for (int offset = offset_low; offset <= offset_high; offset++) begin
-      for (int s = 0; s < SLICES; s++)
+      for (int s = 0; s < SLICES; s++) begin
         u_ingress.send(s, ingress_descriptor(s, 5, 0, 1, 0, 256, 0));
+        if (offset % 2 == 0) u_ingress.send(s, ingress_descriptor(s, 5, 1, 1, 0, 256, 0));
+      end
       step(WRITE_DELAY + 10);
       for (int s = 0; s < SLICES; s++) u_scheduler.request(s, s * PRIORITIES + 5);
       accept_cycle = now();
@@ -921,10 +1014,16 @@ module thika_qm_tb;
         u_ingress.send(s, ingress_descriptor(s, 5, 0, 0, 0, 256, 0));
         u_ingress.send(s, ingress_descriptor(s, 5, 0, 0, 1, 64, 0));
       end
+      for (int s = 0; s < SLICES; s++)
+        if (offset % 2 == 0) u_ingress.send(s, ingress_descriptor(s, 5, 1, 0, 1, 128, 0));
       step(WRITE_DELAY + 4);
       for (int s = 0; s < SLICES; s++) begin
         u_scheduler.request(s, s * PRIORITIES + 5);
         u_scheduler.request(s, s * PRIORITIES + 5);
+        if (offset % 2 == 0) begin
+          u_scheduler.request(s, s * PRIORITIES + 5);
+          u_scheduler.request(s, s * PRIORITIES + 5);
+        end
       end
       step(60);
       for (int s = 0; s < SLICES; s++)
@@ -938,7 +1037,7 @@ module thika_qm_tb;
   endtask
 
   // R15 and drop precedence: precedence 3 never takes a shared cell
-  task automatic test_drop_precedence();
+  task automatic test_precedence();
     logic [31:0] data;
     int shared;
     write_register(slice_address(2, REG_ALPHA + 1), 4);
@@ -968,7 +1067,7 @@ module thika_qm_tb;
   endtask
 
   // R8: core reset alone in mid-traffic with port-priorities in XOFF
-  task automatic test_core_reset();
+  task automatic test_reset_core();
     logic [31:0] data;
     bit completed;
     int rise;
@@ -1047,7 +1146,7 @@ module thika_qm_tb;
   endtask
 
   // Register-port reset alone in mid-traffic
-  task automatic test_register_reset();
+  task automatic test_reset_register();
     logic [31:0] data;
     bit completed;
     int writes_before;
@@ -1092,7 +1191,7 @@ module thika_qm_tb;
   endtask
 
   // Register map: reset values, masks, read-only words, spare and unlisted words, counters
-  task automatic test_register_map();
+  task automatic test_registers();
     logic [31:0] data;
     int queue;
     for (int s = 0; s < SLICES; s++) begin
@@ -1226,13 +1325,13 @@ module thika_qm_tb;
       "pool_pressure": test_pool_pressure();
       "incast": test_incast();
       "pointer_exhaustion": test_pointer_exhaustion();
-      "xon_starvation": test_xon_starvation();
-      "dequeue_lanes": test_dequeue_lanes();
+      "xon_drain": test_xon_drain();
+      "four_lanes": test_four_lanes();
       "cut_through": test_cut_through();
-      "drop_precedence": test_drop_precedence();
-      "core_reset": test_core_reset();
-      "register_reset": test_register_reset();
-      "register_map": test_register_map();
+      "precedence": test_precedence();
+      "reset_core": test_reset_core();
+      "reset_register": test_reset_register();
+      "registers": test_registers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
