@@ -1,7 +1,7 @@
 Thika-QM models
 ===============
 
-Three models stand beside the RTL. A Python reference model predicts, cell by cell, what the block does with a sequence of descriptors, register accesses and drains, and writes the cases that the testbench's ``model`` run checks. Two Murphi models check the parts where ordering is the whole job: the release protocol between the egress engine and the slices, and the slice's link pipeline cycle by cycle. Both were written from the plan before the link RTL was final, and every variant that they reject became a test.
+Three models stand beside the RTL. A Python reference model predicts, cell by cell, what the block does with a sequence of descriptors, register accesses and drains, and writes the cases that the testbench's ``model`` run checks. Two Murphi models check the parts where ordering is the whole job: the release protocol between the egress engine and the slices, and the slice's link pipeline cycle by cycle. Both follow the plan rather than the RTL, and each design variant that they reject is tied to a test below.
 
 .. list-table::
    :header-rows: 1

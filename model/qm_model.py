@@ -7,7 +7,6 @@ QUEUES = 256
 POINTER_SPACE = 2048
 PORT_RESERVE = 8
 POOL_GUARD = 32
-COUNTER_MASK = 0xFFFF
 SATURATE = 0xFFFFFFFF
 
 GUARANTEED, SHARED, HEADROOM = 1, 2, 3
@@ -17,12 +16,7 @@ GUARANTEED, SHARED, HEADROOM = 1, 2, 3
 # check a bit only where every reading agrees.
 OTHER_READINGS = ("pool_after_own_charge", "unchecked_cells_compare")
 
-# Slice words
-GUARANTEED_BASE = 0x000
-ALPHA_BASE = 0x008
-XOFF_BASE = 0x010
-XON_BASE = 0x018
-HEADROOM_BASE = 0x020
+# Slice words, per-priority settings in groups of 8 below LOSSLESS
 LOSSLESS_WORD = 0x028
 SHARED_RESERVE_WORD = 0x029
 DROP_CELLS_WORD = 0x02A
