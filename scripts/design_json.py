@@ -7,6 +7,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 MACROS = ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x64"]
+PARTITIONS = ["qm_slice", "qm_egress"]
 
 
 def sources(folder):
@@ -60,7 +61,7 @@ def design(top, files, rest, instance):
         "bench": bench,
         "spec": "doc/spec.rst",
         "model": "model/qm_model.py",
-        "macros": MACROS,
+        "macros": MACROS + (PARTITIONS if top == "thika_qm" else []),
         "platform": "asap7",
         "flow": {"config": "flow/flow.mk", "sdc": [f"constraints/{top}/func.sdc"]},
         "goal": {"figure": None, "claimed": None},
