@@ -7,6 +7,24 @@ set_routing_layers -signal $routing_layers
 
 estimate_parasitics -placement
 buffer_ports
+
+# buffer_ports passes over the inputs under case analysis (the test pins), so each of those
+# that meets logic gets its buffer here. Timing repair would take it out again, since the pin
+# is constant in functional mode.
+set block [ord::get_db_block]
+foreach port [all_inputs -no_clocks] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  if {$net eq "NULL" || ![llength [$net getITerms]]} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [regexp {^(BUF|INV|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set_dont_touch [insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer \
+    -net_name port_buffer]
+}
+
 repair_design
 
 detailed_placement
