@@ -1,0 +1,93 @@
+First sign-off of the egress engine
+===================================
+
+This was the first whole sign-off run of ``qm_egress``, on the first routed database of the
+engine. The layout came from the new stages after placement: the clock tree with setup and
+hold repair at the slow and fast corners, global route, repair on its wires, detailed route,
+fill and the GDS merge. The engine routed with no marker, and every layout, decks and timing
+check passed. The run still failed, mostly because of the design description that the
+configuration reads.
+
+The layout
+----------
+
+The tree has 395 buffers in five levels for 7,908 registers, with an insertion delay of
+207 ps at the slow corner. Hold repair after the tree added 1,062 cells, nearly all of them on
+the short scan paths from one flop's output to the next flop's scan input. Global routing
+started with 4,408 tracks of overflow and ended with none beyond the real capacity (8 gcell
+edges over the adjusted one, all with free tracks). The first detailed route left 67 markers on
+M5 at the north and south pins, where the M5 straps ran out to the die edge beside them. The
+straps now end at the core edge, and the route closes with no marker in about a minute on
+8 threads.
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   slack setup/func/SS | 0.065865 ns, u_count.event_member[56]$_DFF_P_/QN to u_count.g_group[13].g_queue[8].count_q[13]$_SDFF_PP0_/D
+   slack hold/func/FF  | 0.0092 ns, u_count.g_group[7].g_queue[7].count_q[4]$_SDFF_PP0_/QN to u_count.g_group[1].g_queue[7].count_q[3]$_SDFF_PP0_/SI
+   clocks port_skew/func/SS/clk | 0.020163 ns (at most 0.05555); 0 of 664 port registers over
+   clocks slew/func/TT | 41.159 ps (at most 60)
+
+What failed
+-----------
+
+.. code-block:: text
+
+   ERROR design       error bench: the bench's files do not hold its top, thika_qm_tb
+   ERROR bench        the bench does not build: %Error: Specified --top-module 'thika_qm_tb' was not found in design.
+   ERROR rtl          read_slang: rtl/egress/qm_egress.sv:130:5: error: unknown module 'qm_egress_lane'
+   ERROR mutants      Yosys cannot read the RTL: ERROR: Design elaboration failed
+   ERROR coverage, gatesim, power, ir: the bench does not build
+   FAIL  structure    fail unread_input: 32 unread inputs not listed under [[allow]] what = "unread_input": cfg_wdata[0], ...
+   FAIL  crossings    fail unlisted/func: 2 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_reset_sync.stage2 (clk)
+   FAIL  electrical   fail port_buffers: 1 ports meet logic with no buffer or pad between: test_mode
+   ERROR record       runs/signoff.csv has no row for qm_egress: run once with --record, and commit it
+
+The design description of the engine (``designs/qm_egress.json``) was written before the
+engine's RTL was split into its units and before the testbench existed. It names only
+``qm_egress.sv`` of the engine and no testbench file, so every check that elaborates the RTL
+or builds the bench stops at once. Regenerating it (``make design-json``) is the next fix, and
+it will be the first time that power, IR drop, gate simulation and the RTL comparison run on
+this layout.
+
+The write data of the register bus is unread because every egress register is read only, so
+the configuration now lists it under ``[[allow]]``. The reset synchronizer is listed as a
+reset crossing in functional mode. ``test_mode`` is constant under case analysis, which
+``buffer_ports`` skips, so it met two gates directly. Placement now gives each such input a
+buffer of its own, kept from the repairs that would take it out again.
+
+Before and after
+----------------
+
+We rebuilt the layout from placement with the port buffer and ran the four checks that the
+fixes touch (structure, crossings, electrical and slack).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - After the fixes
+   * - Setup slack, SS
+     - 65.9 ps
+     - 59.4 ps
+   * - Hold slack, FF
+     - 9.2 ps
+     - 9.4 ps
+   * - structure, crossings, electrical
+     - fail
+     - pass
+   * - Logic cells after routing, fill and taps aside
+     - 67,964
+     - 68,773
+   * - Cell area after routing, taps included
+     - 7,998 um2 (47%)
+     - 8,045 um2 (48%)
+
+Nothing was run on the bench, the mutants, gate simulation, power or IR drop. The record
+check stays open until a run with ``--record`` whose figures we want to keep.
