@@ -606,7 +606,8 @@ begin
   free_pointers := count_free();
 
   -- Arrival unit decision
-  cover "truncation marker" marker;
+  -- Ports that wait for pointers make no markers
+  cover "truncation marker" marker | PORTS_WAIT_FOR_POINTERS;
   if arrive then
     undefine arrival;
     arrival.valid := true;
