@@ -7,6 +7,40 @@ load_corners cts
 set_routing_layers -signal $routing_layers
 set block [ord::get_db_block]
 
+# SRAM pin edges
+# The SRAM pins are 24 nm squares on M4, 48 nm from the ends of the macros' M4 supply bars.
+# A V4 dropped onto a pin from an M5 track over it spreads M4 into the macro, too near those
+# bar ends, so M5 is blocked over each pin edge and the router enters the pins on M4 from the
+# channel. On the slice, two macros whose pins lay under M5 tracks left 600 markers without it.
+set m5 [[[ord::get_db] getTech] findLayer M5]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set left {}
+  set right {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMin] == [$box xMin]} {
+      lappend left [$pin yMin] [$pin yMax]
+    } elseif {[$pin xMax] == [$box xMax]} {
+      lappend right [$pin yMin] [$pin yMax]
+    }
+  }
+  if {[llength $left]} {
+    odb::dbObstruction_create $block $m5 [expr {[$box xMin] - 12}] [tcl::mathfunc::min {*}$left] \
+      [expr {[$box xMin] + 60}] [tcl::mathfunc::max {*}$left]
+  }
+  if {[llength $right]} {
+    odb::dbObstruction_create $block $m5 [expr {[$box xMax] - 60}] [tcl::mathfunc::min {*}$right] \
+      [expr {[$box xMax] + 12}] [tcl::mathfunc::max {*}$right]
+  }
+}
+
 # Global route
 # It stops on overflow, and the congestion report then shows where.
 set_global_routing_layer_adjustment $routing_layers $layer_adjustment
