@@ -132,6 +132,8 @@ Cases
 
 The self-test (``cd model && python3 -m unittest``) has 19 checks whose expected values were worked by hand from the interface rules, for example 13 cells admitted at precedence 2 from a free count of 64, because k < (64 − k) >> 2 holds up to k = 12. Each of eight faults planted in the model (the precedence 3 limit, the B0 XON term, the pointer reserve and ``SHARED_RESERVE`` compares, the pool guard, the XOFF reading, the "S is zero" clause, XOFF kept after a ``LOSSLESS`` write) failed at least one check.
 
+The testbench's ``model`` run checked all six cases against the RTL with no mismatch: 75,975 cycles, 426 outcomes, 46 XOFF rises and 544 register accesses. With one ``X`` line and one ``Q`` line of ``headroom_xoff`` altered, it reported both.
+
 What the reference model leaves out: all timing (back-to-back cells, forwarding, same-cycle arrival and release, the XOFF latency), resets, the register port's handshake, lane buffers and request limits, partial drains, and the order between packets of different slices.
 
 Release protocol model
@@ -217,8 +219,12 @@ Results
      - 1,333,571
      - 294
      - Pass (run once, not in ``make model``)
+   * - ``link_ports_wait`` (``make model-slow``)
+     - 2,395,501
+     - 535
+     - Rejected by the liveness check, as expected
 
-Times are on 4 threads and include the liveness check, which takes most of the link model's time. Each variant below sets one constant of a model to a design that the plan or an early reading allowed, and must be rejected for the stated reason. The slow variant takes about 10 minutes.
+Times are on 4 threads and include the liveness check, which takes most of the link model's time. Each variant below sets one constant of a model to a design that the plan or an early reading allowed, and must be rejected for the stated reason. All other variants are rejected within 10 seconds, on one thread so that the trace is the shortest.
 
 Findings and their tests
 ------------------------
