@@ -173,7 +173,7 @@ XOFF applies to lossless priorities only. The ``xoff`` bits of other priorities 
 
 For a lossless port-priority, the effective XOFF level is the lower of ``XOFF[r]`` and the current shared limit. The effective XON level is the effective XOFF level less the gap ``XOFF[r] - XON[r]``, and never below zero. ``XON`` must not exceed ``XOFF``; a larger value acts as equal to it.
 
-- An arriving cell sets XOFF if it is charged to headroom, or if afterwards S is at least the effective XOFF level and above zero.
+- An arriving cell that is checked (admitted or failing, but not a cell of a packet that its port is dropping) sets XOFF if it is charged to headroom, or if afterwards S is at least the effective XOFF level and above zero. The shared limit in that compare is the one in force when the cell is checked, before its own charge reaches the pool.
 - A released cell of a port-priority in XOFF clears XOFF if afterwards S is below the effective XON level, or S is zero.
 - In revision B0, the release also needs H to be zero afterwards.
 
