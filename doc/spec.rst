@@ -5,6 +5,8 @@ Thika-QM is the cut-through queue manager of a 32-port 100GbE switch with lossle
 
 The block is split into four identical ingress slices of eight ports each and one egress engine, all hardened partitions, and the top level, which holds the pin registers, the crossbar between the partitions, the shared-pool accountant and the register port. What is seen at the ports and registers is stated in the *Thika-QM interface*, which is binding, and the unit notes give the microarchitecture in detail.
 
+RTL status: not frozen yet. The sizes and measured figures below come from trial runs on the RTL as it stood at each run, and they will be taken again at freeze.
+
 Data flow
 ---------
 
@@ -12,10 +14,10 @@ We follow one cell through the block. Say port 3 of slice 1 receives the first c
 
 #. The top registers the descriptor by its pin, and the slice registers it again at its boundary.
 #. The slice's arrival pipeline reads the port-priority's counters, charges the cell to its guaranteed, shared or headroom allowance, and decides whether XOFF rises. The decision is registered at edge c+3.
-#. The link unit pops a free pointer, drives the packet-buffer write address ``{slice, pointer}`` and writes the cell's link entry. The address is at the pins in cycle c+6.
+#. The link unit pops a free pointer, drives the packet-buffer write address ``{slice, pointer}`` and writes the cell half of the pointer's entry. The address is at the pins in cycle c+6.
 #. The cell is linked to the tail of sub-queue 163 in slice 1, and an enqueue message goes to the egress engine, which raises ``deq_nonempty[163]``.
 #. The egress scheduler requests a cell of queue 163 on one of its four lanes. The egress engine picks a slice that holds a head of the queue, the one whose packet is under way or else the next in round-robin order, and sends it a release command.
-#. Slice 1 reads the sub-queue head and its link entry, drives the packet-buffer read address and sends the answer descriptor, which the egress engine forwards on lane 1. The pointer goes back to the free list, and the allowance that the cell was charged to is credited, which may release XOFF.
+#. Slice 1 reads the sub-queue head and its entry, drives the packet-buffer read address and sends the answer descriptor, which the egress engine forwards on lane 1. The pointer goes back to the free list, and the allowance that the cell was charged to is credited, which may release XOFF.
 
 The second and third cells of the packet follow the same way. Each is linked behind the one before as it arrives. The first cell can then be on its way out while the third is still arriving.
 
@@ -34,41 +36,53 @@ Units
      - Descriptor input register, per-port packet state, admission, the counter loop with its three counter memories, XOFF and XON, headroom-occupied flags, pool charges and releases, slice registers and drop counters.
    * -
      - ``qm_slice_link``
-     - Free list, pointer allocation, buffer addresses, link memories with their write queue, heads and tails, the release pipeline, and the messages to and from the egress engine.
+     - Free list, pointer allocation, buffer addresses, cell and link banks with the link write buffer, heads with their write buffer, tails, per-port and per-sub-queue state, the release pipeline, and the messages to and from the egress engine.
    * - ``qm_egress`` (``u_egress``)
      -
-     - Per-queue cell and request counts, the four request lanes, release selection, answers and ``deq_nonempty``.
+     - Per-queue cell counts and release state, the four request lanes with their six-entry buffers, release selection, answers and ``deq_nonempty``.
    * - ``thika_qm`` (top)
      -
      - Pin registers, register port block and its clock crossing, register bus, shared-pool accountant, crossbar.
 
 A slice learns its index from its ``slice_id`` input, which the top ties. No partition has parameters at instantiation, and one slice master serves all four instances.
 
-.. list-table:: First size estimates
+.. list-table:: Sizes from trial synthesis and placement
    :header-rows: 1
 
    * - Level
      - Requirement's estimate
-     - Plan's estimate
-     - Macros
+     - Synthesized
+     - Flops
+     - As placed
+     - Run
    * - Slice (each)
      - 20,000 cells
-     - 24,000 cells, since the XON copies add about 4,000
-     - 15
+     - 25,654 cells
+     - 5,523
+     - 28,945 cells and 15 macros, core 176.8 × 102.6 um at 49%
+     - slice-place-2
    * - Egress engine
      - 22,000 cells
-     - 35,000 to 45,000 cells
-     - none
+     - 61,019 cells
+     - 7,908
+     - 66,669 cells, core 114.0 × 148.2 um at 46.5%
+     - egress-place-3
    * - Top's own logic
      - 12,000 cells
-     - 12,000 cells
-     - none
+     - 3,119 cells
+     - 1,131
+     - 6,780 cells, die 338.3 × 451.4 um
+     - top-place-2
    * - Whole block
      - 114,000 cells
-     - 143,000 to 153,000 cells
-     - 60
+     - 166,754 cells
+     - 31,131
+     - about 189,000 cells and 60 macros
+     -
 
-Our estimate is above the requirement's figure because the egress engine's per-queue state and its four-way count update are larger than first thought (finding R10 of the design review). Trial synthesis replaces both columns, and no function is cut to meet a count.
+The run names are those of the run table. The top's synthesized figures are those of the *Thika-QM top level* note (Size), with the partitions as black boxes. Slice figures rest on the typical-only SRAM views, and the top was placed with the partitions' placed views, so both are estimates. The egress engine has since been routed at 47% and passed timing, layout and the DRC and LVS decks in its first sign-off (run egress-signoff-1), with 65.9 ps of setup slack at SS and 9.2 ps of hold slack at FF. That run did not pass as a whole, because the checks that build the testbench and read the RTL stopped on an outdated design description.
+
+The block is about 46% above the requirement's estimate of 114,000 cells when synthesized, and about 66% as placed. Most of the difference is the egress engine, at 61,019 cells against 22,000. One queue's release state synthesizes to 87 cells with its 11 flops and its count to about 76 cells with 15 flops, because every flop brings a reset gate and often an inverter, and the counts of 256 queues take four enqueues and four requests in every cycle (R10). The slice is above 20,000 mainly because of the XON copies, 2,048 flops of admitted counts that the release pipeline compares on every release (R7). The link unit alone synthesizes to about 12,800 cells, 16-slot link write buffer included. No function is cut to meet a count.
 
 Slice
 -----
@@ -103,18 +117,65 @@ Usage of an allowance is admitted count minus released count, modulo 2^16. The a
 Link and release pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every arrival writes its own link entry and at most one link, either from the previous cell of its packet or from the last cell of the sub-queue's tail packet. The link memories are eight banks, and two writes in one cycle can hit the same bank. Writes therefore pass through a short write queue. A packet that is still arriving when the next packet of its sub-queue starts keeps that successor in its port's state until its own last cell is written.
+The link unit runs an arrival pipeline and a release pipeline, one cell each per cycle, which meet in one decision stage. An admitted cell takes its pointer at edge c+4, when the tails memory is also read, and is decided at c+5. A release command leaves the egress engine at edge 0, enters an eight-entry command buffer in the slice at edge 1 and is issued at edge 2, when the heads memory is read. The head cell's entry is read at edge 3, and the release is decided at edge 4, which loads the answer and the buffer read address and pushes the pointer back to the free list. The egress engine holds 8 credits per slice, so the command buffer never overflows and a command that waits to issue is not lost.
 
-A release reads the sub-queue head, then the head cell's link entry, and then drives the buffer read address, sends the answer and returns the pointer. An arrival and a release of the same sub-queue can meet, and a link write can still sit in the write queue when the release reads that entry (finding R1). Both cases are settled at one point. The release reads its entry through the write queue and the arrival stages and takes the newest value. In one stage with a fixed order, the arrival's choice (link to the previous cell, or become the head) is decided against the release's result (next cell present or not). The write queue is shallower than the arrival-to-release latency.
+In the decision stage the release is ordered before the arrival (R1). The release finds out whether its cell has a successor, and the arrival then makes its choice with that result applied:
 
-The heads memory is written by both pipelines but has one write port (R5). Head writes from arrivals wait in a two-entry buffer, which the release's head read searches, and drain in a cycle without a release head write. When the buffer is full the release pipeline stalls for a cycle. The egress engine's release commands are held back by credits (8 per slice), and a stall loses no command.
+- A later cell links into its previous cell. If its port is waiting, or the release of this cycle took the previous cell and found no successor, it becomes the head.
+- A first cell becomes the head of an empty sub-queue, including one that the release of this cycle has just emptied.
+- A first cell behind a closed tail packet links into that packet's last cell.
+- A first cell behind a tail packet that is still open on port p is held as port p's successor. Port p's last cell then writes it into its own link.
 
-The free list hands out pointers 0 to 2,047 from a counter after reset and needs no initialization pass. It holds four pointers per 64-bit word, and the words alternate between the two single-port macros with staging registers on both sides. One pop word and one push word can then be served in the same cycle (R16). When the memory part is empty, pops take pointers straight from the push staging.
+The slice keeps per port the previous cell, a waiting flag and the held successor, and per sub-queue only an empty flag (256 flops). The plan's head-present flag per sub-queue is not kept (R23). A sub-queue has a head exactly when it is not empty and none of the ports with a packet in it is waiting, and no decision needs more. A release that finds no successor of a later cell marks the cell's port waiting, and the port's next cell becomes the head. A release of a last cell without a next packet marks the sub-queue empty.
+
+The answer tells the egress engine whether a head is left, and an arrival that becomes a head sends an availability message. A slice's messages reach the egress engine in the order sent, and when an answer and an availability leave at the same edge, the egress engine applies the answer first. The release protocol model shows why. If the availability of a cell C2 that arrives just after C1's release overtakes the answer saying that no head is left, the answer clears the head that C2 has just made, and C2 is never released.
+
+Link memory and its write buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every pointer has a 32-bit entry in two 16-bit halves, kept in two groups of four banks. The cell half holds the byte count, the first and last flags, the allowance charged and the ingress port. It is written once, by the cell's own arrival at its decision edge, straight into a cell bank. At most one arrival is decided per cycle, so the cell banks need no buffer. The link half holds the next cell of the packet, or on a last cell the first cell of the next packet with a valid bit. It is written later, when a cell or a packet is linked behind the cell.
+
+With both halves in one entry, as the plan had it, an arrival's own write and its link write hit the same bank whenever the new pointer and the linked cell share their low bits. That is the normal case when freed pointers come back clustered. After the cells of one port are released and eight ports refill at full rate, for example, every new pointer and every previous cell is in bank 0, and a write queue grew without bound in simulation.
+
+Link writes wait one cycle in a link stage (a link, a successor and a clear register) and then enter a buffer of 16 slots. Each link bank takes its lowest waiting slot per cycle, and a write to an entry that already has a slot merges into it. The release pipeline holds back new commands while 6 or more link writes wait in the stage and the slots (R18). Held successors are left out of that count, because a held successor owes its write only when its port's last cell arrives. When the eight ports of a slice send packets into one sub-queue, each port holds the next port's packet, and counting the successors held releases back with one or two writes in flight. With a backlog in other sub-queues the slice then released 0.49 cells per cycle, and with the hold-back at 6 waiting writes it releases 0.93.
+
+The buffer never holds more than 15 writes. An arrival adds at most one to the waiting writes and the held successors together, and at least one slot leaves in every cycle in which 6 or more writes wait, since the stage holds at most three. At most 7 successors are held at once, because the port whose first cell was held most recently holds none. A link clear (below) enters the stage three cycles after its command is issued. From 5 waiting writes in the last cycle below the level, the arrivals can add 7 more net of the drain by using up the held successors, and the releases issued in that cycle and the two before add a clear each. That is 5 + 7 + 3 = 15 against 16 slots, and the RTL asserts both the bound and the count of held successors.
+
+A later cell's link needs no valid bit, because such a cell has a successor exactly when it is no longer its port's previous cell. The next-packet link of a last cell has one. A release that finds it set writes it back to zero through the buffer, so the pointer's next life starts clear, and the first link write of that life merges with the clear and wins. After reset a clear pass writes zero to every link word, word n of each bank at edge n + 2, later where a buffered write takes the bank. The first link write can land at edge 88, when words 0 to 86 are clear, and pointer k is handed out at edge 84 + k or later, so the pass stays ahead of every link (R21).
+
+Release read
+~~~~~~~~~~~~
+
+The release reads the head cell's link half at edge 3 and takes the newest value of every link decided before its own decision. A link can still be on its way in three places:
+
+- the link stage, which holds the decision stage's outputs of the cycle in which the release presents its read address;
+- a buffer slot;
+- the bank's last write, which is kept for a cycle, because a bank returns the old word to a read at the edge of a write to that word.
+
+These compares are between registers and run beside the bank read, so the depth of the buffer does not matter to correctness. The arrival side has the same hazard on the tails memory, and a tail written at the edge at which the next arrival reads it is forwarded to that arrival.
+
+The link pipeline model rejected each simpler form with a lost cell (*Thika-QM models*, Findings and their tests). Take C1, the first cell of a packet in an empty sub-queue, and C2, its next cell. Depending on when C1's release command comes, C2's link can leave the write queue at the very edge at which the release reads C1, or be decided in the cycle in which the release presents its address. In the first case only the bank's last write holds it, and in the second only the link stage. Without either, the release finds no successor, answers that no head is left and frees C1, and C2 hangs off a freed pointer. Without the tails bypass, a cell one cycle behind the first cell of an empty sub-queue reads that sub-queue's stale tail.
+
+Heads write buffer
+~~~~~~~~~~~~~~~~~~
+
+The heads memory has one write port (R5). Every cell is written once as a head, by its arrival or by the release of its predecessor, so at full rate the port is busy in most cycles. The release writes the next head in its decision cycle. An arriving head is written in its own decision cycle when the port is free, and otherwise waits in an eight-entry buffer that drains in cycles without a release write. The release's head read searches the buffer and finds an entry that drains at the edge of the search as well.
+
+A release that takes its head from the buffer retires that entry, because the release writes the next head itself and the older arrival head must not overwrite it later. The model found this case. C1's head waits in the buffer while other sub-queues release in every cycle, C1 is released from the buffer and the release writes C2 as head, and in the first free cycle the buffer drains C1 over C2, so C1 is answered twice.
+
+The release pipeline stalls while 6 or more entries wait. A stall frees the write port two cycles later, when the stalled release would have written, so the buffer reaches 8 and no more (R22). The plan's two-entry buffer would have needed the stall at zero entries, and releases at a cell per cycle together with arriving heads would have overflowed it. With four entries and the stall at two the slice released 0.83 to 0.91 cells per cycle. With eight and the stall at six it released 0.92 while 0.53 heads per cycle arrived during a backlog drain.
+
+Both hold-backs act at the command issue, before the heads read, and the command waits in the command buffer meanwhile. A release held after its link read would decide on an entry read a cycle earlier and miss a link decided while it waited, and the model lost the next cell that way. Stalling before any read avoids the case without another search.
+
+Free list
+~~~~~~~~~
+
+The free list hands out pointers 0 to 2,047 from a counter after reset, so its macros need no initialization pass. Freed pointers collect four to a 64-bit word in a gather register, and the words alternate between the two single-port macros (R16). A word goes straight to an eight-pointer pop ring when nothing is stored ahead of it, and the ring reads the next word when four or fewer pointers remain. A write to a macro goes ahead of a read, which then waits a cycle, and the ring covers that wait. When ring and memory are empty, pops take pointers from the gather register. ``free_pointers`` counts every pointer that the pop side can reach, and the pointer reserve compares against it.
 
 Minimum pointer reuse distance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The packet buffer must read a cell before its address is written again. The rule at the pins is in the *Thika-QM interface* (Ingress and packet buffer). An address is not written again before the cycle after its read has appeared at the pins. The write address and the read address both leave the slice from a boundary register and then pass one top pin register, so the rule holds at the pins when it holds at the slice boundary. There the write-address register must load a reused pointer at least one edge after the answer register has loaded its read. The slice link notes give the distance in cycles that the free list and the arrival stages put between the two, and the testbench checks the rule with a scoreboard of live addresses.
+The packet buffer must read a cell before its address is written again. The rule at the pins is in the *Thika-QM interface* (Ingress and packet buffer). An address is not written again before the cycle after its read has appeared at the pins. The write address and the read address both leave the slice from a boundary register and then pass one top pin register, so the rule holds at the pins when it holds at the slice boundary. A freed pointer is pushed at the edge that loads ``buf_rd_addr`` and popped one edge later at the earliest, so its next ``buf_wr_addr`` loads at least one edge after the read. The distance is one cycle, the interface's minimum, and it is reached when the free list is nearly empty. The testbench checks the rule with a scoreboard of live addresses.
 
 Memories
 ~~~~~~~~
@@ -129,12 +190,18 @@ Memories
      - Word contents
      - Read by
      - Written by
-   * - Link
+   * - Cell banks
      - ``fakeregfile_128x64``
-     - 8
-     - Two 32-bit entries, banks interleaved on the pointer's low bits
+     - 4
+     - Four 16-bit cell halves
      - release
-     - arrival, through the write queue
+     - arrival
+   * - Link banks
+     - ``fakeregfile_128x64``
+     - 4
+     - Four 16-bit link halves
+     - release
+     - arrival and release clears, through the write buffer, and the clear pass
    * - Free list
      - ``fakeram_256x64``
      - 2
@@ -146,11 +213,11 @@ Memories
      - 1
      - Four 16-bit head pointers
      - release
-     - release, and arrival through the two-entry buffer
+     - release, and arrival directly or through the eight-entry buffer
    * - Tails
      - ``fakeregfile_64x64``
      - 1
-     - Four 16-bit tail states
+     - Four 16-bit tail states (the closed tail's last cell, or the open tail's port)
      - arrival
      - arrival
    * - Admissions
@@ -172,37 +239,9 @@ Memories
      - release
      - release
 
-A link entry needs 30 of its 32 bits:
+Both halves of an entry sit at bank pointer[1:0], slot pointer[3:2] and word pointer[10:4] of their group. A cell half uses all 16 bits (9 for the byte count, zero on a marker, 1 each for the first and last flags, 2 for the allowance and 3 for the port), and a link half uses 12 (an 11-bit pointer and the next-packet valid bit). The *Slice link and release unit* note gives the bit positions.
 
-.. list-table:: Link entry
-   :header-rows: 1
-
-   * - Part
-     - Field
-     - Bits
-   * - Cell
-     - Next cell pointer, or the byte count on a last cell
-     - 11
-   * -
-     - Next present
-     - 1
-   * -
-     - Last cell
-     - 1
-   * -
-     - Allowance charged (none, guaranteed, shared, headroom)
-     - 2
-   * -
-     - Local ingress port
-     - 3
-   * - Packet (on a last cell)
-     - First cell of the next packet in the sub-queue
-     - 11
-   * -
-     - Present
-     - 1
-
-The counter memories are SRAMs that no reset clears. After every core reset the slice writes zero to all 64 words of the three of them in parallel, which takes 64 cycles (R8). Per sub-queue, a head-present flag and an empty flag are kept in flops.
+The counter memories are SRAMs that no reset clears. After every core reset the slice writes zero to all 64 words of the three of them in parallel, which takes 64 cycles (R8).
 
 Admission
 ---------
@@ -222,6 +261,8 @@ A port has at most one open packet, so a slice has at most 8 packets that may st
 
 A marker is only needed by a port that is counted in k, so F ≥ 1 whenever a marker pops. The free list is never popped empty. For example, with 9 free pointers a first cell on port 0 passes the check and leaves 8. Later cells of ports 1 to 7 then fail the check and each becomes a marker, which leaves 1, still enough for the marker that port 0 may need (R4).
 
+Markers also keep cut-through free of deadlock. If a later cell that fails waited for a pointer instead, the head packet of a sub-queue could wait for its next cell while the cells of other ports behind it hold every pointer, and nothing would move again. Both Murphi models reach that state when ports wait. A marker ends the waiting packet, so its sub-queue can always drain.
+
 Shared reserve
 ~~~~~~~~~~~~~~
 
@@ -238,7 +279,7 @@ The accountant in the top adds up to four shared charges and four shared release
 
 The reset value of ``POOL_SIZE`` is 4 × (2,048 − 1,544) = 4 × 504 = 2,016, which is what the four slices can hold in shared cells at the reset reserve. The free count after reset is 2,016 − 32 = 1,984.
 
-A charge reaches the free count that the slices compare against after a loop of at most 8 cycles: the slice's decision register, the top's input register, the count, the broadcast register, and the slice's input and limit registers. The top note gives the exact stages, and the loop must not grow past 8. A slice charges at most one cell a cycle. A decision therefore sees a count that misses at most 8 charges of each slice, its own included, or 4 × 8 = 32 in all. A charge needs S below the shared limit, so the free count that it saw was at least 1, and at most ``POOL_SIZE`` − 33 cells were in use then. The 32 unseen charges bring that to at most ``POOL_SIZE`` − 1, and the pool is never overdrawn. Releases reach the count late as well, but that only makes the count low for a few cycles.
+A charge reaches the free count that the slices compare against after a loop of 7 edges (R25). The slice's decision register drives ``pool_charge`` at edge 0, and the accountant's input register loads it at edge 1, the count at 2 and the broadcast register at 3. The slice's input register takes the free count at edge 4 and its limit registers at 5, the arrival stage folds the limit into its compare offsets at 6, and the first decision based on it loads at 7. A slice charges at most one cell a cycle, so a decision sees a count that misses at most 7 charges of each slice, its own included, or 28 in all. A charge needs S below the shared limit, so the free count that it saw was at least 1, and at most ``POOL_SIZE`` − 33 cells were in use then. The 28 unseen charges bring that to at most ``POOL_SIZE`` − 5, and the pool is never overdrawn. A guard of 27 would be just enough, and a scratch run of the four slices and the accountant, with every slice charging in every cycle, went one cell over at 26. The 4 spare cells of the guard leave room for one top stage on the charge or the broadcast path, which adds 4 unseen charges, but not for two. Releases reach the count late as well, but that only makes the count low for a few cycles.
 
 With every slice under load, the dynamic limit shares the pool out. N port-priorities congested at the same alpha settle where each holds S = F / 2^alpha and F = 1,984 − N·S, so S = 1,984 / (2^alpha + N). At alpha 1 one congested port-priority could take 661 cells, but the reserve of its slice stops it at 504. Four, one in each slice, take 330 each, and eight, two in each slice, take 198 each.
 
@@ -246,6 +287,8 @@ XOFF and XON
 ------------
 
 The rules are stated in the *Thika-QM interface*, XOFF and XON. A fixed XOFF threshold is not enough once the shared limit falls below it (R2). If lossy load holds the free count at 600, the shared limit at alpha 2 is 150, and a lossless port-priority with XOFF at 200 stops taking shared cells at 150 and spills into headroom with XOFF still low. The effective XOFF level is therefore the lower of ``XOFF[r]`` and the current shared limit, and any headroom charge raises XOFF. The effective XON level keeps the same gap below it, ``XOFF[r] − XON[r]``, and never goes below zero.
+
+Only a cell that is checked for admission compares for XOFF, so a cell of a packet that its port is dropping leaves XOFF alone. The compare uses the shared limit in force when the cell is checked, before the cell's own charge has reached the pool, which is the limit that the arrival pipeline holds in its registers at that point.
 
 .. list-table:: Effective levels at the reset settings (XOFF 64, XON 48, alpha 1)
    :header-rows: 1
@@ -312,9 +355,21 @@ Headroom is sized for the pause round trip, and the XOFF latency is therefore fi
 Egress engine
 -------------
 
-Per queue the egress engine keeps in flops a signed 15-bit cell count (cells linked less requests accepted), a 3-bit count of requests accepted and not yet answered, an outstanding-release flag, an in-packet flag, the active slice and a round-robin pointer. Per queue and slice (1,024) it keeps a head-present flag, set and cleared by the slices' availability messages and answers. Each cycle every count takes up to four enqueues (one per slice) and up to four accepted requests, and ``deq_nonempty`` is the registered count-above-zero vector.
+Per queue the egress engine keeps in flops a signed 15-bit cell count (cells linked less requests accepted), a 3-bit count of pending requests (taken from a lane and not yet answered, 0 to 4), an outstanding-release flag, an in-packet flag and a 2-bit slice field. The slice field is the packet's slice inside a packet and the round-robin pointer outside one, which merges the plan's active slice and pointer. Per queue and slice (1,024) it keeps a head-present flag, set by the slices' availability messages and taken from the head-present bit of each answer. Each cycle every count takes up to four enqueues (one per slice) and up to four accepted requests, and ``deq_nonempty`` is the registered count-above-zero vector.
 
-Each lane has a request buffer with a registered ready. A queue takes at most 4 accepted, unanswered requests, and requests of several lanes to one queue in one cycle are taken in lane order (R6). Release selection runs in two steps. Per queue, the candidate slice is the active slice inside a packet, and otherwise the next slice with a head present after the queue's round-robin pointer. Per slice, a round-robin arbiter over the 256 queues picks one with a pending request, no outstanding release and that slice as candidate. A slice therefore gets at most one release command a cycle, and a queue has one release in flight at a time, which keeps its cells in order and its packets whole.
+Dequeue lanes
+~~~~~~~~~~~~~
+
+Each lane keeps its accepted requests in order in a buffer of six entries, with a registered ready. The lane's ready flop, the top's pin register for ``deq_req_ready``, the top's pin register for the request and the lane's input flop make four registers around the loop. When the lane decides its ready, up to four requests that it has already allowed can therefore still arrive. The six entries are those four and two more for a request in every cycle, because ready does not see the take of its own cycle. Ready is set while the fill, the request in the input flop and the last three ready values add up to 5 or less. A lane then carries a request in every cycle while its head is taken, and no accepted request is lost (R24).
+
+A lane's head is taken into its queue's pending count while pending is below 4. A queue takes one request per cycle, from the lowest lane that has one, so requests of several lanes for one queue enter in lane order over consecutive cycles (R6). A queue is released at most once per round trip, so this costs it nothing. An accepted request counts against its queue's cell count from the lane's input flop on. A request accepted at edge n shows in ``deq_nonempty`` at the pins in cycle n+6, and a cell whose enqueue message leaves its slice at c+5 shows in cycle c+11, within the interface's bounds of 6 and 12 cycles.
+
+A head that cannot be taken holds its lane, and the requests behind it wait too. If its queue never gets another cell, the lane waits for good, and lossless traffic can deadlock (R19). For example, queue 11 holds one cell, and its only source is a port-priority that is paused by its shared cells in queue 19. The scheduler puts six requests for queue 11 and then one for queue 19 on lane 0. One is answered, four fill the pending count, and the sixth waits at the lane head for a cell of queue 11 that comes only once queue 19 has drained. The *Thika-QM interface* therefore limits the scheduler to 4 accepted, unanswered requests per queue over all lanes. A lane head then never waits for a full queue, and it waits only while lower lanes take their requests for the same queue, one cycle each (R20). Four requests cover the 7-cycle round trip of one queue. A larger pending count would not help, because a scheduler that keeps asking fills any count.
+
+Release selection
+~~~~~~~~~~~~~~~~~
+
+Release selection runs in two steps. Per queue, the candidate slice is the packet's slice inside a packet, and otherwise the first slice with a head present after the one that ended the last packet. Per slice, a round-robin arbiter over the 256 queues picks one with a pending request, no outstanding release and that slice as candidate, and issues it while the slice's credit count is above zero. A slice therefore gets at most one release command a cycle, and a queue has one release in flight at a time, which keeps its cells in order and its packets whole.
 
 Release round trip
 ~~~~~~~~~~~~~~~~~~
@@ -327,11 +382,11 @@ Release round trip
    * - 0
      - Egress release command register
    * - 1
-     - Slice input register
+     - Slice command buffer
    * - 2
-     - Heads memory samples the address
+     - Command issued, heads memory samples the address
    * - 3
-     - Link memory samples the address
+     - Cell and link banks sample the address
    * - 4
      - Slice answer register, with the buffer read address
    * - 5
@@ -339,7 +394,7 @@ Release round trip
    * - 6
      - Queue state updated
 
-The next command to the same queue can leave at edge 7, and one queue is served at 900 / 7 = 128.6 Mcells/s (R13). One queue feeds one 100GbE egress port. Among packets of 128 bytes and up, the most cells per second come with 257-byte packets, which take two cells for 277 bytes on the wire (preamble and gap included). That is 2 × 100 Gb/s / (277 × 8 bit) = 90.25 Mcells/s. The limit is 9 cycles (100 Mcells/s), since 10 cycles would give 90 Mcells/s, just short. A top pipeline stage on the crossbar adds a cycle each way, and at most one stage fits in each direction.
+The table assumes that the slice issues the command at once. A command that the slice holds back waits in its command buffer, and its queue's round trip grows by the cycles held. The next command to the same queue can leave at edge 7, and one queue is served at 900 / 7 = 128.6 Mcells/s (R13). One queue feeds one 100GbE egress port. Among packets of 128 bytes and up, the most cells per second come with 257-byte packets, which take two cells for 277 bytes on the wire (preamble and gap included). That is 2 × 100 Gb/s / (277 × 8 bit) = 90.25 Mcells/s. The limit is 9 cycles (100 Mcells/s), since 10 cycles would give 90 Mcells/s, just short. A top pipeline stage on the crossbar adds a cycle each way, and at most one stage fits in each direction.
 
 Throughput
 ----------
@@ -385,12 +440,12 @@ Each slice admits one cell and releases one cell per cycle, 900 Mcells/s each wa
      - 48.6
      - 389.1
 
-A 128-byte packet takes 148 × 8 = 1,184 bit times, or 11.84 ns at 100 Gb/s, and 8 ports send 675.7 Mcells/s. The worst case for packets of 128 bytes and up is 257 bytes, at 722 Mcells/s per slice, which is 80% of the cycles. The remaining 20% of the cycles cover the release pipeline's stalls on a full heads write buffer. Below 128 bytes the slice cannot carry line rate, as the requirements accept. The testbench's workload run offers descriptors in at least 85% of the cycles on every slice and measures the lowest admit or release rate of any slice against 722 Mcells/s.
+A 128-byte packet takes 148 × 8 = 1,184 bit times, or 11.84 ns at 100 Gb/s, and 8 ports send 675.7 Mcells/s. The worst case for packets of 128 bytes and up is 257 bytes, at 722 Mcells/s per slice, which is 80% of the cycles. The remaining 20% of the cycles cover the release pipeline's hold-backs at 6 waiting heads or 6 waiting link writes. In the link unit's own testbench the slice released 0.97 to 0.99 cells per cycle with a cell arriving in every cycle, 0.93 during an incast of eight ports into one sub-queue with a backlog in 64 others (R18), and 0.92 while 0.53 heads per cycle arrived (R22), against the 0.80 needed. Below 128 bytes the slice cannot carry line rate, as the requirements accept. The testbench's workload run offers descriptors in at least 85% of the cycles on every slice and measures the lowest admit or release rate of any slice against 722 Mcells/s.
 
 Pointer space and headroom
 --------------------------
 
-The pointer space per slice, ``POINTER_SPACE``, was planned at 2,048 with a range of 1,024 to 4,096. The fixed memories allow only 1,024 and 2,048 (R14). The link memories hold 8 × 128 × 64 = 65,536 bits, or 32 bits per entry at 2,048 and 16 at 4,096, against the 30 that an entry needs. The free list holds 2 × 256 × 4 = 2,048 slots, and the 13-bit buffer address holds the slice index and an 11-bit pointer. The macros are the same at 1,024 and 2,048, so the smaller value saves a pointer bit and nothing more, and we build 2,048.
+The pointer space per slice, ``POINTER_SPACE``, was planned at 2,048 with a range of 1,024 to 4,096. The fixed memories allow only 1,024 and 2,048 (R14). The cell and link banks hold 8 × 128 × 64 = 65,536 bits, or 32 bits per entry at 2,048 and 16 at 4,096, against the 28 that an entry uses (16 in the cell half and 12 in the link half). The free list holds 2 × 256 × 4 = 2,048 slots, and the 13-bit buffer address holds the slice index and an 11-bit pointer. The macros are the same at 1,024 and 2,048, so the smaller value saves a pointer bit and nothing more, and we build 2,048.
 
 Pause round trip
 ~~~~~~~~~~~~~~~~
@@ -546,7 +601,7 @@ Resets
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer in each partition and in the top. Every other flop has a synchronous reset, since no ASAP7 scan flop has an asynchronous one. In ``test_mode`` the synchronizer passes the pin straight through, which keeps the reset controllable during test.
 
-A core reset alone returns all core logic to its reset values and loses the cells and requests in flight. The ``reg_clk`` side keeps its state, and a register request that is pending holds its acknowledge until the core is out of reset. After the reset each slice clears its counter memories. Edge 0 is the first rising edge with ``rst_n`` high. The synchronizer releases after edge 1, and the 64-cycle clear then ends near edge 66. Descriptors are accepted from cycle 80 at the pins (*Thika-QM interface*, Resets), and the first of them reads the counters at edge 82, some 16 cycles after the clear. The egress engine raises ``deq_req_ready`` from the same cycle, and the testbench sees one first accepting cycle for both. Until then, descriptors are ignored and ``deq_req_ready`` is low. Output pin registers of ``xoff``, ``deq_nonempty``, ``deq_rsp_valid`` and ``buf_*_valid`` are low within 3 cycles of ``rst_n`` falling, since the synchronizer drops its output at once and the pin registers clear at the next edge.
+A core reset alone returns all core logic to its reset values and loses the cells and requests in flight. The ``reg_clk`` side keeps its state, and a register request that is pending holds its acknowledge until the core is out of reset. After the reset each slice clears its counter memories and its link banks. Edge 0 is the first rising edge with ``rst_n`` high. The synchronizer releases after edge 1, and the counter clear writes word n at edge n + 2 and ends at edge 65. Descriptors are accepted from cycle 80 at the pins (*Thika-QM interface*, Resets), and the first of them reads the counters at edge 82, 17 cycles after the clear. The link clear pass starts at the same edge and stays ahead of the pointers, which are handed out from edge 84. The egress engine raises ``deq_req_ready`` from the same cycle, and the testbench sees one first accepting cycle for both. Until then, descriptors are ignored and ``deq_req_ready`` is low. Output pin registers of ``xoff``, ``deq_nonempty``, ``deq_rsp_valid`` and ``buf_*_valid`` are low within 3 cycles of ``rst_n`` falling, since the synchronizer drops its output at once and the pin registers clear at the next edge.
 
 ``reg_rst_n`` alone resets the ``reg_clk`` side of the handshake. ``reg_ack`` goes low, a request that the core side already took is completed there without an acknowledge, and traffic is not disturbed.
 
@@ -555,33 +610,33 @@ Scan and clock gating
 
 All flops except the synchronizers are scan flops. Each clock domain has chains of its own of at most about 600 flops, and no chain crosses a partition boundary.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains, as stitched in the latest layouts
    :header-rows: 1
 
    * - Level
      - Chains
-     - Expected flops
+     - Scan flops
      - Bits of ``scan_in``, ``scan_out``
    * - Slice s
-     - 8
-     - about 4,500 (2,048 of them XON copies)
-     - 8s to 8s+7
+     - 10
+     - 5,521, at most 553 a chain (2,048 of them XON copies)
+     - 10s to 10s+9
    * - Egress engine
      - 16
-     - about 7,400
-     - 32 to 47
+     - 7,906, at most 495 a chain
+     - 40 to 55
    * - Top, ``clk``
      - 4
-     - about 1,100 (mostly pin registers)
-     - 48 to 51
+     - 1,039, at most 260 a chain (mostly pin registers)
+     - 56 to 59
    * - Top, ``reg_clk``
      - 1
-     - about 100
-     - 52
+     - 84
+     - 60
 
-Loading a 600-flop chain at 100 MHz takes 6 us. The chains are stitched in the layout, and a shift simulation through every chain is part of sign-off.
+The block has 4 × 10 + 16 + 4 + 1 = 61 bits of ``scan_in`` and ``scan_out``. A slice first had 8 chains, but its RTL grew to 5,521 scan flops, which made chains of 691, so it now has 10. Loading the longest chain at 100 MHz takes 5.5 us. The chains are stitched in the layout, each starting and ending at one edge of its level, and a shift simulation through every chain is part of sign-off.
 
-Clock gates are ICG cells behind a wrapper, with the test enable on ``scan_en``. They sit on register groups that load together: the egress engine's count groups, and the slices' configuration registers and per-port state. The counter loop's flop copies, the counters and the XOFF state run on free-running clocks. SRAM enables are held off while ``scan_en`` is high, and shifting cannot write a memory.
+Clock gates are ICG cells behind a wrapper, with the test enable on ``scan_en``. They sit on register groups that load together: the egress engine's count and queue-state groups of 16 queues (32 gates), and in the slices groups such as the configuration registers and the per-port state (51 gates). The counter loop's flop copies, the counters and the XOFF state run on free-running clocks. SRAM enables are held off while ``scan_en`` is high, and shifting cannot write a memory. Gates inferred by synthesis from register enables saved the slice about 200 um² of cells and grew the egress engine (run slice-gating-1), and we do not use them.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -593,28 +648,28 @@ Floorplan
 
 The die is an L wrapped around the packet buffer's notch, which takes 40% of the width and 45% of the height at the north-east corner. The four slices are stacked in the west column, slice 0 at the north, and each spans the column's width. Every slice then reaches the west edge for its descriptors and XOFF bits. The egress engine sits in the east arm against the south edge, where the scheduler pins are, and the top logic lies between it and the notch.
 
-.. list-table:: Outlines, first estimates (set by trial synthesis)
+.. list-table:: Outlines from trial synthesis
    :header-rows: 1
 
    * - Block
      - Outline
      - Place
    * - Slice
-     - about 160 × 95 um
+     - core 176.8 × 102.6 um, 179.0 × 104.8 um with its margin
      - west column, slice 0 north
    * - Egress engine
-     - about 110 × 145 um
+     - core 114.0 × 148.2 um, 116.2 × 150.4 um with its margin
      - east arm, against the south edge
    * - Top logic
-     - about 117 × 70 um
+     - the channels, and about 135 × 84 um of the east arm
      - east arm, between the egress engine and the notch
    * - Die
-     - about 293 × 422 um bounding box
-     - notch 117 × 190 um at the north-east corner
+     - 338.3 × 451.4 um bounding box
+     - notch 135.2 × 203.0 um at the north-east corner
 
-The die follows from the slices. The column is 4 um of pin registers on the west, 160 um of slice and a 12 um channel on the east, 176 um in all, which is 60% of 293 um. The height is 4 × 95 + 3 × 12 = 416 um of slices and channels plus a 6 um margin on the south, where the register port wires run, or 422 um. The notch is then 0.40 × 293 = 117 um wide and 0.45 × 422 = 190 um high, and the east arm is 117 um wide and 232 um high. The L holds 123,646 − 22,256 = 101,390 um².
+The partition outlines come from trial synthesis at 50% utilization, macros included. The cell area gets 15% more for repair and the clock tree, and each scan flop is five sites wider than the plain flop that synthesis counts. For the slice, 3,340 um² of cells (3,840 um² with the 15%), 400 um² for the scan flops and the 4,822 um² of macros make 9,070 um², or 18,140 um² at 50%. At a height of 0.58 times the width that is 176.8 × 102.6 um, and the placed slice filled 49% of it (run slice-place-2). For the egress engine, 6,841 um² of cells (7,870 um² with the 15%) and 580 um² for the scan flops make 8,440 um², or 16,890 um² at 50%, which is 114.0 × 148.2 um at a height of 1.3 times the width. It placed at 46.5% and routed at 47%. The plan's first estimates were 160 × 95 um for the slice and 293 × 422 um for the die. As the plan expected, the slice outline moved most, and the column and the die grew with it.
 
-The outlines come from 50% utilization. For a slice we count about 4,500 scan flops at 0.36 um² and 19,500 other cells at about 0.1 um², or 3,600 um² of cells, which needs 7,200 um² at 50%. The 15 macros take 4,822 um², and their 2 um halos add about 2,800 um². The sum, about 14,800 um², only just fits the 15,200 um² outline and leaves little for hold repair. The slice outline is therefore the part of the plan most likely to move, and a wider slice widens the column and the die with it. The egress engine at 40,000 cells (7,400 flops) comes to about 6,000 um² of cells and 12,000 um² at 50%, inside the 15,950 um² outline. The east arm has room to grow the egress engine northward if trial synthesis comes in higher.
+The die follows from the slices. Across the column there are 12.1 um of margin and west channel for the descriptor and XOFF pin registers, 179.0 um of slice and a 10.8 um channel on the east, 201.9 um in all. With the 1.1 um margin beyond it, the column is 60% of the width, so the die is (201.9 + 1.1) / 0.6 = 338.3 um wide. The height is 13.0 um of margin and south channel for the scheduler's pin registers and the register port, 4 × 104.8 + 3 × 5.4 = 435.2 um of slices and channels, and 3.2 um at the north, or 451.4 um. The notch is then 135.2 um wide and 203.0 um high, and the east arm is 135.2 um wide and 248.4 um high. The egress engine stands in it from 13.0 to 163.4 um, which leaves 84 um above it for the top logic. The L holds 152,702 − 27,454 = 125,248 um². The top placed in it with 26 ps of setup slack at ideal clocks (run top-place-2).
 
 Inside a slice, the macros are grouped next to the logic that uses them: the link banks between the arrival and release logic, the counter memories by the counter loop, and the free list, heads and tails near the arrival pipeline. All their pins are on one edge (M4), and they are placed in mirrored pairs along the north and south edges of the slice, which leaves the middle to the logic.
 
@@ -642,16 +697,22 @@ Pins
    * - South-west corner
      - ``reg_*``, ``reg_clk``, ``reg_rst_n``
      - 50 in, 33 out, and 2
-   * - South, at the foot of the column
+   * - South, between the register port and the egress engine
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
      - 4
-   * - South, at the foot of the column and under the egress engine
-     - ``scan_in``, ``scan_out``
-     - 106
+   * - West, level with each slice
+     - ``scan_in``, ``scan_out`` of the slices' chains
+     - 80
+   * - South, under the egress engine
+     - ``scan_in``, ``scan_out`` of the egress engine's chains
+     - 32
+   * - West, at the chains' ends
+     - ``scan_in``, ``scan_out`` of the top's own chains
+     - 10
 
 Slices 0 and 1 face the notch's west edge across the channel with their buffer addresses. Slices 2 and 3 reach the notch's south edge through the channel that opens into the east arm, a route of about 150 to 170 um from slice 3 (R11). The pin registers for these ports sit by the notch pins.
 
-The crossbar leaves the egress engine westward and turns north along the column's east channel to each slice's east edge. It turns the L's corner once. Per slice it carries 45 wires to the egress engine (enqueue, availability, answers and credit) and 9 back (release commands). The pool adds 16 wires per slice and the register bus about 80 per partition, about 600 wires in all along the column's east channel. A 12 um channel has about 187 tracks on M7, 250 on M5 and 333 on M3, and M7 also runs over the slices, which leaves room for power. The top logic's own area and the channels are where routing runs out first, and the top placement's congestion map is read before any channel is widened.
+The crossbar leaves the egress engine westward and turns north along the column's east channel to each slice's east edge. It turns the L's corner once. Per slice it carries 45 wires to the egress engine (enqueue, availability, answers and credit) and 9 back (release commands). The pool adds 16 wires per slice and the register bus about 80 per partition, about 600 wires in all along the column's east channel. The channel is 11.1 um wide between the column and the egress engine, which gives about 173 tracks on M7, 231 on M5 and 308 on M3, and M7 also runs over the slices, which leaves room for power. The top logic's own area and the channels are where routing runs out first, and the top placement's congestion map is read before any channel is widened.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -675,4 +736,4 @@ Verification
 
 The specification and a Python reference model come before the RTL. The top-level testbench is self-checking and written from the *Thika-QM interface* by an engineer who writes none of the RTL, and each partition is tested where it stands in it. Its workload run measures the lowest slice rate against 722 Mcells/s and the longest XOFF latency against 6 cycles, and gives the activity for power. The *Thika-QM verification* note lists the runs.
 
-The release protocol between the egress engine and a slice (enqueue, availability, release and answer, with cut-through) and the slice's link pipeline are model-checked at two slices, two ports, one queue and four pointers, for order, loss, duplication, packet interleaving and deadlock. The pipeline model contains the link write queue as a variable delay, the heads write buffer and the pointer reserve. The *Thika-QM models* note gives what the models found, what they leave out and the test made from each counterexample. The *Thika-QM design review* maps every review finding to the run that covers it.
+The release protocol between the egress engine and the slices (availability, release and answer, with cut-through) is model-checked at two slices with two ports each, one queue and four pointers per slice, and the slice's link pipeline cycle by cycle at one slice with two ports, one queue and four pointers. Both check order, loss, duplication, packet interleaving and deadlock. The pipeline model follows the plan, with the link writes in one queue of variable delay and a two-entry heads buffer. The RTL's split entry, merging write buffer, eight-entry heads buffer and hold-backs were worked against the models' findings in the design review (R18, R21 to R23) rather than modelled. The *Thika-QM models* note gives what the models found, what they leave out and the test made from each counterexample. The *Thika-QM design review* maps every review finding to the run that covers it.

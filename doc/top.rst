@@ -75,10 +75,14 @@ The 32 cells are a guard for charges that are still on their way round the loop.
      - ``pool_free`` broadcast register
    * - 4
      - slice input register
-   * - up to 8
+   * - 5
+     - the slice's limit registers
+   * - 6
+     - the arrival stage register that holds the limit in its compare offset
+   * - 7
      - the slice's first decision register that is based on it
 
-The loop is 8 cycles long, of which the top takes 3 and the path to the slice's input register 1. A slice therefore has 4 edges from its input register to the decision that uses the value. A decision made at edge 8 sees every charge up to edge 0, so each slice can have at most 8 charges that the free count it is using does not show, and the four slices together at most 32. The pool can never be overdrawn while ``POOL_SIZE`` stays constant. A scratch run of the accountant with four slices that charge in every cycle in which they see a nonzero free count confirmed this. With the loop at 8 cycles the count never passed ``POOL_SIZE``, and with a loop of 9 it did, by one cell. If ``POOL_SIZE`` is written below the cells in use, the free count is zero until enough cells have been released.
+The loop is 7 edges long, of which the top takes 3, the path to the slice's input register 1 and the slice 3. A decision made at edge 7 sees every charge up to edge 0, so each slice can have at most 7 charges that the free count it is using does not show, and the four slices together at most 28. A charge needs a free count of at least 1, so at most ``POOL_SIZE`` − 33 + 28 = ``POOL_SIZE`` − 5 cells are in use, and the pool can never be overdrawn while ``POOL_SIZE`` stays constant. A scratch run of the four slices and the accountant, with every slice charging in every cycle, agreed. The pool was never overdrawn with the guard at 27, and at 26 it went one cell over. The guard of 32 therefore leaves room for one top stage on the charge or the broadcast path, which adds 4 unseen charges, but not for two. If ``POOL_SIZE`` is written below the cells in use, the free count is zero until enough cells have been released.
 
 The accountant also holds the top registers ``POOL_SIZE``, ``POOL_USED`` and ``POOL_FREE`` of the interface document. ``POOL_FREE`` reads the broadcast register itself. A top register access is answered one cycle after its ``cfg_req``.
 
@@ -135,7 +139,7 @@ A register port reset clears ``reg_ack``, ``reg_rdata`` and ``core_request``. Th
 Scan and clock gates
 --------------------
 
-``scan_in`` and ``scan_out`` bits 0 to 31 go to the slices (8 each, slice s on bits 8s to 8s+7) and bits 32 to 47 to the egress engine. Bits 48 to 51 are the chains of the top's ``clk`` flops and bit 52 that of its ``reg_clk`` flops. These are stitched in the layout, so the RTL drives their ``scan_out`` bits low. The two clock gates of the register bus have their test enable on ``scan_en``.
+``scan_in`` and ``scan_out`` bits 0 to 39 go to the slices (10 each, slice s on bits 10s to 10s+9) and bits 40 to 55 to the egress engine. Bits 56 to 59 are the chains of the top's ``clk`` flops and bit 60 that of its ``reg_clk`` flops. These are stitched in the layout, so the RTL drives their ``scan_out`` bits low. The two clock gates of the register bus have their test enable on ``scan_en``.
 
 Size
 ----
