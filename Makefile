@@ -5,6 +5,7 @@ SIGNOFF_CORES ?= 4
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/top.mk
 -include model/model.mk
 -include tests/checks.mk
 
