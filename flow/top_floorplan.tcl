@@ -118,8 +118,11 @@ proc slice_pins {index} {
   return $names
 }
 # Pins go on every eighth track, just inside the die: M4 tracks lie at 0.012 + k * 0.048 in y,
-# M5 tracks at 0.012 + k * 0.048 in x.
+# M5 tracks at 0.012 + k * 0.048 in x. The router takes the notch for an obstruction, and a
+# pin that ends on its edge is both a short and an end-of-line fault there, so these pins
+# stop 96 nm short of the notch.
 set pitch 0.384
+set notch_pin_centre 0.144
 proc on_track {value} {
   expr {0.012 + round(($value - 0.012) / 0.048) * 0.048}
 }
@@ -127,14 +130,14 @@ foreach index $notch_west_slices {
   lassign $origin([lindex $slice_order $index]) x bottom
   set y [on_track [expr {max($bottom, $notch_y) + 2}]]
   foreach name [slice_pins $index] {
-    place_pin -pin_name $name -layer M4 -location [list [expr {$notch_x - 0.048}] $y] -pin_size {0.096 0.024}
+    place_pin -pin_name $name -layer M4 -location [list [expr {$notch_x - $notch_pin_centre}] $y] -pin_size {0.096 0.024}
     set y [expr {$y + $pitch}]
   }
 }
 set x [on_track [expr {$notch_x + 2}]]
 foreach index $notch_south_slices {
   foreach name [slice_pins $index] {
-    place_pin -pin_name $name -layer M5 -location [list $x [expr {$notch_y - 0.048}]] -pin_size {0.024 0.096}
+    place_pin -pin_name $name -layer M5 -location [list $x [expr {$notch_y - $notch_pin_centre}]] -pin_size {0.024 0.096}
     set x [expr {$x + $pitch}]
   }
   set x [on_track [expr {$x + 8}]]

@@ -61,3 +61,24 @@ set placement_density 0.45
 
 # Routing
 set routing_layers M2-M7
+
+# Clock tree
+# LVT buffers, as in the partitions. The tree's wires are estimated on M5.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+set clock_max_slew 60
+set clock_cluster_size 24
+
+# Repair after the tree, in ps, and the share of each slew and capacitance limit kept in
+# hand, in percent
+set setup_margin 20
+set hold_margin 10
+set limit_margin 10
+
+# Routing
+# Share of each layer's tracks held back from global routing, as the platform's default
+set layer_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

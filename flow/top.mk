@@ -1,0 +1,33 @@
+# Stages of the top after placement. These recipes take the place of the partitions' clock
+# tree and routing stages for thika_qm, since the top has no SRAM tree and joins partitions.
+
+TOP_COMMON := flow/top_common.tcl $(FLOW_COMMON) flow/settings/thika_qm.tcl
+
+# Clock tree and repair at both corners
+build/thika_qm/cts.odb: build/thika_qm/place.odb flow/top_cts.tcl $(TOP_COMMON)
+	LEVEL=thika_qm $(LAYOUT) flow/top_cts.tcl > build/thika_qm/cts.log 2>&1 \
+	  || { tail -30 build/thika_qm/cts.log; exit 1; }
+	grep -E "^(partition clock|cells added|worst slack|tns|thresholds|Design area)" build/thika_qm/cts.log
+
+# Global and detailed route, fill
+build/thika_qm/final.odb: build/thika_qm/cts.odb flow/top_route.tcl $(TOP_COMMON)
+	LEVEL=thika_qm $(LAYOUT) flow/top_route.tcl > build/thika_qm/route.log 2>&1 \
+	  || { tail -30 build/thika_qm/route.log; exit 1; }
+	grep -E "^(partition clock|cells added|worst slack|tns|thresholds|Design area)|DRT-0199" build/thika_qm/route.log | tail -20
+
+# Flat timing of the routed levels, in each mode at the slow and fast corners
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+FLAT_INPUTS := $(foreach level,thika_qm qm_slice qm_egress,build/$(level)/final.v build/$(level)/views/$(level).spef) \
+  $(foreach mode,$(FLAT_MODES),constraints/thika_qm/$(mode).sdc) flow/flat_timing.tcl
+
+.PHONY: flat-timing
+flat-timing: $(FLAT_INPUTS)
+	mkdir -p build/thika_qm/flat
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    MODE=$$mode CORNER=$$corner $(LAYOUT) flow/flat_timing.tcl > build/thika_qm/flat/$$mode.$$corner.log 2>&1 \
+	      || { tail -20 build/thika_qm/flat/$$mode.$$corner.log; exit 1; }; \
+	    grep -E "^(clock at|flat timing)" build/thika_qm/flat/$$mode.$$corner.log; \
+	  done; \
+	done
