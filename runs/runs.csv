@@ -10,3 +10,4 @@ slice-ci-1,2026-12-19,3135fca,qm_slice,globalplace,,,,0.0996,,,,,make ci-layout 
 slice-gating-1,2026-12-19,3135fca,qm_slice,synth,,,,,,3038,22925,,inferred clock gates at 16 bits or more against 25654 cells without; not adopted; see clock-gating.rst
 egress-signoff-1,2026-12-19,fc4bd04,qm_egress,signoff,0.0659,0.0,0.0092,0,0,7934,67980,47.3,first whole sign-off: layout; decks and timing pass; stale design description stops bench and RTL checks; see egress-signoff-1.rst
 egress-check-2,2026-12-20,fc4bd04,qm_egress,signoff,0.0594,0.0,0.0094,0,0,8045,68773,48,test_mode port buffer; structure crossings electrical and slack only; all four pass
+slice-signoff-1,2026-12-20,f4ef6d4,qm_slice,signoff,0.0765,0.0,0.0075,0,0,4124,30336,49.8,first whole sign-off on the RTL of 6d4742c; 373 hold cells after the tree (R12); fails IR drop 1.72%; 12 slews 1% over; mutants 70%; see slice-signoff-1.rst

@@ -1,0 +1,66 @@
+First sign-off of the slice
+===========================
+
+This was the first whole sign-off run of ``qm_slice``, on the RTL of 6d4742c with the arrival
+unit and ten scan chains. The layout went through the same stages as the egress engine's. The
+function, logic, timing and decks checks passed, the testbench among them (833 Mcells/s per
+slice, XOFF in 5 cycles). The run failed on IR drop, on twelve slews 1% over their limit, on
+the mutant score and on the unread upper half of the register write data.
+
+The layout
+----------
+
+Synthesis gave 25,872 cells, and the core holds 30,336 after routing at 49.8%. The register
+tree has an insertion delay of 191 ps at the slow corner. The SRAM clock pins are on a tree of
+their own from the clock port, which arrives 19 to 35 ps ahead of the registers around each
+macro, against the 50 ps that the plan aims at.
+
+The design review (R12) asked how many hold cells the SRAM inputs cost at the fast corner,
+with 2,010 of them at 50 ps hold. Repair after the tree added 373 hold cells for the whole
+slice, scan paths included, at 50% utilization. Repair at global route added 153 more cells
+for setup and hold together.
+
+The first detailed route left 600 markers on M4 at the pin edges of two link-memory macros.
+A V4 that the router dropped from an M5 track onto a 24 nm pin spread M4 to within the
+end-of-line space of the macro's own supply bars. M5 is now blocked over every SRAM pin edge,
+and the route closes with no marker.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   slack setup/func/SS | 0.076495 ns, u_arrival.u_limits.xoff_level[14]$_DFF_P_/QN to u_arrival.u_limits.xon_level[27]$_DFF_P_/D
+   slack hold/func/FF  | 0.00748 ns, u_arrival.u_limits.xon_level[9]$_DFF_P_/QN to u_link.port_previous[6]$_DFFE_PP_/SI
+   clocks port_skew/func/SS/clk | 0.01859 ns (at most 0.05555); 0 of 331 port registers over
+
+What failed
+-----------
+
+.. code-block:: text
+
+   FAIL  ir           fail drop/VDD: 1.7204 % (at most 0.5), 12 mV at u_arrival.u_admissions.u_macro (27.292, 89.568)
+                      fail drop/VSS: 1.5504 % (at most 0.5), 10.9 mV at u_arrival.u_admissions.u_macro (27.292, 89.568)
+   FAIL  electrical   fail slew/func/SS: 12 pins over; worst rebuffer67/A 0.3222 ns (at most 0.32)
+   FAIL  mutants      fail all: 70 % (at least 85), 21 of 30 caught
+   FAIL  structure    fail unread_input: 16 unread inputs not listed under [[allow]] what = "unread_input": cfg_wdata[16], ...
+   ERROR record       runs/signoff.csv has no row for qm_slice
+
+The worst drop sits at an SRAM. Each macro takes its supply from the M4 bars of its LEF,
+which reach the M6 pins of the slice only through the one or two 0.12 um M5 straps that cross
+it at the core's 5.4 um pitch. The workload also charges each macro 6.7 mW from its Liberty
+view (99.8 of the slice's 109.5 mW), where the specification takes 2 mW per SRAM. The next
+fix is a denser M5 grid over the macros, tied to their M4 bars and to M6. How the sign-off
+configuration applies the 2 mW figure is open.
+
+The twelve slews are the loads of one scan-enable buffer, which met the limit on the flow's
+estimates and missed it by 2 ps once extracted. Repair now keeps 10% of every slew and
+capacitance limit in hand. The slice's registers are at most 16 bits wide, and the upper half
+of the write data is ignored by the interface, so those bits go under ``[[allow]]``. The
+mutant score is the testbench's, with nine survivors listed in the run's mutants.csv.
+
+Nothing was left out of this run. The power and IR figures rest on the SRAMs' typical-only
+Liberty views and are estimates.
