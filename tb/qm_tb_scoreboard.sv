@@ -331,6 +331,11 @@ module qm_tb_scoreboard
   // Delayed nonempty bounds
   function automatic void schedule(int at_cycle, int queue, bit link);
     delayed_t entry;
+    if (at_cycle <= cycle) begin
+      if (link) linked_old[queue]++;
+      else accepted_old[queue]++;
+      return;
+    end
     entry.queue = queue;
     entry.link = link;
     delayed[at_cycle % 32].push_back(entry);
@@ -848,7 +853,7 @@ module qm_tb_scoreboard
       level_high = xoff_level(slice, r, free_pool_high);
       s_after_low = s_low + ((mask == CHARGE_S) ? 1 : 0);
       s_after_high = s_high + (mask[1] ? 1 : 0);
-      must_set = written && ((mask == CHARGE_H) || (s_after_low >= level_high && s_after_low > 0));
+      must_set = (written && mask == CHARGE_H) || (s_after_low >= level_high && s_after_low > 0);
       may_set = mask[2] || (s_after_high >= level_low && s_after_high > 0);
       if (cells[id].config_busy) begin
         must_set = 0;

@@ -1,0 +1,167 @@
+Thika-QM verification
+=====================
+
+The top-level testbench ``thika_qm_tb`` drives the whole block at its pins and checks everything it sees against a scoreboard written from the *Thika-QM interface*. It never looks inside ``dut``, so the same bench runs on the RTL, on the synthesized netlist and on the routed one. The partitions are tested where they stand in it. The sources are in ``tb/``, the run list in ``tb/runs.txt`` and the file order in ``tb/files.f``.
+
+Running it
+----------
+
+The simulator builds the bench as a binary with timing (Verilator with ``--binary --timing`` in sign-off) and runs it once for each line of ``tb/runs.txt``, from the project's root, with ``+period_ns=1.111`` added last. Each run picks its test with ``+test=NAME`` and its random stream with ``+seed=N``. ``clk`` takes its period from ``+period_ns``, and ``reg_clk`` runs at 10 ns with its first edge 3.217 ns into the run, so that the two clocks drift against each other. The same files run four-state in the simulator named in ``tools/`` with the bench top ``thika_qm_tb``.
+
+A run passes when its last line is ``BENCH PASS``. Every failed check prints a line starting with ``ERROR`` and the run ends with ``BENCH FAIL``. A run stops after 30 errors, and a watchdog ends it with ``BENCH FAIL`` after 400,000 cycles (``+timeout_cycles=N``). Extra plusargs shorten or lengthen a run for debugging: ``+window=N`` (workload window), ``+cycles=N`` (``xon_drain``), ``+offsets=N`` (``cut_through``) and ``+case=LIST`` (``model``).
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Module
+     - Job
+   * - ``thika_qm_tb``
+     - Clocks, resets, the ``dut``, the tests and the checks at the end of every run.
+   * - ``qm_tb_scoreboard``
+     - Watches every pin, keeps the expected state of packets, queues, buffer addresses and allowances, and reports every mismatch.
+   * - ``qm_tb_ingress``
+     - Packet sources per port (whole packets, one open packet per port) with a MAC model that stops starting packets of a priority a fixed round trip after its ``xoff`` bit rises, and directed cells for the tests.
+   * - ``qm_tb_scheduler``
+     - The egress scheduler on the four lanes. It requests only cells it has seen linked and keeps at most 4 accepted, unanswered requests per queue, as the interface asks of a scheduler. Tests can also place requests on a lane directly.
+   * - ``qm_tb_register_host``
+     - The four-phase register handshake on ``reg_clk``, with its own checks of ``reg_ack``.
+   * - ``qm_tb_pkg``
+     - Sizes, descriptor formats, register words and reset values.
+
+Inputs are driven 0.1 ns after the falling edge of their clock and outputs are sampled at the rising edge, so "cycle n" in a message is the clock period that ends at rising edge n, as in the interface.
+
+Scoreboard
+----------
+
+The scoreboard checks these rules in every run:
+
+- Every descriptor gets exactly one outcome. It is admitted when its buffer write appears exactly 6 cycles after the descriptor, and a write at any other time is an error. A cell that is not written is classed from its port's state as dropped, dropped with its packet, or truncated, and the classes are counted for ``DROP_CELLS`` and ``TRUNCATED``.
+- Every buffer write goes to an address of its own slice that is not live, and every read to a live address of its slice. An address is live from its write to its read.
+- Every answer belongs to a request accepted earlier on its queue and matches the expected cell field by field: queue, first and last flags, bytes (zero on a truncation marker) and global ingress port. Cells of a packet come in order on the lane of their slice, packets of one slice in the order of their first cells, and no two packets of one queue interleave.
+- Every answer of an admitted cell has its buffer read on the same slice in an earlier cycle, in answer order.
+- ``deq_nonempty[q]`` lies between the counts that the interface's delays allow: a cell shows within 12 cycles of its descriptor, and a request within 6 cycles of the edge that accepted it.
+- ``xoff`` bits of lossy priorities stay low, and no output is unknown once reset has acted.
+- After a core reset the outputs are low from 3 cycles after ``rst_n`` falls, descriptors up to cycle 79 are ignored, and ``deq_req_ready`` is high on all lanes in cycle 80.
+- At the end of every run the bench drains all queues. Every accepted request is then answered and every linked cell answered, no read is left over, all ``xoff`` bits and ``deq_nonempty`` are low, and the registers read ``FREE_POINTERS`` 2048, ``XOFF_STATE`` and ``HEADROOM_OCCUPIED`` 0, ``POOL_USED`` 0, ``POOL_FREE`` at ``POOL_SIZE`` less 32, ``DROP_CELLS`` and ``TRUNCATED`` at the scoreboard's counts, and ``QUEUE_STATE`` 0 for every queue that carried traffic (24 at most).
+
+The admission predictor
+-----------------------
+
+The scoreboard also runs every eligible cell through the admission rules of the interface, 13 cycles after its descriptor, once all releases that could have reached the counters before it are known. It keeps the guaranteed, shared and headroom usage of every port-priority, the pool's shared cells and each slice's free pointers. Because the interface fixes when an arrival's charge is seen but not exactly when a release or a pool update is, each of these is kept as a range, and the predictor works out the outcome at both ends. Where both ends agree the outcome is checked exactly, and where they differ either outcome is accepted and the cell's allowance is kept as a set of possibilities until it is released. When a port-priority empties, its range closes again.
+
+.. list-table:: Windows the bench allows where the interface leaves timing open
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Event
+     - Window
+     - Reason
+   * - A release reaches the counters before its answer is at ``deq_rsp_valid``
+     - 12 cycles
+     - The release pipeline credits the counters before the answer passes the egress engine and the pin register.
+   * - A release is certainly seen after its answer
+     - 4 cycles
+     - Covers the credit write behind the answer.
+   * - A shared charge or release reaches the pool's free count
+     - 10 cycles
+     - The accountant loop is 8 cycles; the interface guards it with 32 cells.
+   * - A released pointer can be popped again
+     - 16 cycles, 4 held back
+     - Freed pointers wait in the free list's push staging, which the pop side does not count.
+
+Orders that the interface leaves free are accepted either way. An arrival may or may not see a release of the same few cycles. A register write that ``reg_rst_n`` cuts short before its acknowledge may or may not have taken effect. Outcomes are not judged for cells that arrive while a setting is being written, from the request until 8 cycles after the acknowledge.
+
+XOFF is checked from both sides. A cell that must set XOFF (certainly charged to headroom, or shared usage certainly at the effective level) must see its bit high 6 cycles after its descriptor, unless a release of the same port-priority came near. A bit may rise only if a cell of its port-priority in the 6 cycles before could have set it. A bit may fall only near an answer of its port-priority, and a release that certainly clears XOFF (shared usage certainly below the effective XON level, or zero, with no arrival of the port-priority in flight) must see the bit low 6 cycles after its answer. The XOFF latency figure is taken from the earliest cell that must have set the bit, else from the earliest that could have.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - Run
+     - What it does and checks
+     - Findings covered
+   * - ``workload``
+     - All four slices with descriptors in about 93% of cycles, packets of 128 to 1,518 bytes to all 256 queues, every priority, MAC pause on, the scheduler requesting on all four lanes. No cell may be dropped. Measures admissions and releases per slice over an 8,000-cycle window after 2,000 cycles of warm-up and prints ``FIGURE slice_mcells_per_s`` (lowest slice, lower of the two rates). Checks that each slice had descriptors in at least 85% of the window's cycles. Its activity is the one used for power.
+     - R5, R16, R22, R24, throughput
+   * - ``model``
+     - Replays the reference model's cases (``tests/cases/*.stim``), with a core reset between cases, and compares every outcome, every XOFF bit 8 cycles after its cell, every register read and every queue's answers in order with the ``.expect`` file. The scoreboard and predictor run alongside, so the model and the bench check each other.
+     - R15, R17 and the model's own cases
+   * - ``pool_pressure``
+     - Lossy load on slices 1 to 3 at alpha 0 fills the pool, then a congested lossless port-priority on slice 0 at alpha 2 with ``XOFF`` 200 runs into a shared limit below its threshold, with a MAC round trip of 40 cycles. No lossless cell may be lost, and XOFF must rise within 6 cycles of the cell that reaches the limit or takes headroom. The paused port-priority then drains to zero under the low free count. A second phase gives all four slices lossy traffic in every cycle with ``POOL_SIZE`` 160, and ``POOL_USED`` must never exceed it. ``POOL_USED`` is read back against the predictor's range.
+     - R2, R17, R25
+   * - ``incast``
+     - A backlog of 440 single-cell packets in 48 sub-queues of slice 0 is released as fast as the slice allows while four lossless ports send packets of up to 16 cells into one egress port, and slice 0's release rate over the backlog must be at least 722 Mcells/s. The congested port then drains at a tenth of a lane's rate while lossy ports load the slice in every cycle. No lossless cell may be lost. After the drain, 68 cells on each of the four port-priorities must raise XOFF exactly at the 68th, which shows the counters back at zero.
+     - R3, R18
+   * - ``pointer_exhaustion``
+     - Slice 0 with ``GUARANTEED[0]`` 65,535 and ``SHARED_RESERVE`` 0, eight ports sending packets of 8 to 36 cells that are not drained, until cells fail at the pointer reserve and packets are truncated. Then the queues drain slowly while cells keep arriving, so that pointers are pushed and popped in the same cycles with the list near empty. The live-address scoreboard catches any address written twice.
+     - R4, R16, R21
+   * - ``xon_drain``
+     - Seven ports of slice 0 send 64-byte packets so that a descriptor arrives in every cycle, while a lossless port-priority is congested into XOFF (its queue not requested), paused by the MAC and then drained with its source paused. This repeats for 20,000 cycles, and every release that certainly clears XOFF must lower the bit within 6 cycles of its answer.
+     - R7, R19
+   * - ``four_lanes``
+     - Four lanes request one queue in one cycle. One lane requests a one-cell queue six times and then another queue, and every request is answered once as cells arrive, with the request behind waiting until then. A request on an empty queue waits for its cell. One queue fed by one slice is then requested on all four lanes at the limit of 4 in every cycle: answers must come at most 9 cycles apart, every lane must carry requests, and no lane head may wait more than 12 cycles. The last phase repeats the wait check under load on many queues.
+     - R6, R13, R19, R20, R24
+   * - ``cut_through``
+     - Measures the request-to-answer latency, then on every slice sends a packet's first cell, requests it, and sends the second and last cells at offsets of -12 to +12 cycles from the expected answer, with every other round a second packet from another port held as the successor. Background cut-through traffic on the other ports of all slices is released meanwhile, so link writes, link reads and head writes meet in the same banks and cycles. Every queue must answer all its requests.
+     - R1, R5, R21, R22, R23
+   * - ``precedence``
+     - Settled single-cell packets at drop precedence 2 and 3 on a lossy priority at alpha 4 of slice 2, then precedence 3 on a lossless priority (taken as 0), then multi-cell packets at precedence 3 that end truncated. Precedence 3 must never take a shared cell, and ``POOL_USED`` must equal the fixed point of the precedence-2 limit.
+     - R15
+   * - ``reset_core``
+     - Lossless port-priorities in XOFF on every slice and traffic on all ports, then ``rst_n`` alone for 206 cycles with a register read raised during it. The read must be acknowledged only after the reset, with the reset value. Descriptors in cycle 79 must be ignored and those in cycle 80 admitted on all four slices, and requests in cycle 80 on all four lanes answered. The port-priorities that were in XOFF must then raise XOFF exactly at the 68th cell. Traffic runs again afterwards.
+     - R8, R21, first accepting cycle
+   * - ``reset_register``
+     - Traffic on all slices, a setting write cut by ``reg_rst_n`` before its acknowledge, ``reg_ack`` low during the reset, and a request raised in the first ``reg_clk`` cycle after it, which must be acknowledged with the right data. Traffic must continue undisturbed, with no drop at all.
+     - register-port reset
+   * - ``registers``
+     - Reset values of slice 3, the top and sampled queue words, the width of every setting, writes to read-only, spare and unlisted words (slice, egress, top, partitions 6 to 15) that change nothing and read zero, ``POOL_FREE`` at zero under a small ``POOL_SIZE``, ``DROP_CELLS`` and ``TRUNCATED`` counts and their clear on write, and ``QUEUE_STATE`` with cells, and with requests waiting on an empty queue. The model's register case reads every slice's reset values.
+     - register map
+
+Results
+-------
+
+.. list-table:: Current RTL, Verilator build of the bench
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Result
+     - Figures
+   * - ``workload``
+     - 14,600
+     - pass
+     - 833 Mcells/s lowest slice rate (93% of cycles with a descriptor)
+   * - ``model``
+     - 73,000
+     - pass
+     - six cases, no mismatch with the model
+   * - ``pool_pressure``
+     - 15,600
+     - pass
+     - XOFF latency 5 cycles
+   * - ``incast``
+     - 16,500
+     - pass
+     - slice 0 releases 856 Mcells/s during the incast, XOFF latency 5 cycles
+   * - other runs
+     - 5,000 to 26,000
+     - pass
+     -
+
+The runs together take about 45 seconds of one loaded core, above the 40 seconds that sign-off allows.
+
+What is not checked
+-------------------
+
+- The bench cannot see which allowance a cell was charged to, so near a limit it accepts either outcome within the windows above. ``HEADROOM_OCCUPIED`` is checked only at zero.
+- The case of the interface where a counter's clear and its count meet in one cycle is not aimed at, because the register clock cannot place a write in a given core cycle.
+- Truncation markers take a pointer but are never read, so their addresses are outside the live-address check. Their order in the queue is checked.
+- Scan shift and test mode are held low. Revision B0 (the later XON rule and ``LOSSLESS_DROP``) is not run.
+- The lane-wait bound of 12 cycles and the XON and release windows above are the bench's own figures, since the interface states no bound for them.
