@@ -18,10 +18,15 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAMs
-# Their supply pins are M4 bars under the core's M5 straps.
+# Their supply pins are M4 bars. The core's M5 straps cross a macro only once or twice, which
+# left a drop of 1.7% at the macros, so each gets M5 straps of its own at a quarter of the
+# core's pitch, tied to its bars and to the core's M6 straps above.
 if {$macro_rows ne ""} {
   define_pdn_grid -name sram -macro -voltage_domains CORE -cells {fakeregfile_.* fakeram_.*}
+  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$strap_pitch / 4}] \
+    -offset [expr {$strap_pitch / 8}]
   add_pdn_connect -grid sram -layers {M4 M5}
+  add_pdn_connect -grid sram -layers {M5 M6}
 }
 
 pdngen
