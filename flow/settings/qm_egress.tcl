@@ -51,6 +51,9 @@ set clock_cluster_size 24
 # partition reads worse in flat timing than alone.
 set setup_margin 20
 set hold_margin 10
+# Share of each slew and capacitance limit kept in hand, in percent, since extraction after
+# routing reads slews up to about 1% above the estimates
+set limit_margin 10
 
 # Routing
 set routing_layers M2-M6
