@@ -57,3 +57,8 @@ from = ["rst_n"]
 to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
 modes = ["func"]
 reason = "rst_n is asserted asynchronously and released through the slice's own two-flop synchronizer"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no slice register is wider than 16 bits, and the interface ignores the upper half of a write"
