@@ -55,6 +55,13 @@ set register_port_span 60
 # Power grid
 set supply_pin_layer M9
 set strap_pitch 5.4
+# M7 straps cross the partitions and pick up their M6 pins. The M8 and M9 mesh under the
+# bumps carries the whole current, at 2 um, the widest that the kit allows on them.
+set m7_strap_width 0.544
+set m7_strap_pitch 5.4
+set mesh_width 2.0
+set mesh_spacing 1.6
+set mesh_pitch 10.8
 
 # Global placement
 set placement_density 0.45
