@@ -21,12 +21,13 @@ module qm_tb_scoreboard
 
   // Windows the interface leaves open. A release may reach the counters up
   // to RELEASE_EARLY cycles before its answer is at the pins and is seen
-  // RELEASE_LATE cycles after it at the latest. Shared charges reach the pool
-  // count within POOL_LAG cycles and returned pointers reach the pop side
-  // within POINTER_LAG cycles, with up to POINTER_STAGING held back.
+  // RELEASE_LATE cycles after it at the latest. Shared charges reach the
+  // slices' limits within POOL_LAG cycles, the 32-cell guard over four
+  // slices. Returned pointers reach the pop side within POINTER_LAG cycles,
+  // with up to POINTER_STAGING held back.
   localparam int RELEASE_EARLY = 12;
   localparam int RELEASE_LATE = 4;
-  localparam int POOL_LAG = 10;
+  localparam int POOL_LAG = 8;
   localparam int POINTER_LAG = 16;
   localparam int POINTER_STAGING = 4;
   localparam int EVALUATE_DELAY = RELEASE_EARLY + 1;
@@ -156,6 +157,7 @@ module qm_tb_scoreboard
   int drops_allowed = 1;
   int xoff_rises = 0;
   int xoff_latency_max = -1;
+  int xoff_latency_exact_max = -1;
   int xoff_first_rise_cycle[SLICES*PORT_PRIORITIES];
   int checked_outcomes = 0;
   int checked_xoff_sets = 0;
@@ -1001,6 +1003,18 @@ module qm_tb_scoreboard
           fail($sformatf("xoff[%0d] (slice %0d port-priority %0d) rose in cycle %0d with no cell in the %0d cycles before that could set it",
                          b, slice, pp, at_cycle, XOFF_DELAY));
         if (latency > xoff_latency_max) xoff_latency_max = latency;
+
+        // Exact latency where the first cell that could set the bit certainly did
+        foreach (xoff_arrivals[b][i]) begin
+          if (!xoff_arrivals[b][i].may || xoff_arrivals[b][i].cycle >= at_cycle) continue;
+          low_since = 1;
+          for (int c = xoff_arrivals[b][i].cycle + 1; c < at_cycle; c++)
+            if (history_bit(b, c) !== 1'b0) low_since = 0;
+          if (!low_since) continue;
+          if (xoff_arrivals[b][i].must && at_cycle - xoff_arrivals[b][i].cycle > xoff_latency_exact_max)
+            xoff_latency_exact_max = at_cycle - xoff_arrivals[b][i].cycle;
+          break;
+        end
       end else if (now_bit === 1'b0) begin
         if (!released_near(b, at_cycle - XON_LATENCY, at_cycle + RELEASE_EARLY))
           fail($sformatf("xoff[%0d] (slice %0d port-priority %0d) fell in cycle %0d with no release of it near",

@@ -392,7 +392,12 @@ module thika_qm_tb;
     $display("run %s: %0d cycles, outcomes checked exactly %0d, XOFF sets %0d, XON clears %0d, register accesses %0d",
              test_name, u_scoreboard.cycle, u_scoreboard.checked_outcomes, u_scoreboard.checked_xoff_sets,
              u_scoreboard.checked_xon_clears, u_host.accesses);
-    if (u_scoreboard.xoff_rises > 0) $display("FIGURE xoff_latency_cycles %0d", u_scoreboard.xoff_latency_max);
+    if (u_scoreboard.xoff_rises > 0) begin
+      $display("XOFF rises %0d, latency %0d cycles where the setting cell is known, at most %0d where it is not",
+               u_scoreboard.xoff_rises, u_scoreboard.xoff_latency_exact_max, u_scoreboard.xoff_latency_max);
+      $display("FIGURE xoff_latency_cycles %0d", (u_scoreboard.xoff_latency_exact_max >= 0)
+               ? u_scoreboard.xoff_latency_exact_max : u_scoreboard.xoff_latency_max);
+    end
     $display("FIGURE cycles %0d", u_scoreboard.cycle);
     errors = total_errors();
     if (errors == 0) begin
@@ -716,14 +721,18 @@ module thika_qm_tb;
 
   // R2: pool pressure from lossy load, one congested lossless port-priority
   task automatic test_pool_pressure();
-    int lossless_bit;
-    int lossless_queue;
+    int paced_bit;
+    int paced_queue;
+    int burst_bit;
+    int burst_queue;
     u_scoreboard.lossless_failures_allowed = 0;
 
-    // Lossy priority 0 at alpha 0 on slices 1 to 3, lossless priority 3 at alpha 2 with XOFF 200
+    // Lossy priority 0 at alpha 0 on slices 1 to 3; lossless priorities 3 and 4 at alpha 2 with XOFF 200
     for (int s = 1; s < SLICES; s++) write_register(slice_address(s, REG_ALPHA + 0), 0);
-    write_register(slice_address(0, REG_ALPHA + 3), 2);
-    write_register(slice_address(0, REG_XOFF + 3), 200);
+    for (int r = 3; r <= 4; r++) begin
+      write_register(slice_address(0, REG_ALPHA + r), 2);
+      write_register(slice_address(0, REG_XOFF + r), 200);
+    end
 
     // Lossy load fills the pool and keeps offering cells
     for (int s = 1; s < SLICES; s++) begin
@@ -734,24 +743,33 @@ module thika_qm_tb;
     step(2500);
     check_pool_used("lossy fill");
 
-    // Congested lossless port-priority on slice 0 with a MAC pause round trip of 40 cycles
-    lossless_bit = 0 * PORT_PRIORITIES + 0 * PRIORITIES + 3;
-    lossless_queue = 2 * PRIORITIES + 3;
+    // A lossless port-priority at one port's line rate, so that the pool settles between its cells
+    paced_bit = 0 * PORT_PRIORITIES + 1 * PRIORITIES + 4;
+    paced_queue = 3 * PRIORITIES + 4;
     u_ingress.mac_enable = 1;
     u_ingress.round_trip = 40;
     u_ingress.load_percent[0] = 100;
+    u_ingress.configure_port(0, 1, 8'h10, 32'h0000_0008, 256, 1024, 17);
+    wait_xoff(paced_bit, 1, 6000, "paced lossless port-priority");
+    step(400);
+
+    // A congested lossless port-priority sending back to back, with a MAC pause round trip of 40 cycles
+    burst_bit = 0 * PORT_PRIORITIES + 0 * PRIORITIES + 3;
+    burst_queue = 2 * PRIORITIES + 3;
     u_ingress.configure_port(0, 0, 8'h08, 32'h0000_0004, 256, 1024, 0);
-    wait_xoff(lossless_bit, 1, 3000, "congested lossless port-priority");
+    wait_xoff(burst_bit, 1, 3000, "congested lossless port-priority");
     step(600);
     if (u_scoreboard.lossless_failures != 0) fail("lossless cells lost under pool pressure");
     check_pool_used("pool pressure");
 
-    // Drain the lossless queue, then the rest
+    // R17: both drain to zero shared cells under the low free count, which ends their XOFF
     u_ingress.stop_packets = 1;
     step(200);
-    u_scheduler.allow_only(lossless_queue, 1);
+    u_scheduler.allow_only(burst_queue, 1);
+    u_scheduler.queue_allowed[paced_queue] = 1;
     u_scheduler.auto_enable = 1;
-    wait_xoff(lossless_bit, 0, 6000, "draining lossless port-priority");
+    wait_xoff(burst_bit, 0, 6000, "draining lossless port-priority");
+    wait_xoff(paced_bit, 0, 6000, "draining paced lossless port-priority");
     stop_traffic();
     drain(30000);
 
