@@ -3,7 +3,7 @@
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints/thika_qm"}]
-set out build/thika_qm/flat
+set out [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/thika_qm/flat"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set instances {qm_slice {u_slice0 u_slice1 u_slice2 u_slice3} qm_egress {u_egress}}
 

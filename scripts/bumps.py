@@ -54,8 +54,7 @@ right = max(x for x, _, _ in everything) + half
 top_edge = max(high for _, _, high in everything)
 for index, net in enumerate(["VDD", "VSS"]):
     shift = index * args.pitch / 2
-    points = []
-    bumps = 0
+    bumps = []
     column = left + shift
     while column < right:
         # The bump is centred on the strap of its net nearest to its column, and feeds every
@@ -67,9 +66,11 @@ for index, net in enumerate(["VDD", "VSS"]):
             under = [(sx, low, high) for sx, low, high in straps[net]
                      if abs(sx - x) < half and low - 1e-6 <= y - half and y + half <= high + 1e-6]
             if all(inside(px, py) for px, py in pad) and any(sx == x for sx, _, _ in under):
-                bumps += 1
-                points += [(sx, round(y - half + k * step, 3)) for sx, _, _ in under for k in range(args.points)]
+                bumps.append([(sx, y - half + k * step) for sx, _, _ in under for k in range(args.points)])
             y += args.pitch
         column += args.pitch
-    print(f"# {net}: {bumps} bumps of {args.pad:g} um at a pitch of {args.pitch:g} um, {len(points)} points")
-    print(f"sources.{net} = [" + ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points) + "]")
+    print(f"# {net}: {len(bumps)} bumps of {args.pad:g} um at a pitch of {args.pitch:g} um, one a line")
+    print(f"sources.{net} = [")
+    for points in bumps:
+        print("  " + ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points) + ",")
+    print("]")
