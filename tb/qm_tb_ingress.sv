@@ -8,6 +8,8 @@ module qm_tb_ingress
   output logic [3:0]    ing_valid,
   output logic [95:0]   ing_desc
 );
+  timeunit 1ns;
+  timeprecision 1ps;
 
   localparam int MAX_ROUND_TRIP = 256;
 

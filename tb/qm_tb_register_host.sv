@@ -9,6 +9,8 @@ module qm_tb_register_host (
   input  logic        reg_ack,
   input  logic [31:0] reg_rdata
 );
+  timeunit 1ns;
+  timeprecision 1ps;
 
   // An access waits this long for its acknowledge, which covers a core reset
   localparam int ACK_TIMEOUT = 400;

@@ -11,6 +11,8 @@ module qm_tb_scheduler
   input  int          accepted [QUEUES],
   input  int          answered [QUEUES]
 );
+  timeunit 1ns;
+  timeprecision 1ps;
 
   // Knobs
   bit auto_enable = 0;

@@ -18,6 +18,8 @@ module qm_tb_scoreboard
   input logic [255:0]  deq_nonempty,
   input logic [255:0]  xoff
 );
+  timeunit 1ns;
+  timeprecision 1ps;
 
   // Windows the interface leaves open. A release may reach the counters up
   // to RELEASE_EARLY cycles before its answer is at the pins and is seen
@@ -328,6 +330,13 @@ module qm_tb_scoreboard
   initial begin
     flush();
     for (int b = 0; b < SLICES * PORT_PRIORITIES; b++) xoff_first_rise_cycle[b] = -1;
+    for (int s = 0; s < SLICES; s++) begin
+      writes_count[s] = 0;
+      reads_count[s] = 0;
+      answers_count[s] = 0;
+      descriptors_count[s] = 0;
+      admitted_count[s] = 0;
+    end
   end
 
   // Delayed nonempty bounds
@@ -346,7 +355,7 @@ module qm_tb_scoreboard
   function automatic void apply_delayed();
     int slot;
     slot = cycle % 32;
-    foreach (delayed[slot][i]) begin
+    for (int i = 0; i < delayed[slot].size(); i++) begin
       if (delayed[slot][i].link) linked_old[delayed[slot][i].queue]++;
       else accepted_old[delayed[slot][i].queue]++;
     end
@@ -719,7 +728,7 @@ module qm_tb_scoreboard
     low = charged[slice][pp][bit_value];
     high = 0;
     for (int m = 1; m < 8; m++) if (m & bit_value) high += charged[slice][pp][m];
-    foreach (pp_releases[slice][pp][i]) begin
+    for (int i = 0; i < pp_releases[slice][pp].size(); i++) begin
       if (pp_releases[slice][pp][i].cycle > d + RELEASE_EARLY && pp_releases[slice][pp][i].mask == bit_value) low++;
       if (pp_releases[slice][pp][i].cycle >= d - RELEASE_LATE && (pp_releases[slice][pp][i].mask & bit_value)) high++;
     end
@@ -751,12 +760,12 @@ module qm_tb_scoreboard
     int used_low;
     int used_high;
     base = live_linked[slice];
-    foreach (recent_links[slice][i]) begin
+    for (int i = 0; i < recent_links[slice].size(); i++) begin
       if (recent_links[slice][i].cycle >= d && still_live(recent_links[slice][i].id)) base--;
     end
     used_low = base;
     used_high = base + POINTER_STAGING;
-    foreach (pointer_releases[slice][i]) begin
+    for (int i = 0; i < pointer_releases[slice].size(); i++) begin
       if (pointer_releases[slice][i].charge_cycle >= d) continue;
       if (pointer_releases[slice][i].cycle > d + RELEASE_EARLY) used_low++;
       if (pointer_releases[slice][i].cycle >= d - RELEASE_LATE - POINTER_LAG) used_high++;
@@ -913,7 +922,7 @@ module qm_tb_scoreboard
   endfunction
 
   function automatic bit released_near(int bit_index, int from_cycle, int to_cycle);
-    foreach (pp_answers[bit_index][i])
+    for (int i = 0; i < pp_answers[bit_index].size(); i++)
       if (pp_answers[bit_index][i] >= from_cycle && pp_answers[bit_index][i] <= to_cycle) return 1;
     return 0;
   endfunction
@@ -951,7 +960,7 @@ module qm_tb_scoreboard
     while (xon_checks.size() > 0 && xon_checks[0].deadline + EVALUATE_DELAY <= cycle) begin
       check = xon_checks.pop_front();
       arrived = 0;
-      foreach (xoff_arrivals[check.bit_index][i])
+      for (int i = 0; i < xoff_arrivals[check.bit_index].size(); i++)
         if (xoff_arrivals[check.bit_index][i].may && xoff_arrivals[check.bit_index][i].cycle >= check.answer_cycle - EVALUATE_DELAY
             && xoff_arrivals[check.bit_index][i].cycle <= check.deadline) arrived = 1;
       if (arrived) continue;
@@ -986,7 +995,7 @@ module qm_tb_scoreboard
         if (xoff_first_rise_cycle[b] < 0) xoff_first_rise_cycle[b] = at_cycle;
         found = 0;
         latency = -1;
-        foreach (xoff_arrivals[b][i]) begin
+        for (int i = 0; i < xoff_arrivals[b].size(); i++) begin
           if (xoff_arrivals[b][i].must && xoff_arrivals[b][i].cycle < at_cycle && latency < 0) begin
             low_since = 1;
             for (int c = xoff_arrivals[b][i].cycle + 1; c < at_cycle; c++)
@@ -1005,7 +1014,7 @@ module qm_tb_scoreboard
         if (latency > xoff_latency_max) xoff_latency_max = latency;
 
         // Exact latency where the first cell that could set the bit certainly did
-        foreach (xoff_arrivals[b][i]) begin
+        for (int i = 0; i < xoff_arrivals[b].size(); i++) begin
           if (!xoff_arrivals[b][i].may || xoff_arrivals[b][i].cycle >= at_cycle) continue;
           low_since = 1;
           for (int c = xoff_arrivals[b][i].cycle + 1; c < at_cycle; c++)

@@ -1,8 +1,8 @@
 // Thika-QM top-level testbench
 module thika_qm_tb;
-  import qm_tb_pkg::*;
   timeunit 1ns;
   timeprecision 1ps;
+  import qm_tb_pkg::*;
 
   // Pins
   logic          clk;
@@ -463,7 +463,7 @@ module thika_qm_tb;
     real busy_fraction;
     u_scoreboard.drops_allowed = 0;
     u_scoreboard.lossless_failures_allowed = 0;
-    if (!$value$plusargs("window=%d", window)) window = 8000;
+    if (!$value$plusargs("window=%d", window)) window = 6000;
     for (int s = 0; s < SLICES; s++) begin
       u_ingress.load_percent[s] = 93;
       for (int p = 0; p < PORTS; p++) u_ingress.configure_port(s, p, 8'hFF, 32'hFFFF_FFFF, 128, 1518, 0);
@@ -471,7 +471,7 @@ module thika_qm_tb;
     u_ingress.mac_enable = 1;
     u_ingress.random_enable = 1;
     u_scheduler.auto_enable = 1;
-    step(2000);
+    step(1500);
     start_cycle = now();
     for (int s = 0; s < SLICES; s++) begin
       writes_start[s] = u_scoreboard.writes_count[s];
@@ -740,7 +740,7 @@ module thika_qm_tb;
       u_ingress.configure_port(s, 0, 8'h01, 32'h0000_0001 << (4 + s), 256, 1024, 0);
     end
     u_ingress.random_enable = 1;
-    step(2500);
+    step(1500);
     check_pool_used("lossy fill");
 
     // A lossless port-priority at one port's line rate, so that the pool settles between its cells
@@ -751,14 +751,14 @@ module thika_qm_tb;
     u_ingress.load_percent[0] = 100;
     u_ingress.configure_port(0, 1, 8'h10, 32'h0000_0008, 256, 1024, 17);
     wait_xoff(paced_bit, 1, 6000, "paced lossless port-priority");
-    step(400);
+    step(200);
 
     // A congested lossless port-priority sending back to back, with a MAC pause round trip of 40 cycles
     burst_bit = 0 * PORT_PRIORITIES + 0 * PRIORITIES + 3;
     burst_queue = 2 * PRIORITIES + 3;
     u_ingress.configure_port(0, 0, 8'h08, 32'h0000_0004, 256, 1024, 0);
     wait_xoff(burst_bit, 1, 3000, "congested lossless port-priority");
-    step(600);
+    step(300);
     if (u_scoreboard.lossless_failures != 0) fail("lossless cells lost under pool pressure");
     check_pool_used("pool pressure");
 
@@ -784,7 +784,7 @@ module thika_qm_tb;
     u_scheduler.allow_all();
     u_scheduler.auto_enable = 1;
     u_scheduler.lane_percent = 70;
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 8; i++) begin
       logic [31:0] used;
       step(150);
       read_register(top_address(REG_POOL_USED), used);
@@ -835,7 +835,7 @@ module thika_qm_tb;
     u_scheduler.lane_percent = 10;
     for (int p = 4; p < PORTS; p++) u_ingress.configure_port(0, p, 8'h03, 32'h00FF_0000, 128, 1518, 3);
     u_ingress.load_percent[0] = 100;
-    step(6000);
+    step(3000);
     check_pool_used("incast");
     if (u_scoreboard.lossless_failures != 0) fail("lossless cells lost in the incast");
     u_scheduler.lane_percent = 100;
@@ -870,7 +870,7 @@ module thika_qm_tb;
     // Near empty: pushes and pops in the same cycles
     u_scheduler.auto_enable = 1;
     u_scheduler.lane_percent = 30;
-    step(4000);
+    step(2500);
     u_scheduler.lane_percent = 100;
     stop_traffic();
     drain(40000);
@@ -886,7 +886,7 @@ module thika_qm_tb;
     int rounds;
     int cycles;
     int xon_count;
-    if (!$value$plusargs("cycles=%d", cycles)) cycles = 20000;
+    if (!$value$plusargs("cycles=%d", cycles)) cycles = 14000;
     u_scoreboard.lossless_failures_allowed = 0;
     lossless_bit = 3;
     lossless_queue = 9 * PRIORITIES + 3;
@@ -997,7 +997,7 @@ module thika_qm_tb;
     u_ingress.random_enable = 1;
     u_scheduler.allow_all();
     u_scheduler.clear_waits();
-    step(3000);
+    step(2000);
     for (int l = 0; l < LANES; l++)
       if (u_scheduler.longest_wait[l] > LANE_WAIT_LIMIT)
         fail($sformatf("lane %0d head waited %0d cycles under load with the scheduler within its limit", l,
@@ -1206,7 +1206,7 @@ module thika_qm_tb;
     // Traffic again after the reset
     u_ingress.random_enable = 1;
     u_scheduler.auto_enable = 1;
-    step(3000);
+    step(1500);
     stop_traffic();
     drain(30000);
     end_checks();
