@@ -51,7 +51,7 @@ module qm_tb_register_host (
     end
   end
 
-  // One access. Returns 0 when reg_rst_n cut it short.
+  // One access; completed stays low when reg_rst_n cuts it short
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
                         output logic [31:0] read_data, output bit completed);
     int waited;
