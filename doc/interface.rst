@@ -161,6 +161,24 @@ A failing first cell is dropped, and the port drops the rest of its packet. A fa
 
 Releasing a cell subtracts it from the allowance that it was charged to, and a shared release returns it to the pool. When the counters of a port-priority are at zero, its queues hold no cell of it.
 
+Ordering of arrivals and releases
+---------------------------------
+
+An arriving cell is checked against counters that an earlier arrival of the same port-priority has always updated, however close behind it is. Releases and the pool reach the check later, and within these windows the order is free:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Seen by a descriptor at the pins
+   * - A release, on the counters of its port-priority
+     - from at most 12 cycles before its answer is at ``deq_rsp_valid``, and always from 4 cycles after
+   * - A shared charge or release, on the pool's free count
+     - always from 8 cycles after the descriptor or answer that caused it
+   * - A released pointer, on the free pointers of its slice
+     - always from 16 cycles after its answer, except for at most 4 pointers that wait to be written back to the free list
+
 The pool
 --------
 
