@@ -11,3 +11,5 @@ slice-gating-1,2026-12-19,3135fca,qm_slice,synth,,,,,,3038,22925,,inferred clock
 egress-signoff-1,2026-12-19,fc4bd04,qm_egress,signoff,0.0659,0.0,0.0092,0,0,7934,67980,47.3,first whole sign-off: layout; decks and timing pass; stale design description stops bench and RTL checks; see egress-signoff-1.rst
 egress-check-2,2026-12-20,fc4bd04,qm_egress,signoff,0.0594,0.0,0.0094,0,0,8045,68773,48,test_mode port buffer; structure crossings electrical and slack only; all four pass
 slice-signoff-1,2026-12-20,f4ef6d4,qm_slice,signoff,0.0765,0.0,0.0075,0,0,4124,30336,49.8,first whole sign-off on the RTL of 6d4742c; 373 hold cells after the tree (R12); fails IR drop 1.72%; 12 slews 1% over; mutants 70%; see slice-signoff-1.rst
+top-route-1,2026-12-20,24d5c24,thika_qm,route,0.0600,0.0,0.0074,0,0,1248,8964,62.0,first routed top on the partition views of 01:11 (engine) and 01:22 (slice); top alone after extraction at SS and FF; 2770 cells added at global route; no router marker
+top-flat-1,2026-12-20,24d5c24,thika_qm,flat,-4.0599,-207.67,0.0074,,,,,,flat timing of all levels; func passes (setup +39.7 ps at SS; hold +7.4 ps at FF); shift fails on test_mode into reg_clk under the crossing bound; see top-flat-timing-1.rst
