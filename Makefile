@@ -9,7 +9,7 @@ SIGNOFF_CORES ?= 4
 -include model/model.mk
 -include tests/checks.mk
 
-.PHONY: all ci function early design-json
+.PHONY: all ci function early design-json handoff own-checks signoff
 
 all: function
 
@@ -20,7 +20,7 @@ design-json:
 # Testbench, design rules and the lock at every level
 function:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
 	    --out build/signoff/function/$$level || exit 1; \
 	done
 
@@ -34,3 +34,19 @@ build/qm_slice/globalplace.def: build/qm_slice/globalplace.odb ;
 
 # The continuous-integration run
 ci: design-json function ci-layout early xcheck
+
+# Hand-off views of every level: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
+handoff: $(foreach level,$(LEVELS),$(level)-handoff)
+
+# The project's own checks of what the sign-off command does not measure
+own-checks: flat-timing xcheck scan-shift
+
+# Every level from a clean checkout to GDS, the whole sign-off of each, one at a time, then
+# the project's own checks. Every step runs even when one before it fails.
+signoff: handoff
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j 8 || status=1; \
+	done; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
