@@ -734,6 +734,16 @@ module qm_tb_scoreboard
     end
   endfunction
 
+  // Headroom-occupied flag of a port-priority: set for certain while a live cell is charged
+  // to H alone, possibly while any live or recent cell may be
+  function automatic void headroom_flag_bounds(int slice, int pp, output bit must, output bit may);
+    must = charged[slice][pp][CHARGE_H] > 0;
+    may = must || last_arrival[slice][pp] >= cycle - EVALUATE_DELAY - XOFF_DELAY;
+    for (int m = 1; m < 8; m++) if ((m & CHARGE_H) != 0 && charged[slice][pp][m] > 0) may = 1;
+    foreach (pp_releases[slice][pp][i])
+      if ((pp_releases[slice][pp][i].mask & CHARGE_H) != 0 && pp_releases[slice][pp][i].cycle >= cycle - 2 * RELEASE_EARLY) may = 1;
+  endfunction
+
   function automatic bit still_live(int id);
     if (!cells.exists(id)) return 0;
     return !cells[id].released;

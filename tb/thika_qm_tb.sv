@@ -451,6 +451,31 @@ module thika_qm_tb;
       fail($sformatf("%s: POOL_USED reads %0d, expected %0d to %0d", what, data, low, high));
   endtask
 
+  // HEADROOM_OCCUPIED against the predictor, bounds taken on both sides of the read
+  task automatic check_headroom_occupied(int slice, string what);
+    logic [31:0] words[2];
+    bit must_before[PORT_PRIORITIES];
+    bit may_before[PORT_PRIORITIES];
+    bit must;
+    bit may;
+    int set;
+    for (int pp = 0; pp < PORT_PRIORITIES; pp++)
+      u_scoreboard.headroom_flag_bounds(slice, pp, must_before[pp], may_before[pp]);
+    for (int w = 0; w < 2; w++) read_register(slice_address(slice, REG_HEADROOM_OCCUPIED + w), words[w]);
+    set = 0;
+    for (int pp = 0; pp < PORT_PRIORITIES; pp++) begin
+      u_scoreboard.headroom_flag_bounds(slice, pp, must, may);
+      must = must & must_before[pp];
+      may = may | may_before[pp];
+      if (words[pp / 32][pp % 32] === 1'b1) set++;
+      if (words[pp / 32][pp % 32] !== 1'b1 && must)
+        fail($sformatf("%s: HEADROOM_OCCUPIED of slice %0d port-priority %0d low with a cell in headroom", what, slice, pp));
+      if (words[pp / 32][pp % 32] !== 1'b0 && !may)
+        fail($sformatf("%s: HEADROOM_OCCUPIED of slice %0d port-priority %0d high with no cell in headroom", what, slice, pp));
+    end
+    $display("%s: %0d port-priorities of slice %0d occupy headroom", what, set, slice);
+  endtask
+
   // Workload: every slice loaded, many queues, all four lanes requesting
   task automatic test_workload();
     int start_cycle;
@@ -761,6 +786,7 @@ module thika_qm_tb;
     step(300);
     if (u_scoreboard.lossless_failures != 0) fail("lossless cells lost under pool pressure");
     check_pool_used("pool pressure");
+    check_headroom_occupied(0, "pool pressure");
 
     // R17: both drain to zero shared cells under the low free count, which ends their XOFF
     u_ingress.stop_packets = 1;
@@ -1004,6 +1030,17 @@ module thika_qm_tb;
                        u_scheduler.longest_wait[l]));
     stop_traffic();
     drain(20000);
+
+    // Every queue fed by one slice, twice over with another slice, so that each queue's
+    // slice pointer must find heads away from slice 0 and move off slices that hold none
+    u_scheduler.auto_enable = 0;
+    for (int turn = 1; turn <= 2; turn++) begin
+      for (int q = 0; q < QUEUES; q++)
+        for (int i = 0; i < 2; i++)
+          send_packet((q + turn) % SLICES, (q / PRIORITIES) % PORTS, q / PRIORITIES, q % PRIORITIES, 64, 0, 0);
+      wait_sent();
+      drain(5000);
+    end
     end_checks();
   endtask
 
@@ -1344,7 +1381,31 @@ module thika_qm_tb;
     // POOL_FREE never below zero
     write_register(top_address(REG_POOL_SIZE), 20);
     expect_register(top_address(REG_POOL_FREE), 0, "POOL_FREE with POOL_SIZE below the guard");
+
+    // Every priority lossless on an idle slice, where no XOFF bit may rise. With no pool, the
+    // fifth cell of every port-priority then takes headroom and raises its flag.
+    write_register(slice_address(2, REG_LOSSLESS), 32'h0000_00FF);
+    step(20);
+    if (xoff !== '0) fail("XOFF raised on an idle slice with every priority lossless");
+    for (int pp = 0; pp < PORT_PRIORITIES; pp++)
+      for (int i = 0; i <= RESET_GUARANTEED; i++) send_packet(2, pp / PRIORITIES, 8 + pp / PRIORITIES, pp % PRIORITIES, 64, 0, 0);
+    wait_sent();
+    check_headroom_occupied(2, "every port-priority past its guarantee");
+    drain(5000);
+    check_headroom_occupied(2, "every port-priority drained");
+    write_register(slice_address(2, REG_LOSSLESS), RESET_LOSSLESS);
     write_register(top_address(REG_POOL_SIZE), RESET_POOL_SIZE);
+
+    // XOFF level above 1024 cells, where a lossless port-priority must not pause early
+    write_register(slice_address(2, REG_ALPHA + 3), 0);
+    write_register(slice_address(2, REG_XOFF + 3), 1100);
+    for (int i = 0; i < 120; i++) send_packet(2, 5, 12, 3, 64, 0, 0);
+    wait_sent();
+    if (xoff[2 * PORT_PRIORITIES + 5 * PRIORITIES + 3] !== 1'b0) fail("XOFF raised by 120 cells under an XOFF level of 1100");
+    drain(5000);
+    u_scheduler.auto_enable = 0;
+    write_register(slice_address(2, REG_ALPHA + 3), RESET_ALPHA);
+    write_register(slice_address(2, REG_XOFF + 3), RESET_XOFF);
 
     // Counters: orphan later cells are dropped, precedence 3 truncates; a write clears
     for (int i = 0; i < 5; i++) send_now(1, ingress_descriptor(3, 0, 2, 0, i == 4, 256, 0));
