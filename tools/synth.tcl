@@ -22,7 +22,7 @@ set partitions {}
 if {$level eq "thika_qm"} {
   foreach partition {qm_slice qm_egress} {
     set view build/$partition/views/$partition.SS.lib
-    if {[file exists $view]} {
+    if {[file exists $view] && ![info exists ::env(PARTITIONS_AS_BOXES)]} {
       read_liberty $view
     } else {
       lappend partitions $partition

@@ -26,6 +26,13 @@ endef
 .SECONDEXPANSION:
 $(foreach level,$(LEVELS),$(eval $(call synthesis_rule,$(level))))
 
+# The top with its partitions as black boxes, for the early constraint check before any
+# partition is routed
+build/thika_qm/synth-boxes/thika_qm.v: tools/synth.tcl constraints/thika_qm/func.sdc $$(RTL_thika_qm)
+	mkdir -p build/thika_qm/synth-boxes
+	PARTITIONS_AS_BOXES=1 $(SYNTH) tools/synth.tcl thika_qm build/thika_qm/synth-boxes $(RTL_thika_qm) \
+	  > build/thika_qm/synth-boxes/synth.log 2>&1 || { tail -20 build/thika_qm/synth-boxes/synth.log; exit 1; }
+
 # Equivalence of a layout's netlist with the RTL, at the pins of the macros. The checker wants
 # its inputs one folder below its own, on a path without links. Scan shift is held off, and the
 # scan outputs, which the RTL ties low until the chains are stitched, are left out of both.
