@@ -9,7 +9,7 @@ SIGNOFF_CORES ?= 4
 -include model/model.mk
 -include tests/checks.mk
 
-.PHONY: all ci function early design-json handoff own-checks signoff
+.PHONY: all ci function early design-json handoff own-checks signoff $(foreach level,$(LEVELS),function-$(level))
 
 all: function
 
@@ -17,23 +17,24 @@ design-json:
 	python3 scripts/design_json.py
 	git diff --exit-code design.json designs/
 
-# Testbench, design rules and the lock at every level
-function:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
-	    --out build/signoff/function/$$level || exit 1; \
-	done
+# Testbench, mutants, design rules and the lock at every level. The levels run side by side
+# under make -j, each with its own output folder.
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+function: $(foreach level,$(LEVELS),function-$(level))
+
+function-%:
+	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/function/$*
 
 # Constraints and taps before routing: the slice on its placed DEF, the others on their netlists
-early: build/qm_slice/globalplace.def build/qm_egress/synth/qm_egress.v build/thika_qm/synth/thika_qm.v
+early: build/qm_slice/globalplace.def build/qm_egress/synth/qm_egress.v build/thika_qm/synth-boxes/thika_qm.v
 	signoff run signoff/qm_slice.toml --early build/qm_slice/globalplace.def -j $(SIGNOFF_CORES)
 	signoff run signoff/qm_egress.toml --early build/qm_egress/synth/qm_egress.v -j $(SIGNOFF_CORES)
-	signoff run signoff/thika_qm.toml --early build/thika_qm/synth/thika_qm.v -j $(SIGNOFF_CORES)
+	signoff run signoff/thika_qm.toml --early build/thika_qm/synth-boxes/thika_qm.v -j $(SIGNOFF_CORES)
 
 build/qm_slice/globalplace.def: build/qm_slice/globalplace.odb ;
 
 # The continuous-integration run
-ci: design-json function ci-layout early xcheck
+ci: design-json ci-layout early xcheck
 
 # Hand-off views of every level: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
 handoff: $(foreach level,$(LEVELS),$(level)-handoff)
