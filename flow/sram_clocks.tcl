@@ -2,7 +2,7 @@
 # The SRAM clock pins get a tree of their own from the clock port, beside the register tree.
 # Hung on the register tree instead, the two clock pins of a macro load a leaf as much as
 # forty flops do and come late. Its skew is left free, since each macro only has to lead the
-# registers around it, and it comes out 25 to 35 ps ahead of them on the slice. That is less
+# registers around it, and it comes out 15 to 40 ps ahead of them on the slice. That is less
 # than the planned sram_clock_advance, which is the aim reported against: a hand-built
 # three-stage tree came no earlier, because the clock port is 100 to 170 um from the macros.
 

@@ -35,6 +35,7 @@ set pins_south {deq_* scan_in* scan_out*}
 # Power grid
 set supply_pin_layer M6
 set strap_pitch 5.4
+set m5_strap_pitch 5.4
 
 # Global placement
 set placement_density 0.55

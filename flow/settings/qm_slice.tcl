@@ -52,6 +52,9 @@ set pins_south {}
 # Power grid
 set supply_pin_layer M6
 set strap_pitch 5.4
+# M5 at half the M6 pitch, since the thin M2 rails between the straps took most of the drop
+# that was left once the SRAMs had straps of their own
+set m5_strap_pitch 2.7
 
 # Global placement
 set placement_density 0.55
