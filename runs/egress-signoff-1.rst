@@ -89,5 +89,48 @@ fixes touch (structure, crossings, electrical and slack).
      - 7,998 um2 (47%)
      - 8,045 um2 (48%)
 
-Nothing was run on the bench, the mutants, gate simulation, power or IR drop. The record
-check stays open until a run with ``--record`` whose figures we want to keep.
+The record check stays open until a run with ``--record`` whose figures we want to keep.
+
+Second run
+----------
+
+The design description was regenerated with the slice's arrival unit, and the second whole
+run took the layout with the port buffer and the 10% margin on slews and capacitances. Every
+layout, decks and timing check passed again. The bench, coverage, the RTL comparison, power
+and IR drop passed all their items, and failed only on the pending rows of the first run,
+which had nothing left under them and have been removed.
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed
+           fail pending/run: nothing fails under the pending row qm_egress:bench:run: remove the row
+   power total | 7.175 mW on the run test=workload,seed=1, mode func, corner TT
+   ir drop/VDD | 0.20386 % (at most 0.5), 1.43 mV at clkbuf_leaf_5_clk (85.59, 73.17)
+   ir drop/VSS | 0.19886 % (at most 0.5), 1.39 mV at clkbuf_2_1__f_clk (37.53, 110.16)
+   FAIL  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught
+   OPEN  gatesim      fail synth/test=workload,seed=1: fails from seed3: %Error: qm_free_list.sv:217: Assertion failed in
+                      thika_qm_tb.dut.u_slice1.u_link.u_free_list.free_count_bounded
+
+Gate simulation of the engine runs the slices as RTL, and from the third random start the
+slice's assertion on its free count fires at the first clock edge, before the slice's
+synchronized reset has been asserted. The slice's own gate simulation passed. Both misses
+belong to the RTL and the testbench, and stay in the pending list with their figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - Setup slack, SS
+     - 65.9 ps
+     - 77.7 ps
+   * - Hold slack, FF
+     - 9.2 ps
+     - 9.4 ps
+   * - Cells, utilization
+     - 67,980, 47.3%
+     - 68,609, 47.5%
+   * - Checks that missed, record and pending rows aside
+     - 11
+     - 2 (mutants, gate simulation)

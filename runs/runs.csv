@@ -13,3 +13,5 @@ egress-check-2,2026-12-20,fc4bd04,qm_egress,signoff,0.0594,0.0,0.0094,0,0,8045,6
 slice-signoff-1,2026-12-20,f4ef6d4,qm_slice,signoff,0.0765,0.0,0.0075,0,0,4124,30336,49.8,first whole sign-off on the RTL of 6d4742c; 373 hold cells after the tree (R12); fails IR drop 1.72%; 12 slews 1% over; mutants 70%; see slice-signoff-1.rst
 top-route-1,2026-12-20,24d5c24,thika_qm,route,0.0600,0.0,0.0074,0,0,1248,8964,62.0,first routed top on the partition views of 01:11 (engine) and 01:22 (slice); top alone after extraction at SS and FF; 2770 cells added at global route; no router marker
 top-flat-1,2026-12-20,24d5c24,thika_qm,flat,-4.0599,-207.67,0.0074,,,,,,flat timing of all levels; func passes (setup +39.7 ps at SS; hold +7.4 ps at FF); shift fails on test_mode into reg_clk under the crossing bound; see top-flat-timing-1.rst
+slice-signoff-2,2026-12-20,6dbd815,qm_slice,signoff,0.0653,0.0,0.0071,0,0,4079,29825,49.6,M5 grid over the SRAMs and 10% limit margin; IR drop 0.66% VDD and 0.72% VSS; open mutants and IR; see slice-signoff-1.rst
+egress-signoff-2,2026-12-20,6dbd815,qm_egress,signoff,0.0777,0.0,0.0094,0,0,7967,68609,47.5,second whole run with the regenerated design description; power 7.17 mW and IR drop 0.20% pass; mutants 83.3% and gate simulation of the slices' RTL fail; see egress-signoff-1.rst

@@ -64,3 +64,45 @@ mutant score is the testbench's, with nine survivors listed in the run's mutants
 
 Nothing was left out of this run. The power and IR figures rest on the SRAMs' typical-only
 Liberty views and are estimates.
+
+Second run
+----------
+
+The second run took the layout with M5 straps of its own over every SRAM (a quarter of the
+core pitch, tied to the macro's M4 bars and to M6), the 10% margin on slews and
+capacitances, and the upper write-data bits under ``[[allow]]``. Structure and electrical
+passed, apart from the two pending rows that no longer had anything under them and have been
+removed. The drop fell to 0.66% on VDD and 0.72% on VSS, and its worst places moved from the
+macros to the SRAM clock buffers beside the north row, at the ends of row segments that the
+thin M2 rails feed from one side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - IR drop, VDD and VSS
+     - 1.72%, 1.55%
+     - 0.66%, 0.72%
+   * - Slews over the limit at SS
+     - 12
+     - 0
+   * - Setup slack, SS
+     - 76.5 ps
+     - 65.3 ps
+   * - Hold slack, FF
+     - 7.5 ps
+     - 7.1 ps
+   * - Hold cells after the tree
+     - 373
+     - 302
+   * - Cells, utilization
+     - 30,336, 49.8%
+     - 29,825, 49.6%
+   * - Power (SRAMs)
+     - 109.5 mW (99.8)
+     - 109.6 mW (99.8)
+
+The drop still misses 0.5%. The next layout halves the M5 pitch of the core grid to 2.7 um, so
+that no rail runs more than 1.35 um from a strap.
