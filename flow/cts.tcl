@@ -14,7 +14,7 @@ set_wire_rc -clock -layer M5
 # of their own, and are hung on the register tree afterwards.
 set sram_clocks {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] ni $macros} {
     continue
   }
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter {is_clock==1}] {

@@ -33,17 +33,6 @@ build/$(1)/%.checked: build/$(1)/%.odb scripts/check_floorplan.py tests/check_fl
 	python3 tests/check_floorplan_faults.py --level $(1) --def build/$(1)/$$*.def
 	touch $$@
 
-# Clock tree and repair at both corners
-build/$(1)/cts.odb: build/$(1)/place.odb flow/cts.tcl flow/sram_clocks.tcl $(FLOW_COMMON) flow/settings/$(1).tcl
-	LEVEL=$(1) $$(LAYOUT) flow/cts.tcl > build/$(1)/cts.log 2>&1 \
-	  || { tail -30 build/$(1)/cts.log; exit 1; }
-	grep -E "^(sram clocks|cells added|worst slack|tns|thresholds|Design area)" build/$(1)/cts.log
-
-# Global and detailed route, fill
-build/$(1)/final.odb: build/$(1)/cts.odb flow/route.tcl $(FLOW_COMMON) flow/settings/$(1).tcl
-	LEVEL=$(1) $$(LAYOUT) flow/route.tcl > build/$(1)/route.log 2>&1 \
-	  || { tail -30 build/$(1)/route.log; exit 1; }
-	grep -E "^(cells added|worst slack|tns|thresholds|Design area)|DRT-0199" build/$(1)/route.log | tail -12
 build/$(1)/final.def build/$(1)/final.v: build/$(1)/final.odb ;
 
 # GDS: the kit's cell layouts merged into the routed DEF. The SRAM models have no layout.
@@ -103,6 +92,22 @@ PARTITION_LEFS_thika_qm := build/qm_slice/views/qm_slice.lef build/qm_egress/vie
 PARTITION_GDS_thika_qm := build/qm_slice/final.gds build/qm_egress/final.gds
 $(foreach level,qm_slice qm_egress,$(eval $(call layout_rules,$(level),floorplan)))
 $(eval $(call layout_rules,thika_qm,top_floorplan))
+
+# The partitions' clock tree and routing; the top has stages of its own (top.mk).
+define backend_rules
+# Clock tree and repair at both corners
+build/$(1)/cts.odb: build/$(1)/place.odb flow/cts.tcl flow/sram_clocks.tcl $(FLOW_COMMON) flow/settings/$(1).tcl
+	LEVEL=$(1) $$(LAYOUT) flow/cts.tcl > build/$(1)/cts.log 2>&1 \
+	  || { tail -30 build/$(1)/cts.log; exit 1; }
+	grep -E "^(sram clocks|cells added|worst slack|tns|thresholds|Design area)" build/$(1)/cts.log
+
+# Global and detailed route, fill
+build/$(1)/final.odb: build/$(1)/cts.odb flow/route.tcl $(FLOW_COMMON) flow/settings/$(1).tcl
+	LEVEL=$(1) $$(LAYOUT) flow/route.tcl > build/$(1)/route.log 2>&1 \
+	  || { tail -30 build/$(1)/route.log; exit 1; }
+	grep -E "^(cells added|worst slack|tns|thresholds|Design area)|DRT-0199" build/$(1)/route.log | tail -12
+endef
+$(foreach level,qm_slice qm_egress,$(eval $(call backend_rules,$(level))))
 
 # The top starts from the partitions' placed views.
 PARTITION_VIEWS := $(foreach level,qm_slice qm_egress,build/$(level)/views/$(level).lef \

@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 # channel. On the slice, two macros whose pins lay under M5 tracks left 600 markers without it.
 set m5 [[[ord::get_db] getTech] findLayer M5]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] ni $macros} {
     continue
   }
   set box [$inst getBBox]
