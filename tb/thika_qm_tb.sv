@@ -1384,16 +1384,15 @@ module thika_qm_tb;
 
     // Every priority lossless on an idle slice, where no XOFF bit may rise. With no pool, the
     // fifth cell of every port-priority then takes headroom and raises its flag.
-    write_register(slice_address(2, REG_LOSSLESS), 32'h0000_00FF);
+    write_register(slice_address(3, REG_LOSSLESS), 32'h0000_00FF);
     step(20);
     if (xoff !== '0) fail("XOFF raised on an idle slice with every priority lossless");
     for (int pp = 0; pp < PORT_PRIORITIES; pp++)
-      for (int i = 0; i <= RESET_GUARANTEED; i++) send_packet(2, pp / PRIORITIES, 8 + pp / PRIORITIES, pp % PRIORITIES, 64, 0, 0);
+      for (int i = 0; i <= RESET_GUARANTEED; i++) send_packet(3, pp / PRIORITIES, 8 + pp / PRIORITIES, pp % PRIORITIES, 64, 0, 0);
     wait_sent();
-    check_headroom_occupied(2, "every port-priority past its guarantee");
+    check_headroom_occupied(3, "every port-priority past its guarantee");
     drain(5000);
-    check_headroom_occupied(2, "every port-priority drained");
-    write_register(slice_address(2, REG_LOSSLESS), RESET_LOSSLESS);
+    check_headroom_occupied(3, "every port-priority drained");
     write_register(top_address(REG_POOL_SIZE), RESET_POOL_SIZE);
 
     // XOFF level above 1024 cells, where a lossless port-priority must not pause early
@@ -1404,8 +1403,6 @@ module thika_qm_tb;
     if (xoff[2 * PORT_PRIORITIES + 5 * PRIORITIES + 3] !== 1'b0) fail("XOFF raised by 120 cells under an XOFF level of 1100");
     drain(5000);
     u_scheduler.auto_enable = 0;
-    write_register(slice_address(2, REG_ALPHA + 3), RESET_ALPHA);
-    write_register(slice_address(2, REG_XOFF + 3), RESET_XOFF);
 
     // Counters: orphan later cells are dropped, precedence 3 truncates; a write clears
     for (int i = 0; i < 5; i++) send_now(1, ingress_descriptor(3, 0, 2, 0, i == 4, 256, 0));
@@ -1434,6 +1431,20 @@ module thika_qm_tb;
     step(40);
     expect_register(egress_address(REG_QUEUE_STATE + queue), 0, "QUEUE_STATE after the waiting requests were answered");
     drain(20000);
+
+    // Each setting of one priority takes its own value, and no other priority's row moves
+    write_register(slice_address(3, REG_GUARANTEED + 0), 'h11);
+    write_register(slice_address(3, REG_ALPHA + 0), 2);
+    write_register(slice_address(3, REG_XOFF + 0), 'h33);
+    write_register(slice_address(3, REG_XON + 0), 'h22);
+    write_register(slice_address(3, REG_HEADROOM + 0), 'h44);
+    expect_register(slice_address(3, REG_GUARANTEED + 0), 'h11, "GUARANTEED[0] among written settings");
+    expect_register(slice_address(3, REG_ALPHA + 0), 2, "ALPHA[0] among written settings");
+    expect_register(slice_address(3, REG_XOFF + 0), 'h33, "XOFF[0] among written settings");
+    expect_register(slice_address(3, REG_XON + 0), 'h22, "XON[0] among written settings");
+    expect_register(slice_address(3, REG_HEADROOM + 0), 'h44, "HEADROOM[0] among written settings");
+    for (int r = 1; r < PRIORITIES; r++)
+      expect_register(slice_address(3, REG_GUARANTEED + r), RESET_GUARANTEED, "GUARANTEED of a priority not written");
     end_checks();
   endtask
 
