@@ -75,6 +75,8 @@ The scoreboard also runs every eligible cell through the admission rules of the 
 
 Orders that the interface leaves free are accepted either way. An arrival may or may not see a release of the same few cycles. A register write that ``reg_rst_n`` cuts short before its acknowledge may or may not have taken effect. Outcomes are not judged for cells that arrive while a setting is being written, from the request until 8 cycles after the acknowledge.
 
+``HEADROOM_OCCUPIED`` is read against the predictor where a test asks for it. A flag must be high while a live cell of its port-priority is certainly charged to headroom, and may be high only while some live cell may be, or shortly after such a cell arrived or was released. The bounds are taken before and after the two reads, so a flag that changes during them is not judged.
+
 XOFF is checked from both sides. A cell that must set XOFF (certainly charged to headroom, or shared usage certainly at the effective level) must see its bit high 6 cycles after its descriptor, unless a release of the same port-priority came near. A bit may rise only if a cell of its port-priority in the 6 cycles before could have set it. A bit may fall only near an answer of its port-priority, and a release that certainly clears XOFF (shared usage certainly below the effective XON level, or zero, with no arrival of the port-priority in flight) must see the bit low 6 cycles after its answer. The XOFF latency figure counts from the cell that set the bit where that cell is known, that is, where the first cell since the bit was low that could have set it certainly did. Other rises are held to 6 cycles by the rise check alone, and the run prints their bound next to the figure.
 
 Runs
@@ -94,7 +96,7 @@ Runs
      - Replays the reference model's cases (``tests/cases/*.stim``), with a core reset between cases and the scoreboard's drain check after each, and compares every outcome, every XOFF bit 8 cycles after its cell, every register read and every queue's answers in order with the ``.expect`` file. The scoreboard and predictor run alongside, so the model and the bench check each other.
      - R15, R17 and the model's own cases
    * - ``pool_pressure``
-     - Lossy load on slices 1 to 3 at alpha 0 fills the pool. Then two lossless port-priorities of slice 0 at alpha 2 with ``XOFF`` 200 run into a shared limit below their threshold, one at a port's line rate (a cell every 18 cycles, so the pool settles and the first headroom charge is known exactly) and one back to back, with a MAC round trip of 40 cycles. No lossless cell may be lost, and XOFF must rise within 6 cycles of the cell that reaches the limit or takes headroom. The paused port-priorities then drain to zero under the low free count. A second phase gives all four slices lossy traffic in every cycle with ``POOL_SIZE`` 160, and ``POOL_USED`` must never exceed it. ``POOL_USED`` is read back against the predictor's range.
+     - Lossy load on slices 1 to 3 at alpha 0 fills the pool. Then two lossless port-priorities of slice 0 at alpha 2 with ``XOFF`` 200 run into a shared limit below their threshold, one at a port's line rate (a cell every 18 cycles, so the pool settles and the first headroom charge is known exactly) and one back to back, with a MAC round trip of 40 cycles. No lossless cell may be lost, and XOFF must rise within 6 cycles of the cell that reaches the limit or takes headroom. Slice 0's ``HEADROOM_OCCUPIED`` is then read while both are paused. The paused port-priorities then drain to zero under the low free count. A second phase gives all four slices lossy traffic in every cycle with ``POOL_SIZE`` 160, and ``POOL_USED`` must never exceed it. ``POOL_USED`` is read back against the predictor's range.
      - R2, R17, R25
    * - ``incast``
      - A backlog of 440 single-cell packets in 48 sub-queues of slice 0 is released as fast as the slice allows while four lossless ports send packets of up to 16 cells into one egress port, and slice 0's release rate over the backlog must be at least 722 Mcells/s. The congested port then drains at a tenth of a lane's rate while lossy ports load the slice in every cycle. No lossless cell may be lost. After the drain, 68 cells on each of the four port-priorities must raise XOFF exactly at the 68th, which shows the counters back at zero.
@@ -106,7 +108,7 @@ Runs
      - Seven ports of slice 0 send 64-byte packets so that a descriptor arrives in every cycle, while a lossless port-priority is congested into XOFF (its queue not requested), paused by the MAC and then drained with its source paused. This repeats for 14,000 cycles, and every release that certainly clears XOFF must lower the bit within 6 cycles of its answer.
      - R7, R19
    * - ``four_lanes``
-     - Four lanes request one queue in one cycle. One lane requests a one-cell queue six times and then another queue, and every request is answered once as cells arrive, with the request behind waiting until then. A request on an empty queue waits for its cell. One queue fed by one slice is then requested on all four lanes at the limit of 4 in every cycle: answers must come at most 9 cycles apart, every lane must carry requests, and no lane head may wait more than 12 cycles. The last phase repeats the wait check under load on many queues.
+     - Four lanes request one queue in one cycle. One lane requests a one-cell queue six times and then another queue, and every request is answered once as cells arrive, with the request behind waiting until then. A request on an empty queue waits for its cell. One queue fed by one slice is then requested on all four lanes at the limit of 4 in every cycle: answers must come at most 9 cycles apart, every lane must carry requests, and no lane head may wait more than 12 cycles. The wait check is then repeated under load on many queues. Last, every queue gets two single-cell packets from one slice and is drained, twice, each time from a different slice other than its own number modulo four, so that each queue's slice pointer must find heads away from slice 0 and leave slices that hold none.
      - R6, R13, R19, R20, R24
    * - ``cut_through``
      - Measures the request-to-answer latency, then on every slice sends a packet's first cell, requests it, and sends the second and last cells at offsets of -12 to +12 cycles from the expected answer, with every other round a second packet from another port held as the successor. Background cut-through traffic on the other ports of all slices is released meanwhile, so link writes, link reads and head writes meet in the same banks and cycles. Every queue must answer all its requests.
@@ -121,13 +123,13 @@ Runs
      - Traffic on all slices, a setting write cut by ``reg_rst_n`` before its acknowledge, ``reg_ack`` low during the reset, and a request raised in the first ``reg_clk`` cycle after it, which must be acknowledged with the right data. Traffic must continue undisturbed, with no drop at all.
      - register-port reset
    * - ``registers``
-     - Reset values of priority 7 and the other words of slice 3, of the top and of sampled queue words, the width of every setting, writes to read-only, spare and unlisted words (slice, egress, top, partitions 6 to 15) that change nothing and read zero, ``POOL_FREE`` at zero under a small ``POOL_SIZE``, ``DROP_CELLS`` and ``TRUNCATED`` counts and their clear on write, and ``QUEUE_STATE`` with cells, and with requests waiting on an empty queue. The model's register case reads every slice's reset values.
+     - Reset values of priority 7 and the other words of slice 3, of the top and of sampled queue words, the width of every setting, the five settings of priority 0 of slice 3 written with their own values and read back with ``GUARANTEED`` of the other priorities unchanged, writes to read-only, spare and unlisted words (slice, egress, top, partitions 6 to 15) that change nothing and read zero, ``POOL_FREE`` at zero under a small ``POOL_SIZE``. With that pool and every priority of slice 3 lossless, no ``xoff`` bit may rise while the slice is idle, and five cells on each of its 64 port-priorities must set all 64 ``HEADROOM_OCCUPIED`` flags, which must all be clear after the drain. A lossless port-priority at alpha 0 with ``XOFF`` 1,100 must not pause after 120 cells. Then ``DROP_CELLS`` and ``TRUNCATED`` counts and their clear on write, and ``QUEUE_STATE`` with cells, and with requests waiting on an empty queue. The model's register case reads every slice's reset values.
      - register map
 
 Results
 -------
 
-All twelve runs pass on the current RTL, in the Verilator build that sign-off uses and four-state in the simulator named in ``tools/``. The XOFF latency is 5 cycles in every run that raises XOFF, counted from cells known to set the bit. Where the pool's lag leaves open which of several cells set it (the back-to-back port-priority of ``pool_pressure``), the bound check still holds it at 6 or less.
+All twelve runs pass on the current RTL, in the Verilator build that sign-off uses and four-state in the simulator named in ``tools/``. After the checks for the mutant survivors were added, the three runs that changed (``pool_pressure``, ``four_lanes`` and ``registers``) were run four-state again and pass. The XOFF latency is 5 cycles in every run that raises XOFF, counted from cells known to set the bit. Where the pool's lag leaves open which of several cells set it (the back-to-back port-priority of ``pool_pressure``), the bound check still holds it at 6 or less.
 
 .. list-table:: RTL results, Verilator build (CPU seconds on a loaded machine)
    :header-rows: 1
@@ -146,8 +148,8 @@ All twelve runs pass on the current RTL, in the Verilator build that sign-off us
      - 12.1
      - six cases, 564 arrivals and 512 register accesses, no mismatch with the model
    * - ``pool_pressure``
-     - 14,994
-     - 2.7
+     - 15,282
+     - 3.6
      - XOFF latency 5 cycles, no lossless loss, ``POOL_USED`` at most 160 with ``POOL_SIZE`` 160
    * - ``incast``
      - 9,864
@@ -162,8 +164,8 @@ All twelve runs pass on the current RTL, in the Verilator build that sign-off us
      - 4.5
      - 23 rounds of XOFF and XON under a descriptor in every cycle
    * - ``four_lanes``
-     - 7,128
-     - 1.5
+     - 7,641
+     - 1.7
      - longest release interval of one queue 7 cycles, longest lane-head wait 1 cycle
    * - ``cut_through``
      - 6,120
@@ -182,18 +184,66 @@ All twelve runs pass on the current RTL, in the Verilator build that sign-off us
      - 1.2
      - first access after the reset acknowledged with the right data, traffic undisturbed
    * - ``registers``
-     - 11,205
-     - 2.0
-     -
+     - 16,489
+     - 2.9
+     - 64 port-priorities in headroom on slice 3, all flags clear after the drain
 
-The runs take 176,000 cycles and 30 to 38 CPU seconds together, depending on the machine's load. The register accesses of the model's cases (about 125 core cycles each) make up most of the ``model`` run.
+The runs take 182,000 cycles and 33 to 40 CPU seconds together, depending on the machine's load (37.0 s in the last sign-off bench check). The register accesses of the model's cases (about 125 core cycles each) make up most of the ``model`` run.
 
 Every check of the bench was tried once against a deliberately wrong expectation in a scratch copy of the bench (a delay, a field, a limit or a count off by a little, or a comparison turned round), and each of the 48 made its run fail with the check's own message. Five needed a sharper wrong expectation than the first one tried. A nonempty delay of 4 cycles was not wrong enough, because outcomes are known only 6 cycles after the descriptor, so 8 was used. An XOFF latency of 3 and a rise window of 2 cycles passed in ``pool_pressure``, where cells arrive back to back and each could have set the bit, so they were tried in ``incast``, where the threshold is reached with settled cells. An XON latency of 1 cycle was not wrong for this RTL, which lowers the bit by the time the answer is at the pins, so a deadline 10 cycles before the answer was used. The check for ``reg_ack`` without a request was tried with no wait at all after the request falls.
+
+Mutants and coverage
+--------------------
+
+Sign-off also scores the bench by mutants and by coverage at each level, with the twelve runs above as they stand. A mutant is one bit of the RTL inverted or stuck, and it is caught when some run fails or hangs. The bar is 26 of 30 mutants drawn over all modules and 14 of 20 drawn in control logic. Coverage must reach 90% of the lines and branches over all runs.
+
+.. list-table:: Mutants caught, before and after the checks added for the survivors
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Level
+     - All, before
+     - All, after
+     - Control, before
+     - Control, after
+   * - ``qm_slice``
+     - 21 of 30
+     - 24 of 30
+     - 14 of 20
+     - 14 of 20, 15 with the settings check
+   * - ``qm_egress``
+     - 25 of 30
+     - 26 of 30
+     - 17 of 20
+     - 17 of 20
+   * - ``thika_qm``
+     - 27 of 30
+     - not run again
+     - 16 of 20
+     - not run again
+
+The "after" figures of the slice and the egress engine come from a second sign-off run with every check below except the settings check, which was added last and was tried on its slice mutant alone. Coverage passed at all three levels before the change, with only the test-mode arm of the reset synchronizer unreached in the egress engine, and was not run again. The checks that were added for survivors are these:
+
+- ``HEADROOM_OCCUPIED`` had only been read at zero, so a flag that never set went unseen. It is now read against the predictor in ``pool_pressure`` and, with all 64 port-priorities of slice 3 in headroom, in ``registers``.
+- A stuck XOFF bit of a lossy priority is held low by the ``LOSSLESS`` mask, so ``registers`` now makes every priority of slice 3 lossless on an idle slice, where no bit may rise.
+- The XOFF compare had never seen a level above 1,024 cells, where the upper bits of its offset matter. ``registers`` now runs a lossless port-priority at alpha 0 with ``XOFF`` 1,100.
+- A queue fed from every slice always finds a head wherever its slice pointer stands, which hid a head-present bit read wrongly. ``four_lanes`` now feeds every queue from one slice at a time.
+- One priority's settings of slice 3 are written with five different values and read back, with ``GUARANTEED`` of the other seven priorities unchanged, so that a write that reaches another row or setting is seen.
+
+These survivors remain, and we found no RTL bug behind any of them:
+
+- The order in which one queue serves its slices (the egress queue's ``hold`` and ``~answered`` terms, and the head-present scan that starts one slice late). The interface leaves the order of packets from different slices free, so the bench accepts any order.
+- A link-memory bank whose write enable is stuck high. Idle cycles present a zero write mask, so the stuck enable writes nothing.
+- The reset of a port's header queue register. A core reset closes every packet, and the header is read only for later cells of an open packet.
+- An inverted gated clock on one group of the egress counters, and an inverted constant address bit of a lane buffer write. Neither changed any output that the runs observe.
+- The copies of the shared and headroom counts used by the XON check (one bit of one entry, in the slice and in slice 1 of the top), the headroom count of the XON check's decision bypass, and the link buffer's free-slot scan above nine slots and its match on slot 5. These need a release to meet an arrival of the same port-priority in a given cycle, or ten link parts waiting on one bank, which the runs do not produce.
+- In the slice's control draw, the header registers' clock-gate enable stuck high, a release-memory write enable stuck high, and the link buffer's bank-conflict check. They were not analysed further.
+- In the top's draw, one bit of the egress arbiter's last group and one bit of slice 3's shared limit for one priority. The headroom phase now runs on slice 3, where a shared limit that is not zero takes cells out of headroom, but the top was not run again.
 
 What is not checked
 -------------------
 
-- The bench cannot see which allowance a cell was charged to, so near a limit it accepts either outcome within the windows above. ``HEADROOM_OCCUPIED`` is checked only at zero.
+- The bench cannot see which allowance a cell was charged to, so near a limit it accepts either outcome within the windows above. ``HEADROOM_OCCUPIED`` is read only in ``pool_pressure``, in ``registers`` and at the end of every run.
 - The case of the interface where a counter's clear and its count meet in one cycle is not aimed at, because the register clock cannot place a write in a given core cycle.
 - Truncation markers take a pointer but are never read, so their addresses are outside the live-address check. Their order in the queue is checked.
 - Scan shift and test mode are held low. Revision B0 (the later XON rule and ``LOSSLESS_DROP``) is not run.

@@ -740,7 +740,7 @@ module qm_tb_scoreboard
     must = charged[slice][pp][CHARGE_H] > 0;
     may = must || last_arrival[slice][pp] >= cycle - EVALUATE_DELAY - XOFF_DELAY;
     for (int m = 1; m < 8; m++) if ((m & CHARGE_H) != 0 && charged[slice][pp][m] > 0) may = 1;
-    foreach (pp_releases[slice][pp][i])
+    for (int i = 0; i < pp_releases[slice][pp].size(); i++)
       if ((pp_releases[slice][pp][i].mask & CHARGE_H) != 0 && pp_releases[slice][pp][i].cycle >= cycle - 2 * RELEASE_EARLY) may = 1;
   endfunction
 
