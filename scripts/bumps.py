@@ -1,9 +1,4 @@
-"""Supply bumps of the top over its M9 straps, as feed points for the sign-off's IR analysis.
-
-The bumps of each rail stand on a square grid, with the other rail's grid shifted by half a
-pitch both ways. Each bump is centred on an M9 strap of its net, and its pad feeds every strap
-of that net under it at points spaced along the pad's length.
-"""
+"""Supply bumps of the top as feed points on its M9 straps, for the sign-off's IR analysis."""
 
 import argparse
 import re
@@ -52,6 +47,7 @@ left = min(x for x, _, _ in everything)
 bottom_edge = min(low for _, low, _ in everything) + half
 right = max(x for x, _, _ in everything) + half
 top_edge = max(high for _, _, high in everything)
+# Each rail's bumps stand on a square grid, the other rail's shifted by half a pitch both ways.
 for index, net in enumerate(["VDD", "VSS"]):
     shift = index * args.pitch / 2
     bumps = []
