@@ -218,11 +218,11 @@ Sign-off also scores the bench by mutants and by coverage at each level, with th
      - 17 of 20
    * - ``thika_qm``
      - 27 of 30
-     - not run again
+     - 28 of 30 in single mutant runs
      - 16 of 20
-     - not run again
+     - 17 of 20 in single mutant runs
 
-The "after" figures of the slice and the egress engine come from a second sign-off run with every check below except the settings check, which was added last and was tried on its slice mutant alone. Coverage passed at all three levels before the change, with only the test-mode arm of the reset synchronizer unreached in the egress engine, and was not run again. The checks that were added for survivors are these:
+The "after" figures of the slice and the egress engine come from a second sign-off run with every check below except the settings check, which was added last and was tried on its slice mutant alone. The top was not run again as a whole. Its survivors were run one by one in ``registers`` instead, where the headroom phase on slice 3 now catches a wrong bit of that slice's shared limit and the settings check catches an ``XON`` write enable that answered other settings' addresses. Coverage passed at all three levels before the change, with only the test-mode arm of the reset synchronizer unreached in the egress engine, and was not run again. The checks that were added for survivors are these:
 
 - ``HEADROOM_OCCUPIED`` had only been read at zero, so a flag that never set went unseen. It is now read against the predictor in ``pool_pressure`` and, with all 64 port-priorities of slice 3 in headroom, in ``registers``.
 - A stuck XOFF bit of a lossy priority is held low by the ``LOSSLESS`` mask, so ``registers`` now makes every priority of slice 3 lossless on an idle slice, where no bit may rise.
@@ -238,7 +238,7 @@ These survivors remain, and we found no RTL bug behind any of them:
 - An inverted gated clock on one group of the egress counters, and an inverted constant address bit of a lane buffer write. Neither changed any output that the runs observe.
 - The copies of the shared and headroom counts used by the XON check (one bit of one entry, in the slice and in slice 1 of the top), the headroom count of the XON check's decision bypass, and the link buffer's free-slot scan above nine slots and its match on slot 5. These need a release to meet an arrival of the same port-priority in a given cycle, or ten link parts waiting on one bank, which the runs do not produce.
 - In the slice's control draw, the header registers' clock-gate enable stuck high, a release-memory write enable stuck high, and the link buffer's bank-conflict check. They were not analysed further.
-- In the top's draw, one bit of the egress arbiter's last group and one bit of slice 3's shared limit for one priority. The headroom phase now runs on slice 3, where a shared limit that is not zero takes cells out of headroom, but the top was not run again.
+- In the top's draw, one bit of the egress arbiter's last group, which was not analysed further.
 
 What is not checked
 -------------------
