@@ -304,12 +304,17 @@ module qm_slice_arrival
 
   always_comb begin
     for (int a = 0; a < 3; a++) begin
-      in_pending[a] = 2'(update_valid & (update_port_priority == in_port_priority)
-                                      & (update_allowance == 2'(a + 1)))
-                    + 2'(fetch_valid & (fetch_port_priority == in_port_priority)
-                                     & (fetch_allowance == 2'(a + 1)))
-                    + 2'(release_valid & (release_port_priority == in_port_priority)
-                                       & (release_allowance == 2'(a + 1)));
+      logic update_match;
+      logic fetch_match;
+      logic input_match;
+
+      update_match = update_valid && (update_port_priority == in_port_priority)
+                                  && (update_allowance == 2'(a + 1));
+      fetch_match = fetch_valid && (fetch_port_priority == in_port_priority)
+                                && (fetch_allowance == 2'(a + 1));
+      input_match = release_valid && (release_port_priority == in_port_priority)
+                                  && (release_allowance == 2'(a + 1));
+      in_pending[a] = {1'b0, update_match} + {1'b0, fetch_match} + {1'b0, input_match};
     end
   end
 
