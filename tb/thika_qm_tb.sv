@@ -1456,6 +1456,12 @@ module thika_qm_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
+
+    // Both resets fall before the first clock edge, so that the synchronizers'
+    // asynchronous reset acts from any start state
+    rst_n = 1;
+    reg_rst_n = 1;
+    #0.1;
     rst_n = 0;
     reg_rst_n = 0;
     scan_en = 0;
