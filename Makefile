@@ -22,8 +22,11 @@ design-json:
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 function: $(foreach level,$(LEVELS),function-$(level))
 
-function-%:
-	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/function/$*
+define function_rule
+function-$(1):
+	signoff run signoff/$(1).toml --only $$(FUNCTION_CHECKS) -j $$(SIGNOFF_CORES) --out build/signoff/function/$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call function_rule,$(level))))
 
 # Constraints and taps before routing: the slice on its placed DEF, the others on their netlists
 early: build/qm_slice/globalplace.def build/qm_egress/synth/qm_egress.v build/thika_qm/synth-boxes/thika_qm.v
