@@ -94,6 +94,16 @@ proc check_constraints {} {
   }
 }
 
+# Slew, capacitance and fanout repair with the test pins free. The functional constraints
+# hold them constant, which hides the slews of their buffer trees from repair, while the
+# sign-off judges those slews all the same.
+proc repair_limits {} {
+  global constant_inputs limit_margin
+  unset_case_analysis [get_ports $constant_inputs]
+  repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+  read_constraints func
+}
+
 proc set_wire_values {} {
   global platform
   source $platform/setRC.tcl

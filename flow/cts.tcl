@@ -44,7 +44,7 @@ report_clock_latency -digits 1
 
 # Repair
 set cells_before [llength [$block getInsts]]
-repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
 set cells_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin

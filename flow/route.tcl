@@ -53,7 +53,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
-repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 puts "cells added at global route: [expr {[llength [$block getInsts]] - $cells_before}]"

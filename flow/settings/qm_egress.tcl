@@ -55,6 +55,8 @@ set hold_margin 10
 # Share of each slew and capacitance limit kept in hand, in percent, since extraction after
 # routing reads slews up to about 1% above the estimates
 set limit_margin 10
+# Inputs that the functional constraints hold constant
+set constant_inputs {scan_en test_mode}
 
 # Routing
 set routing_layers M2-M6

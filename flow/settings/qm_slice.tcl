@@ -74,6 +74,8 @@ set hold_margin 10
 # Share of each slew and capacitance limit kept in hand, in percent, since extraction after
 # routing reads slews up to about 1% above the estimates
 set limit_margin 10
+# Inputs that the functional constraints hold constant
+set constant_inputs {scan_en test_mode}
 
 # SRAM clocks
 # The SRAM clock pins are aimed about this much ahead of the flops around them, which covers
