@@ -246,8 +246,8 @@ Three paths are long, and each is marked in the source:
   offset adders.
 
 Synthesis of the unit alone, with the typical-only SRAM view and the slow-corner cells, gives
-13,244 cells of which 3,849 are flops at the 1,111 ps clock. Built for speed, the longest
-register-to-register path is about 650 ps and the period 707 ps. These figures are estimates
+13,126 cells of which 3,849 are flops at the 1,111 ps clock. Built for speed, the three paths
+above come to about 650 ps each and the period to 712 ps. These figures are estimates
 without placement. About 2,000 of the flops are the flop copies.
 
 Assertions
