@@ -55,8 +55,9 @@ The flow needs the machine's installed tools: the sign-off command `signoff`, th
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | The test command: installs what it uses and runs `make ci` |
-| `make ci` | Testbench, lock and design rules at every level (`signoff run --only lock,design,bench,mutants`), the slice through global placement with its floorplan check and the equivalence of that netlist with the RTL, the early constraint checks at every level, and the four-state reset check |
+| `bash .ci/run` | The test command: installs what it uses, then runs `make -j 3 function` and `make ci` (about 50 minutes) |
+| `make -j 3 function` | Lock, design rules, testbench and mutants at every level (`signoff run --only lock,design,bench,mutants`), the levels side by side |
+| `make ci` | The slice through global placement with its floorplan check and the equivalence of that netlist with the RTL, the early constraint checks at every level, and the four-state reset check |
 | `make signoff` | Rebuilds every level from a clean checkout to GDS and runs the whole sign-off and the project's own checks at every level |
 | `make model` | The reference model's self-test and the two Murphi models (outside CI, about 4 minutes) |
 | `make flat-timing` | Timing across the hierarchy from every level's routed netlist and parasitics |
