@@ -28,7 +28,9 @@ report_clock_latency -digits 1
 
 # Repair
 set cells_before [llength [$block getInsts]]
-repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+# The scan enable is constant under case analysis in both modes, and its net would keep all
+# its loads without -case_ports.
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin -case_ports
 repair_timing -setup -setup_margin $setup_margin
 set cells_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin

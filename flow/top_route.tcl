@@ -23,9 +23,18 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
-repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+# The scan enable is constant under case analysis in both modes, and its net would keep all
+# its loads without -case_ports.
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# Under case analysis the nets of the test pins have no edges, so repair leaves slow cells on
+# them, which the slew limits still cover (0.327 ns against 0.32 behind the scan enable on the
+# first routed top). They are repaired with the case analysis lifted, and the constraints are
+# read again.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+read_constraints func
 puts "cells added at global route: [expr {[llength [$block getInsts]] - $cells_before}]"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
