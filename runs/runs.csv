@@ -15,3 +15,5 @@ top-route-1,2026-12-20,24d5c24,thika_qm,route,0.0600,0.0,0.0074,0,0,1248,8964,62
 top-flat-1,2026-12-20,24d5c24,thika_qm,flat,-4.0599,-207.67,0.0074,,,,,,flat timing of all levels; func passes (setup +39.7 ps at SS; hold +7.4 ps at FF); shift fails on test_mode into reg_clk under the crossing bound; see top-flat-timing-1.rst
 slice-signoff-2,2026-12-20,6dbd815,qm_slice,signoff,0.0653,0.0,0.0071,0,0,4079,29825,49.6,M5 grid over the SRAMs and 10% limit margin; IR drop 0.66% VDD and 0.72% VSS; open mutants and IR; see slice-signoff-1.rst
 egress-signoff-2,2026-12-20,6dbd815,qm_egress,signoff,0.0777,0.0,0.0094,0,0,7967,68609,47.5,second whole run with the regenerated design description; power 7.17 mW and IR drop 0.20% pass; mutants 83.3% and gate simulation of the slices' RTL fail; see egress-signoff-1.rst
+slice-signoff-3,2026-12-20,bd94e23,qm_slice,signoff,0.1129,0.0,0.0098,0,0,4087,30268,49.6,M5 at 2.7 um: IR drop 0.45% passes; 27 scan-enable slews at 0.331 ns against 0.32; see slice-signoff-1.rst
+slice-signoff-4,2026-12-20,905167a,qm_slice,signoff,0.1111,0.0,0.0098,0,0,4086,30257,49.6,repair with the test pins free; every check passes but mutants (80%) and the record; see slice-signoff-1.rst

@@ -106,3 +106,56 @@ thin M2 rails feed from one side.
 
 The drop still misses 0.5%. The next layout halves the M5 pitch of the core grid to 2.7 um, so
 that no rail runs more than 1.35 um from a strap.
+
+Third and fourth runs
+---------------------
+
+With M5 at 2.7 um the drop passed, at 0.45% on VDD and 0.43% on VSS, now worst at a macro of
+the north row. The third run failed on 27 slews instead, all in the scan-enable tree:
+
+.. code-block:: text
+
+   fail slew/func/SS: 27 pins over; worst rebuffer196/A 0.3311 ns (at most 0.32), rebuffer197/A 0.3311 ns (at most 0.32)
+
+The tree's nets are constant under the functional constraints (``scan_en`` is held at 0), and
+the layout tool then gives them next to no slew, so repair never looked at them: it read 20 ps
+on the net where the sign-off read 331 ps. Repair now frees the test pins while it fixes
+slews and loads, read 343 ps on that net and split it. The fourth run passed everything but
+the mutant score, which belongs to the testbench, and the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second run
+     - Third run
+     - Fourth run
+   * - IR drop, VDD and VSS
+     - 0.66%, 0.72%
+     - 0.45%, 0.43%
+     - 0.45%, 0.43%
+   * - Slews over the limit at SS
+     - 0
+     - 27
+     - 0
+   * - Setup slack, SS
+     - 65.3 ps
+     - 112.9 ps
+     - 111.1 ps
+   * - Hold slack, FF
+     - 7.1 ps
+     - 9.8 ps
+     - 9.8 ps
+   * - Cells, utilization
+     - 29,825, 49.6%
+     - 30,268, 49.6%
+     - 30,257, 49.6%
+   * - Mutants caught
+     - 70%
+     - 80%
+     - 80%
+
+The SRAM clocks lead their registers by 15 to 31 ps on this layout, and hold repair after the
+tree added 309 cells. Power and IR drop rest on the SRAMs' typical-only Liberty views (99.8 of
+109.6 mW) and are estimates. The sign-off configuration does not yet apply the
+specification's 2 mW per SRAM, so the drop is judged at more than three times that power.
