@@ -11,7 +11,7 @@ set_wire_rc -clock -layer M5
 
 # SRAM clock pins
 # They leave the net while the tree is built, or the tree builder would balance them as sinks
-# of their own, and are hung on the register tree afterwards.
+# like any flop, and get a tree of their own afterwards.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $macros} {

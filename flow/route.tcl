@@ -8,7 +8,7 @@ set_routing_layers -signal $routing_layers
 set block [ord::get_db_block]
 
 # SRAM pin edges
-# The SRAM pins are 24 nm squares on M4, 48 nm from the ends of the macros' M4 supply bars.
+# The SRAM pins are 24 nm squares on M4, 24 nm from the ends of the macros' M4 supply bars.
 # A V4 dropped onto a pin from an M5 track over it spreads M4 into the macro, too near those
 # bar ends, so M5 is blocked over each pin edge and the router enters the pins on M4 from the
 # channel. On the slice, two macros whose pins lay under M5 tracks left 600 markers without it.
