@@ -22,12 +22,15 @@ FLAT_INPUTS := $(foreach level,thika_qm qm_slice qm_egress,build/$(level)/final.
   $(foreach mode,$(FLAT_MODES),constraints/thika_qm/$(mode).sdc) flow/flat_timing.tcl
 
 .PHONY: flat-timing
+# Every mode and corner runs, and the target fails at the end if any of them failed.
 flat-timing: $(FLAT_INPUTS)
 	mkdir -p build/thika_qm/flat
+	status=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    MODE=$$mode CORNER=$$corner $(LAYOUT) flow/flat_timing.tcl > build/thika_qm/flat/$$mode.$$corner.log 2>&1 \
-	      || { tail -20 build/thika_qm/flat/$$mode.$$corner.log; exit 1; }; \
-	    grep -E "^(clock at|flat timing)" build/thika_qm/flat/$$mode.$$corner.log; \
+	      || { tail -3 build/thika_qm/flat/$$mode.$$corner.log; status=1; }; \
+	    grep -E "^(clock at top|flat timing)" build/thika_qm/flat/$$mode.$$corner.log; \
 	  done; \
-	done
+	done; \
+	exit $$status

@@ -88,6 +88,32 @@ The next fix is in the constraints: ``scan_in[60]`` and ``scan_out[60]`` are tim
 mode. With only the first change, in a copy of the functional constraints, flat timing gave
 +50.7 ps of setup at SS and +3.7 ps of hold at FF, both in ``reg_clk`` scan paths.
 
+Later builds
+------------
+
+The top was rebuilt twice on newer partition views. The ``scan_in[60]`` path moves with the
+mean ``clk`` arrival, and everything else stays within a few ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - func SS setup (ps)
+     - func FF hold (ps)
+     - shift SS setup (ns)
+   * - Views of 01:11 and 01:22 (above)
+     - +39.7
+     - +7.4
+     - -4.060
+   * - Views of 01:11 and 01:59, signed off as run top-signoff-1
+     - -26.0 (``scan_in[60]``)
+     - not run
+     - not run
+   * - Views of 03:11 and 03:36, test pins' nets repaired
+     - +34.3
+     - +7.3
+     - -4.036
+
 The check fails as it should
 ----------------------------
 
