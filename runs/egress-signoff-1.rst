@@ -134,3 +134,22 @@ belong to the RTL and the testbench, and stay in the pending list with their fig
    * - Checks that missed, record and pending rows aside
      - 11
      - 2 (mutants, gate simulation)
+
+Third run
+---------
+
+The testbench now lets both resets fall before the first clock edge, so the slices'
+synchronized reset acts from a random start, and the layout was rebuilt with repair seeing
+the test pins' trees. Every check passed and the run ended OPEN, on the record alone.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF OPEN qm_egress (not signed off): 26 passed; open: record
+
+Setup slack is 78.4 ps at the slow corner and hold slack 9.4 ps at the fast one, with
+7,968 um2 of cells and 7.18 mW on the workload.
+
+A fourth run on the same layout, with ``--record``, wrote the engine's figures to the sign-off
+record and ended in SIGNOFF PASS (26 checks passed, 68,620 cells at 47.5%).

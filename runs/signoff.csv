@@ -1,0 +1,17 @@
+name,figure,value
+qm_egress,bench_cycles,10764
+qm_egress,bench_slice_mcells_per_s,835
+qm_egress,bench_xoff_latency_cycles,5
+qm_egress,cell_area_um2,7967.93
+qm_egress,core_area_um2,16897.3
+qm_egress,die_area_um2,17468.4
+qm_egress,excepted_endpoints,14608
+qm_egress,exceptions,7
+qm_egress,hold_slack_ns,0.009402
+qm_egress,max_delays_ns,1.111
+qm_egress,period_ns,1.111
+qm_egress,power_mw,7.17642
+qm_egress,setup_slack_ns,0.07842
+qm_egress,synth_cells,61019
+qm_egress,timed_endpoints,32557
+qm_egress,wire_length_um,393522
