@@ -159,3 +159,7 @@ The SRAM clocks lead their registers by 15 to 31 ps on this layout, and hold rep
 tree added 309 cells. Power and IR drop rest on the SRAMs' typical-only Liberty views (99.8 of
 109.6 mW) and are estimates. The sign-off configuration does not yet apply the
 specification's 2 mW per SRAM, so the drop is judged at more than three times that power.
+
+A fifth run on the same layout, with ``--record``, wrote the slice's figures to the sign-off
+record and ended OPEN, with 26 checks passed and the mutant score (80%, 24 of 30) the only
+miss.
