@@ -17,3 +17,7 @@ slice-signoff-2,2026-12-20,6dbd815,qm_slice,signoff,0.0653,0.0,0.0071,0,0,4079,2
 egress-signoff-2,2026-12-20,6dbd815,qm_egress,signoff,0.0777,0.0,0.0094,0,0,7967,68609,47.5,second whole run with the regenerated design description; power 7.17 mW and IR drop 0.20% pass; mutants 83.3% and gate simulation of the slices' RTL fail; see egress-signoff-1.rst
 slice-signoff-3,2026-12-20,bd94e23,qm_slice,signoff,0.1129,0.0,0.0098,0,0,4087,30268,49.6,M5 at 2.7 um: IR drop 0.45% passes; 27 scan-enable slews at 0.331 ns against 0.32; see slice-signoff-1.rst
 slice-signoff-4,2026-12-20,905167a,qm_slice,signoff,0.1111,0.0,0.0098,0,0,4086,30257,49.6,repair with the test pins free; every check passes but mutants (80%) and the record; see slice-signoff-1.rst
+top-signoff-1,2026-12-20,9aaa747,thika_qm,signoff,-4.2183,-145.1,0.0048,0,0,1053,10181,62.1,first whole sign-off of the top; layout and decks and bench pass; slack and crossings fail on the constraints of the reg_clk scan chain and test_mode; 9 scan-enable slews; gate simulation from a random start; levels; IR passes on 9.9 mW only; see top-signoff-1.rst
+egress-signoff-3,2026-12-20,905167a,qm_egress,signoff,0.0784,0.0,0.0094,0,0,7968,68620,47.5,repair with the test pins free and the new testbench; every check passes; open on the record alone
+egress-signoff-4,2026-12-20,905167a,qm_egress,signoff,0.0784,0.0,0.0094,0,0,7968,68620,47.5,same layout with --record; SIGNOFF PASS
+slice-signoff-5,2026-12-20,905167a,qm_slice,signoff,0.1111,0.0,0.0098,0,0,4086,30257,49.6,same layout as slice-signoff-4 with --record; open on the mutant score alone (80%)
