@@ -138,7 +138,7 @@ A slice takes one descriptor in every cycle in which ``ing_valid`` is high and n
 
 - admitted: charged to one allowance, given a pointer and linked into its queue;
 - dropped: not linked, and counted in ``DROP_CELLS``;
-- truncated: a later cell of a packet that cannot be admitted. It is linked as the packet's last cell with zero bytes, charged to no allowance, and counted in ``TRUNCATED``. The port then drops the rest of that packet, which is counted in ``DROP_CELLS``.
+- truncated: a later cell of a packet that cannot be admitted. It is linked as the packet's last cell with zero bytes, charged to G even beyond ``GUARANTEED[r]``, and counted in ``TRUNCATED``. The port then drops the rest of that packet, which is counted in ``DROP_CELLS``.
 
 An admitted cell's buffer write appears on ``buf_wr_valid`` and ``buf_wr_addr`` exactly 6 cycles after its descriptor was at the pins. Dropped and truncated cells cause no buffer write.
 
@@ -192,8 +192,10 @@ XOFF applies to lossless priorities only. The ``xoff`` bits of other priorities 
 For a lossless port-priority, the effective XOFF level is the lower of ``XOFF[r]`` and the current shared limit. The effective XON level is the effective XOFF level less the gap ``XOFF[r] - XON[r]``, and never below zero. ``XON`` must not exceed ``XOFF``; a larger value acts as equal to it.
 
 - An arriving cell that is checked (admitted or failing, but not a cell of a packet that its port is dropping) sets XOFF if it is charged to headroom, or if afterwards S is at least the effective XOFF level and above zero. The shared limit in that compare is the one in force when the cell is checked, before its own charge reaches the pool.
-- A released cell of a port-priority in XOFF clears XOFF if afterwards S is below the effective XON level, or S is zero.
-- In revision B0, the release also needs H to be zero afterwards.
+- A released cell of a port-priority in XOFF clears XOFF if afterwards S and H are both zero, or if S is below the effective XON level while the slice's free pointers exceed ``SHARED_RESERVE`` plus the gap ``XOFF[r] - XON[r]``.
+- In revision B0, the second condition also needs H to be zero afterwards.
+
+The free pointers in that compare are those that the Pointers step would see for a descriptor at the pins 2 to 8 cycles before the release's answer is at ``deq_rsp_valid``.
 
 The ``xoff`` bit rises at most 6 cycles after the descriptor that sets it was at the pins, and falls at most 6 cycles after the answer of the release that clears it was at ``deq_rsp_valid``. When an arrival that sets XOFF and a release that clears it act on one port-priority in the same cycle, the arrival wins and XOFF stays set.
 
@@ -274,7 +276,7 @@ Registers are 32-bit words. ``reg_addr[15:12]`` selects the partition and ``reg_
    * - 0x029
      - ``SHARED_RESERVE``
      - 11:0
-     - 1544
+     - 1608
      - Free pointers that the slice keeps from shared charges.
    * - 0x02A
      - ``DROP_CELLS``
@@ -334,7 +336,7 @@ Registers are 32-bit words. ``reg_addr[15:12]`` selects the partition and ``reg_
    * - 0x000
      - ``POOL_SIZE``
      - 13:0
-     - 2016
+     - 1760
      - Shared cells of the whole block.
    * - 0x001
      - ``POOL_USED``
@@ -344,10 +346,10 @@ Registers are 32-bit words. ``reg_addr[15:12]`` selects the partition and ``reg_
    * - 0x002
      - ``POOL_FREE``
      - 13:0
-     - 1984
+     - 1728
      - The free count sent to the slices, after the guard (read only).
 
-Software keeps ``SHARED_RESERVE`` at least 8 times the sum of ``GUARANTEED`` plus 8 times the sum of ``HEADROOM`` over lossless priorities plus 8, and ``POOL_SIZE`` at most 4 times (2048 less ``SHARED_RESERVE``). Outside these rules lossless cells can be dropped, but the pointer reserve still holds.
+Software keeps ``SHARED_RESERVE`` at least 8 times the sum of ``GUARANTEED`` plus 8 times the sum of ``HEADROOM`` over lossless priorities plus 72, and ``POOL_SIZE`` at most 4 times (2048 less ``SHARED_RESERVE``). The 72 are the port reserve of 8 and one cell for each of the 64 port-priorities, whose truncated cell may stand beyond its guarantee. Outside these rules, or when a sender goes on past its XOFF, lossless cells can be dropped, but the pointer reserve still holds.
 
 A write to a setting takes effect for cells that arrive at the pins at least 8 cycles after the write's acknowledge was raised on the core side, that is, by the time ``reg_ack`` is seen high at the pins. The reset values give every slice a working configuration for two lossless priorities (3 and 4), derived in the specification.
 

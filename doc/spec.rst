@@ -251,7 +251,7 @@ The admission order, the shared limit and the outcomes (admitted, dropped, trunc
 Pointer reserve and truncation markers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every cell needs more than 8 free pointers. The count takes only pointers that the pop side can reach, less those of the cells decided ahead of it that the link unit has not yet popped. A later cell that fails is not simply dropped, because the cells of its packet ahead of it are already linked and may be on their way out. It becomes a truncation marker: it takes a pointer without the check, is linked as the packet's last cell with zero bytes, and is charged to no allowance.
+Every cell needs more than 8 free pointers. The count takes only pointers that the pop side can reach, less those of the cells decided ahead of it that the link unit has not yet popped. A later cell that fails is not simply dropped, because the cells of its packet ahead of it are already linked and may be on their way out. It becomes a truncation marker: it takes a pointer without the check, is linked as the packet's last cell with zero bytes, and is charged to G, beyond ``GUARANTEED[r]`` if need be.
 
 A port has at most one open packet, so a slice has at most 8 packets that may still need a marker. Let F be the free pointers and k the number of ports whose open packet has admitted cells and no last cell yet. Then F ≥ k at all times:
 
@@ -261,14 +261,18 @@ A port has at most one open packet, so a slice has at most 8 packets that may st
 
 A marker is only needed by a port that is counted in k, so F ≥ 1 whenever a marker pops. The free list is never popped empty. For example, with 9 free pointers a first cell on port 0 passes the check and leaves 8. Later cells of ports 1 to 7 then fail the check and each becomes a marker, which leaves 1, still enough for the marker that port 0 may need (R4).
 
+A marker stays queued after its port has moved on to other packets, so a slice can hold far more than 8 of them. An uncharged marker would then take a pointer that no allowance counts. Take a lossy port-priority with a guarantee of 100, full, while shared admission is closed at the reserve, that keeps sending two-cell packets. Each release lets one first cell in, and its second cell becomes a marker, so two pointers go for each one returned, and after 100 releases the markers hold 100 pointers of the lossless headroom. Charged to G, the marker keeps the port-priority at or above its guarantee, and its next first cell waits for a release. A port-priority then stands at most one cell beyond its guarantee by markers of packets that opened in G, and the shared reserve keeps one pointer for each of the 64 port-priorities (below).
+
 Markers also keep cut-through free of deadlock. If a later cell that fails waited for a pointer instead, the head packet of a sub-queue could wait for its next cell while the cells of other ports behind it hold every pointer, and nothing would move again. Both Murphi models reach that state when ports wait. A marker ends the waiting packet, so its sub-queue can always drain.
 
 Shared reserve
 ~~~~~~~~~~~~~~
 
-The shared pool is counted for the whole block, but pointers belong to each slice (R3). A shared charge therefore also needs the slice's free pointers above ``SHARED_RESERVE``. The reserve is what the slice must keep for its guaranteed allowances, its lossless headroom and the port reserve. With 8 ports per priority, ``SHARED_RESERVE`` must be at least 8 times the sum of ``GUARANTEED[r]`` over all priorities, plus 8 times the sum of ``HEADROOM[r]`` over the lossless priorities, plus 8.
+The shared pool is counted for the whole block, but pointers belong to each slice (R3). A shared charge therefore also needs the slice's free pointers above ``SHARED_RESERVE``. The reserve is what the slice must keep for its guaranteed allowances, its lossless headroom, the markers charged beyond a guarantee and the port reserve. With 8 ports per priority, ``SHARED_RESERVE`` must be at least 8 times the sum of ``GUARANTEED[r]`` over all priorities, plus 8 times the sum of ``HEADROOM[r]`` over the lossless priorities, plus 64 for the markers, plus 8.
 
-At the reset settings (guaranteed 4 for every priority, priorities 3 and 4 lossless with 80 cells of headroom) this is 64 × 4 + 2 × 8 × 80 + 8 = 256 + 1,280 + 8 = 1,544, which is the register's reset value. At every shared charge F ≥ 1,545, which covers 8 + (256 − G) + (1,280 − H) for the guaranteed cells G and headroom cells H in use. Shared cells therefore do not take a pointer that a guaranteed or headroom cell may still need. One slice can then hold at most 2,048 − 1,544 = 504 shared cells.
+At the reset settings (guaranteed 4 for every priority, priorities 3 and 4 lossless with 80 cells of headroom) this is 64 × 4 + 2 × 8 × 80 + 64 + 8 = 256 + 1,280 + 72 = 1,608, which is the register's reset value. At every shared charge F ≥ 1,609, which covers 8 + 64 + (256 − G) + (1,280 − H) for the guaranteed cells G and headroom cells H in use. Shared cells therefore do not take a pointer that a guaranteed or headroom cell may still need. One slice can then hold at most 2,048 − 1,608 = 440 shared cells.
+
+The bound holds from the last shared charge on. At that charge the shared cells and the markers beyond a guarantee together hold at most 2,048 − ``SHARED_RESERVE`` pointers. After it, shared cells only leave, and a port-priority can go beyond its guarantee only with a packet that opened in G, which leaves it at most one cell over. A lossless port-priority can go further only when its headroom overflows, that is, when its sender goes on past XOFF.
 
 Software that changes ``GUARANTEED``, ``HEADROOM`` or ``LOSSLESS`` must keep ``SHARED_RESERVE`` at or above this sum, or a lossless cell may find no pointer while XOFF is low.
 
@@ -277,11 +281,11 @@ The pool and its guard
 
 The accountant in the top adds up to four shared charges and four shared releases a cycle and sends every slice the free count, ``POOL_SIZE`` less the cells in use less a guard of 32, never below zero. The shared limit of a port-priority is that count shifted right by ``ALPHA[r]`` and then by the drop precedence, and zero at precedence 3 (R15).
 
-The reset value of ``POOL_SIZE`` is 4 × (2,048 − 1,544) = 4 × 504 = 2,016, which is what the four slices can hold in shared cells at the reset reserve. The free count after reset is 2,016 − 32 = 1,984.
+The reset value of ``POOL_SIZE`` is 4 × (2,048 − 1,608) = 4 × 440 = 1,760, which is what the four slices can hold in shared cells at the reset reserve. The free count after reset is 1,760 − 32 = 1,728.
 
 A charge reaches the free count that the slices compare against after a loop of 7 edges (R25). The slice's decision register drives ``pool_charge`` at edge 0, and the accountant's input register loads it at edge 1, the count at 2 and the broadcast register at 3. The slice's input register takes the free count at edge 4 and its limit registers at 5, the arrival stage folds the limit into its compare offsets at 6, and the first decision based on it loads at 7. A slice charges at most one cell a cycle, so a decision sees a count that misses at most 7 charges of each slice, its own included, or 28 in all. A charge needs S below the shared limit, so the free count that it saw was at least 1, and at most ``POOL_SIZE`` − 33 cells were in use then. The 28 unseen charges bring that to at most ``POOL_SIZE`` − 5, and the pool is never overdrawn. A guard of 27 would be just enough, and a scratch run of the four slices and the accountant, with every slice charging in every cycle, went one cell over at 26. The 4 spare cells of the guard leave room for one top stage on the charge or the broadcast path, which adds 4 unseen charges, but not for two. Releases reach the count late as well, but that only makes the count low for a few cycles.
 
-With every slice under load, the dynamic limit shares the pool out. N port-priorities congested at the same alpha settle where each holds S = F / 2^alpha and F = 1,984 − N·S, so S = 1,984 / (2^alpha + N). At alpha 1 one congested port-priority could take 661 cells, but the reserve of its slice stops it at 504. Four, one in each slice, take 330 each, and eight, two in each slice, take 198 each.
+With every slice under load, the dynamic limit shares the pool out. N port-priorities congested at the same alpha settle where each holds S = F / 2^alpha and F = 1,728 − N·S, so S = 1,728 / (2^alpha + N). At alpha 1 one congested port-priority could take 576 cells, but the reserve of its slice stops it at 440. Four, one in each slice, take 288 each, and eight, two in each slice, take 172 each.
 
 XOFF and XON
 ------------
@@ -297,8 +301,8 @@ Only a cell that is checked for admission compares for XOFF, so a cell of a pack
      - Shared limit
      - Effective XOFF
      - Effective XON
-   * - 1,984 (idle)
-     - 992
+   * - 1,728 (idle)
+     - 864
      - 64
      - 48
    * - 100
@@ -320,14 +324,21 @@ Only a cell that is checked for admission compares for XOFF, so a cell of a pack
 
 XON is decided in the release pipeline on every release of a port-priority in XOFF (R7). It compares shared usage against the effective XON level, from flop copies of the port-priority's shared and headroom admitted counts (64 × 2 × 16 flops) and the released counts read from releases B. An earlier form of the plan checked XON only in cycles without an arriving cell. Seven ports of 64-byte packets offer 7 × 148.8 = 1,042 Mcells/s, more than the 900 M cycles. A descriptor can then arrive in every cycle, and XON would not be checked. The same compare keeps the headroom-occupied flag, which is set on a headroom charge and cleared when headroom usage returns to zero.
 
-XON at zero shared usage
-~~~~~~~~~~~~~~~~~~~~~~~~
+XON with nothing left to release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A release also clears XOFF when it leaves S at zero, whatever the effective XON level is (R17). Take the row with a free count of 20 above. The shared limit is 10 and the effective XON level is zero. A lossless port-priority that reaches 10 shared cells is paused, and then drains 9, 8, and so on down to 0. "S below zero" never holds, so XOFF stays set. Once its last cell is gone the port-priority has no release left to run the check, and it stays paused for good, even after the pool recovers. Clearing at S = 0 ends this.
+A release also clears XOFF when it leaves S and H both at zero, whatever the effective XON level is (R17, R26). Take the row with a free count of 20 above. The shared limit is 10 and the effective XON level is zero. A lossless port-priority that reaches 10 shared cells is paused, and then drains 9, 8, and so on down to 0. "S below zero" never holds, so XOFF would stay set. Once its last cell is gone the port-priority has no release left to run the check, and it would stay paused for good, even after the pool recovers. The clear at S = H = 0 ends this. An earlier form cleared at S = 0 alone. With the pool empty, a port-priority paused by a headroom charge then had XOFF cleared by the release of a guaranteed cell while its headroom was still full, and the round trip that followed overflowed it.
+
+XON and the shared reserve
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Shared admission also closes when the slice's free pointers fall to ``SHARED_RESERVE``, whatever the pool's free count says (R27). The effective XON level follows the pool alone, so without more a release could clear XOFF while no shared cell can be admitted. Take a lossless port-priority with XOFF 100, XON 80, S = 0 and 60 cells of headroom, while lossy traffic holds the slice's pointers at the reserve and the other slices leave the pool large. Its guarantee is full, so its next cell goes to headroom and raises XOFF, and the round trip in flight fills the headroom. The first release finds S = 0 below 80 and clears XOFF, the sender resumes into a closed shared allowance and a full headroom, and about 50 lossless cells are dropped. The threshold clause therefore holds only while the slice's free pointers exceed ``SHARED_RESERVE`` plus the gap ``XOFF[r] − XON[r]``. Below that the port-priority stays paused until S and H are both zero, and the gap gives the clear hysteresis against the reserve.
+
+The release pipeline takes a flag per priority for this, registered from the free pointers, the reserve and the gap, so the compare stays between flops. It sees the free pointers two to three cycles late, which the interface's window covers.
 
 For the same reason an arrival raises XOFF from the shared level only when S is above zero. With a shared limit of zero the effective XOFF level is zero, and "S at least zero" would pause a port-priority that holds no shared cell at all, for example one that only uses its guaranteed cells, and the next release would clear it again. With "above zero" the set and clear conditions on S cannot hold together. A headroom charge still raises XOFF at any S. When an arrival that sets XOFF and a release that clears it meet in the same cycle, the arrival wins.
 
-Revision B0 adds a term to the clear. In A0 a release clears XOFF when S falls low even while headroom still holds cells. If the shared level climbs back to the limit before those cells drain, the next pause has less than a full headroom to absorb its round trip. B0 also waits for headroom usage to reach zero.
+Revision B0 adds a term to the threshold clause. In A0 a release clears XOFF when S falls low even while headroom still holds cells. If the shared level climbs back to the limit before those cells drain, the next pause has less than a full headroom to absorb its round trip. B0 also waits for headroom usage to reach zero.
 
 XOFF latency
 ~~~~~~~~~~~~
@@ -499,31 +510,31 @@ The reset settings give each lossless port-priority 80 cells, or 20 KB. Those ta
      - Covers at 10 m
    * - 2,048
      - 2 (reset)
-     - 504
+     - 440
      - 80 cells
      - 250 quanta
    * - 2,048
      - 1
-     - 504
+     - 440
      - 160 cells
      - 394 quanta up to 100 m
    * - 2,048
      - 2
      - none
-     - 111 cells
-     - 375 quanta
+     - 107 cells
+     - 359 quanta
    * - 1,024
      - 2
-     - 252
+     - 188
      - 31 cells
      - 54 quanta
    * - 1,024
      - 1
-     - 252
+     - 188
      - 63 cells
      - 182 quanta
 
-The headroom column follows from the pointers left after the guaranteed cells (256), the port reserve (8) and the shared cells, divided among 8 ports per lossless priority. For one lossless priority at 2,048 we get (2,048 − 8 − 256 − 504) / 8 = 160, with the same ``SHARED_RESERVE`` of 1,544 and ``POOL_SIZE`` of 2,016 as at reset. Two lossless priorities cannot cover the standard's bound even without a shared pool, (2,048 − 264) / 16 = 111 < 116. At 1,024 no setting covers it, since even one lossless priority with no shared pool gets (1,024 − 264) / 8 = 95 cells.
+The headroom column follows from the pointers left after the guaranteed cells (256), the markers (64), the port reserve (8) and the shared cells, divided among 8 ports per lossless priority. For one lossless priority at 2,048 we get (2,048 − 8 − 64 − 256 − 440) / 8 = 160, with the same ``SHARED_RESERVE`` of 1,608 and ``POOL_SIZE`` of 1,760 as at reset. Two lossless priorities cannot cover the standard's bound even without a shared pool, (2,048 − 328) / 16 = 107 < 116. At 1,024 no setting covers it, since even one lossless priority with no shared pool gets (1,024 − 328) / 8 = 87 cells.
 
 The table counts full-size frames. Smaller frames fill cells worse. A run of 257-byte frames stores 2 cells per 277 wire bytes, 138.5 bytes per cell, so the same round trip costs 1.86 times as many cells. Jumbo frames of 9,216 bytes add 2 × 7,694 wire bytes for the two frames in progress, about 60 cells.
 

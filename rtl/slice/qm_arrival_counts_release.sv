@@ -31,6 +31,7 @@ module qm_arrival_counts_release
   input  logic [COUNTER_WIDTH-1:0]              copy_headroom,
 
   input  logic [PRIORITIES-1:0][POOL_WIDTH-1:0] xon_level,
+  input  logic [PRIORITIES-1:0]                 xon_open,
 
   // Releases A write port
   output logic                                  write_enable,
@@ -182,7 +183,10 @@ module qm_arrival_counts_release
 
   assign check_valid = update_valid;
   assign check_port_priority = update_port_priority;
-  assign check_xon = (shared_usage < {2'b00, level}) | (shared_usage == '0);
+  // With no shared or headroom cell left, nothing would come to repeat the compare, so XOFF
+  // clears whatever the level.
+  assign check_xon = (xon_open[update_port_priority[2:0]] & (shared_usage < {2'b00, level}))
+                   | ((shared_usage == '0) & (headroom_usage == '0));
   assign check_headroom_empty = (headroom_usage == '0);
 
   // Invariants

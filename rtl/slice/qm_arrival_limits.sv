@@ -4,12 +4,15 @@ module qm_arrival_limits
 (
   input  logic                                  clk,
   input  logic [POOL_WIDTH-1:0]                 pool_free,
+  input  logic [11:0]                           free_pointers,
+  input  logic [11:0]                           shared_reserve,
   input  logic [PRIORITIES-1:0][2:0]            alpha,
   input  logic [PRIORITIES-1:0][15:0]           xoff_threshold,
   input  logic [PRIORITIES-1:0][15:0]           xon_threshold,
   output logic [PRIORITIES-1:0][POOL_WIDTH-1:0] shared_base,
   output logic [PRIORITIES-1:0][POOL_WIDTH-1:0] xoff_level,
-  output logic [PRIORITIES-1:0][POOL_WIDTH-1:0] xon_level
+  output logic [PRIORITIES-1:0][POOL_WIDTH-1:0] xon_level,
+  output logic [PRIORITIES-1:0]                 xon_open
 );
 
   // Port flop
@@ -21,6 +24,7 @@ module qm_arrival_limits
 
   // Levels per priority, one stage each
   logic [PRIORITIES-1:0][15:0] gap;
+  logic [PRIORITIES-1:0][16:0] reserve_and_gap;
 
   for (genvar r = 0; r < PRIORITIES; r++) begin : g_priority
     logic [POOL_WIDTH-1:0] shifted;
@@ -42,6 +46,11 @@ module qm_arrival_limits
       end else begin
         xon_level[r] <= '0;
       end
+
+      // The threshold clears XOFF only while the slice has pointers for shared cells beyond
+      // the gap, since shared admission closes at the reserve whatever the pool says.
+      reserve_and_gap[r] <= {5'd0, shared_reserve} + {1'b0, gap[r]};
+      xon_open[r] <= {5'd0, free_pointers} > reserve_and_gap[r];
     end
   end
 

@@ -143,7 +143,7 @@ module qm_arrival_registers
     .value        (lossless)
   );
 
-  qm_arrival_setting #(.WIDTH(12), .RESET_VALUE(12'd1544)) u_shared_reserve (
+  qm_arrival_setting #(.WIDTH(12), .RESET_VALUE(12'd1608)) u_shared_reserve (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),

@@ -100,16 +100,20 @@ module qm_slice_arrival
   logic [PRIORITIES-1:0][POOL_WIDTH-1:0] shared_base;
   logic [PRIORITIES-1:0][POOL_WIDTH-1:0] xoff_level;
   logic [PRIORITIES-1:0][POOL_WIDTH-1:0] xon_level;
+  logic [PRIORITIES-1:0]                 xon_open;
 
   qm_arrival_limits u_limits (
     .clk            (clk),
     .pool_free      (pool_free),
+    .free_pointers  (free_pointers),
+    .shared_reserve (shared_reserve),
     .alpha          (alpha),
     .xoff_threshold (xoff_threshold),
     .xon_threshold  (xon_threshold),
     .shared_base    (shared_base),
     .xoff_level     (xoff_level),
-    .xon_level      (xon_level)
+    .xon_level      (xon_level),
+    .xon_open       (xon_open)
   );
 
   // Startup: counter clear, then ingress accept
@@ -261,6 +265,7 @@ module qm_slice_arrival
     .copy_shared            (copy_shared),
     .copy_headroom          (copy_headroom),
     .xon_level              (xon_level),
+    .xon_open               (xon_open),
     .write_enable           (released_write_enable),
     .write_address          (released_write_address),
     .write_data             (released_write_data),
@@ -494,7 +499,9 @@ module qm_slice_arrival
   // New admitted word
   logic [WORD-1:0] next_word;
 
-  assign next_word[G*COUNTER_WIDTH +: COUNTER_WIDTH] = admitted_guaranteed + 16'(take_guaranteed);
+  // A truncated cell is charged to G past its limit, so that ending cells left in the queues
+  // hold allowance and cannot eat into the pointers kept for other port-priorities.
+  assign next_word[G*COUNTER_WIDTH +: COUNTER_WIDTH] = admitted_guaranteed + 16'(take_guaranteed | truncate);
   assign next_word[S*COUNTER_WIDTH +: COUNTER_WIDTH] = admitted_shared + 16'(take_shared);
   assign next_word[H*COUNTER_WIDTH +: COUNTER_WIDTH] = admitted_headroom + 16'(take_headroom);
 
@@ -526,7 +533,7 @@ module qm_slice_arrival
       pool_charge <= 1'b0;
     end else begin
       decision_valid <= lookup_valid;
-      decision_charged <= admit;
+      decision_charged <= admit | truncate;
       decision_copy_write <= take_shared | take_headroom;
       decision_drop <= drop;
       decision_truncate <= truncate;
@@ -541,7 +548,7 @@ module qm_slice_arrival
     arrival_first <= lookup_first;
     arrival_last <= lookup_last | truncate;
     arrival_bytes <= truncate ? 9'd0 : lookup_bytes;
-    if (take_guaranteed) begin
+    if (take_guaranteed || truncate) begin
       arrival_allowance <= ALLOWANCE_GUARANTEED;
     end else if (take_shared) begin
       arrival_allowance <= ALLOWANCE_SHARED;

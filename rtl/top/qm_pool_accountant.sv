@@ -24,7 +24,7 @@ module qm_pool_accountant
 
   // Four slices, each at most one charge a cycle, over a loop of 8 cycles
   localparam int GUARD = 32;
-  localparam logic [POOL_WIDTH-1:0] POOL_SIZE_RESET = 14'd2016;
+  localparam logic [POOL_WIDTH-1:0] POOL_SIZE_RESET = 14'd1760;
   localparam logic [POOL_WIDTH-1:0] POOL_FREE_RESET = POOL_SIZE_RESET - POOL_WIDTH'(GUARD);
 
   // Register addresses
