@@ -334,7 +334,7 @@ XON and the shared reserve
 
 Shared admission also closes when the slice's free pointers fall to ``SHARED_RESERVE``, whatever the pool's free count says (R27). The effective XON level follows the pool alone, so without more a release could clear XOFF while no shared cell can be admitted. Take a lossless port-priority with XOFF 100, XON 80, S = 0 and 60 cells of headroom, while lossy traffic holds the slice's pointers at the reserve and the other slices leave the pool large. Its guarantee is full, so its next cell goes to headroom and raises XOFF, and the round trip in flight fills the headroom. The first release finds S = 0 below 80 and clears XOFF, the sender resumes into a closed shared allowance and a full headroom, and about 50 lossless cells are dropped. The threshold clause therefore holds only while the slice's free pointers exceed ``SHARED_RESERVE`` plus the gap ``XOFF[r] − XON[r]``. Below that the port-priority stays paused until S and H are both zero, and the gap gives the clear hysteresis against the reserve.
 
-The release pipeline takes a flag per priority for this, registered from the free pointers, the reserve and the gap, so the compare stays between flops. It sees the free pointers two to three cycles late, which the interface's window covers.
+The release pipeline takes a flag per priority for this, registered from the free pointers, the reserve and the gap, so the compare stays between flops. It sees the free pointers a cycle or two late, which the interface's window covers.
 
 For the same reason an arrival raises XOFF from the shared level only when S is above zero. With a shared limit of zero the effective XOFF level is zero, and "S at least zero" would pause a port-priority that holds no shared cell at all, for example one that only uses its guaranteed cells, and the next release would clear it again. With "above zero" the set and clear conditions on S cannot hold together. A headroom charge still raises XOFF at any S. When an arrival that sets XOFF and a release that clears it meet in the same cycle, the arrival wins.
 

@@ -24,7 +24,6 @@ module qm_arrival_limits
 
   // Levels per priority, one stage each
   logic [PRIORITIES-1:0][15:0] gap;
-  logic [PRIORITIES-1:0][16:0] reserve_and_gap;
 
   for (genvar r = 0; r < PRIORITIES; r++) begin : g_priority
     logic [POOL_WIDTH-1:0] shifted;
@@ -49,8 +48,7 @@ module qm_arrival_limits
 
       // The threshold clears XOFF only while the slice has pointers for shared cells beyond
       // the gap, since shared admission closes at the reserve whatever the pool says.
-      reserve_and_gap[r] <= {5'd0, shared_reserve} + {1'b0, gap[r]};
-      xon_open[r] <= {5'd0, free_pointers} > reserve_and_gap[r];
+      xon_open[r] <= {5'd0, free_pointers} > ({5'd0, shared_reserve} + {1'b0, gap[r]});
     end
   end
 
