@@ -1,7 +1,7 @@
 Thika-QM design review
 ======================
 
-The plan was reviewed against the requirements before any design work, by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed, and the specification carries every fix below. R17 was added later, when the XON levels were worked out for the specification. A later change to the architecture gets the same review. R18 to R25 review the changes made during RTL design (the split link entry, the heads write buffer, the sub-queue flags, the egress lanes and the pool guard). We worked their cases on the unit notes and the RTL, and the figures come from scratch simulations of the units. A change that held up under its cases is listed as checked.
+The plan was reviewed against the requirements before any design work, by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed, and the specification carries every fix below. R17 was added later, when the XON levels were worked out for the specification. A later change to the architecture gets the same review. R18 to R25 review the changes made during RTL design (the split link entry, the heads write buffer, the sub-queue flags, the egress lanes and the pool guard). We worked their cases on the unit notes and the RTL, and the figures come from scratch simulations of the units. A change that held up under its cases is listed as checked. R26 to R30 come from a second review of the plan, which worked five further cases through it. We ran each case as a directed scenario on the design, and the fix column says what the design does now.
 
 The last column names the testbench run (*Thika-QM verification*) or the layout run that covers each finding.
 
@@ -139,3 +139,28 @@ The last column names the testbench run (*Thika-QM verification*) or the layout 
      - checked, no fault
      - No fault. The guard leaves room for one top stage on the charge or broadcast path, not two. The top note counts 8 edges, with 4 from the slice's input register to its decision where the RTL has 3.
      - ``pool_pressure``, with all four slices charging every cycle at a low ``POOL_SIZE`` and ``POOL_USED`` never above it.
+   * - R26
+     - The other slices have emptied the pool, so the shared limit and the effective XON level are zero. A lossless port-priority fills its guarantee, its next cell goes to headroom and raises XOFF, and all its cells are released while the pool is still empty. "S below zero" never holds, so no release clears XOFF, and with nothing queued no later release comes to compare again, even after the pool recovers. In B0 the same happens if the compare looks at the headroom-occupied flag from before the last release.
+     - serious
+     - A release clears XOFF whenever it leaves S and H both at zero, whatever the level, with the counts after that release in both revisions. XOFF is raised only with S or H above zero afterwards, so a paused port-priority always has a release to come. The design had cleared at S = 0 alone (R17), which avoided the hang but let a guaranteed release clear XOFF with the headroom full.
+     - ``xon_drain``, scenario ``xon_empty_pool``: the pool held at zero, the port-priority drained, and XOFF low within 6 cycles of its last answer.
+   * - R27
+     - Lossy traffic holds slice 0's free pointers at its shared reserve while the other slices are idle, so the pool's shared limit is large. A lossless port-priority with XOFF 100, XON 80 and 60 cells of headroom has a full guarantee and S = 0. Its next cell goes to headroom and raises XOFF, and the round trip fills the headroom. The first release finds S = 0 below 80 and clears XOFF, the sender resumes into a closed shared allowance, and another round trip of about 60 cells finds about 10 cells of headroom free.
+     - serious
+     - The threshold clause clears XOFF only while the slice's free pointers exceed ``SHARED_RESERVE`` plus the gap ``XOFF[r] − XON[r]``. Below that only S = H = 0 clears it.
+     - ``xon_drain``, scenario ``xon_reserve``, with a sender that stops after the pause round trip and no lossless drop allowed. It dropped lossless cells on the design before the fix.
+   * - R28
+     - Truncated packets' zero-byte last cells stay queued after their ports have moved on, so a slice can hold many more than 8. With shared admission closed at the reserve, a lossy port-priority whose guarantee of 100 is full sends two-cell packets into a slow queue. Each release admits a first cell and its second cell becomes an uncharged marker, two pointers for one returned. After 100 releases the markers hold 100 pointers that the reserve kept for lossless headroom, and lossless cells within their allowance find 8 free pointers and are dropped.
+     - serious
+     - A marker is charged to G, beyond ``GUARANTEED[r]`` if need be, so a port-priority stands at most one cell over its guarantee by packets that opened in G. ``SHARED_RESERVE`` keeps one more pointer for each of the 64 port-priorities (1,608 at reset, ``POOL_SIZE`` 1,760).
+     - ``pointer_exhaustion``, scenario ``marker_reserve``, with lossless senders inside their allowances and no lossless drop allowed. It dropped lossless cells on the design before the fix.
+   * - R29
+     - With the plan's one entry per pointer, an arrival's own write and its predecessor's link fall in the same bank whenever freed pointers come back clustered. Eight ports send to eight egress ports, ports 1 to 7 are paused, and port 0's 64 cells, all in bank 0, drain and are handed out again at a cell per cycle. Bank 0 then takes two writes a cycle, and a write queue shallower than the arrival-to-release latency overflows.
+     - serious
+     - The design already splits each entry into a cell part, written once straight into a cell bank, and a link part, whose writes wait in a merging buffer of 16 slots with the release hold-back of R18 (*Thika-QM specification*, Link memory and its write buffer). No macro takes more than one cell-part write per arrival, whatever the pointers.
+     - ``cut_through``, scenario ``link_bank_cluster``, and the assertions on the buffer bound.
+   * - R30
+     - With the plan's two-entry lane buffer, queue Q has 4 pending requests and waits for a cut-through cell while lane 0 requests Q in every cycle. A fifth request blocks at the head, ready falls in the egress engine one edge later and at the pins one more, and two further requests are accepted in the meantime. Three requests meet two entries and one is lost.
+     - serious
+     - The design already has six entries per lane, and ready counts the fill, the request in the input flop and the last three ready values, so every request that can still arrive has a place (R24). The limit of 4 pending requests per queue does not count requests waiting in a lane.
+     - ``four_lanes``, scenario ``lane_loop``, with a request every cycle on lane 0 to a queue that waits for a cell.

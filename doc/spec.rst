@@ -261,7 +261,7 @@ A port has at most one open packet, so a slice has at most 8 packets that may st
 
 A marker is only needed by a port that is counted in k, so F ≥ 1 whenever a marker pops. The free list is never popped empty. For example, with 9 free pointers a first cell on port 0 passes the check and leaves 8. Later cells of ports 1 to 7 then fail the check and each becomes a marker, which leaves 1, still enough for the marker that port 0 may need (R4).
 
-A marker stays queued after its port has moved on to other packets, so a slice can hold far more than 8 of them. An uncharged marker would then take a pointer that no allowance counts. Take a lossy port-priority with a guarantee of 100, full, while shared admission is closed at the reserve, that keeps sending two-cell packets. Each release lets one first cell in, and its second cell becomes a marker, so two pointers go for each one returned, and after 100 releases the markers hold 100 pointers of the lossless headroom. Charged to G, the marker keeps the port-priority at or above its guarantee, and its next first cell waits for a release. A port-priority then stands at most one cell beyond its guarantee by markers of packets that opened in G, and the shared reserve keeps one pointer for each of the 64 port-priorities (below).
+A marker stays queued after its port has moved on to other packets, so a slice can hold far more than 8 of them. An uncharged marker would then take a pointer that no allowance counts. Take a lossy port-priority with a guarantee of 100, full, while shared admission is closed at the reserve, that keeps sending two-cell packets. Each release lets one first cell in, and its second cell becomes a marker, so two pointers go for each one returned, and after 100 releases the markers hold 100 pointers of the lossless headroom. Charged to G, the marker keeps the port-priority at or above its guarantee, and its next first cell waits for a release. A port-priority then stands at most one cell beyond its guarantee by markers of packets that opened in G, and the shared reserve keeps one pointer for each of the 64 port-priorities (below, R28).
 
 Markers also keep cut-through free of deadlock. If a later cell that fails waited for a pointer instead, the head packet of a sub-queue could wait for its next cell while the cells of other ports behind it hold every pointer, and nothing would move again. Both Murphi models reach that state when ports wait. A marker ends the waiting packet, so its sub-queue can always drain.
 
