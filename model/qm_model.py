@@ -11,10 +11,10 @@ SATURATE = 0xFFFFFFFF
 
 GUARANTEED, SHARED, HEADROOM = 1, 2, 3
 
-# Two XOFF details that the interface leaves open. The model follows one
-# reading and keeps the XOFF bits of the other in parallel, so that cases
+# XOFF details that the interface leaves open. The model follows one reading
+# of each and keeps the XOFF bits of the others in parallel, so that cases
 # check a bit only where every reading agrees.
-OTHER_READINGS = ("pool_after_own_charge", "unchecked_cells_compare")
+OTHER_READINGS = ("pool_after_own_charge", "unchecked_cells_compare", "xon_sees_own_pointer")
 
 # Slice words, per-priority settings in groups of 8 below LOSSLESS
 LOSSLESS_WORD = 0x028
@@ -86,7 +86,7 @@ class Slice:
         self.xon_threshold = [48] * PRIORITIES
         self.headroom = [80] * PRIORITIES
         self.lossless = 0x18
-        self.shared_reserve = 1544
+        self.shared_reserve = 1608
         self.drop_cells = 0
         self.truncated = 0
         self.lossless_drop = 0
@@ -112,9 +112,7 @@ class Slice:
         return min(self.xoff_threshold[priority], self.shared_limit(priority, 0))
 
     def xon_level(self, priority):
-        gap = self.xoff_threshold[priority] - min(self.xon_threshold[priority],
-                                                  self.xoff_threshold[priority])
-        return max(0, self.xoff_level(priority) - gap)
+        return max(0, self.xoff_level(priority) - self.gap(priority))
 
     # Admission of one descriptor
     def arrive(self, desc):
@@ -179,8 +177,11 @@ class Slice:
             state.dropping = not fields["last"]
             outcome = "drop"
         else:
+            # A marker is charged to G past the guarantee, so that markers
+            # cannot hold pointers that no allowance counts
+            usage[GUARANTEED] += 1
             self.truncated = min(self.truncated + 1, SATURATE)
-            self.link(state, dict(fields, last=1), 0, 0)
+            self.link(state, dict(fields, last=1), GUARANTEED, 0)
             state.dropping = not fields["last"]
             outcome = "truncate"
 
@@ -210,6 +211,7 @@ class Slice:
         if raises(level):
             self.xoff[port_priority] = 1
             self.other_readings["unchecked_cells_compare"][port_priority] = 1
+            self.other_readings["xon_sees_own_pointer"][port_priority] = 1
         if raises(self.xoff_level(priority)):
             self.other_readings["pool_after_own_charge"][port_priority] = 1
 
@@ -244,20 +246,34 @@ class Slice:
             usage[allowance] -= 1
         if not usage[HEADROOM]:
             self.headroom_occupied[port_priority] = 0
-        self.free_pointers += 1
         self.release_xon(port_priority, priority)
+        self.free_pointers += 1
         if allowance == SHARED:
             self.top.pool_used -= 1
         return desc, packet
 
-    def release_xon(self, port_priority, priority):
+    def gap(self, priority):
+        return self.xoff_threshold[priority] - min(self.xon_threshold[priority],
+                                                   self.xoff_threshold[priority])
+
+    # The pool and the free pointers are taken before the release returns
+    # its own shared cell and pointer
+    def xon_clears(self, port_priority, priority, free_pointers):
         shared = self.usage[port_priority][SHARED]
-        clear = shared < self.xon_level(priority) or shared == 0
-        if self.top.revision == "B0" and self.usage[port_priority][HEADROOM]:
-            clear = False
-        if clear:
+        headroom = self.usage[port_priority][HEADROOM]
+        if shared == 0 and headroom == 0:
+            return True
+        if self.top.revision == "B0" and headroom:
+            return False
+        return (shared < self.xon_level(priority)
+                and free_pointers > self.shared_reserve + self.gap(priority))
+
+    def release_xon(self, port_priority, priority):
+        if self.xon_clears(port_priority, priority, self.free_pointers):
             self.xoff[port_priority] = 0
-            for bits in self.other_readings.values():
+        for name, bits in self.other_readings.items():
+            free_pointers = self.free_pointers + (name == "xon_sees_own_pointer")
+            if self.xon_clears(port_priority, priority, free_pointers):
                 bits[port_priority] = 0
 
     def open_packets(self):
@@ -323,7 +339,7 @@ class ThikaQM:
     def __init__(self, revision="A0"):
         assert revision in ("A0", "B0")
         self.revision = revision
-        self.pool_size = 2016
+        self.pool_size = 1760
         self.pool_used = 0
         self.egress_count = [0] * QUEUES
         self.slices = [Slice(s, self) for s in range(SLICES)]
