@@ -173,7 +173,7 @@ def register_defaults():
     case.read(POOL_FREE)
     case.write(POOL_SIZE, 0x00000010)
     case.read(POOL_FREE)
-    case.write(POOL_SIZE, 2016)
+    case.write(POOL_SIZE, 1760)
     case.read(POOL_FREE)
 
     case.note("later cells on ports without an open packet are dropped")
@@ -185,7 +185,7 @@ def register_defaults():
 
     case.note("restore slice 1 and check that it still admits")
     for word, value in ((GUARANTEED + 2, 4), (ALPHA + 5, 1), (XOFF + 7, 64), (XON + 0, 48),
-                        (HEADROOM + 3, 80), (LOSSLESS, 0x18), (SHARED_RESERVE, 1544)):
+                        (HEADROOM + 3, 80), (LOSSLESS, 0x18), (SHARED_RESERVE, 1608)):
         case.write(slice_word(1, word), value)
     case.traffic(1, [(0, 2, 2, case.sizes(3), 0), (5, 31, 7, case.sizes(1), 0)])
     case.status([1], [0x12, 0xFF])
@@ -272,6 +272,16 @@ def truncation():
 
     case.note("a later cell without an open packet is dropped")
     case.arrive(3, encode(13, 2, 4, 0, 1, 17))
+
+    case.note("a marker is charged to G beyond the guarantee, so with GUARANTEED raised by one")
+    case.note("the port-priority of the marker drops its next packet and another one admits")
+    case.arrive(3, encode(14, 2, 5, 1, 0, 256))
+    case.arrive(3, encode(14, 2, 5, 0, 0, 256))
+    case.arrive(3, encode(14, 2, 5, 0, 0, 256))
+    case.arrive(3, encode(14, 2, 5, 0, 1, 40))
+    case.write(slice_word(3, GUARANTEED + 2), 3)
+    case.arrive(3, encode(14, 2, 5, 1, 1, 50))
+    case.arrive(3, encode(14, 2, 6, 1, 1, 60))
 
     case.status([3], [0x62, 0x6A])
     case.drain()
