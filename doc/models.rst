@@ -30,8 +30,8 @@ Reference model
 The model works at transaction level. Cells arrive one at a time and everything settles between them, which is why the cases keep at least 24 idle cycles between descriptors. It follows the *Thika-QM interface* section by section:
 
 - admission in the stated order, with the pointer reserve of 8, the guaranteed, shared and headroom allowances, ``SHARED_RESERVE``, the pool free count less the guard of 32, drop precedence and the zero limit at precedence 3;
-- the dropping state of a port, truncation markers, ``DROP_CELLS`` and ``TRUNCATED`` (saturating, cleared by a write);
-- XOFF from the effective levels, XON on releases with the A0 rule or, as an option, the B0 rule, headroom-occupied flags, and XOFF lowered when a priority leaves ``LOSSLESS``;
+- the dropping state of a port, truncation markers charged to G beyond the guarantee, ``DROP_CELLS`` and ``TRUNCATED`` (saturating, cleared by a write);
+- XOFF from the effective levels, XON on releases (at S = H = 0, or below the effective XON level while the free pointers exceed ``SHARED_RESERVE`` plus the gap) with the A0 rule or, as an option, the B0 rule, headroom-occupied flags, and XOFF lowered when a priority leaves ``LOSSLESS``;
 - linking into 256 sub-queues per slice with cut-through, packets kept whole, the successor of a packet still arriving;
 - the egress counts (``QUEUE_STATE``), the drain, and every register with its bits, reset value and access rule, including the B0 word ``LOSSLESS_DROP``.
 
@@ -75,7 +75,7 @@ The order between packets of different slices in one queue is free, so the gener
 Readings the model had to choose
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The interface leaves three details of XOFF open. The model takes one reading of each and keeps the XOFF bits of the other two in parallel. A case checks an XOFF bit (an ``X`` line or an ``XOFF_STATE`` read) only where all readings agree, and writes a comment line where they do not.
+The interface leaves four details of XOFF open. The model takes one reading of each, and for all but the pool of a release's compare it keeps the XOFF bits of the other reading in parallel. A case checks an XOFF bit (an ``X`` line or an ``XOFF_STATE`` read) only where all readings agree, and writes a comment line where they do not.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +92,10 @@ The interface leaves three details of XOFF open. The model takes one reading of 
      - It compares S against the current level like any arrival.
    * - Which pool does a release's XON compare use?
      - The pool before the release returns its own shared cell.
-     - After. A full drain ends at S = 0 either way, so no case sees it.
+     - After. A full drain ends at S = H = 0 either way, so no case sees it, and no bits are kept.
+   * - Do the free pointers in a release's XON compare count the pointer that the release returns?
+     - No. The compare sees the free pointers of a descriptor 2 to 8 cycles before the answer, and a released pointer may take up to 16 cycles to be seen. The model does count every earlier release, although in a drain the last few may not be seen yet.
+     - Yes. With the reserve at 1,818 and a gap of 20, a release that finds 1,838 free pointers keeps XOFF in the model and clears it in this reading. The bits are kept, but a full drain ends at S = H = 0, so no case sees it either.
 
 Cases
 ~~~~~
@@ -118,9 +121,9 @@ Cases
      - 56
      - Precedence 0 to 3 at pool free 64 and alpha 0. Precedence 3 never takes a shared cell, even from a full pool, and a lossless priority ignores its precedence bits (R15).
    * - ``truncation``
-     - 45
-     - 22
-     - Interleaved long packets cut short by an exhausted allowance, markers in the answers, the rest of a packet dropped, a packet that fails on its own last cell, counters cleared after the drain.
+     - 51
+     - 26
+     - Interleaved long packets cut short by an exhausted allowance, markers in the answers, the rest of a packet dropped, a packet that fails on its own last cell, counters cleared after the drain. A marker is charged to G beyond the guarantee: with ``GUARANTEED`` then raised from 2 to 3, the marker's port-priority (at G = 3) drops its next packet, while another port-priority of the same priority admits one.
    * - ``headroom_xoff``
      - 37
      - 34
@@ -130,11 +133,21 @@ Cases
      - 75
      - Eight ports of slice 0 into one egress port with ``SHARED_RESERVE`` at 2,000, so shared charges stop near 48 cells and lossless cells go to headroom with XOFF, lossy cells are dropped, and everything returns to zero after the drain (R3).
 
-The self-test (``cd model && python3 -m unittest``) has 19 checks whose expected values were worked by hand from the interface rules, for example 13 cells admitted at precedence 2 from a free count of 64, because k < (64 − k) >> 2 holds up to k = 12. Each of eight faults planted in the model (the precedence 3 limit, the B0 XON term, the pointer reserve and ``SHARED_RESERVE`` compares, the pool guard, the XOFF reading, the "S is zero" clause, XOFF kept after a ``LOSSLESS`` write) failed at least one check.
+The self-test (``cd model && python3 -m unittest``) has 27 checks whose expected values were worked by hand from the interface rules, for example 13 cells admitted at precedence 2 from a free count of 64, because k < (64 − k) >> 2 holds up to k = 12. Three of them follow the examples of the *Thika-QM specification* on markers and XON:
 
-The testbench's ``model`` run checked all six cases against the RTL with no mismatch: 75,975 cycles, 426 outcomes, 46 XOFF rises and 544 register accesses. With one ``X`` line and one ``Q`` line of ``headroom_xoff`` altered, it reported both.
+- Lossy two-cell packets at a full guarantee of 100, with shared admission closed at a reserve of 100. Each round releases one cell and offers a packet. A charged marker makes every second packet drop, so the free pointers alternate between 99 and 100, and a lossless port-priority still gets its 4 guaranteed and 80 headroom cells. Uncharged markers would take one pointer a round.
+- A port-priority paused by a headroom charge with the pool empty (XON level 0). XOFF stays set at S = 0 while H is 1, and clears when the last release leaves S and H at zero.
+- Lossy cells hold the free pointers at a reserve of 1,900, and a lossless port-priority with XOFF 100 and XON 80 fills 60 cells of headroom. Releases of its guaranteed cells leave S = 0 below the XON level of 80, but XOFF stays set at 1,836 and 1,837 free pointers, under 1,900 + 20. With the reserve lowered to 1,818 it clears at 1,839 in A0, and in B0 only when H reaches zero.
 
-What the reference model leaves out: all timing (back-to-back cells, forwarding, same-cycle arrival and release, the XOFF latency), resets, the register port's handshake, lane buffers and request limits, partial drains, and the order between packets of different slices.
+Twenty faults were planted one at a time in a scratch copy of the model, and each failed at least one check: the precedence 3 limit, the B0 XON term, the pointer reserve and ``SHARED_RESERVE`` compares, the pool guard, the XOFF reading, XOFF kept after a ``LOSSLESS`` write, the old reset values of ``SHARED_RESERVE`` and ``POOL_SIZE``, an uncharged marker, a marker charged to S, a marker release that credits nothing, the old XON rule, no clear at S = H = 0, a clear at S = 0 with headroom in use, no reserve term, the reserve term without the gap, at or above instead of above, the gap taken from an ``XON`` above ``XOFF``, and the release's own pointer counted.
+
+On the cases before markers were charged, the testbench's ``model`` run checked all six against the RTL with no mismatch: 75,975 cycles, 426 outcomes, 46 XOFF rises and 544 register accesses. With one ``X`` line and one ``Q`` line of ``headroom_xoff`` altered, it reported both.
+
+The regenerated cases were then run one at a time in the simulator, on the RTL with the XON reserve flag and the testbench whose scoreboard still follows the old rules. Every case agreed with the model in every outcome, ``X`` line, answer and register read. Cases written by a model with uncharged markers gave 6 mismatches in ``truncation``, the first being arrival 49, not written where that model expects an admit. Cases with the old reset values of ``SHARED_RESERVE`` and ``POOL_SIZE`` gave 4 and 3 in ``register_defaults``.
+
+The testbench's own checks failed in four of these runs, for two reasons. Its scoreboard still predicts the old XON rule (in ``incast``, XOFF is still high 6 cycles after a release that clears it under that rule). The slice also reads the packet buffer for markers, which the interface rules out (in ``pool_pressure``, ``headroom_xoff`` and ``truncation``, reads of addresses that hold no written cell). The link unit skips the read of a cell whose allowance is none, and a marker now carries G.
+
+What the reference model leaves out: all timing (back-to-back cells, forwarding, same-cycle arrival and release, the XOFF latency), resets, the register port's handshake, lane buffers and request limits, partial drains, and the order between packets of different slices. Because every drain is full and ends at S = H = 0, no case sees the XON rules. They are checked by the self-test alone, and on the RTL by the testbench's own runs.
 
 Release protocol model
 ----------------------
@@ -276,4 +289,4 @@ Each row is one variant, what the checker reported, the rule that the design fol
      - A slice's messages reach the egress engine in the order sent, and in one cycle the answer is applied before the availability.
      - R1 sweep at the offsets where C2 arrives right after C1's release is decided, with requests waiting. C2 is answered.
 
-Two findings concern the interface rather than the pipeline: the two open XOFF readings in the table of the reference model, which the *Thika-QM interface* should settle.
+Other findings concern the interface rather than the pipeline: the open XOFF readings in the table of the reference model, which the *Thika-QM interface* should settle.
