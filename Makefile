@@ -17,9 +17,9 @@ design-json:
 	python3 scripts/design_json.py
 	git diff --exit-code design.json designs/
 
-# Testbench, mutants, design rules and the lock at every level. The levels run side by side
+# Testbench, mutants, coverage, design rules and the lock at every level. The levels run side by side
 # under make -j, each with its own output folder.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 function: $(foreach level,$(LEVELS),function-$(level))
 
 define function_rule
