@@ -1,0 +1,120 @@
+#!/usr/bin/env python3
+"""Static IR drop of every level against its share, and of the levels stacked, from sign-off's reports."""
+import argparse
+import hashlib
+import json
+import pathlib
+import re
+import tomllib
+
+from check_inputs import LEVELS, PARTITIONS, ROOT, InputFault, existing, run
+
+# Thika-QM requirements, Targets: static IR drop at most 2% per rail. The levels' drops add, so
+# each level's share stands in its limits file.
+TOTAL = 2.0
+DROP = re.compile(r"([\d.]+(?:e-?\d+)?) % \(at most ([\d.]+)\), ([\d.]+(?:e-?\d+)?) mV at (.*)")
+
+
+def share(level):
+    path = existing(ROOT / "signoff" / f"{level}.limits.toml")
+    limits = tomllib.loads(path.read_text()).get("limits", {})
+    if "ir_drop_pct" not in limits:
+        raise InputFault(f"{path} gives no ir_drop_pct, the level's share of the drop")
+    return float(limits["ir_drop_pct"])
+
+
+def digest(path):
+    hashed = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for chunk in iter(lambda: stream.read(1 << 20), b""):
+            hashed.update(chunk)
+    return hashed.hexdigest()
+
+
+def read_report(path, level):
+    """Drop of each rail, in percent, from the check ir of a sign-off report"""
+    report = json.loads(existing(path).read_text())
+    if report.get("top") != level:
+        raise InputFault(f"{path} reports on {report.get('top')}, not {level}")
+    check = report.get("checks", {}).get("ir")
+    if check is None:
+        raise InputFault(f"{path} has no ir check")
+    if check.get("status") not in ("pass", "fail"):
+        reasons = "; ".join(item.get("text", "") for item in check.get("items", []))
+        raise InputFault(f"{path}: the ir check ended as {check.get('status')}: {reasons[:300]}")
+
+    # The report must be of the layout now built.
+    layouts = {name: value for name, value in report.get("inputs", {}).items() if name.endswith(".def")}
+    if not layouts:
+        raise InputFault(f"{path} names no layout among its inputs")
+    for name, value in layouts.items():
+        layout = existing(ROOT / name)
+        if digest(layout) != value:
+            raise InputFault(f"{path} was made on another {name} than the one built now")
+
+    rails = {}
+    for item in check.get("items", []):
+        if not item.get("name", "").startswith("drop/"):
+            continue
+        match = DROP.fullmatch(item.get("text", ""))
+        if not match:
+            raise InputFault(f"{path}: unparsed ir item {item.get('name')}: {item.get('text')}")
+        rails[item["name"][len("drop/"):]] = (float(match.group(1)), float(match.group(2)),
+                                              float(match.group(3)), match.group(4))
+    if not rails:
+        raise InputFault(f"{path}: the ir check gives no drop of any rail")
+    return report, rails
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--report", action="append", required=True, metavar="LEVEL=REPORT",
+                        help="report.json of each level's sign-off run")
+    arguments = parser.parse_args()
+
+    paths = {}
+    for pair in arguments.report:
+        level, _, path = pair.partition("=")
+        if level not in LEVELS or not path:
+            raise InputFault(f"--report {pair} is not LEVEL=REPORT with a level of {', '.join(LEVELS)}")
+        paths[level] = pathlib.Path(path)
+    missing = [level for level in LEVELS if level not in paths]
+    if missing:
+        raise InputFault(f"no report for {', '.join(missing)}, so the levels cannot be stacked")
+
+    faults = []
+    drops = {}
+    for level in LEVELS:
+        report, rails = read_report(paths[level], level)
+        limit = share(level)
+        drops[level] = rails
+        for rail, (drop, bar, millivolts, where) in sorted(rails.items()):
+            print(f"{level} {rail}: {drop:.3f}% ({millivolts:.3g} mV at {where}), share {limit:g}%, "
+                  f"run {paths[level].parent.name} ({report.get('verdict')})")
+            if abs(bar - limit) > 1e-9:
+                faults.append(f"{level} {rail} was judged against {bar:g}%, not its share of {limit:g}%")
+            if drop > limit:
+                faults.append(f"{level} {rail} drops {drop:.3f}%, over its share of {limit:g}%")
+
+    # A partition's own drop adds to the top's at its supply pins. The worst of each level is
+    # taken, wherever it lies.
+    for rail in sorted(drops["thika_qm"]):
+        parts = {level: drops[level].get(rail) for level in PARTITIONS}
+        absent = [level for level, found in parts.items() if found is None]
+        if absent:
+            raise InputFault(f"the report of {', '.join(absent)} gives no drop on {rail}")
+        worst = max(PARTITIONS, key=lambda level: parts[level][0])
+        total = drops["thika_qm"][rail][0] + parts[worst][0]
+        print(f"stacked {rail}: {total:.3f}% (top {drops['thika_qm'][rail][0]:.3f}% and {worst} "
+              f"{parts[worst][0]:.3f}%), limit {TOTAL:g}%")
+        if total > TOTAL:
+            faults.append(f"{rail} drops {total:.3f}% through the levels, over {TOTAL:g}%")
+
+    for fault in faults:
+        print(f"FAULT {fault}")
+    print(f"{'FAIL' if faults else 'PASS'} IR drop of {len(LEVELS)} levels")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    run(main)
