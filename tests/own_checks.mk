@@ -1,0 +1,51 @@
+# Own checks of the targets that the sign-off command does not measure, on the routed levels
+
+OWN := build/checks/own
+OWN_LEVELS := qm_slice qm_egress thika_qm
+OWN_CORNERS := SS FF
+OWN_TARGETS := own-utilization own-channels own-vt own-clocks own-ir
+
+.PHONY: own-scripts own-scripts-faults $(OWN_TARGETS)
+
+# Every check runs, and the target fails at the end if any of them failed.
+own-scripts:
+	status=0; \
+	for target in $(OWN_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+own-utilization:
+	status=0; \
+	for level in $(OWN_LEVELS); do \
+	  python3 scripts/check_utilization.py --level $$level --def build/$$level/final.def || status=1; \
+	done; \
+	exit $$status
+
+own-channels:
+	python3 scripts/check_channels.py --def build/thika_qm/final.def
+
+own-vt:
+	python3 scripts/check_vt.py $(foreach level,$(OWN_LEVELS),--def $(level)=build/$(level)/final.def)
+
+# Clock figures of each level at each corner, then with the flat timing's arrivals, which
+# make flat-timing writes
+own-clocks:
+	mkdir -p $(OWN)
+	status=0; \
+	for level in $(OWN_LEVELS); do \
+	  for corner in $(OWN_CORNERS); do \
+	    LEVEL=$$level CORNER=$$corner $(LAYOUT) flow/clock_figures.tcl > $(OWN)/clocks.$$level.$$corner.log 2>&1 \
+	      || { tail -5 $(OWN)/clocks.$$level.$$corner.log; status=1; }; \
+	  done; \
+	done; \
+	python3 scripts/check_clocks.py --logs $(OWN) --flat build/thika_qm/flat || status=1; \
+	exit $$status
+
+# IR drop from the reports of the last whole sign-off of each level
+own-ir:
+	python3 scripts/check_ir.py $(foreach level,$(OWN_LEVELS),--report $(level)=build/signoff/$(level)/report.json)
+
+# Each check on clean inputs, where it must pass, and on planted faults, where it must fail
+own-scripts-faults:
+	python3 tests/own_faults/faults.py --out $(OWN)/faults
