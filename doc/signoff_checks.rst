@@ -64,7 +64,9 @@ No document gives a limit on insertion delay or skew, so these are figures only.
 IR drop
 ~~~~~~~
 
-The drop of each rail is read from the ``ir`` check of each level's sign-off report (``build/signoff/LEVEL/report.json``), which sign-off judges against the level's own limits file. We recompute nothing. The script holds each rail to the level's share from its limits file, checks that the report applied that share and not another bar, and adds the top's worst drop to the worst partition's on the same rail against the requirement's 2%. Taking the worst point of each level is pessimistic, since the two seldom lie at the same spot. The report must have been made on the DEF that is built now (its input digest is compared), and a report whose ``ir`` check ended in an error fails.
+The drop of each rail is read from the ``ir`` check of each level's sign-off report (``build/signoff/LEVEL/report.json``), which sign-off judges against the level's own limits file. We recompute none of it. The script holds each rail to the level's share from its limits file and checks that the report applied that share and not another bar.
+
+The levels' drops add, so the script also stacks them. For each partition instance of the top, it takes the top's worst drop at that instance's supply pins from sign-off's voltage file of the rail (``ir/VDD.voltage.csv`` beside the top's report) and adds the partition's own worst drop on the same rail, against the requirement's 2%. For example, a slice whose pins sit 7 mV below the 0.7 V supply in the top (1.0%) and whose own worst drop is 0.45% stands at 1.45%. The supply is taken from the top's report, which gives the worst drop both in millivolts and in percent. The reports must have been made on the DEFs that are built now (their input digests are compared), and a report whose ``ir`` check ended in an error fails.
 
 Results
 -------
@@ -144,7 +146,7 @@ The IR check has no figure yet. The power check that feeds it runs the testbench
 How they were seen to fail
 --------------------------
 
-``make own-scripts-faults`` runs each script on small inputs in ``tests/own_faults/``: clean ones on which it must pass, and bad ones on which it must exit with 1 and print the expected fault. A crash does not count as a catch. All 29 cases behaved as expected.
+``make own-scripts-faults`` runs each script on small inputs in ``tests/own_faults/``: clean ones on which it must pass, and bad ones on which it must exit with 1 and print the expected fault. A crash does not count as a catch. All 31 cases behaved as expected.
 
 .. list-table::
    :header-rows: 1
@@ -161,14 +163,14 @@ How they were seen to fail
    * - Clocks
      - an SRAM clock 1.4 ps behind its registers, a log without its last line, a figure that is not a number, a tool error among the figures, a flat log without slice 3
    * - IR drop
-     - a slice at 0.72% on VSS, a top judged against 5%, an ``ir`` check that ended in an error, a report without the ``ir`` check, an item that does not read as a drop, a report made on another layout
+     - a slice at 0.72% on VSS, a top judged against 5%, an ``ir`` check that ended in an error, a report without the ``ir`` check, an item that does not read as a drop, a report made on another layout, a top at 1.8% at the pins of slice 2 (2.25% stacked), a voltage file without the egress engine
 
 The clean utilization input carries four fill cells, so counting fill would fail it.
 
 Limits and gaps
 ---------------
 
-- The IR check has only been run on the bad and clean inputs above, not on a report of these layouts.
+- The IR check has only been run on the bad and clean inputs above, not on a report of these layouts, so its reading of a real top's voltage file is untried.
 - The clock check judges no insertion delay or skew, because no document states a limit. The sign-off command's own clock check holds the registers on port paths near their mean arrival at each level.
 - The flat figures depend on the format of the flat timing's ``clock at`` lines, and they cover ``clk`` in the functional mode only. ``reg_clk`` exists only at the top, where its figures are the top's own.
 - The channel check sees only channels between facing partitions. It does not judge the margins between a partition and the die edge or the notch.

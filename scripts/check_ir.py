@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """Static IR drop of every level against its share, and of the levels stacked, from sign-off's reports."""
 import argparse
+import csv
 import hashlib
 import json
 import pathlib
 import re
 import tomllib
 
-from check_inputs import LEVELS, PARTITIONS, ROOT, InputFault, existing, run
+from check_inputs import LEVELS, PARTITIONS, ROOT, InputFault, existing, read_def, run
 
 # Thika-QM requirements, Targets: static IR drop at most 2% per rail. The levels' drops add, so
 # each level's share stands in its limits file.
@@ -63,7 +64,39 @@ def read_report(path, level):
                                               float(match.group(3)), match.group(4))
     if not rails:
         raise InputFault(f"{path}: the ir check gives no drop of any rail")
-    return report, rails
+    return report, rails, [ROOT / name for name in layouts]
+
+
+def drop_at(folder, rail, worst, millivolts, instances):
+    """The top's worst drop at the supply pins of each instance, in percent, from sign-off's
+    voltage file of the rail"""
+    stem = re.sub(r"[^\w.!-]", "_", rail)
+    path = existing(folder / "ir" / f"{stem}.voltage.csv")
+    if worst <= 0:
+        raise InputFault(f"{path}: the report gives no drop on {rail}, so the supply is unknown")
+    supply = millivolts / 10 / worst
+    with open(path) as stream:
+        reader = csv.DictReader(stream)
+        if not {"Instance", "Voltage"} <= set(reader.fieldnames or ()):
+            raise InputFault(f"{path} has no Instance and Voltage columns")
+        voltages = {}
+        for number, row in enumerate(reader, 2):
+            try:
+                voltage = float(row["Voltage"])
+            except (TypeError, ValueError):
+                raise InputFault(f"{path}:{number}: unparsed voltage {row['Voltage']!r}")
+            voltages.setdefault(row["Instance"].replace("\\", ""), []).append(voltage)
+    if not voltages:
+        raise InputFault(f"{path} holds no node")
+    # A ground rail sits near 0 V, a power rail near the supply.
+    every = [voltage for values in voltages.values() for voltage in values]
+    nominal = supply if sum(every) / len(every) > supply / 2 else 0.0
+    found = {}
+    for instance in instances:
+        if instance not in voltages:
+            raise InputFault(f"{path} has no node of {instance}")
+        found[instance] = 100 * max(abs(voltage - nominal) for voltage in voltages[instance]) / supply
+    return found
 
 
 def main():
@@ -84,8 +117,9 @@ def main():
 
     faults = []
     drops = {}
+    layouts = {}
     for level in LEVELS:
-        report, rails = read_report(paths[level], level)
+        report, rails, layouts[level] = read_report(paths[level], level)
         limit = share(level)
         drops[level] = rails
         for rail, (drop, bar, millivolts, where) in sorted(rails.items()):
@@ -96,19 +130,22 @@ def main():
             if drop > limit:
                 faults.append(f"{level} {rail} drops {drop:.3f}%, over its share of {limit:g}%")
 
-    # A partition's own drop adds to the top's at its supply pins. The worst of each level is
-    # taken, wherever it lies.
+    # A partition's own drop adds to the top's at its supply pins.
+    top = read_def(layouts["thika_qm"][0])
+    instances = {name: item[0] for name, item in top.components.items() if item[0] in PARTITIONS}
+    if not instances:
+        raise InputFault(f"{top.path} holds no partition")
     for rail in sorted(drops["thika_qm"]):
-        parts = {level: drops[level].get(rail) for level in PARTITIONS}
-        absent = [level for level, found in parts.items() if found is None]
-        if absent:
-            raise InputFault(f"the report of {', '.join(absent)} gives no drop on {rail}")
-        worst = max(PARTITIONS, key=lambda level: parts[level][0])
-        total = drops["thika_qm"][rail][0] + parts[worst][0]
-        print(f"stacked {rail}: {total:.3f}% (top {drops['thika_qm'][rail][0]:.3f}% and {worst} "
-              f"{parts[worst][0]:.3f}%), limit {TOTAL:g}%")
-        if total > TOTAL:
-            faults.append(f"{rail} drops {total:.3f}% through the levels, over {TOTAL:g}%")
+        drop, _, millivolts, _ = drops["thika_qm"][rail]
+        at = drop_at(paths["thika_qm"].parent, rail, drop, millivolts, instances)
+        for instance, master in sorted(instances.items()):
+            if rail not in drops[master]:
+                raise InputFault(f"the report of {master} gives no drop on {rail}")
+            total = at[instance] + drops[master][rail][0]
+            print(f"stacked {rail} at {instance}: {total:.3f}% (top {at[instance]:.3f}% at its pins and "
+                  f"{master} {drops[master][rail][0]:.3f}%), limit {TOTAL:g}%")
+            if total > TOTAL:
+                faults.append(f"{rail} at {instance} drops {total:.3f}% through the levels, over {TOTAL:g}%")
 
     for fault in faults:
         print(f"FAULT {fault}")

@@ -70,7 +70,11 @@ CASES = [
     ("report without the IR check", "check_ir.py", REPORTS, ("ir", "ir_no_check"), "has no ir check"),
     ("IR item not understood", "check_ir.py", REPORTS, ("ir", "ir_unparsed"), "unparsed ir item drop/VSS"),
     ("report of another layout", "check_ir.py", REPORTS, ("ir", "ir_stale"),
-     "was made on another tests/own_faults/ir/layout.def"),
+     "was made on another tests/own_faults/partition.def"),
+    ("top over its share at a slice", "check_ir.py", REPORTS, ("ir", "ir_stack"),
+     "VSS at u_slice2 drops 2.250% through the levels, over 2%"),
+    ("voltage file without the egress engine", "check_ir.py", REPORTS, ("ir", "ir_no_node"),
+     "VDD.voltage.csv has no node of u_egress"),
 ]
 
 

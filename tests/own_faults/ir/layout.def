@@ -1,1 +1,0 @@
-# Stands for the layout that the reports in this folder were made on
