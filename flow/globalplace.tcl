@@ -7,6 +7,9 @@ set_routing_layers -signal $routing_layers
 
 global_placement -timing_driven -density $placement_density
 source flow/scan_stitch.tcl
+if {[info exists spare_groups]} {
+  source flow/spares.tcl
+}
 
 check_constraints
 check_macros

@@ -59,6 +59,28 @@ set m5_strap_pitch 2.7
 # Global placement
 set placement_density 0.55
 
+# Spares
+# Groups by name: the cells that they are placed next to, the scan flop count, and gates by
+# master and count. Revision B0 takes its lossless-drop flag and port-priority from the counter
+# loop's flops and its read and clear logic from the gates of both groups.
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 12
+set spare_groups {
+  counter_loop {u_arrival.xoff* u_arrival.decision_*} 8 {
+    INVx1_ASAP7_75t_R 4 NAND2xp5_ASAP7_75t_R 4 NOR2xp33_ASAP7_75t_R 4 AND2x2_ASAP7_75t_R 2
+    OR2x2_ASAP7_75t_R 2 AOI21xp5_ASAP7_75t_R 2 OAI21xp5_ASAP7_75t_R 2 AOI22xp5_ASAP7_75t_R 4
+    OAI22xp5_ASAP7_75t_R 4 AO21x1_ASAP7_75t_R 2 NAND3xp33_ASAP7_75t_R 2 NOR3xp33_ASAP7_75t_R 2
+    XOR2xp5_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1
+  }
+  register_read {u_arrival.u_registers.cfg_rdata*} 4 {
+    INVx1_ASAP7_75t_R 4 NAND2xp5_ASAP7_75t_R 4 NOR2xp33_ASAP7_75t_R 4 AND2x2_ASAP7_75t_R 2
+    OR2x2_ASAP7_75t_R 2 AOI21xp5_ASAP7_75t_R 2 OAI21xp5_ASAP7_75t_R 2 AOI22xp5_ASAP7_75t_R 4
+    OAI22xp5_ASAP7_75t_R 4 AO21x1_ASAP7_75t_R 4 NAND3xp33_ASAP7_75t_R 2 NOR3xp33_ASAP7_75t_R 2
+    NAND4xp25_ASAP7_75t_R 1 NOR4xp25_ASAP7_75t_R 1
+  }
+}
+
 # Clock tree
 # LVT buffers throughout. The skew bound keeps the tree builder from spending skew on timing.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
