@@ -49,10 +49,22 @@ set_output_delay {*}$core -max 610 [get_ports xoff*]
 set_output_delay {*}$core -min 0 [get_ports xoff*]
 
 # Scan chains
-set_input_delay {*}$core -max 555 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 555 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Chains 0 to 59 thread clk flops and chain 60 the reg_clk flops of the register port, so the
+# pins of each chain are timed on the clock that shifts it.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 60} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 555 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 555 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$register -max 555 [get_ports {scan_in[60]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[60]}]
+set_output_delay {*}$register -max 555 [get_ports {scan_out[60]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[60]}]
 
 # Register port
 set_input_delay {*}$register -max 4000 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]

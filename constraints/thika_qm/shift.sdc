@@ -14,6 +14,12 @@ set_clock_uncertainty -hold 10 [get_clocks reg_clk]
 # Every scan flop shifts.
 set_case_analysis 1 [get_ports scan_en]
 
+# Resets
+# The tester holds both resets high through the shift. A reset there would clear the
+# synchronizers' flops, which are in no chain, and with test_mode high it reaches the reset
+# logic of every flop directly.
+set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -29,37 +35,44 @@ set core [at_mean_arrival clk]
 set register [at_mean_arrival reg_clk]
 
 # Every port at 100 MHz
-set inputs [get_ports {test_mode ing_* deq_req_valid deq_req_queue* scan_in*}]
-set outputs [get_ports {buf_* deq_req_ready deq_rsp_* deq_nonempty* xoff* scan_out*}]
+# Chains 0 to 59 thread clk flops and chain 60 the reg_clk flops of the register port, so the
+# pins of each chain are timed on the clock that shifts it.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 60} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set inputs [get_ports [concat {test_mode ing_* deq_req_valid deq_req_queue*} $core_scan_in]]
+set outputs [get_ports [concat {buf_* deq_req_ready deq_rsp_* deq_nonempty* xoff*} $core_scan_out]]
 set_input_delay {*}$core -max 4000 $inputs
 set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 4000 $outputs
 set_output_delay {*}$core -min 0 $outputs
 
-# Register port
-set_input_delay {*}$register -max 4000 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
-set_input_delay {*}$register -min 0 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
-set_output_delay {*}$register -max 4000 [get_ports {reg_ack reg_rdata*}]
-set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata*}]
+# Register port and its scan chain
+set inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[60]}]
+set outputs [get_ports {reg_ack reg_rdata* scan_out[60]}]
+set_input_delay {*}$register -max 4000 $inputs
+set_input_delay {*}$register -min 0 $inputs
+set_output_delay {*}$register -max 4000 $outputs
+set_output_delay {*}$register -min 0 $outputs
+
+# Test mode
+# test_mode stays high through the whole test and selects the reset bypass in front of the
+# flops of both clocks, so it is timed against each. Its clk budget is set above, and this
+# one covers the reg_clk flops of the register port.
+set_input_delay {*}$register -max 4000 -add_delay [get_ports test_mode]
+set_input_delay {*}$register -min 0 -add_delay [get_ports test_mode]
 
 # Register handshake crossing
 # The request and its address and data cross into clk, and the acknowledge and read data
 # back into reg_clk, each behind a two-flop synchronizer on the handshake bit. Bound every
 # crossing path to one core period so that the held bus has settled before the synchronized
 # bit can select it, and drop the hold checks, which have no meaning between asynchronous clocks.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# The bounds start at the registers, since test_mode is timed against both clocks and its
+# paths are no crossing.
+set_max_delay 1111 -ignore_clock_latency -from [all_registers -clock reg_clk] -to [get_clocks clk]
+set_max_delay 1111 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-
-# Resets
-# rst_n and reg_rst_n are asserted asynchronously and released through synchronizers in their
-# own domains, so their paths are bounded to one functional core period and have no hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
-
-# Partition resets
-# Every partition takes the raw rst_n into a synchronizer of its own, so its reset pin ends a
-# path that is bounded like the top's own synchronizer, with no hold check.
-set_max_delay 1111 -ignore_clock_latency -to [get_pins {u_slice*/rst_n u_egress/rst_n}]
-set_false_path -hold -to [get_pins {u_slice*/rst_n u_egress/rst_n}]
