@@ -29,8 +29,8 @@ flat-timing: $(FLAT_INPUTS)
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    MODE=$$mode CORNER=$$corner $(LAYOUT) flow/flat_timing.tcl > build/thika_qm/flat/$$mode.$$corner.log 2>&1 \
-	      || { tail -3 build/thika_qm/flat/$$mode.$$corner.log; status=1; }; \
-	    grep -E "^(clock at top|flat timing)" build/thika_qm/flat/$$mode.$$corner.log; \
+	      || status=1; \
+	    grep -E "^(clock at top|flat timing|Error)" build/thika_qm/flat/$$mode.$$corner.log; \
 	  done; \
 	done; \
 	exit $$status

@@ -55,13 +55,15 @@ set register_port_span 60
 # Power grid
 set supply_pin_layer M9
 set strap_pitch 5.4
-# M7 straps cross the partitions and pick up their M6 pins. The M8 and M9 mesh under the
-# bumps carries the whole current, at 2 um, the widest that the kit allows on them.
+# M7 straps cross the partitions and pick up their M6 pins, every 2.7 um since the top routes
+# only a few signals over the partitions. The M8 and M9 mesh under the bumps carries the whole
+# current, at 2 um, the widest that the kit allows on them, and as close as the spacing allows.
+# With M7 every 5.4 um and the mesh every 10.8 um, the slices read 13 mV of drop on VSS.
 set m7_strap_width 0.544
-set m7_strap_pitch 5.4
+set m7_strap_pitch 2.7
 set mesh_width 2.0
 set mesh_spacing 1.6
-set mesh_pitch 10.8
+set mesh_pitch 7.2
 
 # Global placement
 set placement_density 0.45
