@@ -54,8 +54,8 @@ package qm_tb_pkg;
   localparam int RESET_XON = 48;
   localparam int RESET_HEADROOM = 80;
   localparam int RESET_LOSSLESS = 'h18;
-  localparam int RESET_SHARED_RESERVE = 1544;
-  localparam int RESET_POOL_SIZE = 2016;
+  localparam int RESET_SHARED_RESERVE = 1608;
+  localparam int RESET_POOL_SIZE = 1760;
 
   // Allowance masks of a charged cell
   localparam int CHARGE_G = 1;

@@ -34,6 +34,16 @@ module qm_tb_scoreboard
   localparam int POINTER_STAGING = 4;
   localparam int EVALUATE_DELAY = RELEASE_EARLY + 1;
   localparam int XON_LATENCY = 6;
+
+  // XOFF edges are judged late enough that every answer that may have caused
+  // a fall, up to RELEASE_EARLY cycles after it, has been judged, which waits
+  // for the pointers released up to RELEASE_EARLY cycles after the answer.
+  localparam int EDGE_DELAY = EVALUATE_DELAY + RELEASE_EARLY;
+
+  // The XON compare sees the free pointers of a descriptor this many cycles
+  // before the release's answer
+  localparam int XON_POINTERS_EARLY = 8;
+  localparam int XON_POINTERS_LATE = 2;
   localparam int HISTORY = 64;
 
   // Outcomes
@@ -103,15 +113,29 @@ module qm_tb_scoreboard
 
   typedef struct {
     int cycle;
+    int id;
     bit may;
     bit must;
   } arrival_t;
 
   typedef struct {
     int bit_index;
+    int slice;
     int answer_cycle;
     int deadline;
+    bit threshold_only;
+    int reserve;
   } xon_check_t;
+
+  typedef struct {
+    int bit_index;
+    int slice;
+    int priority_;
+    int answer_cycle;
+    int s_low;
+    int h_low;
+    bit busy;
+  } xon_release_t;
 
   typedef struct {
     int cycle;
@@ -222,7 +246,9 @@ module qm_tb_scoreboard
   logic [HISTORY-1:0] xoff_history[SLICES*PORT_PRIORITIES];
   arrival_t xoff_arrivals[SLICES*PORT_PRIORITIES][$];
   int pp_answers[SLICES*PORT_PRIORITIES][$];
+  int pp_clears[SLICES*PORT_PRIORITIES][$];
   xon_check_t xon_checks[$];
+  xon_release_t xon_releases[$];
 
   function automatic void fail(string message);
     errors++;
@@ -282,6 +308,7 @@ module qm_tb_scoreboard
     pool_charges.delete();
     pool_releases.delete();
     xon_checks.delete();
+    xon_releases.delete();
     pool_live_exact = 0;
     pool_live_maybe = 0;
     unevaluated = 0;
@@ -323,6 +350,7 @@ module qm_tb_scoreboard
       xoff_history[b] = '0;
       xoff_arrivals[b].delete();
       pp_answers[b].delete();
+      pp_clears[b].delete();
     end
     reset_config();
   endfunction
@@ -718,7 +746,7 @@ module qm_tb_scoreboard
       pool_entry.exact = (mask == CHARGE_S);
       pool_releases.push_back(pool_entry);
     end
-    if (check_xon) plan_xon_check(id);
+    judge_release(id, check_xon);
   endfunction
 
   // Counter bounds at descriptor cycle d
@@ -850,6 +878,8 @@ module qm_tb_scoreboard
         mask |= 1 << (step - 1);
       end
       if (mask == 0) mask = lossless ? 7 : 3;
+    end else if (cells[id].outcome == OUT_TRUNCATED) begin
+      mask = CHARGE_G;
     end
     cells[id].mask = mask;
     cells[id].evaluated = 1;
@@ -881,6 +911,7 @@ module qm_tb_scoreboard
         may_set = 1;
       end
       arrival.cycle = d;
+      arrival.id = id;
       arrival.may = may_set;
       arrival.must = must_set;
       xoff_arrivals[bit_index].push_back(arrival);
@@ -931,44 +962,132 @@ module qm_tb_scoreboard
     return xoff_history[bit_index][age];
   endfunction
 
+  function automatic bit clear_near(int bit_index, int from_cycle, int to_cycle);
+    foreach (pp_clears[bit_index][i])
+      if (pp_clears[bit_index][i] >= from_cycle && pp_clears[bit_index][i] <= to_cycle) return 1;
+    return 0;
+  endfunction
+
   function automatic bit released_near(int bit_index, int from_cycle, int to_cycle);
     for (int i = 0; i < pp_answers[bit_index].size(); i++)
       if (pp_answers[bit_index][i] >= from_cycle && pp_answers[bit_index][i] <= to_cycle) return 1;
     return 0;
   endfunction
 
-  // XON after a release that must clear XOFF
-  function automatic void plan_xon_check(int id);
+  function automatic int xon_gap(int slice, int priority_);
+    int xon;
+    xon = (cfg_xon[slice][priority_] < cfg_xoff[slice][priority_]) ? cfg_xon[slice][priority_] : cfg_xoff[slice][priority_];
+    return cfg_xoff[slice][priority_] - xon;
+  endfunction
+
+  // Free pointers of the XON compare, over the descriptor cycles it may use
+  function automatic void xon_pointer_bounds(int slice, int answer_cycle, output int free_low, output int free_high);
+    int low;
+    int high;
+    free_low = POINTERS;
+    free_high = 0;
+    for (int d = answer_cycle - XON_POINTERS_EARLY; d <= answer_cycle - XON_POINTERS_LATE; d++) begin
+      pointer_bounds(slice, d, low, high);
+      if (low < free_low) free_low = low;
+      if (high > free_high) free_high = high;
+    end
+  endfunction
+
+  // XON of a release. A release may clear XOFF if the lowest S and H it can
+  // leave allow it, and must clear it (judged in run_xon_checks) if the
+  // highest do. Arrivals of the last 2 * RELEASE_EARLY cycles are left out of
+  // the lowest usage, since the release may be decided before their charge.
+  // The free pointers of the may-clear compare are known once every pointer
+  // that the compare may have seen is released, in judge_xon_releases.
+  function automatic void judge_release(int id, bit plan_must);
     int slice;
     int pp;
     int r;
-    int s_low, s_high;
+    int b;
+    int answer;
+    int s_low, s_high, h_low, h_high;
     int used_low, used_high;
-    int level;
+    int level_low;
+    xon_release_t entry;
     xon_check_t check;
     slice = cells[id].slice;
     pp = cells[id].pp;
     r = cells[id].priority_;
-    if (!is_lossless(slice, r) || config_busy) return;
-    if (cycle - last_arrival[slice][pp] <= EVALUATE_DELAY) return;
+    b = slice * PORT_PRIORITIES + pp;
+    answer = cells[id].answer_cycle;
+    if (!is_lossless(slice, r)) return;
     s_low = charged[slice][pp][CHARGE_S];
+    h_low = charged[slice][pp][CHARGE_H];
+    foreach (xoff_arrivals[b][i]) begin
+      int other;
+      other = xoff_arrivals[b][i].id;
+      if (xoff_arrivals[b][i].cycle < answer - 2 * RELEASE_EARLY || !still_live(other)) continue;
+      if (cells[other].mask == CHARGE_S) s_low--;
+      if (cells[other].mask == CHARGE_H) h_low--;
+    end
+    entry.bit_index = b;
+    entry.slice = slice;
+    entry.priority_ = r;
+    entry.answer_cycle = answer;
+    entry.s_low = s_low;
+    entry.h_low = h_low;
+    entry.busy = config_busy;
+    xon_releases.push_back(entry);
+    if (!plan_must || config_busy) return;
+
+    // Must clear: no arrival of the port-priority in flight, and S and H certainly zero,
+    // or S certainly below the lowest XON level with the pointer part judged later
+    if (cycle - last_arrival[slice][pp] <= EVALUATE_DELAY) return;
     s_high = 0;
-    for (int m = 1; m < 8; m++) if (m & CHARGE_S) s_high += charged[slice][pp][m];
+    h_high = 0;
+    for (int m = 1; m < 8; m++) begin
+      if (m & CHARGE_S) s_high += charged[slice][pp][m];
+      if (m & CHARGE_H) h_high += charged[slice][pp][m];
+    end
     pool_bounds(cycle, used_low, used_high);
-    level = xon_level(slice, r, pool_free(cfg_pool_size, used_high + unevaluated));
-    if (s_high == 0 || s_high < level) begin
-      check.bit_index = slice * PORT_PRIORITIES + pp;
-      check.answer_cycle = cycle;
-      check.deadline = cycle + XON_LATENCY;
+    level_low = xon_level(slice, r, pool_free(cfg_pool_size, used_high + unevaluated));
+    if ((s_high == 0 && h_high == 0) || s_high < level_low) begin
+      check.bit_index = b;
+      check.slice = slice;
+      check.answer_cycle = answer;
+      check.deadline = answer + XON_LATENCY;
+      check.threshold_only = !(s_high == 0 && h_high == 0);
+      check.reserve = cfg_shared_reserve[slice] + xon_gap(slice, r);
       xon_checks.push_back(check);
+    end
+  endfunction
+
+  function automatic void judge_xon_releases();
+    xon_release_t entry;
+    int used_low, used_high;
+    int free_low, free_high;
+    int level_high;
+    bit may;
+    for (int i = xon_releases.size() - 1; i >= 0; i--) begin
+      if (xon_releases[i].answer_cycle + RELEASE_EARLY > cycle) continue;
+      entry = xon_releases[i];
+      xon_releases.delete(i);
+      pool_bounds(entry.answer_cycle - RELEASE_EARLY, used_low, used_high);
+      level_high = xon_level(entry.slice, entry.priority_, pool_free(cfg_pool_size, used_low));
+      xon_pointer_bounds(entry.slice, entry.answer_cycle, free_low, free_high);
+      may = (entry.s_low <= 0 && entry.h_low <= 0)
+            || (entry.s_low < level_high
+                && free_high > cfg_shared_reserve[entry.slice] + xon_gap(entry.slice, entry.priority_));
+      if (may || entry.busy) pp_clears[entry.bit_index].push_back(entry.answer_cycle);
     end
   endfunction
 
   function automatic void run_xon_checks();
     xon_check_t check;
     bit arrived;
+    int free_low;
+    int free_high;
     while (xon_checks.size() > 0 && xon_checks[0].deadline + EVALUATE_DELAY <= cycle) begin
       check = xon_checks.pop_front();
+      if (check.threshold_only) begin
+        xon_pointer_bounds(check.slice, check.answer_cycle, free_low, free_high);
+        if (free_low <= check.reserve) continue;
+      end
       arrived = 0;
       for (int i = 0; i < xoff_arrivals[check.bit_index].size(); i++)
         if (xoff_arrivals[check.bit_index][i].may && xoff_arrivals[check.bit_index][i].cycle >= check.answer_cycle - EVALUATE_DELAY
@@ -989,14 +1108,14 @@ module qm_tb_scoreboard
     int latency;
     bit found;
     bit low_since;
-    at_cycle = cycle - EVALUATE_DELAY;
+    at_cycle = cycle - EDGE_DELAY;
     if (at_cycle - 1 < accept_cycle) return;
-    if (busy_history[EVALUATE_DELAY] || busy_history[EVALUATE_DELAY + 1]) return;
+    if (busy_history[EDGE_DELAY] || busy_history[EDGE_DELAY + 1]) return;
     for (int b = 0; b < SLICES * PORT_PRIORITIES; b++) begin
       logic now_bit;
       logic before_bit;
-      now_bit = xoff_history[b][EVALUATE_DELAY];
-      before_bit = xoff_history[b][EVALUATE_DELAY + 1];
+      now_bit = xoff_history[b][EDGE_DELAY];
+      before_bit = xoff_history[b][EDGE_DELAY + 1];
       if (now_bit === before_bit) continue;
       slice = b / PORT_PRIORITIES;
       pp = b % PORT_PRIORITIES;
@@ -1035,8 +1154,8 @@ module qm_tb_scoreboard
           break;
         end
       end else if (now_bit === 1'b0) begin
-        if (!released_near(b, at_cycle - XON_LATENCY, at_cycle + RELEASE_EARLY))
-          fail($sformatf("xoff[%0d] (slice %0d port-priority %0d) fell in cycle %0d with no release of it near",
+        if (!clear_near(b, at_cycle - XON_LATENCY, at_cycle + RELEASE_EARLY))
+          fail($sformatf("xoff[%0d] (slice %0d port-priority %0d) fell in cycle %0d with no release near that may clear it",
                          b, slice, pp, at_cycle));
       end
     end
@@ -1076,6 +1195,8 @@ module qm_tb_scoreboard
     b = slice * PORT_PRIORITIES + pp;
     while (xoff_arrivals[b].size() > 0 && xoff_arrivals[b][0].cycle < horizon) void'(xoff_arrivals[b].pop_front());
     while (pp_answers[b].size() > 0 && pp_answers[b][0] < horizon) void'(pp_answers[b].pop_front());
+    for (int i = pp_clears[b].size() - 1; i >= 0; i--)
+      if (pp_clears[b][i] < horizon) pp_clears[b].delete(i);
   endfunction
 
   // Per cycle
@@ -1133,6 +1254,7 @@ module qm_tb_scoreboard
         // Predictor, then XOFF edges
         while (pending_evaluation.size() > 0 && cells[pending_evaluation[0]].cycle <= cycle - EVALUATE_DELAY)
           evaluate(pending_evaluation.pop_front());
+        judge_xon_releases();
         check_xoff_edges();
         run_xon_checks();
         if (cycle % 16 == 0) begin
