@@ -145,7 +145,9 @@ On the cases before markers were charged, the testbench's ``model`` run checked 
 
 The regenerated cases were then run one at a time in the simulator, on the RTL with the XON reserve flag and the testbench whose scoreboard still follows the old rules. Every case agreed with the model in every outcome, ``X`` line, answer and register read. Cases written by a model with uncharged markers gave 6 mismatches in ``truncation``, the first being arrival 49, not written where that model expects an admit. Cases with the old reset values of ``SHARED_RESERVE`` and ``POOL_SIZE`` gave 4 and 3 in ``register_defaults``.
 
-The testbench's own checks failed in four of these runs, for two reasons. Its scoreboard still predicts the old XON rule (in ``incast``, XOFF is still high 6 cycles after a release that clears it under that rule). The slice also reads the packet buffer for markers, which the interface rules out (in ``pool_pressure``, ``headroom_xoff`` and ``truncation``, reads of addresses that hold no written cell). The link unit skips the read of a cell whose allowance is none, and a marker now carries G.
+The testbench's own checks failed in four of these runs, for two reasons. Its scoreboard still predicted the old XON rule (in ``incast``, XOFF still high 6 cycles after a release that clears it under that rule), which the testbench has since taken up. The slice also reads the packet buffer for markers, which the interface rules out (in ``pool_pressure``, ``headroom_xoff`` and ``truncation``, reads of addresses that hold no written cell). The link unit skips the read of a cell whose allowance is none, and a marker now carries G.
+
+The sign-off's bench group (``--only bench``, output ``bench-model``) then ran on the same RTL with the testbench's new rules, and failed on that read alone. Its ``model`` run found no mismatch against the model in ``pool_pressure`` and ``drop_precedence``, and stopped in ``headroom_xoff`` after too many errors, all of them buffer reads of markers. Five other runs failed the same way. In a scratch copy whose link unit skips the read of a zero-byte cell instead, the ``model`` run passed all six cases with no mismatch (71,547 cycles, 431 outcomes, 48 XOFF sets, 70 XON clears, 545 register accesses), and so did the five other runs.
 
 What the reference model leaves out: all timing (back-to-back cells, forwarding, same-cycle arrival and release, the XOFF latency), resets, the register port's handshake, lane buffers and request limits, partial drains, and the order between packets of different slices. Because every drain is full and ends at S = H = 0, no case sees the XON rules. They are checked by the self-test alone, and on the RTL by the testbench's own runs.
 
