@@ -400,7 +400,9 @@ module qm_slice_link
       avail_valid <= becomes_head;
       rsp_valid <= link_stage_valid;
       rsp_head_present <= link_stage_valid & entry_next_present;
-      buf_rd_valid <= link_stage_valid & (entry_allowance != 2'd0);
+      // A truncation marker holds no cell in the packet buffer. It is known by its zero bytes,
+      // since it is charged to an allowance like any other cell.
+      buf_rd_valid <= link_stage_valid & (entry_bytes != '0);
       release_valid <= link_stage_valid;
     end
   end
