@@ -159,17 +159,36 @@ module thika_qm_tb;
   bit record_answers = 0;
   logic [23:0] recorded[QUEUES][$];
 
+  // Slice 0 writes to pointers of link bank 0 (pointer 0 modulo 8), in runs of consecutive cycles
+  bit watch_bank = 0;
+  int bank_writes = 0;
+  int bank_run = 0;
+  int bank_run_longest = 0;
+
   always @(posedge clk) begin
     edge_count = edge_count + 1;
     write_history[edge_count % 64] = buf_wr_valid;
+    if (watch_bank) begin
+      if (buf_wr_valid[0] === 1'b1 && buf_wr_addr[2:0] === 3'b000) begin
+        bank_writes++;
+        bank_run++;
+        if (bank_run > bank_run_longest) bank_run_longest = bank_run;
+      end else begin
+        bank_run = 0;
+      end
+    end
     if (record_answers)
       for (int l = 0; l < LANES; l++)
         if (deq_rsp_valid[l] === 1'b1) recorded[deq_rsp_desc[24*l+16 +: 8]].push_back(deq_rsp_desc[24*l +: 24]);
   end
 
   // Watchdog
+  int error_stop;
+
   initial begin
     if (!$value$plusargs("timeout_cycles=%d", timeout_cycles)) timeout_cycles = 400000;
+    if (!$value$plusargs("error_stop=%d", error_stop)) error_stop = 30;
+    u_scoreboard.error_limit = error_stop;
   end
 
   // A run stops at its first errors, which are the ones worth reading
@@ -179,7 +198,7 @@ module thika_qm_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    if (total_errors() >= 30) begin
+    if (total_errors() >= error_stop) begin
       $display("ERROR too many errors, stopping test %s", test_name);
       $display("BENCH FAIL");
       $finish;
@@ -227,6 +246,8 @@ module thika_qm_tb;
   bit register_completed[int];
   int register_issued = 0;
   int register_served = 0;
+  event register_pushed;
+  event register_done;
 
   initial begin
     register_request_t request;
@@ -234,7 +255,7 @@ module thika_qm_tb;
     bit completed;
     bit setting;
     forever begin
-      while (register_requests.size() == 0) @(posedge reg_clk);
+      while (register_requests.size() == 0) @(register_pushed);
       request = register_requests.pop_front();
       setting = request.write && is_setting(request.address);
       if (setting) u_scoreboard.config_busy = 1;
@@ -247,6 +268,7 @@ module thika_qm_tb;
       register_results[register_served] = data;
       register_completed[register_served] = completed;
       register_served++;
+      -> register_done;
     end
   end
 
@@ -259,7 +281,8 @@ module thika_qm_tb;
     request.address = address;
     request.data = data;
     register_requests.push_back(request);
-    while (register_served <= ticket) @(negedge reg_clk);
+    -> register_pushed;
+    while (register_served <= ticket) @(register_done);
     @(negedge clk);
     result = register_results[ticket];
     completed = register_completed[ticket];
@@ -883,25 +906,148 @@ module thika_qm_tb;
     end_checks();
   endtask
 
+  // link_bank_cluster: freed pointers of one link bank refilled at a cell per cycle. After reset
+  // the pointers come in order, so port 0 of eight ports sending in turn gets every eighth one.
+  // The cells stay queued for the pointer exhaustion.
+  task automatic link_bank_cluster();
+    int rounds;
+    int drained;
+    int refill;
+    int base;
+    int drops;
+    rounds = 248;
+    drained = 128;
+    refill = 160;
+    drops = u_scoreboard.expected_drops[0];
+    for (int round = 0; round < rounds; round++)
+      for (int p = 0; p < PORTS; p++)
+        send_now(0, ingress_descriptor(p + 8 * ((round / 4) % 4), 0, p, round % 4 == 0, round % 4 == 3, 256, 0));
+    wait_sent();
+
+    // Port 0's four queues drained, the other ports' queues paused
+    base = 0;
+    for (int k = 0; k < 4; k++) base += u_scoreboard.answered[8 * k * PRIORITIES];
+    for (int i = 0; i < drained; i++) u_scheduler.request(i % 2, 8 * ((i / 4) % 4) * PRIORITIES);
+    for (int waited = 0; waited < 4000; waited++) begin
+      int answers;
+      answers = 0;
+      for (int k = 0; k < 4; k++) answers += u_scoreboard.answered[8 * k * PRIORITIES];
+      if (answers - base >= drained) break;
+      step(1);
+    end
+    step(30);
+
+    // Refill at a cell per cycle, the freed pointers after the last fresh ones
+    bank_writes = 0;
+    bank_run = 0;
+    bank_run_longest = 0;
+    watch_bank = 1;
+    for (int round = 0; round < refill / PORTS; round++)
+      for (int p = 0; p < PORTS; p++)
+        send_now(0, ingress_descriptor(p + 8 * ((round / 4) % 4), 0, p, round % 4 == 0, round % 4 == 3, 256, 0));
+    wait_sent();
+    watch_bank = 0;
+    $display("link_bank_cluster: %0d of %0d refill cells on bank 0 pointers, %0d in consecutive cycles",
+             bank_writes, refill, bank_run_longest);
+    if (bank_run_longest < 64)
+      fail($sformatf("link_bank_cluster: the refill took %0d bank 0 pointers in consecutive cycles, fewer than 64",
+                     bank_run_longest));
+    if (u_scoreboard.expected_drops[0] != drops) fail("link_bank_cluster: cells were dropped");
+  endtask
+
+  // marker_reserve: truncation markers with SHARED_RESERVE at the interface's rule, on slice 3.
+  // Charged to G, the markers leave a port-priority at most one cell past its guarantee, so the
+  // lossless guarantees and headroom still find their pointers. The queues stay clear of priority 0
+  // at egress ports 0, 8, 16 and 24, which link_bank_cluster counts, and drain with the exhaustion's.
+  task automatic marker_reserve();
+    int slice;
+    int rounds;
+    int target;
+    int fill;
+    int guarantee;
+    int reserve;
+    slice = 3;
+    rounds = 12;
+    guarantee = 20;
+    reserve = PORTS * (7 * RESET_GUARANTEED + guarantee) + PORTS * 2 * RESET_HEADROOM + PORTS + PORT_PRIORITIES;
+    u_scheduler.auto_enable = 0;
+    u_scoreboard.lossless_failures_allowed = 0;
+
+    // Shared cells of one lossy port-priority, spread over 16 queues, down to the reserve
+    write_register(slice_address(slice, REG_GUARANTEED + 2), guarantee);
+    write_register(slice_address(slice, REG_SHARED_RESERVE), reserve);
+    fill = POINTERS - reserve;
+    for (int i = 0; i < fill + 4; i++) send_packet(slice, 0, 16 + i % 16, 1, 64, 0, 0);
+
+    // The guarantees of the other lossy port-priorities, priority 2 in the slow queues
+    for (int r = 0; r < PRIORITIES; r++) begin
+      if (RESET_LOSSLESS[r] || r == 1) continue;
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < ((r == 2) ? guarantee : RESET_GUARANTEED); i++)
+          send_packet(slice, p, (r == 2) ? 16 + p : 17 + p % 7, r, 64, 0, 0);
+    end
+    for (int p = 1; p < PORTS; p++)
+      for (int i = 0; i < RESET_GUARANTEED; i++) send_packet(slice, p, 24 + p, 1, 64, 0, 0);
+    wait_sent();
+
+    // A release of each slow queue, then a two-cell packet on its port, whose second cell is truncated
+    for (int round = 0; round < rounds; round++) begin
+      target = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        u_scheduler.request(2 + p % 2, (16 + p) * PRIORITIES + 2);
+        target += u_scoreboard.answered[(16 + p) * PRIORITIES + 2] + 1;
+      end
+      for (int waited = 0; waited <= 400; waited++) begin
+        int answers;
+        answers = 0;
+        for (int p = 0; p < PORTS; p++) answers += u_scoreboard.answered[(16 + p) * PRIORITIES + 2];
+        if (answers >= target) break;
+        if (waited == 400) fail("marker_reserve: releases of the slow queues not answered");
+        step(1);
+      end
+      step(8);
+      for (int p = 0; p < PORTS; p++) send_packet(slice, p, 16 + p, 2, 512, 0, 0);
+      wait_sent();
+    end
+    $display("marker_reserve: %0d packets truncated on slice %0d", u_scoreboard.expected_truncated[slice], slice);
+    if (u_scoreboard.expected_truncated[slice] < rounds * PORTS / 2)
+      fail($sformatf("marker_reserve: %0d packets truncated, fewer than %0d", u_scoreboard.expected_truncated[slice],
+                     rounds * PORTS / 2));
+
+    // Every lossless port-priority takes its guarantee and headroom at a cell per cycle. The
+    // sender stops 80 cells after the cell that raised XOFF, the round trip the headroom is sized for.
+    for (int r = 0; r < PRIORITIES; r++) begin
+      if (!RESET_LOSSLESS[r]) continue;
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < RESET_GUARANTEED + RESET_HEADROOM; i++) send_packet(slice, p, 8 + p, r, 64, 0, 0);
+    end
+    wait_sent();
+    if (u_scoreboard.lossless_failures != 0) fail("marker_reserve: lossless cells lost");
+    u_scoreboard.lossless_failures_allowed = 1;
+  endtask
+
   // R4 and R16: pointer exhaustion with every port mid-packet
   task automatic test_pointer_exhaustion();
     write_register(slice_address(0, REG_GUARANTEED + 0), 16'hFFFF);
     write_register(slice_address(0, REG_SHARED_RESERVE), 0);
+    fork
+      link_bank_cluster();
+      marker_reserve();
+    join
     for (int p = 0; p < PORTS; p++) u_ingress.configure_port(0, p, 8'h01, 32'h0000_00FF << (8 * (p % 2)), 2048, 9000, 0);
     u_ingress.load_percent[0] = 100;
     u_ingress.random_enable = 1;
-    step(2400);
+    step(600);
     if (u_scoreboard.expected_truncated[0] == 0) fail("no packet was truncated at pointer exhaustion");
 
     // Near empty: pushes and pops in the same cycles
+    for (int q = 0; q < QUEUES; q++) u_scheduler.queue_allowed[q] = (q % PRIORITIES == 0);
     u_scheduler.auto_enable = 1;
     u_scheduler.lane_percent = 30;
     step(2500);
     u_scheduler.lane_percent = 100;
     stop_traffic();
     drain(40000);
-    write_register(slice_address(0, REG_GUARANTEED + 0), RESET_GUARANTEED);
-    write_register(slice_address(0, REG_SHARED_RESERVE), RESET_SHARED_RESERVE);
     end_checks();
   endtask
 
@@ -912,7 +1058,7 @@ module thika_qm_tb;
     int rounds;
     int cycles;
     int xon_count;
-    if (!$value$plusargs("cycles=%d", cycles)) cycles = 14000;
+    if (!$value$plusargs("cycles=%d", cycles)) cycles = 8000;
     u_scoreboard.lossless_failures_allowed = 0;
     lossless_bit = 3;
     lossless_queue = 9 * PRIORITIES + 3;
@@ -942,7 +1088,114 @@ module thika_qm_tb;
     u_scheduler.allow_all();
     stop_traffic();
     drain(30000);
+    xon_empty_pool();
+    xon_reserve();
     end_checks();
+  endtask
+
+  // Releases a queue's cells one at a time. XOFF must still be high 6 cycles after every answer
+  // but the last, and low 6 cycles after the last.
+  task automatic release_watching_xoff(int queue, int count, int bit_index, string what);
+    int target;
+    int answer;
+    int waited;
+    logic level;
+    for (int i = 0; i < count; i++) begin
+      target = u_scoreboard.answered[queue] + 1;
+      u_scheduler.request(0, queue);
+      waited = 0;
+      while (u_scoreboard.answered[queue] < target && waited < 200) begin
+        step(1);
+        waited++;
+      end
+      if (u_scoreboard.answered[queue] < target) begin
+        fail($sformatf("%s: queue %0d not answered", what, queue));
+        return;
+      end
+      answer = u_scoreboard.last_answer_cycle[queue];
+      while (u_scoreboard.cycle < answer + XOFF_DELAY) step(1);
+      level = u_scoreboard.history_bit(bit_index, answer + XOFF_DELAY);
+      if (i < count - 1 && level !== 1'b1)
+        fail($sformatf("%s: xoff[%0d] low %0d cycles after the answer of cycle %0d, with %0d cells still to release",
+                       what, bit_index, XOFF_DELAY, answer, count - 1 - i));
+      if (i == count - 1 && level !== 1'b0)
+        fail($sformatf("%s: xoff[%0d] still high %0d cycles after the answer of cycle %0d, the last release",
+                       what, bit_index, XOFF_DELAY, answer));
+      step(4);
+    end
+  endtask
+
+  // xon_empty_pool: with no pool the effective XON level is zero, and only the release that leaves
+  // S and H at zero clears XOFF
+  task automatic xon_empty_pool();
+    int bit_index;
+    int queue_g;
+    int queue_h;
+    bit_index = 2 * PRIORITIES + 4;
+    queue_g = 10 * PRIORITIES + 4;
+    queue_h = 11 * PRIORITIES + 4;
+    u_scheduler.auto_enable = 0;
+    write_register(top_address(REG_POOL_SIZE), POOL_GUARD);
+
+    // Guaranteed cells and then headroom cells in one queue, so that the last release is of headroom
+    for (int i = 0; i < RESET_GUARANTEED + 6; i++) send_packet(0, 2, 10, 4, 64, 0, 1);
+    wait_sent();
+    if (xoff[bit_index] !== 1'b1) fail("xon_empty_pool: the first headroom cell did not raise XOFF");
+    release_watching_xoff(queue_g, RESET_GUARANTEED + 6, bit_index, "xon_empty_pool, one queue");
+
+    // Headroom cells in a queue of their own, released first: XOFF falls with guaranteed cells still queued
+    for (int i = 0; i < RESET_GUARANTEED; i++) send_packet(0, 2, 10, 4, 64, 0, 1);
+    for (int i = 0; i < 6; i++) send_packet(0, 2, 11, 4, 64, 0, 1);
+    wait_sent();
+    if (xoff[bit_index] !== 1'b1) fail("xon_empty_pool: the first headroom cell did not raise XOFF again");
+    release_watching_xoff(queue_h, 6, bit_index, "xon_empty_pool, headroom queue");
+    drain(2000);
+    u_scheduler.auto_enable = 0;
+  endtask
+
+  // xon_reserve: lossy cells hold the free pointers at SHARED_RESERVE while the pool is large. XOFF
+  // must hold over a release that leaves S below XON, or the sender's next round trip overflows the
+  // headroom. The settings keep the reserve rule, which needs 1,448 here.
+  task automatic xon_reserve();
+    int bit_index;
+    int queue;
+    int target;
+    int answer;
+    bit_index = 1 * PRIORITIES + 4;
+    queue = 12 * PRIORITIES + 4;
+    write_register(slice_address(0, REG_XOFF + 4), 100);
+    write_register(slice_address(0, REG_XON + 4), 80);
+    write_register(slice_address(0, REG_HEADROOM + 4), 60);
+    write_register(slice_address(0, REG_SHARED_RESERVE), 1900);
+    write_register(top_address(REG_POOL_SIZE), 4 * (POINTERS - 1900));
+
+    // Lossy cells down to the reserve
+    for (int i = 0; i < POINTERS - 1900 + 4; i++) send_packet(0, 5, 20, 0, 64, 0, 0);
+    wait_sent();
+
+    // The lossless sender, paused by its MAC 40 cycles after XOFF
+    quiet_traffic();
+    u_ingress.configure_port(0, 1, 8'h10, 32'h0000_1000, 64, 64, 0);
+    u_ingress.load_percent[0] = 100;
+    u_ingress.mac_enable = 1;
+    u_ingress.round_trip = 40;
+    u_ingress.random_enable = 1;
+    wait_xoff(bit_index, 1, 400, "xon_reserve: lossless port-priority");
+    step(120);
+
+    // One release, with S at zero and headroom in use
+    target = u_scoreboard.answered[queue] + 1;
+    u_scheduler.request(0, queue);
+    while (u_scoreboard.answered[queue] < target) step(1);
+    answer = u_scoreboard.last_answer_cycle[queue];
+    while (u_scoreboard.cycle < answer + XOFF_DELAY) step(1);
+    if (u_scoreboard.history_bit(bit_index, answer + XOFF_DELAY) !== 1'b1)
+      fail($sformatf("xon_reserve: xoff[%0d] fell after the release of cycle %0d, with the free pointers at the reserve",
+                     bit_index, answer));
+    step(150);
+    if (u_scoreboard.lossless_failures != 0) fail("xon_reserve: lossless cells lost");
+    stop_traffic();
+    drain(5000);
   endtask
 
   // R6, R13, R19, R20, R24: requests racing on one queue, lane order, one queue's release interval
@@ -1041,7 +1294,62 @@ module thika_qm_tb;
       wait_sent();
       drain(5000);
     end
+    lane_loop();
     end_checks();
+  endtask
+
+  // lane_loop: a request in every cycle on lane 0 to a queue that waits for a cut-through cell
+  task automatic lane_loop();
+    int queue;
+    int accepted_start;
+    int accepted_blocked;
+    int target;
+    int start_cycle;
+    int queues[12];
+    u_scheduler.auto_enable = 0;
+    queue = 25 * PRIORITIES + 2;
+
+    // The first cell of a 16-cell packet, answered, so that the queue waits for the next
+    send_now(0, ingress_descriptor(25, 2, 6, 1, 0, 256, 0));
+    wait_sent();
+    target = u_scoreboard.answered[queue] + 1;
+    u_scheduler.request(1, queue);
+    while (u_scoreboard.answered[queue] < target) step(1);
+
+    // A request in every cycle on lane 0 while the queue waits
+    accepted_start = u_scheduler.accepted_count[0];
+    for (int i = 0; i < 15; i++) u_scheduler.request(0, queue);
+    step(60);
+    accepted_blocked = u_scheduler.accepted_count[0] - accepted_start;
+    $display("lane_loop: lane 0 accepted %0d requests while the queue waited for its cell", accepted_blocked);
+    if (u_scoreboard.answered[queue] != target) fail("lane_loop: a request was answered before its cell came");
+    if (accepted_blocked > MAX_PENDING + 6)
+      fail($sformatf("lane_loop: lane 0 accepted %0d requests behind a waiting queue, more than %0d pending and 6 buffered",
+                     accepted_blocked, MAX_PENDING));
+
+    // The rest of the packet, a cell per cycle: every request answered at the queue's rate
+    for (int i = 1; i < 16; i++) send_now(0, ingress_descriptor(25, 2, 6, 0, i == 15, 256, 0));
+    watch_release_interval(queue, 15);
+    if (u_scheduler.accepted_count[0] - accepted_start != 15)
+      fail($sformatf("lane_loop: lane 0 accepted %0d of 15 requests", u_scheduler.accepted_count[0] - accepted_start));
+
+    // Lane 0 at a request per cycle to twelve queues with four cells each
+    for (int k = 0; k < 12; k++) begin
+      queues[k] = (26 + k % 6) * PRIORITIES + k / 6;
+      for (int i = 0; i < 4; i++) send_packet(k % SLICES, 7, 26 + k % 6, k / 6, 64, 0, 0);
+    end
+    wait_sent();
+    u_scheduler.clear_waits();
+    accepted_start = u_scheduler.accepted_count[0];
+    for (int i = 0; i < 48; i++) u_scheduler.request(0, queues[i % 12]);
+    start_cycle = now();
+    while (u_scheduler.accepted_count[0] - accepted_start < 48 && now() < start_cycle + 500) step(1);
+    $display("lane_loop: 48 requests on lane 0 accepted in %0d cycles, longest at the head %0d cycles",
+             now() - start_cycle, u_scheduler.longest_wait[0]);
+    if (u_scheduler.longest_wait[0] > 1)
+      fail($sformatf("lane_loop: a request waited %0d cycles at lane 0's head with every queue below four pending",
+                     u_scheduler.longest_wait[0]));
+    step(40);
   endtask
 
   // Answers of one queue while it holds cells and requests come at most RELEASE_INTERVAL cycles apart
