@@ -143,11 +143,9 @@ Twenty faults were planted one at a time in a scratch copy of the model, and eac
 
 On the cases before markers were charged, the testbench's ``model`` run checked all six against the RTL with no mismatch: 75,975 cycles, 426 outcomes, 46 XOFF rises and 544 register accesses. With one ``X`` line and one ``Q`` line of ``headroom_xoff`` altered, it reported both.
 
-The regenerated cases were then run one at a time in the simulator, on the RTL with the XON reserve flag and the testbench whose scoreboard still follows the old rules. Every case agreed with the model in every outcome, ``X`` line, answer and register read. Cases written by a model with uncharged markers gave 6 mismatches in ``truncation``, the first being arrival 49, not written where that model expects an admit. Cases with the old reset values of ``SHARED_RESERVE`` and ``POOL_SIZE`` gave 4 and 3 in ``register_defaults``.
+The sign-off's bench group (``--only bench``, output ``bench-model``) first failed on buffer reads of markers, which the interface rules out. The link unit skipped the read of a cell whose allowance is none, and a marker now carries G. The ``model`` run had found no mismatch against the model in the cases it reached before it stopped. With the link unit skipping the read of a zero-byte cell instead, the group passes all 15 items, and the ``model`` run checks all six cases with no mismatch: 66,646 cycles, 431 outcomes, 48 XOFF sets, 70 XON clears and 545 register accesses.
 
-The testbench's own checks failed in four of these runs, for two reasons. Its scoreboard still predicted the old XON rule (in ``incast``, XOFF still high 6 cycles after a release that clears it under that rule), which the testbench has since taken up. The slice also reads the packet buffer for markers, which the interface rules out (in ``pool_pressure``, ``headroom_xoff`` and ``truncation``, reads of addresses that hold no written cell). The link unit skips the read of a cell whose allowance is none, and a marker now carries G.
-
-The sign-off's bench group (``--only bench``, output ``bench-model``) then ran on the same RTL with the testbench's new rules, and failed on that read alone. Its ``model`` run found no mismatch against the model in ``pool_pressure`` and ``drop_precedence``, and stopped in ``headroom_xoff`` after too many errors, all of them buffer reads of markers. Five other runs failed the same way. In a scratch copy whose link unit skips the read of a zero-byte cell instead, the ``model`` run passed all six cases with no mismatch (71,547 cycles, 431 outcomes, 48 XOFF sets, 70 XON clears, 545 register accesses), and so did the five other runs.
+Cases written by a wrong model were also run in the simulator. With uncharged markers, ``truncation`` gave 6 mismatches, the first being arrival 49, not written where that model expects an admit. With the old reset values of ``SHARED_RESERVE`` and ``POOL_SIZE``, ``register_defaults`` gave 4 and 3.
 
 What the reference model leaves out: all timing (back-to-back cells, forwarding, same-cycle arrival and release, the XOFF latency), resets, the register port's handshake, lane buffers and request limits, partial drains, and the order between packets of different slices. Because every drain is full and ends at S = H = 0, no case sees the XON rules. They are checked by the self-test alone, and on the RTL by the testbench's own runs.
 
