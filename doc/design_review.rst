@@ -27,7 +27,7 @@ The last column names the testbench run (*Thika-QM verification*) or the layout 
    * - R3
      - Four ports of slice 0 share into one congested egress port at alpha 1 and settle near 2,600 shared cells, more than the slice's 2,048 pointers, while the pool still shows about 1,300 free. Lossless first cells then find no pointer and are dropped without XOFF.
      - serious
-     - A shared charge also needs the slice's free pointers above ``SHARED_RESERVE``, which covers the slice's guaranteed and lossless headroom allowances and the port reserve (1,544 at reset). The accountant stays the block-wide cap.
+     - A shared charge also needs the slice's free pointers above ``SHARED_RESERVE``, which covers the slice's guaranteed and lossless headroom allowances and the port reserve (1,544 at reset then, 1,608 since R28). The accountant stays the block-wide cap.
      - ``incast``, with lossless loss checks and every counter and the pool back at zero at the end.
    * - R4
      - Only first cells checked the pointer reserve. At 9 free pointers one first cell and then later cells of seven other ports take the count to zero, and the next later cell pops an empty list with no pointer left for its zero-byte end marker.

@@ -195,7 +195,7 @@ For a lossless port-priority, the effective XOFF level is the lower of ``XOFF[r]
 - A released cell of a port-priority in XOFF clears XOFF if afterwards S and H are both zero, or if S is below the effective XON level while the slice's free pointers exceed ``SHARED_RESERVE`` plus the gap ``XOFF[r] - XON[r]``.
 - In revision B0, the second condition also needs H to be zero afterwards.
 
-The free pointers in that compare are those that the Pointers step would see for a descriptor at the pins 2 to 8 cycles before the release's answer is at ``deq_rsp_valid``.
+The free pointers in that compare are those that the Pointers step would see for a descriptor at the pins 2 to 8 cycles before the release's answer is at ``deq_rsp_valid``, and they include the pointer of that release.
 
 The ``xoff`` bit rises at most 6 cycles after the descriptor that sets it was at the pins, and falls at most 6 cycles after the answer of the release that clears it was at ``deq_rsp_valid``. When an arrival that sets XOFF and a release that clears it act on one port-priority in the same cycle, the arrival wins and XOFF stays set.
 
