@@ -141,6 +141,15 @@ Scan and clock gates
 
 ``scan_in`` and ``scan_out`` bits 0 to 39 go to the slices (10 each, slice s on bits 10s to 10s+9) and bits 40 to 55 to the egress engine. Bits 56 to 59 are the chains of the top's ``clk`` flops and bit 60 that of its ``reg_clk`` flops. These are stitched in the layout, so the RTL drives their ``scan_out`` bits low. The two clock gates of the register bus have their test enable on ``scan_en``.
 
+Chain 60 is the only chain on ``reg_clk``, so its ``scan_in`` and ``scan_out`` bits are timed on ``reg_clk`` and those of the other chains on ``clk``. In shift mode ``scan_en`` and ``test_mode`` are high, and the tester holds ``rst_n`` and ``reg_rst_n`` high, since a reset would clear the synchronizers' flops, which are in no chain. ``test_mode`` selects the reset bypass in front of the flops of both clocks, so it has the 4 ns shift budget on each clock. The path from its ``clk`` budget to a ``reg_clk`` flop, or the other way round, is then an ordinary path between two 10 ns clocks. For that reason the handshake's crossing bounds in shift mode start at the registers of each clock rather than at the clock itself.
+
+Power grid
+----------
+
+The top's own cells take their supply from the M1 and M2 rails and from M5 and M6 straps every 5.4 um. M7 straps of 0.544 um cross the whole die every 2.7 um and pick up the partitions' M6 supply pins. The top routes only a few signals over the partitions, on M7, so the dense straps cost little routing. The M8 and M9 mesh above carries all the current from the bumps, with 2 um straps every 7.2 um, which is the widest strap that the kit allows and the closest pair that its spacing allows. The bumps are 12 um pads on a 32.4 um grid for each rail, the VSS grid offset by half a pitch both ways. ``scripts/bumps.py`` writes them from the routed DEF as feed points for the IR analysis.
+
+The IR analysis draws each partition's current at one point near its centre, so the drop of the top peaks over the slices. Each slice counts with the 109.6 mW of its last whole run and the egress engine with 7.18 mW. At the specification's 2 mW per SRAM a slice would draw about 40 mW, so this is a pessimistic load. In run top-partial-2 the top drew 448 mW, and the drop was 0.77% on VDD (over slice 0) and 1.40% on VSS (over slice 1), against the top's share of 1.5%. With the first routed grid (M7 every 5.4 um and the mesh every 10.8 um) VDD read 1.89%. A mesh every 7.2 um brought VDD to 0.94% but left VSS at 1.86%, and the M7 straps at 2.7 um took VSS to 1.40%.
+
 Size
 ----
 
