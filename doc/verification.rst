@@ -8,7 +8,7 @@ Running it
 
 The simulator builds the bench as a binary with timing (Verilator with ``--binary --timing`` in sign-off) and runs it once for each line of ``tb/runs.txt``, from the project's root, with ``+period_ns=1.111`` added last. Each run picks its test with ``+test=NAME`` and its random stream with ``+seed=N``. ``clk`` takes its period from ``+period_ns``, and ``reg_clk`` runs at 10 ns with its first edge 3.217 ns into the run, so that the two clocks drift against each other. The same files run four-state in the simulator named in ``tools/`` with the bench top ``thika_qm_tb``.
 
-A run passes when its last line is ``BENCH PASS``. Every failed check prints a line starting with ``ERROR`` and the run ends with ``BENCH FAIL``. A run stops after 30 errors, and a watchdog ends it with ``BENCH FAIL`` after 400,000 cycles (``+timeout_cycles=N``). Extra plusargs shorten or lengthen a run for debugging: ``+window=N`` (workload window), ``+cycles=N`` (``xon_drain``), ``+offsets=N`` (``cut_through``) and ``+case=LIST`` (``model``).
+A run passes when its last line is ``BENCH PASS``. Every failed check prints a line starting with ``ERROR`` and the run ends with ``BENCH FAIL``. A run stops after 30 errors (``+error_stop=N``), and a watchdog ends it with ``BENCH FAIL`` after 400,000 cycles (``+timeout_cycles=N``). Extra plusargs shorten or lengthen a run for debugging: ``+window=N`` (workload window), ``+cycles=N`` (``xon_drain``), ``+offsets=N`` (``cut_through``) and ``+case=LIST`` (``model``).
 
 Structure
 ---------
@@ -51,7 +51,7 @@ The scoreboard checks these rules in every run:
 The admission predictor
 -----------------------
 
-The scoreboard also runs every eligible cell through the admission rules of the interface, 13 cycles after its descriptor, once all releases that could have reached the counters before it are known. It keeps the guaranteed, shared and headroom usage of every port-priority, the pool's shared cells and each slice's free pointers. Because the interface fixes when an arrival's charge is seen but not exactly when a release or a pool update is, each of these is kept as a range, and the predictor works out the outcome at both ends. Where both ends agree the outcome is checked exactly, and where they differ either outcome is accepted and the cell's allowance is kept as a set of possibilities until it is released. When a port-priority empties, its range closes again.
+The scoreboard also runs every eligible cell through the admission rules of the interface, 13 cycles after its descriptor, once all releases that could have reached the counters before it are known. It keeps the guaranteed, shared and headroom usage of every port-priority, the pool's shared cells and each slice's free pointers. A truncated cell is charged to G, past ``GUARANTEED`` if need be, and its release credits G. Because the interface fixes when an arrival's charge is seen but not exactly when a release or a pool update is, each of these is kept as a range, and the predictor works out the outcome at both ends. Where both ends agree the outcome is checked exactly, and where they differ either outcome is accepted and the cell's allowance is kept as a set of possibilities until it is released. When a port-priority empties, its range closes again.
 
 .. list-table:: Windows the bench allows where the interface leaves timing open
    :header-rows: 1
@@ -72,12 +72,17 @@ The scoreboard also runs every eligible cell through the admission rules of the 
    * - A released pointer can be popped again
      - 16 cycles, 4 held back
      - Freed pointers wait in the free list's push staging, which the pop side does not count.
+   * - Free pointers in the XON compare
+     - 2 to 8 cycles before the answer
+     - The interface's window. The bench takes the lowest and highest free count over it.
 
 Orders that the interface leaves free are accepted either way. An arrival may or may not see a release of the same few cycles. A register write that ``reg_rst_n`` cuts short before its acknowledge may or may not have taken effect. Outcomes are not judged for cells that arrive while a setting is being written, from the request until 8 cycles after the acknowledge.
 
 ``HEADROOM_OCCUPIED`` is read against the predictor where a test asks for it. A flag must be high while a live cell of its port-priority is certainly charged to headroom, and may be high only while some live cell may be, or shortly after such a cell arrived or was released. The bounds are taken before and after the two reads, so a flag that changes during them is not judged.
 
-XOFF is checked from both sides. A cell that must set XOFF (certainly charged to headroom, or shared usage certainly at the effective level) must see its bit high 6 cycles after its descriptor, unless a release of the same port-priority came near. A bit may rise only if a cell of its port-priority in the 6 cycles before could have set it. A bit may fall only near an answer of its port-priority, and a release that certainly clears XOFF (shared usage certainly below the effective XON level, or zero, with no arrival of the port-priority in flight) must see the bit low 6 cycles after its answer. The XOFF latency figure counts from the cell that set the bit where that cell is known, that is, where the first cell since the bit was low that could have set it certainly did. Other rises are held to 6 cycles by the rise check alone, and the run prints their bound next to the figure.
+XOFF is checked from both sides. A cell that must set XOFF (certainly charged to headroom, or shared usage certainly at the effective level) must see its bit high 6 cycles after its descriptor, unless a release of the same port-priority came near. A bit may rise only if a cell of its port-priority in the 6 cycles before could have set it.
+
+A bit may fall only near the answer of a release that may clear it, from 6 cycles after the answer to 12 before it. A release may clear XOFF if the lowest S and H that it can leave are both zero, or if that S is below the highest effective XON level while the highest free count of the window above exceeds ``SHARED_RESERVE`` plus the gap ``XOFF - XON``. The lowest usage leaves out cells that arrived in the 24 cycles before the answer, since the release may be decided before their charge. A release must clear XOFF when the highest S and H are both zero, or when the highest S is below the lowest XON level and the lowest free count of the window exceeds the reserve plus the gap, with no arrival of the port-priority in flight. Its bit must then be low 6 cycles after the answer. A fall is judged 25 cycles late, once the pointers released up to 12 cycles after every answer that may have caused it are known. The XOFF latency figure counts from the cell that set the bit where that cell is known, that is, where the first cell since the bit was low that could have set it certainly did. Other rises are held to 6 cycles by the rise check alone, and the run prints their bound next to the figure.
 
 Runs
 ----
@@ -102,14 +107,14 @@ Runs
      - A backlog of 440 single-cell packets in 48 sub-queues of slice 0 is released as fast as the slice allows while four lossless ports send packets of up to 16 cells into one egress port, and slice 0's release rate over the backlog must be at least 722 Mcells/s. The congested port then drains at a tenth of a lane's rate while lossy ports load the slice in every cycle. No lossless cell may be lost. After the drain, 68 cells on each of the four port-priorities must raise XOFF exactly at the 68th, which shows the counters back at zero.
      - R3, R18
    * - ``pointer_exhaustion``
-     - Slice 0 with ``GUARANTEED[0]`` 65,535 and ``SHARED_RESERVE`` 0, eight ports sending packets of 8 to 36 cells that are not drained, until cells fail at the pointer reserve and packets are truncated. Then the queues drain slowly while cells keep arriving, so that pointers are pushed and popped in the same cycles with the list near empty. The live-address scoreboard catches any address written twice.
-     - R4, R16, R21
+     - Slice 0 with ``GUARANTEED[0]`` 65,535 and ``SHARED_RESERVE`` 0 runs ``link_bank_cluster``, which leaves 2,016 cells queued, while slice 3 runs ``marker_reserve`` (below). Eight ports of slice 0 then send packets of 8 to 36 cells that are not drained, until cells fail at the pointer reserve and packets are truncated. Then the queues drain slowly while cells keep arriving, so that pointers are pushed and popped in the same cycles with the list near empty. The live-address scoreboard catches any address written twice.
+     - R4, R16, R21, R28, R29
    * - ``xon_drain``
-     - Seven ports of slice 0 send 64-byte packets so that a descriptor arrives in every cycle, while a lossless port-priority is congested into XOFF (its queue not requested), paused by the MAC and then drained with its source paused. This repeats for 14,000 cycles, and every release that certainly clears XOFF must lower the bit within 6 cycles of its answer.
-     - R7, R19
+     - Seven ports of slice 0 send 64-byte packets so that a descriptor arrives in every cycle, while a lossless port-priority is congested into XOFF (its queue not requested), paused by the MAC and then drained with its source paused. This repeats for 8,000 cycles, and every release that certainly clears XOFF must lower the bit within 6 cycles of its answer. Then ``xon_empty_pool`` and ``xon_reserve`` (below).
+     - R7, R19, R26, R27
    * - ``four_lanes``
-     - Four lanes request one queue in one cycle. One lane requests a one-cell queue six times and then another queue, and every request is answered once as cells arrive, with the request behind waiting until then. A request on an empty queue waits for its cell. One queue fed by one slice is then requested on all four lanes at the limit of 4 in every cycle: answers must come at most 9 cycles apart, every lane must carry requests, and no lane head may wait more than 12 cycles. The wait check is then repeated under load on many queues. Last, every queue gets two single-cell packets from one slice and is drained, twice, each time from a different slice other than its own number modulo four, so that each queue's slice pointer must find heads away from slice 0 and leave slices that hold none.
-     - R6, R13, R19, R20, R24
+     - Four lanes request one queue in one cycle. One lane requests a one-cell queue six times and then another queue, and every request is answered once as cells arrive, with the request behind waiting until then. A request on an empty queue waits for its cell. One queue fed by one slice is then requested on all four lanes at the limit of 4 in every cycle: answers must come at most 9 cycles apart, every lane must carry requests, and no lane head may wait more than 12 cycles. The wait check is then repeated under load on many queues. Last, every queue gets two single-cell packets from one slice and is drained, twice, each time from a different slice other than its own number modulo four, so that each queue's slice pointer must find heads away from slice 0 and leave slices that hold none. Then ``lane_loop`` (below).
+     - R6, R13, R19, R20, R24, R30
    * - ``cut_through``
      - Measures the request-to-answer latency, then on every slice sends a packet's first cell, requests it, and sends the second and last cells at offsets of -12 to +12 cycles from the expected answer, with every other round a second packet from another port held as the successor. Background cut-through traffic on the other ports of all slices is released meanwhile, so link writes, link reads and head writes meet in the same banks and cycles. Every queue must answer all its requests.
      - R1, R5, R21, R22, R23
@@ -126,12 +131,67 @@ Runs
      - Reset values of priority 7 and the other words of slice 3, of the top and of sampled queue words, the width of every setting, the five settings of priority 0 of slice 3 written with their own values and read back with ``GUARANTEED`` of the other priorities unchanged, writes to read-only, spare and unlisted words (slice, egress, top, partitions 6 to 15) that change nothing and read zero, ``POOL_FREE`` at zero under a small ``POOL_SIZE``. With that pool and every priority of slice 3 lossless, no ``xoff`` bit may rise while the slice is idle, and five cells on each of its 64 port-priorities must set all 64 ``HEADROOM_OCCUPIED`` flags, which must all be clear after the drain. A lossless port-priority at alpha 0 with ``XOFF`` 1,100 must not pause after 120 cells. Then ``DROP_CELLS`` and ``TRUNCATED`` counts and their clear on write, and ``QUEUE_STATE`` with cells, and with requests waiting on an empty queue. The model's register case reads every slice's reset values.
      - register map
 
+Scenarios of the second review
+------------------------------
+
+Five cases of the second review of the plan (R26 to R30 in *Thika-QM design review*) run as directed scenarios inside three runs. Each states its check from the interface or the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Scenario
+     - Run
+     - What it does and checks
+   * - ``link_bank_cluster``
+     - ``pointer_exhaustion``
+     - After reset, eight ports of slice 0 send in turn, 248 cells each in packets of 4 to four egress ports of their own. The free list hands out its fresh pointers first, in order, so port 0 holds every eighth pointer, all in link bank 0, and the run is long enough to use almost all of them. Port 0's queues are drained by 128 cells while the others wait, and the eight ports then refill 160 cells at one per cycle, the last 96 from the freed bank-0 pointers. The refill must take at least 64 bank-0 pointers in consecutive cycles, no cell may be dropped, and every cell must be answered in order with its own fields and buffer address when the run drains.
+   * - ``xon_empty_pool``
+     - ``xon_drain``
+     - ``POOL_SIZE`` at the guard of 32, so the shared limit and the effective XON level are zero. A lossless port-priority sends its 4 guaranteed cells and 6 more, which go to headroom and raise XOFF, and its queue is released a cell at a time. XOFF must still be high 6 cycles after every answer but the last and low 6 cycles after the last. The same again with the headroom cells in a queue of their own, released first, so that XOFF must fall at the last headroom cell with the guaranteed cells still queued.
+   * - ``xon_reserve``
+     - ``xon_drain``
+     - ``SHARED_RESERVE`` 1,900, ``POOL_SIZE`` 592, and for priority 4 ``XOFF`` 100, ``XON`` 80 and ``HEADROOM`` 60, which keep the interface's rules. Lossy cells take slice 0's free pointers down to the reserve, which closes shared admission while the pool's limit stays at 208. A lossless sender at a cell per cycle, paused by its MAC 40 cycles after XOFF, fills its guarantee and then about 47 cells of headroom. One release leaves S = 0 below the XON level of 80 with the free pointers within the gap of 20 above the reserve, so XOFF must still be high 6 cycles after its answer, and no lossless cell may be lost in the 150 cycles that follow.
+   * - ``marker_reserve``
+     - ``pointer_exhaustion``
+     - On slice 3, ``GUARANTEED[2]`` 20 and ``SHARED_RESERVE`` 1,736, the interface's rule for these settings. Lossy cells take the free pointers to the reserve, and every lossy port-priority fills its guarantee. The eight port-priorities of priority 2 then get 12 rounds of one release each, each followed by a two-cell packet. A packet whose first cell finds G below the guarantee is admitted, and its second cell fails at the closed shared allowance and is truncated. Charged to G, the marker keeps the next packet out until another release, so 48 packets must be truncated, one every other round. Every lossless port-priority then sends its 4 guaranteed and 80 headroom cells at a cell per cycle and stops after the 80th headroom cell, a round trip that the headroom covers. No lossless cell may fail.
+   * - ``lane_loop``
+     - ``four_lanes``
+     - A queue of slice 0 holds the answered first cell of a 16-cell packet and waits for the next. Lane 0 presents a request for it in every cycle, 15 in all. In the 60 cycles of waiting no request may be answered and lane 0 may accept at most 10 (4 pending and 6 in its buffer). The other 15 cells then arrive at one per cycle, and every request must be accepted and answered, at most 9 cycles apart. Last, lane 0 presents 48 requests in consecutive cycles to 12 queues that hold 4 cells each, and every one must be accepted at the first edge at which it is presented.
+
+The scenarios were also run on the RTL before the fix (commit 96b728e, in a worktree with this bench), with ``+error_stop`` raised so that every scenario ran to its end. There the other checks fail as well, because the reset values of ``SHARED_RESERVE`` and ``POOL_SIZE`` and the charge of a truncated cell changed, and those lines are left out below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Scenario
+     - RTL before the fix
+     - Current RTL
+   * - ``link_bank_cluster``
+     - Pass, 96 bank-0 pointers in consecutive cycles.
+     - Pass, 96 bank-0 pointers in consecutive cycles.
+   * - ``xon_empty_pool``
+     - XOFF is low after each last release, but that design cleared XOFF at S = 0, so the scenario fails at the first release of each round: ``xon_empty_pool, one queue: xoff[20] low 6 cycles after the answer of cycle 8899, with 9 cells still to release`` (14 such lines).
+     - Pass.
+   * - ``xon_reserve``
+     - Fail: ``xon_reserve: xoff[12] fell after the release of cycle 10123, with the free pointers at the reserve``, then 32 lines such as ``lossless cell of cycle 10180 on slice 0 port-priority 12 was not admitted``.
+     - Pass.
+   * - ``marker_reserve``
+     - Fail: 96 packets truncated where 48 are now, and 28 lines such as ``lossless cell of cycle 4460 on slice 3 port-priority 60 was not admitted``, then ``marker_reserve: lossless cells lost``.
+     - Pass, 48 packets truncated.
+   * - ``lane_loop``
+     - Pass, 10 requests accepted while the queue waited, release interval 7 cycles, 48 requests in 48 cycles.
+     - Pass, with the same figures.
+
 Results
 -------
 
-All twelve runs pass on the current RTL, in the Verilator build that sign-off uses and four-state in the simulator named in ``tools/``. After the checks for the mutant survivors were added, the three runs that changed (``pool_pressure``, ``four_lanes`` and ``registers``) were run four-state again and pass. The XOFF latency is 5 cycles in every run that raises XOFF, counted from cells known to set the bit. Where the pool's lag leaves open which of several cells set it (the back-to-back port-priority of ``pool_pressure``), the bound check still holds it at 6 or less.
+All twelve runs pass on the current RTL, in the sign-off's bench check (run ``bench-new``, on the RTL with the marker read fixed) and four-state in the simulator named in ``tools/``, where the scoreboard's foreach loops over rows of queues draw a warning and nothing else. The XOFF latency is 5 cycles in every run that raises XOFF, counted from cells known to set the bit. Where the pool's lag leaves open which of several cells set it (the back-to-back port-priority of ``pool_pressure``), the bound check still holds it at 6 or less.
 
-.. list-table:: RTL results, Verilator build (CPU seconds on a loaded machine)
+Before the link unit skipped the buffer read of a truncation marker, seven runs failed on the first release of a marker charged to G, for example ``slice 0 read address 7f8, which holds no written cell`` in ``pointer_exhaustion``. The interface allows no buffer read for a truncated cell.
+
+.. list-table:: RTL results, sign-off's Verilator build (CPU seconds on a loaded machine)
    :header-rows: 1
    :widths: 20 12 10 58
 
@@ -140,57 +200,66 @@ All twelve runs pass on the current RTL, in the Verilator build that sign-off us
      - Seconds
      - Figures
    * - ``workload``
-     - 10,764
-     - 2.5
+     - 10,453
+     - 2.0
      - 835 Mcells/s lowest slice rate, with descriptors in 93% of cycles and no drop
    * - ``model``
-     - 71,232
-     - 12.1
-     - six cases, 564 arrivals and 512 register accesses, no mismatch with the model
+     - 66,646
+     - 11.6
+     - six cases, 570 arrivals and 545 register accesses, no mismatch with the model
    * - ``pool_pressure``
-     - 15,282
-     - 3.6
+     - 14,261
+     - 2.3
      - XOFF latency 5 cycles, no lossless loss, ``POOL_USED`` at most 160 with ``POOL_SIZE`` 160
    * - ``incast``
-     - 9,864
-     - 1.7
-     - slice 0 releases 876 Mcells/s during the incast, XOFF latency 5 cycles
+     - 9,679
+     - 1.6
+     - slice 0 releases 843 Mcells/s during the incast, XOFF latency 5 cycles
    * - ``pointer_exhaustion``
-     - 9,513
-     - 1.9
-     - truncations at the reserve, no address reused while live
+     - 11,849
+     - 2.0
+     - truncations at the reserve, no address reused while live, 96 bank-0 pointers refilled in consecutive cycles, 48 markers on slice 3 with no lossless loss
    * - ``xon_drain``
-     - 16,038
-     - 4.5
-     - 23 rounds of XOFF and XON under a descriptor in every cycle
+     - 12,425
+     - 2.4
+     - 12 rounds of XOFF and XON under a descriptor in every cycle, XON on the last release with the pool empty, XOFF held over a release at the reserve
    * - ``four_lanes``
-     - 7,641
-     - 1.7
-     - longest release interval of one queue 7 cycles, longest lane-head wait 1 cycle
+     - 7,663
+     - 1.1
+     - longest release interval of one queue 7 cycles, longest lane-head wait 1 cycle, 10 requests accepted behind a waiting queue and 48 in 48 cycles after it
    * - ``cut_through``
-     - 6,120
-     - 1.5
+     - 5,818
+     - 1.4
      - 25 offsets on four slices, no stall
    * - ``precedence``
-     - 3,896
+     - 3,703
      - 0.7
-     - ``POOL_USED`` 30 from precedence 2 at alpha 4, none from precedence 3
+     - ``POOL_USED`` 26 from precedence 2 at alpha 4, none from precedence 3
    * - ``reset_core``
-     - 9,459
-     - 2.3
+     - 9,067
+     - 1.9
      - cycle 79 ignored and cycle 80 taken on every port, XOFF at the 68th cell after reset
    * - ``reset_register``
-     - 5,633
-     - 1.2
+     - 5,296
+     - 0.9
      - first access after the reset acknowledged with the right data, traffic undisturbed
    * - ``registers``
-     - 16,489
-     - 2.9
+     - 15,053
+     - 2.5
      - 64 port-priorities in headroom on slice 3, all flags clear after the drain
 
-The runs take 182,000 cycles and 33 to 40 CPU seconds together, depending on the machine's load (37.0 s in the last sign-off bench check). The register accesses of the model's cases (about 125 core cycles each) make up most of the ``model`` run.
+The runs take 172,000 cycles and 30.2 CPU seconds together in the sign-off's bench check, against 182,000 cycles and 37.0 s before the scenarios of the second review. The register accesses of the model's cases (about 120 core cycles each) make up most of the ``model`` run. Two changes made room for the scenarios. Register accesses are handed between the tests and the host by events, where both sides had polled ``reg_clk`` edges and lost about one ``reg_clk`` cycle per access, and the loop of ``xon_drain`` runs 8,000 cycles instead of 14,000. ``link_bank_cluster`` and ``marker_reserve`` run side by side on slices 0 and 3 and leave their cells for the drain of ``pointer_exhaustion``, which also takes the place of most of its fill.
 
 Every check of the bench was tried once against a deliberately wrong expectation in a scratch copy of the bench (a delay, a field, a limit or a count off by a little, or a comparison turned round), and each of the 48 made its run fail with the check's own message. Five needed a sharper wrong expectation than the first one tried. A nonempty delay of 4 cycles was not wrong enough, because outcomes are known only 6 cycles after the descriptor, so 8 was used. An XOFF latency of 3 and a rise window of 2 cycles passed in ``pool_pressure``, where cells arrive back to back and each could have set the bit, so they were tried in ``incast``, where the threshold is reached with settled cells. An XON latency of 1 cycle was not wrong for this RTL, which lowers the bit by the time the answer is at the pins, so a deadline 10 cycles before the answer was used. The check for ``reg_ack`` without a request was tried with no wait at all after the request falls.
+
+The checks added with the interface's new rules and the scenarios were tried in the same way, each once, and each failed its run with its own message:
+
+- the must-clear check with the free-pointer condition dropped, in ``xon_drain`` (``xoff[12] still high 6 cycles after the answer of cycle 10123 that clears it``, the release of ``xon_reserve``);
+- truncated cells charged to nothing, in ``pointer_exhaustion`` (``cell of cycle 2370 on slice 3 port-priority 2 not admitted; expected guaranteed``);
+- a fall allowed only at S = H = 0, in ``xon_drain`` (``xoff[3] (slice 0 port-priority 3) fell in cycle 1091 with no release near that may clear it``);
+- the bank-0 run required at 97, the truncations at 96, the last release of ``xon_empty_pool`` taken one release early, XOFF required low after the release of ``xon_reserve``, and at most 9 requests accepted behind the waiting queue of ``lane_loop``.
+
+The lossless checks of ``xon_reserve`` and ``marker_reserve`` failed on the RTL before the fix (see above).
 
 Mutants and coverage
 --------------------
@@ -248,3 +317,5 @@ What is not checked
 - Truncation markers take a pointer but are never read, so their addresses are outside the live-address check. Their order in the queue is checked.
 - Scan shift and test mode are held low. Revision B0 (the later XON rule and ``LOSSLESS_DROP``) is not run.
 - The lane-wait bound of 12 cycles and the XON and release windows above are the bench's own figures, since the interface states no bound for them.
+- The interface does not say how late an arrival's charge reaches the XON compare of a release. The bench leaves arrivals of the 24 cycles before an answer out of the lowest usage, so a clear that only such an arrival would forbid is accepted.
+- Near ``SHARED_RESERVE`` plus the gap, the free count of the XON compare is known only over its window of 2 to 8 cycles before the answer, and a clear there is accepted either way.
