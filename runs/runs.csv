@@ -21,3 +21,5 @@ top-signoff-1,2026-12-20,9aaa747,thika_qm,signoff,-4.2183,-145.1,0.0048,0,0,1053
 egress-signoff-3,2026-12-20,905167a,qm_egress,signoff,0.0784,0.0,0.0094,0,0,7968,68620,47.5,repair with the test pins free and the new testbench; every check passes; open on the record alone
 egress-signoff-4,2026-12-20,905167a,qm_egress,signoff,0.0784,0.0,0.0094,0,0,7968,68620,47.5,same layout with --record; SIGNOFF PASS
 slice-signoff-5,2026-12-20,905167a,qm_slice,signoff,0.1111,0.0,0.0098,0,0,4086,30257,49.6,same layout as slice-signoff-4 with --record; open on the mutant score alone (80%)
+top-partial-1,2026-12-20,e11440e,thika_qm,signoff-partial,0.0322,0.0,0.0098,0,,,,61,slack electrical crossings clocks ir power on the top built from slice views of 07:28 and engine views of 07:24; chain 60 on reg_clk and test_mode on both clocks; resets still bounded in shift (worst path rst_n in shift SS); M7 at 2.7 um and mesh at 7.2 um; IR VDD 0.77% VSS 1.40% at 441 mW; see top-signoff-2.rst
+top-partial-2,2026-12-20,e7c9f53,thika_qm,signoff-partial,0.0925,0.0,0.0119,0,,1082,10136,61,same checks on the top rebuilt from slice views of 07:51 and engine views of 07:54 with the committed constraints (resets held high in shift) and the engine at 7.18 mW; every item passes but stale pending rows; IR VDD 0.77% VSS 1.40% at 448 mW; flat timing passes every mode and corner; see top-signoff-2.rst
