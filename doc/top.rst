@@ -161,10 +161,12 @@ Synthesis of the top with the partitions as black boxes, at the slow corner, gav
    * - Item
      - Value
    * - Cells (partitions excluded)
-     - 3,119
+     - 3,114
    * - Flops
      - 1,131 (947 of them pin registers)
    * - Clock gates
      - 2
    * - Area
-     - 459 um2
+     - 458 um2
+
+After routing the top holds 10,136 cells in 1,082 um2, taps and fill aside (build of run top-partial-2). Buffers are 6,991 of them, by the repair that placed them: 2,221 for hold, 2,092 for slew, 1,536 for setup and 1,019 at the ports.
