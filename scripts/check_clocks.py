@@ -51,11 +51,12 @@ def read_level(path, level, corner):
     return figures
 
 
-def read_flat(path, newer_than):
+def read_flat(path, databases):
     """Clock arrival by level copy, as the flat timing printed it"""
     path = existing(path)
-    if newer_than.is_file() and path.stat().st_mtime < newer_than.stat().st_mtime:
-        raise InputFault(f"{path} is older than {newer_than}; run the flat timing again")
+    for database in databases:
+        if database.is_file() and path.stat().st_mtime < database.stat().st_mtime:
+            raise InputFault(f"{path} is older than {database}; run the flat timing again")
     copies = {}
     for line in path.read_text().splitlines():
         if line.startswith("clock at"):
@@ -74,8 +75,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--logs", required=True, help="folder of clocks.LEVEL.CORNER.log")
     parser.add_argument("--flat", required=True, help="folder of the flat timing's MODE.CORNER.log")
-    parser.add_argument("--top-database", default="build/thika_qm/final.odb",
-                        help="the flat logs must be newer than this")
+    parser.add_argument("--databases", nargs="*", default=[f"build/{level}/final.odb" for level in LEVELS],
+                        help="routed databases that the flat logs must be newer than")
     arguments = parser.parse_args()
     logs = pathlib.Path(arguments.logs)
     faults = []
@@ -110,7 +111,8 @@ def main():
     # Flat, functional mode
     print("Flat, functional mode, clk: late arrival at the registers of each level copy, in ps")
     for corner in CORNERS:
-        copies = read_flat(pathlib.Path(arguments.flat) / f"func.{corner}.log", pathlib.Path(arguments.top_database))
+        copies = read_flat(pathlib.Path(arguments.flat) / f"func.{corner}.log",
+                           [pathlib.Path(database) for database in arguments.databases])
         for copy, (count, low, mean, high) in copies.items():
             offset = "" if copy == "top" else f", mean {mean - copies['top'][2]:+.1f} from the top's"
             print(f"flat {corner} {copy}: {count} registers, insertion {mean:.1f} mean, {low:.1f} to {high:.1f}"

@@ -44,14 +44,19 @@ def read_report(path, level):
         reasons = "; ".join(item.get("text", "") for item in check.get("items", []))
         raise InputFault(f"{path}: the ir check ended as {check.get('status')}: {reasons[:300]}")
 
-    # The report must be of the layout now built.
+    # The report must be of the layout now built. Sign-off takes the digests of its inputs as
+    # the run ends, so a layout rebuilt during the run is also caught by its time against the
+    # copy that the run read at its start.
     layouts = {name: value for name, value in report.get("inputs", {}).items() if name.endswith(".def")}
     if not layouts:
         raise InputFault(f"{path} names no layout among its inputs")
+    read = existing(path.parent / "layout" / "final.def")
     for name, value in layouts.items():
         layout = existing(ROOT / name)
         if digest(layout) != value:
             raise InputFault(f"{path} was made on another {name} than the one built now")
+        if layout.stat().st_mtime > read.stat().st_mtime:
+            raise InputFault(f"{name} was written after the run of {path} read its layout")
 
     rails = {}
     for item in check.get("items", []):
@@ -67,14 +72,11 @@ def read_report(path, level):
     return report, rails, [ROOT / name for name in layouts]
 
 
-def drop_at(folder, rail, worst, millivolts, instances):
+def drop_at(folder, rail, worst, where, instances):
     """The top's worst drop at the supply pins of each instance, in percent, from sign-off's
     voltage file of the rail"""
     stem = re.sub(r"[^\w.!-]", "_", rail)
     path = existing(folder / "ir" / f"{stem}.voltage.csv")
-    if worst <= 0:
-        raise InputFault(f"{path}: the report gives no drop on {rail}, so the supply is unknown")
-    supply = millivolts / 10 / worst
     with open(path) as stream:
         reader = csv.DictReader(stream)
         if not {"Instance", "Voltage"} <= set(reader.fieldnames or ()):
@@ -88,14 +90,26 @@ def drop_at(folder, rail, worst, millivolts, instances):
             voltages.setdefault(row["Instance"].replace("\\", ""), []).append(voltage)
     if not voltages:
         raise InputFault(f"{path} holds no node")
-    # A ground rail sits near 0 V, a power rail near the supply.
+
+    # The supply follows from the node of the worst drop, which the report names, and its share.
+    # A ground rail's worst node is its highest, a power rail's its lowest.
     every = [voltage for values in voltages.values() for voltage in values]
-    nominal = supply if sum(every) / len(every) > supply / 2 else 0.0
+    low, high = min(every), max(every)
+    named = where.rsplit(" (", 1)[0]
+    if named not in voltages or not 0 < worst < 100:
+        raise InputFault(f"{path} has no node of {named}, where the report puts the worst drop of {rail}")
+    ground = high - max(voltages[named]) < min(voltages[named]) - low
+    if ground:
+        supply = 100 * max(voltages[named]) / worst
+    else:
+        supply = min(voltages[named]) / (1 - worst / 100)
+
     found = {}
     for instance in instances:
         if instance not in voltages:
             raise InputFault(f"{path} has no node of {instance}")
-        found[instance] = 100 * max(abs(voltage - nominal) for voltage in voltages[instance]) / supply
+        drop = max(voltages[instance]) if ground else supply - min(voltages[instance])
+        found[instance] = 100 * drop / supply
     return found
 
 
@@ -136,8 +150,8 @@ def main():
     if not instances:
         raise InputFault(f"{top.path} holds no partition")
     for rail in sorted(drops["thika_qm"]):
-        drop, _, millivolts, _ = drops["thika_qm"][rail]
-        at = drop_at(paths["thika_qm"].parent, rail, drop, millivolts, instances)
+        drop, _, _, where = drops["thika_qm"][rail]
+        at = drop_at(paths["thika_qm"].parent, rail, drop, where, instances)
         for instance, master in sorted(instances.items()):
             if rail not in drops[master]:
                 raise InputFault(f"the report of {master} gives no drop on {rail}")

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Each own check on clean inputs, where it must pass, and on bad ones, where it must fail."""
 import argparse
+import os
 import pathlib
 import shutil
 import subprocess
@@ -10,13 +11,13 @@ HERE = pathlib.Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
 PARTITIONS_LEF = ["--lef", "partitions.lef"]
 LEVEL_DEFS = ["--def", "qm_egress=partition.def", "--def", "thika_qm=top.def"]
-CLOCKS = ["--logs", "{folder}", "--flat", "{folder}", "--top-database", "none"]
+CLOCKS = ["--logs", "{folder}", "--flat", "{folder}", "--databases", "partition.def", "top.def"]
 REPORTS = [argument for level in ("qm_slice", "qm_egress", "thika_qm")
            for argument in ("--report", f"{level}={{folder}}/{level}/report.json")]
 
-# Name, script, arguments, a folder of clean inputs with a folder of bad ones laid over it,
-# and the words that the failure must print (None where the check must pass). Arguments
-# are relative to this folder, and {folder} is the laid copy.
+# Name, script, arguments, a folder of clean inputs with a folder of bad ones laid over it (and
+# files made old or taken out), and the words that the failure must print (None where the check
+# must pass). Arguments are relative to this folder, and {folder} is the laid copy.
 CASES = [
     ("utilization", "check_utilization.py", ["--level", "qm_egress", "--def", "partition.def"], None, None),
     ("utilization of the top", "check_utilization.py",
@@ -60,6 +61,8 @@ CASES = [
      "unparsed line: [ERROR STA-0404]"),
     ("flat timing without a slice", "check_clocks.py", CLOCKS, ("clocks", "clocks_flat_missing"),
      "gives no clock arrival for u_slice3"),
+    ("flat timing older than a level", "check_clocks.py", CLOCKS, ("clocks", None, ["func.SS.log"]),
+     "func.SS.log is older than partition.def; run the flat timing again"),
 
     ("IR drop", "check_ir.py", REPORTS, ("ir", None), None),
     ("slice over its share", "check_ir.py", REPORTS, ("ir", "ir_over"),
@@ -75,16 +78,25 @@ CASES = [
      "VSS at u_slice2 drops 2.250% through the levels, over 2%"),
     ("voltage file without the egress engine", "check_ir.py", REPORTS, ("ir", "ir_no_node"),
      "VDD.voltage.csv has no node of u_egress"),
+    ("slice rebuilt during its run", "check_ir.py", REPORTS, ("ir", None, ["qm_slice/layout/final.def"]),
+     "tests/own_faults/partition.def was written after the run of"),
+    ("run without its layout", "check_ir.py", REPORTS, ("ir", None, (), ["qm_egress/layout/final.def"]),
+     "qm_egress/layout/final.def is missing"),
 ]
 
 
-def lay(out, name, clean, bad):
-    """A copy of the clean folder with the bad one's files over it"""
+def lay(out, name, clean, bad, aged=(), removed=()):
+    """A copy of the clean folder with the bad one's files over it, less those named as removed,
+    and all of them newer than the inputs in this folder but those named as aged"""
     folder = out / name.replace(" ", "_").replace("%", "pct")
     shutil.rmtree(folder, ignore_errors=True)
     shutil.copytree(HERE / clean, folder)
     if bad:
         shutil.copytree(HERE / bad, folder, dirs_exist_ok=True)
+    for path in removed:
+        (folder / path).unlink()
+    for path in folder.rglob("*"):
+        os.utime(path, (0, 0) if path.relative_to(folder).as_posix() in aged else None)
     return folder
 
 

@@ -1,0 +1,1 @@
+# Stands for the layout that the run of this report read
