@@ -963,7 +963,7 @@ module qm_tb_scoreboard
   endfunction
 
   function automatic bit clear_near(int bit_index, int from_cycle, int to_cycle);
-    foreach (pp_clears[bit_index][i])
+    for (int i = 0; i < pp_clears[bit_index].size(); i++)
       if (pp_clears[bit_index][i] >= from_cycle && pp_clears[bit_index][i] <= to_cycle) return 1;
     return 0;
   endfunction
@@ -1018,7 +1018,7 @@ module qm_tb_scoreboard
     if (!is_lossless(slice, r)) return;
     s_low = charged[slice][pp][CHARGE_S];
     h_low = charged[slice][pp][CHARGE_H];
-    foreach (xoff_arrivals[b][i]) begin
+    for (int i = 0; i < xoff_arrivals[b].size(); i++) begin
       int other;
       other = xoff_arrivals[b][i].id;
       if (xoff_arrivals[b][i].cycle < answer - 2 * RELEASE_EARLY || !still_live(other)) continue;

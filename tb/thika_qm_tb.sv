@@ -43,6 +43,13 @@ module thika_qm_tb;
   // Cycles for a cell's outcome to be judged
   localparam int EVALUATE_MARGIN = 16;
 
+  // From the edge that accepts a request to its answer, on an idle queue that holds the cell. It
+  // only places the arrivals of a sweep, which judges nothing by it.
+  localparam int RELEASE_LATENCY = 12;
+
+  // A release is certainly seen by the counters this long after its answer
+  localparam int RELEASE_SEEN = 4;
+
   // Run settings
   string test_name;
   int seed;
@@ -915,9 +922,11 @@ module thika_qm_tb;
     int refill;
     int base;
     int drops;
+    int fresh;
     rounds = 248;
     drained = 128;
     refill = 160;
+    fresh = POINTERS - rounds * PORTS;
     drops = u_scoreboard.expected_drops[0];
     for (int round = 0; round < rounds; round++)
       for (int p = 0; p < PORTS; p++)
@@ -937,15 +946,23 @@ module thika_qm_tb;
     end
     step(30);
 
-    // Refill at a cell per cycle, the freed pointers after the last fresh ones
+    // Refill at a cell per cycle, the freed pointers after the last fresh ones. The cells on freed
+    // pointers go into one sub-queue of priority 5, released meanwhile, where each port's first
+    // cell waits as its predecessor's successor and each last cell then writes two links.
     bank_writes = 0;
     bank_run = 0;
     bank_run_longest = 0;
     watch_bank = 1;
     for (int round = 0; round < refill / PORTS; round++)
       for (int p = 0; p < PORTS; p++)
-        send_now(0, ingress_descriptor(p + 8 * ((round / 4) % 4), 0, p, round % 4 == 0, round % 4 == 3, 256, 0));
+        if (round < fresh / PORTS)
+          send_now(0, ingress_descriptor(p + 8 * ((round / 4) % 4), 0, p, round % 4 == 0, round % 4 == 3, 256, 0));
+        else
+          send_now(0, ingress_descriptor(1, 5, p, round % 4 == 0, round % 4 == 3, 256, 0));
+    u_scheduler.allow_only(PRIORITIES + 5, 1);
+    u_scheduler.auto_enable = 1;
     wait_sent();
+    u_scheduler.auto_enable = 0;
     watch_bank = 0;
     $display("link_bank_cluster: %0d of %0d refill cells on bank 0 pointers, %0d in consecutive cycles",
              bank_writes, refill, bank_run_longest);
@@ -1015,7 +1032,7 @@ module thika_qm_tb;
                      rounds * PORTS / 2));
 
     // Every lossless port-priority takes its guarantee and headroom at a cell per cycle. The
-    // sender stops 80 cells after the cell that raised XOFF, the round trip the headroom is sized for.
+    // sender stops after its 80th headroom cell, a round trip that the headroom covers.
     for (int r = 0; r < PRIORITIES; r++) begin
       if (!RESET_LOSSLESS[r]) continue;
       for (int p = 0; p < PORTS; p++)
@@ -1151,6 +1168,40 @@ module thika_qm_tb;
     release_watching_xoff(queue_h, 6, bit_index, "xon_empty_pool, headroom queue");
     drain(2000);
     u_scheduler.auto_enable = 0;
+
+    // With a guarantee of one, the release of a headroom cell at S = 0 meets an arrival of the same
+    // port-priority that goes to G, at offsets around the answer. The arrival sets nothing, so XOFF
+    // must still fall. Each round's arrival is the next round's guaranteed cell.
+    write_register(slice_address(0, REG_GUARANTEED + 4), 1);
+    send_packet(0, 2, 10, 4, 64, 0, 0);
+    for (int offset = -20; offset <= 2; offset++) begin
+      int base;
+      int target;
+      int answer;
+      send_packet(0, 2, 10, 4, 64, 0, 0);
+      wait_sent();
+      target = u_scoreboard.answered[queue_g] + 1;
+      u_scheduler.request(0, queue_g);
+      while (u_scoreboard.answered[queue_g] < target) step(1);
+      step(RELEASE_SEEN);
+      base = now() + 10;
+      target = u_scoreboard.answered[queue_g] + 1;
+      step_to((offset < -RELEASE_LATENCY) ? base + RELEASE_LATENCY + offset : base);
+      if (offset < -RELEASE_LATENCY) send_now(0, ingress_descriptor(10, 4, 2, 1, 1, 64, 0));
+      step_to(base);
+      u_scheduler.request(0, queue_g);
+      step_to(base + RELEASE_LATENCY + offset);
+      if (offset >= -RELEASE_LATENCY) send_now(0, ingress_descriptor(10, 4, 2, 1, 1, 64, 0));
+      while (u_scoreboard.answered[queue_g] < target) step(1);
+      answer = u_scoreboard.last_answer_cycle[queue_g];
+      while (u_scoreboard.cycle < answer + XOFF_DELAY) step(1);
+      if (u_scoreboard.history_bit(bit_index, answer + XOFF_DELAY) !== 1'b0)
+        fail($sformatf("xon_empty_pool: xoff[%0d] still high %0d cycles after the answer of cycle %0d, with a guaranteed arrival %0d cycles from it",
+                       bit_index, XOFF_DELAY, answer, offset + RELEASE_LATENCY + base - answer));
+    end
+    drain(2000);
+    u_scheduler.auto_enable = 0;
+    write_register(slice_address(0, REG_GUARANTEED + 4), RESET_GUARANTEED);
   endtask
 
   // xon_reserve: lossy cells hold the free pointers at SHARED_RESERVE while the pool is large. XOFF
@@ -1452,6 +1503,7 @@ module thika_qm_tb;
   task automatic test_precedence();
     logic [31:0] data;
     int shared;
+    int drops;
     write_register(slice_address(2, REG_ALPHA + 1), 4);
     write_register(slice_address(2, REG_ALPHA + 3), 4);
 
@@ -1474,6 +1526,22 @@ module thika_qm_tb;
     wait_sent();
     if (u_scoreboard.expected_truncated[2] == 0) fail("no truncation at precedence 3");
     check_pool_used("precedence 3 truncation");
+
+    // Port 4 of slice 1 at precedence 3 with its guarantee full must lose every cell while port 0
+    // of the same priority is released in every cycle. Port-priorities 1 and 33 differ in one bit.
+    for (int i = 0; i < 64; i++) send_packet(1, 0, 16 + i % 8, 1, 64, 0, 0);
+    for (int i = 0; i < RESET_GUARANTEED; i++) send_packet(1, 4, 24, 1, 64, 3, 0);
+    wait_sent();
+    for (int q = 0; q < QUEUES; q++) u_scheduler.queue_allowed[q] = (q % PRIORITIES == 1 && q / PRIORITIES >= 16 && q / PRIORITIES < 24);
+    u_scheduler.auto_enable = 1;
+    step(4);
+    drops = u_scoreboard.expected_drops[1];
+    for (int i = 0; i < 48; i++) send_packet(1, 4, 24, 1, 64, 3, 0);
+    wait_sent();
+    if (u_scoreboard.expected_drops[1] - drops != 48)
+      fail($sformatf("%0d of 48 cells of a port-priority at precedence 3 with its guarantee full were dropped",
+                     u_scoreboard.expected_drops[1] - drops));
+    u_scheduler.auto_enable = 0;
     drain(20000);
     end_checks();
   endtask
