@@ -166,7 +166,7 @@ module thika_qm_tb;
   bit record_answers = 0;
   logic [23:0] recorded[QUEUES][$];
 
-  // Slice 0 writes to pointers of link bank 0 (pointer 0 modulo 8), in runs of consecutive cycles
+  // Slice 0 writes to pointers of link bank 0 (pointer bits 1:0 zero), in runs of consecutive cycles
   bit watch_bank = 0;
   int bank_writes = 0;
   int bank_run = 0;
@@ -176,7 +176,7 @@ module thika_qm_tb;
     edge_count = edge_count + 1;
     write_history[edge_count % 64] = buf_wr_valid;
     if (watch_bank) begin
-      if (buf_wr_valid[0] === 1'b1 && buf_wr_addr[2:0] === 3'b000) begin
+      if (buf_wr_valid[0] === 1'b1 && buf_wr_addr[1:0] === 2'b00) begin
         bank_writes++;
         bank_run++;
         if (bank_run > bank_run_longest) bank_run_longest = bank_run;
@@ -914,8 +914,8 @@ module thika_qm_tb;
   endtask
 
   // link_bank_cluster: freed pointers of one link bank refilled at a cell per cycle. After reset
-  // the pointers come in order, so port 0 of eight ports sending in turn gets every eighth one.
-  // The cells stay queued for the pointer exhaustion.
+  // the pointers come in order, so of eight ports sending in turn ports 0 and 4 get every fourth
+  // one, all in bank 0. The cells stay queued for the pointer exhaustion.
   task automatic link_bank_cluster();
     int rounds;
     int drained;
@@ -933,14 +933,14 @@ module thika_qm_tb;
         send_now(0, ingress_descriptor(p + 8 * ((round / 4) % 4), 0, p, round % 4 == 0, round % 4 == 3, 256, 0));
     wait_sent();
 
-    // Port 0's four queues drained, the other ports' queues paused
+    // The queues of ports 0 and 4 drained in turn, the other ports' queues paused
     base = 0;
-    for (int k = 0; k < 4; k++) base += u_scoreboard.answered[8 * k * PRIORITIES];
-    for (int i = 0; i < drained; i++) u_scheduler.request(i % 2, 8 * ((i / 4) % 4) * PRIORITIES);
+    for (int k = 0; k < 8; k++) base += u_scoreboard.answered[4 * k * PRIORITIES];
+    for (int i = 0; i < drained; i++) u_scheduler.request(i % 2, (4 * (i % 2) + 8 * ((i / 8) % 4)) * PRIORITIES);
     for (int waited = 0; waited < 4000; waited++) begin
       int answers;
       answers = 0;
-      for (int k = 0; k < 4; k++) answers += u_scoreboard.answered[8 * k * PRIORITIES];
+      for (int k = 0; k < 8; k++) answers += u_scoreboard.answered[4 * k * PRIORITIES];
       if (answers - base >= drained) break;
       step(1);
     end
