@@ -3,9 +3,9 @@ Second sign-off round of the top
 
 This round took up what the first sign-off of the top left open: the constraints of the
 ``reg_clk`` scan chain and of ``test_mode``, gate simulation from a random start, IR drop at
-the partitions' real power, and the scan-enable slews. The top was built twice from synthesis
-to GDS on the partitions' views, about five minutes a build, and each build was judged by a
-partial sign-off run:
+the partitions' real power, and the scan-enable slews. The top was built three times from
+synthesis to GDS on the partitions' views, about five minutes a build, and each build was
+judged by a partial sign-off run:
 
 .. code-block:: text
 
@@ -17,7 +17,10 @@ partial sign-off run:
 Run top-partial-1 was on the top built on the slice views of 07:28 and the engine's of 07:24,
 with the shift constraints in a first form (see below). Run top-partial-2 was on the top
 rebuilt on the views of 07:51 (slice) and 07:54 (engine), with the constraints as committed.
-A partial run takes about 20 minutes, most of it in the IR analysis of VSS.
+Run top-partial-3 was on the top rebuilt once more on the slice views of 08:27, made from the
+slice RTL with the new admission and XON rules, and the same engine views. A partial run takes
+about 20 minutes, most of it in the IR analysis of VSS. The report lines below are those of
+top-partial-2, and the third build is described at the end.
 
 .. code-block:: text
 
@@ -194,6 +197,32 @@ electrical check passes in both modes at every corner, with 0.101 ns as the wors
 pin. On the flow's own parasitics at SS, the 1,295 loads of the ``scan_en`` tree reach at most
 83.2 ps (``rebuffer167/A``) and the 23 loads behind ``test_mode`` 66.7 ps, against 320 ps.
 
+Third build
+-----------
+
+The third build passes the same items, again failing only on the stale pending rows, and flat
+timing passes in every mode and corner. The top now holds 12,016 cells, 8,886 of them buffers,
+where the second build held 10,136. Gate simulation (run top-gatesim-3) passes all 24 items on
+its netlists.
+
+.. code-block:: text
+
+   figures: power_mw=448.51 setup_slack_ns=0.118141 hold_slack_ns=0.001638
+   slack setup/func/SS   | 0.1653 ns, u_egress/rel_valid[1] to u_slice1/rel_valid
+   slack hold/func/FF    | 0.001638 ns, scan_in[39] to u_slice3/scan_in[9]
+   slack setup/shift/SS  | 0.52679 ns, u_pin_register.addr[15]$_DFF_P_/QN to u_reg_bus.target[1]$_DFF_P_/D
+   electrical slew/func/SS | 0 pins over; worst load_slew6696/A 0.0943 ns (at most 0.32)
+   ir drop/VDD           | 0.75314 % (at most 1.5), 5.27 mV at u_slice0 (101.736, 400.484)
+   ir drop/VSS           | 1.3911 % (at most 1.5), 9.74 mV at u_slice1 (101.736, 287.78)
+   flat timing func SS: setup +67.4 ps, hold +21.1 ps
+   flat timing func FF: setup +282.7 ps, hold +6.3 ps
+   flat timing shift SS: setup +516.0 ps, hold +21.1 ps
+   flat timing shift FF: setup +831.4 ps, hold +6.3 ps
+
+The hold slack at FF is 1.6 ps, on a scan input that goes through one buffer to slice 3's scan
+pin, where the flow's own parasitics had given it the 10 ps hold margin of repair. It passes,
+but with less margin than any other path.
+
 Before and after
 ----------------
 
@@ -203,38 +232,47 @@ Before and after
    * - Figure
      - top-signoff-1
      - top-partial-2
+     - top-partial-3
      - Limit
    * - Setup slack, func SS
      - -20.9 ps (``scan_in[60]``)
      - +92.5 ps
+     - +118.1 ps
      - 0
    * - Setup slack, shift SS
      - -4.218 ns (``test_mode``)
      - +652.9 ps
+     - +526.8 ps
      - 0
    * - Hold slack, FF
      - +4.8 ps
      - +11.9 ps
+     - +1.6 ps
      - 0
    * - Unlisted crossings, func
      - 1
      - 0
      - 0
+     - 0
    * - Worst slew, SS
      - 327 ps (9 pins over)
      - 101 ps
+     - 94 ps
      - 320 ps
    * - IR drop, VDD and VSS
      - 0.55% and 0.52% at 9.9 mW
      - 0.77% and 1.40% at 448 mW
+     - 0.75% and 1.39% at 449 mW
      - 1.5%
    * - Flat timing, shift SS setup
      - -4.036 ns
      - +644.5 ps
+     - +516.0 ps
      - 0
-   * - Gate simulation (top-gatesim-2)
+   * - Gate simulation
      - 0 of 24
-     - 24 of 24
+     - 24 of 24 (top-gatesim-2)
+     - 24 of 24 (top-gatesim-3)
      - 24 of 24
 
 What stays open
@@ -243,8 +281,13 @@ What stays open
 - The pending rows for the top's slack, crossings and electrical checks cover nothing any more
   and fail as stale until they are removed.
 - The pending row for gate simulation is stale in the same way.
-- Levels and record, as in the first round. The partitions' views of the second build were made
-  in the same make call as flat timing, which rebuilt both partitions from the sources of that
-  moment, and their GDS files were not made again. The top's GDS of that build therefore merges
-  older partition layouts, and DRC and LVS of it mean nothing until both are rebuilt.
+- Levels and record, as in the first round.
+- The partitions' views of the second build were made in the same make call as flat timing,
+  which rebuilt both partitions from the sources of that moment without making their GDS again.
+  The slice has since been rebuilt whole, but the engine's GDS is still older than its DEF and
+  views, so the top's GDS of the third build merges an older engine layout. DRC and LVS of it
+  mean nothing until the engine's GDS is made again and the top's merge repeated.
+- The hold slack of 1.6 ps at FF on ``scan_in[39]`` is the thinnest margin of the top.
+- ``make flat-timing`` names the partitions' netlists and parasitics, so it rebuilds any
+  partition whose sources have changed before it times the top.
 - Not run here: DRC, LVS and the function and logic checks, which the whole run does.
