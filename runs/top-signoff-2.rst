@@ -48,8 +48,8 @@ Chain 60 threads the ``reg_clk`` flops of the register port, but its ``scan_in``
 ``scan_out`` were timed on ``clk``, where the 1,111 ps crossing bound applied from the ``clk``
 arrival plus the port budget. Both bits are now timed on ``reg_clk``, with the budget of the
 other test pins in each mode. In run top-partial-2 the path from ``scan_in[60]`` into
-``u_pin_register.wdata[22]`` has 9.29 ns of setup slack and 53 ps of hold slack at SS, and the
-crossings check finds no unlisted crossing.
+``u_pin_register.wdata[22]`` has 9.17 ns of setup slack at SS and 53 ps of hold slack at FF,
+and the crossings check finds no unlisted crossing.
 
 ``test_mode`` reaches the reset bypass in front of the flops of both clocks, and had its shift
 budget on ``clk`` only. It now has the same 4 ns budget on ``reg_clk`` as well. With two input
@@ -182,6 +182,10 @@ since no run of either judges the GDS that the top merges. The first top was jud
      - 448
      - 0.77%
      - 1.40%
+   * - the same, third build (top-partial-3)
+     - 449
+     - 0.75%
+     - 1.39%
 
 The bumps stay on a plain grid of 12 um pads at 32.4 um for each rail. A pair of bumps at each
 partition's centre, tried in the round before, did not move the VSS figure and was dropped
