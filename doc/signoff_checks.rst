@@ -59,19 +59,19 @@ Clocks
 
 ``flow/clock_figures.tcl`` loads one routed level at one corner with its extracted parasitics and its functional constraints, with the clocks propagated. It prints the late arrival of each clock at every register clock pin (with the constraints' 5% derate), the arrival at each SRAM clock pin with the mean arrival at the registers within 30 um of it, and at the top the arrival at each partition's clock pin. It runs at SS and FF for each level. ``scripts/check_clocks.py`` reads those logs and the flat timing's own ``clock at`` lines from ``build/thika_qm/flat/func.CORNER.log``. Note that the flat timing counts the SRAM clock pins among a slice's registers (5,546 pins, where the slice alone has 5,531 registers and 15 SRAMs), so its spread includes the SRAMs' early clock.
 
-No document gives a limit on insertion delay or skew, so these are figures only. The one rule that a document states is that every SRAM clock pin is ahead of the registers around it (the specification aims at about 50 ps and gives no tolerance). The check fails on an SRAM clock pin that is not ahead at all, and on a missing or unfinished log. The flat logs must be newer than the top's routed database.
+No document gives a limit on insertion delay or skew, so these are figures only. The one rule that a document states is that every SRAM clock pin is ahead of the registers around it (the specification aims at about 50 ps and gives no tolerance). The check fails on an SRAM clock pin that is not ahead at all, and on a missing or unfinished log. The flat logs must be newer than the routed database of every level.
 
 IR drop
 ~~~~~~~
 
 The drop of each rail is read from the ``ir`` check of each level's sign-off report (``build/signoff/LEVEL/report.json``), which sign-off judges against the level's own limits file. We recompute none of it. The script holds each rail to the level's share from its limits file and checks that the report applied that share and not another bar.
 
-The levels' drops add, so the script also stacks them. For each partition instance of the top, it takes the top's worst drop at that instance's supply pins from sign-off's voltage file of the rail (``ir/VDD.voltage.csv`` beside the top's report) and adds the partition's own worst drop on the same rail, against the requirement's 2%. For example, a slice whose pins sit 7 mV below the 0.7 V supply in the top (1.0%) and whose own worst drop is 0.45% stands at 1.45%. The supply is taken from the top's report, which gives the worst drop both in millivolts and in percent. The reports must have been made on the DEFs that are built now (their input digests are compared), and a report whose ``ir`` check ended in an error fails.
+The levels' drops add, so the script also stacks them. For each partition instance of the top, it takes the top's worst drop at that instance's supply pins from sign-off's voltage file of the rail (``ir/VDD.voltage.csv`` beside the top's report) and adds the partition's own worst drop on the same rail, against the requirement's 2%. For example, a slice whose pins sit 7 mV below the 0.7 V supply in the top (1.0%) and whose own worst drop is 0.45% stands at 1.45%. The supply is taken from the node where the top's report puts its worst drop, whose voltage and share give it exactly, since the report rounds millivolts to three digits. The reports must have been made on the DEFs that are built now. Their input digests are compared, and since sign-off takes those digests as a run ends, each DEF must also be older than the copy of the layout that the run read at its start (``layout/final.def`` in the run's folder). A report whose ``ir`` check ended in an error fails.
 
 Results
 -------
 
-These figures come from run own-checks-1, on the layouts built on 20 December 2026 between 07:20 and 07:32 UTC from the RTL of commit 5884828 (the top with its settings of that morning), and on the flat timing of the same layouts.
+These figures come from run own-checks-2, on the layouts routed on 20 December 2026 at 07:54 (egress engine), 08:25 (slice, with the RTL of commit 302d96e and its spare cells) and 08:48 UTC (top, on the views of that slice), with the flat timing of those three. The first run of the checks (own-checks-1, on the layouts of 07:20 to 07:32) gave much the same figures, but for the slice's SRAM clocks, which led their registers by 28.8 to 43.5 ps at SS on that slice layout.
 
 .. list-table::
    :header-rows: 1
@@ -81,29 +81,38 @@ These figures come from run own-checks-1, on the layouts built on 20 December 20
      - Figure
      - Limit
    * - Slice utilization
-     - 49.50%
+     - 49.65%
      - 50%
    * - Egress engine utilization
      - 47.53%
      - 50%
    * - Top utilization over the L
-     - 74.4% with the partitions, 3.9% of the free core
+     - 74.5% with the partitions, 4.4% of the free core
      - none stated
    * - Channels at the top
-     - 7.29 um between slices, 11.12 um from slices 2 and 3 to the egress engine, all plain
+     - 7.29 um between slices, 10.80 um from slices 2 and 3 to the egress engine, all plain
      - 12 um
    * - SLVT share (slice, egress engine, top)
-     - 5.5%, 10.0%, 8.3%
+     - 6.1%, 10.0%, 5.1%
      - 28%
    * - SLVT share of the whole block
-     - 7.2% of 199,982 cells
+     - 7.3% of 202,664 cells
      - 28%
    * - SRAM clock lead in the slice (SS, FF)
-     - 28.8 to 43.5 ps, 17.1 to 30.0 ps
+     - 16.2 to 31.7 ps, 9.0 to 22.8 ps
      - ahead, aim about 50 ps
-   * - IR drop
-     - not measured, see below
-     - 0.5%, 1.5%, 2%
+   * - IR drop, slice (VDD, VSS)
+     - 0.444%, 0.439%
+     - 0.5%
+   * - IR drop, egress engine (VDD, VSS)
+     - 0.205%, 0.196%
+     - 0.5%
+   * - IR drop, top (VDD, VSS)
+     - 0.753%, 1.391%
+     - 1.5%
+   * - IR drop stacked, worst instance (VDD, VSS)
+     - 1.197% at slice 0, 1.831% at slice 1
+     - 2%
 
 .. list-table:: Clock insertion (late arrival) and skew at the registers, in ps
    :header-rows: 1
@@ -114,39 +123,41 @@ These figures come from run own-checks-1, on the layouts built on 20 December 20
      - FF mean
      - FF spread
    * - Slice, ``clk``
-     - 212.3
-     - 28.2
-     - 128.8
-     - 16.2
+     - 201.1
+     - 22.3
+     - 120.9
+     - 15.4
    * - Egress engine, ``clk``
      - 225.6
      - 40.3
      - 132.5
      - 28.6
    * - Top, ``clk``
-     - 445.8
-     - 49.2
-     - 278.4
-     - 28.6
+     - 441.0
+     - 43.1
+     - 270.3
+     - 25.1
    * - Top, ``reg_clk``
-     - 167.9
-     - 5.8
-     - 102.2
-     - 6.5
+     - 184.9
+     - 5.3
+     - 117.9
+     - 4.1
    * - Flat, ``clk``, every register and SRAM
-     - 398.6 to 477.9
-     - 79.3
-     - 255.4 to 308.4
-     - 53.0
+     - 416.0 to 467.1
+     - 51.1
+     - 256.4 to 290.5
+     - 34.1
 
-In the flat block at SS the means of the level copies lie between 8.2 ps before the top's registers (the egress engine) and 19.5 ps after them (slice 2). At FF they lie between 0.6 and 23.3 ps after them.
+In the flat block at SS the means of the level copies lie between 0.9 ps before the top's registers (the egress engine) and 15.0 ps after them (slice 0), and at FF between 5.9 and 13.3 ps after them. Adding each partition's own insertion to the arrival at its clock pin in the top alone puts its registers 18 to 31 ps after the top's at SS, more than the flat figures show, so the flat figures are the ones to go by.
 
-The IR check has no figure yet. The power check that feeds it runs the testbench's workload on the final netlist, and on these layouts the workload stopped at cycle 10,404 on the ``POOL_FREE`` reset value, which the RTL changed and the testbench does not follow yet. Sign-off ended both checks as errors, and ``own-ir`` fails for want of a report.
+The SRAM clocks of the slice lead their registers by less than the aim of about 50 ps (27.3 ps on average at SS). They are still ahead, so the check passes, but the early clock covers less of the SRAM inputs' 50 ps hold time than planned.
+
+The IR figures come from sign-off's own reports on the same layouts: ``signoff run --only power,ir`` of each partition (runs own-ir-qm_slice at 109.9 mW and own-ir-qm_egress at 7.18 mW) and a partial run of the top with power and IR (top-partial-3, 448.5 mW). The top's run counts each slice at the 109.6 mW of the slice's last whole run. On VSS the top itself takes 1.39% of its 1.5% at slice 1, so the slices' ground rail has the least room, 0.17% in all.
 
 How they were seen to fail
 --------------------------
 
-``make own-scripts-faults`` runs each script on small inputs in ``tests/own_faults/``: clean ones on which it must pass, and bad ones on which it must exit with 1 and print the expected fault. A crash does not count as a catch. All 31 cases behaved as expected.
+``make own-scripts-faults`` runs each script on small inputs in ``tests/own_faults/``: clean ones on which it must pass, and bad ones on which it must exit with 1 and print the expected fault. A crash does not count as a catch. All 34 cases behaved as expected.
 
 .. list-table::
    :header-rows: 1
@@ -161,16 +172,15 @@ How they were seen to fail
    * - Threshold mix
      - a slice at 40% SLVT, a cell whose master no LEF describes, no DEF for the top
    * - Clocks
-     - an SRAM clock 1.4 ps behind its registers, a log without its last line, a figure that is not a number, a tool error among the figures, a flat log without slice 3
+     - an SRAM clock 1.4 ps behind its registers, a log without its last line, a figure that is not a number, a tool error among the figures, a flat log without slice 3, a flat log older than a level's layout
    * - IR drop
-     - a slice at 0.72% on VSS, a top judged against 5%, an ``ir`` check that ended in an error, a report without the ``ir`` check, an item that does not read as a drop, a report made on another layout, a top at 1.8% at the pins of slice 2 (2.25% stacked), a voltage file without the egress engine
+     - a slice at 0.72% on VSS, a top judged against 5%, an ``ir`` check that ended in an error, a report without the ``ir`` check, an item that does not read as a drop, a report made on another layout, a top at 1.8% at the pins of slice 2 (2.25% stacked), a voltage file without the egress engine, a layout written after the run had read it, a run folder without the copy of the layout that it read
 
 The clean utilization input carries four fill cells, so counting fill would fail it.
 
 Limits and gaps
 ---------------
 
-- The IR check has only been run on the bad and clean inputs above, not on a report of these layouts, so its reading of a real top's voltage file is untried.
 - The clock check judges no insertion delay or skew, because no document states a limit. The sign-off command's own clock check holds the registers on port paths near their mean arrival at each level.
 - The flat figures depend on the format of the flat timing's ``clock at`` lines, and they cover ``clk`` in the functional mode only. ``reg_clk`` exists only at the top, where its figures are the top's own.
 - The channel check sees only channels between facing partitions. It does not judge the margins between a partition and the die edge or the notch.
