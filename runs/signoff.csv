@@ -1,5 +1,5 @@
 name,figure,value
-qm_egress,bench_cycles,10764
+qm_egress,bench_cycles,10453
 qm_egress,bench_slice_mcells_per_s,835
 qm_egress,bench_xoff_latency_cycles,5
 qm_egress,cell_area_um2,7967.93
@@ -10,7 +10,7 @@ qm_egress,exceptions,7
 qm_egress,hold_slack_ns,0.009402
 qm_egress,max_delays_ns,1.111
 qm_egress,period_ns,1.111
-qm_egress,power_mw,7.17642
+qm_egress,power_mw,7.31277
 qm_egress,setup_slack_ns,0.07842
 qm_egress,synth_cells,61019
 qm_egress,timed_endpoints,32557
