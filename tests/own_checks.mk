@@ -30,6 +30,7 @@ own-vt:
 
 # Clock figures of each level at each corner, then with the flat timing's arrivals, which
 # make flat-timing writes
+OWN_FLAT ?= build/thika_qm/flat
 own-clocks:
 	mkdir -p $(OWN)
 	status=0; \
@@ -39,12 +40,14 @@ own-clocks:
 	      || { tail -5 $(OWN)/clocks.$$level.$$corner.log; status=1; }; \
 	  done; \
 	done; \
-	python3 scripts/check_clocks.py --logs $(OWN) --flat build/thika_qm/flat || status=1; \
+	python3 scripts/check_clocks.py --logs $(OWN) --flat $(OWN_FLAT) || status=1; \
 	exit $$status
 
-# IR drop from the reports of the last whole sign-off of each level
+# IR drop from the reports of the last whole sign-off of each level, or of the runs named as
+# LEVEL=REPORT
+OWN_REPORTS ?= $(foreach level,$(OWN_LEVELS),$(level)=build/signoff/$(level)/report.json)
 own-ir:
-	python3 scripts/check_ir.py $(foreach level,$(OWN_LEVELS),--report $(level)=build/signoff/$(level)/report.json)
+	python3 scripts/check_ir.py $(foreach report,$(OWN_REPORTS),--report $(report))
 
 # Each check on clean inputs, where it must pass, and on planted faults, where it must fail
 own-scripts-faults:
