@@ -3,7 +3,7 @@ Thika-QM own sign-off checks
 
 The sign-off command judges timing, layout, power, IR drop and the decks at each level, but a few targets of the requirements lie outside what it measures. Five short scripts of our own cover them on the routed levels: utilization, the channels between partitions, the threshold mix, clock insertion and skew, and the IR drop shared between the levels. Each reads the routed DEF, the clock figures of the routed database or sign-off's own report from ``build/``, prints its figure beside its limit, and exits with 1 on a missed limit. A check that cannot read its input fails in the same way: a missing file, a line it does not understand, a missing section or a report of another layout is never a pass.
 
-``make own-scripts`` runs all five in turn, each as its own target, and fails at the end if any of them failed. It reads what the whole build and the flat timing leave, so it runs after them.
+``make own-scripts`` runs all five in turn, each as its own target, and fails at the end if any of them failed. It reads what the whole build and the flat timing leave, so it runs after them. By default ``own-ir`` reads the reports of the whole sign-off runs and ``own-clocks`` the logs of ``make flat-timing``, and ``OWN_REPORTS`` (a list of ``LEVEL=REPORT``) and ``OWN_FLAT`` name others.
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +157,7 @@ The IR figures come from sign-off's own reports on the same layouts: ``signoff r
 How they were seen to fail
 --------------------------
 
-``make own-scripts-faults`` runs each script on small inputs in ``tests/own_faults/``: clean ones on which it must pass, and bad ones on which it must exit with 1 and print the expected fault. A crash does not count as a catch. All 34 cases behaved as expected.
+``make own-scripts-faults`` runs each script on small inputs in ``tests/own_faults/``: clean ones on which it must pass, and bad ones on which it must exit with 1 and print the expected fault. A crash does not count as a catch. All 36 cases behaved as expected.
 
 .. list-table::
    :header-rows: 1
@@ -172,9 +172,9 @@ How they were seen to fail
    * - Threshold mix
      - a slice at 40% SLVT, a cell whose master no LEF describes, no DEF for the top
    * - Clocks
-     - an SRAM clock 1.4 ps behind its registers, a log without its last line, a figure that is not a number, a tool error among the figures, a flat log without slice 3, a flat log older than a level's layout
+     - an SRAM clock 1.4 ps behind its registers, a log without its last line, a figure that is not a number, a tool error among the figures, the top's log without the egress engine's clock pin, a flat log without slice 3, a flat log older than a level's layout
    * - IR drop
-     - a slice at 0.72% on VSS, a top judged against 5%, an ``ir`` check that ended in an error, a report without the ``ir`` check, an item that does not read as a drop, a report made on another layout, a top at 1.8% at the pins of slice 2 (2.25% stacked), a voltage file without the egress engine, a layout written after the run had read it, a run folder without the copy of the layout that it read
+     - a slice at 0.72% on VSS, a top judged against 5%, an ``ir`` check that ended in an error, a report without the ``ir`` check, an item that does not read as a drop, a report made on another layout, a top at 1.8% at the pins of slice 2 (2.25% stacked), a voltage file without the egress engine, a layout written after the run had read it, a run folder without the copy of the layout that it read, a report cut short
 
 The clean utilization input carries four fill cells, so counting fill would fail it.
 

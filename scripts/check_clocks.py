@@ -48,6 +48,10 @@ def read_level(path, level, corner):
             raise InputFault(f"{path}:{number}: unparsed line: {line}")
     if "clk" not in figures["registers"]:
         raise InputFault(f"{path} gives no registers on clk")
+    pins = sorted(pin.split("/")[0] for _, pin, _, _ in figures["partition"])
+    if level == "thika_qm" and pins != sorted(COPIES):
+        raise InputFault(f"{path} gives the clock pins of {', '.join(pins) or 'no partition'}, "
+                         f"not of {', '.join(COPIES)}")
     return figures
 
 

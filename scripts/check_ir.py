@@ -34,7 +34,10 @@ def digest(path):
 
 def read_report(path, level):
     """Drop of each rail, in percent, from the check ir of a sign-off report"""
-    report = json.loads(existing(path).read_text())
+    try:
+        report = json.loads(existing(path).read_text())
+    except json.JSONDecodeError as error:
+        raise InputFault(f"{path} is not a whole report: {error}")
     if report.get("top") != level:
         raise InputFault(f"{path} reports on {report.get('top')}, not {level}")
     check = report.get("checks", {}).get("ir")

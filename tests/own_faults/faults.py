@@ -59,6 +59,8 @@ CASES = [
      "unparsed line: registers clk 1039 min 300.2 mean nan max 322.0"),
     ("error among the clock figures", "check_clocks.py", CLOCKS, ("clocks", "clocks_error"),
      "unparsed line: [ERROR STA-0404]"),
+    ("top without the egress engine's clock pin", "check_clocks.py", CLOCKS, ("clocks", "clocks_no_partition"),
+     "gives the clock pins of u_slice0, u_slice1, u_slice2, u_slice3, not of"),
     ("flat timing without a slice", "check_clocks.py", CLOCKS, ("clocks", "clocks_flat_missing"),
      "gives no clock arrival for u_slice3"),
     ("flat timing older than a level", "check_clocks.py", CLOCKS, ("clocks", None, ["func.SS.log"]),
@@ -82,6 +84,7 @@ CASES = [
      "tests/own_faults/partition.def was written after the run of"),
     ("run without its layout", "check_ir.py", REPORTS, ("ir", None, (), ["qm_egress/layout/final.def"]),
      "qm_egress/layout/final.def is missing"),
+    ("report cut short", "check_ir.py", REPORTS, ("ir", "ir_cut"), "is not a whole report"),
 ]
 
 
