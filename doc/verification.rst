@@ -80,9 +80,9 @@ Orders that the interface leaves free are accepted either way. An arrival may or
 
 ``HEADROOM_OCCUPIED`` is read against the predictor where a test asks for it. A flag must be high while a live cell of its port-priority is certainly charged to headroom, and may be high only while some live cell may be, or shortly after such a cell arrived or was released. The bounds are taken before and after the two reads, so a flag that changes during them is not judged.
 
-XOFF is checked from both sides. A cell that must set XOFF (certainly charged to headroom, or shared usage certainly at the effective level) must see its bit high 6 cycles after its descriptor, unless a release of the same port-priority came near. A bit may rise only if a cell of its port-priority in the 6 cycles before could have set it.
+XOFF is checked from both sides. A cell that must set XOFF (certainly charged to headroom, or shared usage certainly at the effective level) must see its bit high 6 cycles after its descriptor, unless a release of the same port-priority came near. A bit may rise only if a cell of its port-priority in the 6 cycles before could have set it. The XOFF latency figure counts from the cell that set the bit where that cell is known, that is, where the first cell since the bit was low that could have set it certainly did. Other rises are held to 6 cycles by the rise check alone, and the run prints their bound next to the figure.
 
-A bit may fall only near the answer of a release that may clear it, from 6 cycles after the answer to 12 before it. A release may clear XOFF if the lowest S and H that it can leave are both zero, or if that S is below the highest effective XON level while the highest free count of the window above exceeds ``SHARED_RESERVE`` plus the gap ``XOFF - XON``. The lowest usage leaves out cells that arrived in the 24 cycles before the answer, since the release may be decided before their charge. A release must clear XOFF when the highest S and H are both zero, or when the highest S is below the lowest XON level and the lowest free count of the window exceeds the reserve plus the gap, with no arrival of the port-priority in flight. Its bit must then be low 6 cycles after the answer. A fall is judged 25 cycles late, once the pointers released up to 12 cycles after every answer that may have caused it are known. The XOFF latency figure counts from the cell that set the bit where that cell is known, that is, where the first cell since the bit was low that could have set it certainly did. Other rises are held to 6 cycles by the rise check alone, and the run prints their bound next to the figure.
+A bit may fall only near the answer of a release that may clear it, from 6 cycles after the answer to 12 before it. A release may clear XOFF if the lowest S and H that it can leave are both zero, or if that S is below the highest effective XON level while the highest free count of the window above exceeds ``SHARED_RESERVE`` plus the gap ``XOFF - XON``. The lowest usage leaves out cells that arrived in the 24 cycles before the answer, since the release may be decided before their charge. A release must clear XOFF when the highest S and H are both zero, or when the highest S is below the lowest XON level and the lowest free count of the window exceeds the reserve plus the gap, with no arrival of the port-priority in flight. Its bit must then be low 6 cycles after the answer. A fall is judged 25 cycles late, once the pointers released up to 12 cycles after every answer that may have caused it are known.
 
 Runs
 ----
@@ -145,10 +145,10 @@ Five cases of the second review of the plan (R26 to R30 in *Thika-QM design revi
      - What it does and checks
    * - ``link_bank_cluster``
      - ``pointer_exhaustion``
-     - After reset, eight ports of slice 0 send in turn, 248 cells each in packets of 4 to four egress ports of their own. The free list hands out its fresh pointers first, in order, so port 0 holds every eighth pointer, all in link bank 0, and the run is long enough to use almost all of them. Port 0's queues are drained by 128 cells while the others wait, and the eight ports then refill 160 cells at one per cycle, the last 96 from the freed bank-0 pointers. The refill must take at least 64 bank-0 pointers in consecutive cycles, no cell may be dropped, and every cell must be answered in order with its own fields and buffer address when the run drains.
+     - After reset, eight ports of slice 0 send in turn, 248 cells each in packets of 4 to four egress ports of their own. The free list hands out its fresh pointers first, in order, so ports 0 and 4 hold every fourth pointer, all in link bank 0 (pointer bits 1:0 zero), and the run is long enough to use almost all of them. The queues of ports 0 and 4 are drained by 64 cells each while the others wait, and the eight ports then refill 160 cells at one per cycle, the last 96 from the freed bank-0 pointers. These 96 go into one sub-queue, in packets of 4 from the eight ports in turn, while the sub-queue is released. Each port's first cell then waits as the successor of the packet ahead, and each last cell writes its own link and its successor's, so bank 0 is offered up to two link writes a cycle. The refill must take at least 64 bank-0 pointers in consecutive cycles, no cell may be dropped, and every cell must be answered in order with its own fields and buffer address when the run drains.
    * - ``xon_empty_pool``
      - ``xon_drain``
-     - ``POOL_SIZE`` at the guard of 32, so the shared limit and the effective XON level are zero. A lossless port-priority sends its 4 guaranteed cells and 6 more, which go to headroom and raise XOFF, and its queue is released a cell at a time. XOFF must still be high 6 cycles after every answer but the last and low 6 cycles after the last. The same again with the headroom cells in a queue of their own, released first, so that XOFF must fall at the last headroom cell with the guaranteed cells still queued.
+     - ``POOL_SIZE`` at the guard of 32, so the shared limit and the effective XON level are zero. A lossless port-priority sends its 4 guaranteed cells and 6 more, which go to headroom and raise XOFF, and its queue is released a cell at a time. XOFF must still be high 6 cycles after every answer but the last and low 6 cycles after the last. The same again with the headroom cells in a queue of their own, released first, so that XOFF must fall at the last headroom cell with the guaranteed cells still queued. Last, with ``GUARANTEED[4]`` 1, the release of a single headroom cell is met by an arrival of the same port-priority, which goes to G and sets nothing, placed from 20 cycles before to 2 after the answer in 23 rounds. XOFF must be low 6 cycles after every such answer.
    * - ``xon_reserve``
      - ``xon_drain``
      - ``SHARED_RESERVE`` 1,900, ``POOL_SIZE`` 592, and for priority 4 ``XOFF`` 100, ``XON`` 80 and ``HEADROOM`` 60, which keep the interface's rules. Lossy cells take slice 0's free pointers down to the reserve, which closes shared admission while the pool's limit stays at 208. A lossless sender at a cell per cycle, paused by its MAC 40 cycles after XOFF, fills its guarantee and then about 47 cells of headroom. One release leaves S = 0 below the XON level of 80 with the free pointers within the gap of 20 above the reserve, so XOFF must still be high 6 cycles after its answer, and no lossless cell may be lost in the 150 cycles that follow.
@@ -172,13 +172,13 @@ The scenarios were also run on the RTL before the fix (commit 96b728e, in a work
      - Pass, 96 bank-0 pointers in consecutive cycles.
      - Pass, 96 bank-0 pointers in consecutive cycles.
    * - ``xon_empty_pool``
-     - XOFF is low after each last release, but that design cleared XOFF at S = 0, so the scenario fails at the first release of each round: ``xon_empty_pool, one queue: xoff[20] low 6 cycles after the answer of cycle 8899, with 9 cells still to release`` (14 such lines).
+     - XOFF is low after each last release, also in the 23 rounds with an arrival, but that design cleared XOFF at S = 0, so the scenario fails at every release but the last of its first two rounds: ``xon_empty_pool, one queue: xoff[20] low 6 cycles after the answer of cycle 8899, with 9 cells still to release`` (14 such lines).
      - Pass.
    * - ``xon_reserve``
-     - Fail: ``xon_reserve: xoff[12] fell after the release of cycle 10123, with the free pointers at the reserve``, then 32 lines such as ``lossless cell of cycle 10180 on slice 0 port-priority 12 was not admitted``.
+     - Fail: ``xon_reserve: xoff[12] fell after the release of cycle 11807, with the free pointers at the reserve``, then 32 lines such as ``lossless cell of cycle 11864 on slice 0 port-priority 12 was not admitted``.
      - Pass.
    * - ``marker_reserve``
-     - Fail: 96 packets truncated where 48 are now, and 28 lines such as ``lossless cell of cycle 4460 on slice 3 port-priority 60 was not admitted``, then ``marker_reserve: lossless cells lost``.
+     - Fail: 96 packets truncated where 48 are now, and 25 lines such as ``lossless cell of cycle 4430 on slice 3 port-priority 60 was not admitted``, then ``marker_reserve: lossless cells lost``.
      - Pass, 48 packets truncated.
    * - ``lane_loop``
      - Pass, 10 requests accepted while the queue waited, release interval 7 cycles, 48 requests in 48 cycles.
@@ -187,7 +187,7 @@ The scenarios were also run on the RTL before the fix (commit 96b728e, in a work
 Results
 -------
 
-All twelve runs pass on the current RTL, in the sign-off's bench check (run ``bench-new``, on the RTL with the marker read fixed) and four-state in the simulator named in ``tools/``, where the scoreboard's foreach loops over rows of queues draw a warning and nothing else. The XOFF latency is 5 cycles in every run that raises XOFF, counted from cells known to set the bit. Where the pool's lag leaves open which of several cells set it (the back-to-back port-priority of ``pool_pressure``), the bound check still holds it at 6 or less.
+All twelve runs pass on the current RTL, in the sign-off's bench check (run ``bench-final``) and four-state in the simulator named in ``tools/``. The XOFF latency is 5 cycles in every run that raises XOFF, counted from cells known to set the bit. Where the pool's lag leaves open which of several cells set it (the back-to-back port-priority of ``pool_pressure``), the bound check still holds it at 6 or less.
 
 Before the link unit skipped the buffer read of a truncation marker, seven runs failed on the first release of a marker charged to G, for example ``slice 0 read address 7f8, which holds no written cell`` in ``pointer_exhaustion``. The interface allows no buffer read for a truncated cell.
 
@@ -201,54 +201,54 @@ Before the link unit skipped the buffer read of a truncation marker, seven runs 
      - Figures
    * - ``workload``
      - 10,453
-     - 2.0
+     - 2.7
      - 835 Mcells/s lowest slice rate, with descriptors in 93% of cycles and no drop
    * - ``model``
      - 66,646
-     - 11.6
+     - 11.9
      - six cases, 570 arrivals and 545 register accesses, no mismatch with the model
    * - ``pool_pressure``
      - 14,261
-     - 2.3
+     - 2.7
      - XOFF latency 5 cycles, no lossless loss, ``POOL_USED`` at most 160 with ``POOL_SIZE`` 160
    * - ``incast``
      - 9,679
-     - 1.6
+     - 1.7
      - slice 0 releases 843 Mcells/s during the incast, XOFF latency 5 cycles
    * - ``pointer_exhaustion``
-     - 11,849
-     - 2.0
+     - 11,624
+     - 2.4
      - truncations at the reserve, no address reused while live, 96 bank-0 pointers refilled in consecutive cycles, 48 markers on slice 3 with no lossless loss
    * - ``xon_drain``
-     - 12,425
-     - 2.4
-     - 12 rounds of XOFF and XON under a descriptor in every cycle, XON on the last release with the pool empty, XOFF held over a release at the reserve
+     - 14,108
+     - 2.9
+     - 12 rounds of XOFF and XON under a descriptor in every cycle, XON on the last release with the pool empty, also with an arrival at 23 offsets, XOFF held over a release at the reserve
    * - ``four_lanes``
      - 7,663
-     - 1.1
+     - 1.5
      - longest release interval of one queue 7 cycles, longest lane-head wait 1 cycle, 10 requests accepted behind a waiting queue and 48 in 48 cycles after it
    * - ``cut_through``
      - 5,818
-     - 1.4
+     - 1.1
      - 25 offsets on four slices, no stall
    * - ``precedence``
-     - 3,703
-     - 0.7
-     - ``POOL_USED`` 26 from precedence 2 at alpha 4, none from precedence 3
+     - 4,504
+     - 0.8
+     - ``POOL_USED`` 26 from precedence 2 at alpha 4, none from precedence 3, 48 of 48 cells dropped at a full guarantee beside releases of port 0
    * - ``reset_core``
      - 9,067
      - 1.9
      - cycle 79 ignored and cycle 80 taken on every port, XOFF at the 68th cell after reset
    * - ``reset_register``
      - 5,296
-     - 0.9
+     - 1.0
      - first access after the reset acknowledged with the right data, traffic undisturbed
    * - ``registers``
      - 15,053
-     - 2.5
+     - 2.7
      - 64 port-priorities in headroom on slice 3, all flags clear after the drain
 
-The runs take 172,000 cycles and 30.2 CPU seconds together in the sign-off's bench check, against 182,000 cycles and 37.0 s before the scenarios of the second review. The register accesses of the model's cases (about 120 core cycles each) make up most of the ``model`` run. Two changes made room for the scenarios. Register accesses are handed between the tests and the host by events, where both sides had polled ``reg_clk`` edges and lost about one ``reg_clk`` cycle per access, and the loop of ``xon_drain`` runs 8,000 cycles instead of 14,000. ``link_bank_cluster`` and ``marker_reserve`` run side by side on slices 0 and 3 and leave their cells for the drain of ``pointer_exhaustion``, which also takes the place of most of its fill.
+The runs take 174,000 cycles and 33.4 CPU seconds together in the sign-off's bench check, with the machine's load average near 12, against 182,000 cycles and 37.0 s before the scenarios of the second review. The bench with the scenarios but without the checks for this round's mutant survivors took 172,000 cycles and 30.2 s (run ``bench-new``). The register accesses of the model's cases (about 120 core cycles each) make up most of the ``model`` run. Two changes made room for the scenarios. Register accesses are handed between the tests and the host by events, where both sides had polled ``reg_clk`` edges and lost about one ``reg_clk`` cycle per access, and the loop of ``xon_drain`` runs 8,000 cycles instead of 14,000. ``link_bank_cluster`` and ``marker_reserve`` run side by side on slices 0 and 3 and leave their cells for the drain of ``pointer_exhaustion``, which also takes the place of most of its fill.
 
 Every check of the bench was tried once against a deliberately wrong expectation in a scratch copy of the bench (a delay, a field, a limit or a count off by a little, or a comparison turned round), and each of the 48 made its run fail with the check's own message. Five needed a sharper wrong expectation than the first one tried. A nonempty delay of 4 cycles was not wrong enough, because outcomes are known only 6 cycles after the descriptor, so 8 was used. An XOFF latency of 3 and a rise window of 2 cycles passed in ``pool_pressure``, where cells arrive back to back and each could have set the bit, so they were tried in ``incast``, where the threshold is reached with settled cells. An XON latency of 1 cycle was not wrong for this RTL, which lowers the bit by the time the answer is at the pins, so a deadline 10 cycles before the answer was used. The check for ``reg_ack`` without a request was tried with no wait at all after the request falls.
 
@@ -266,7 +266,7 @@ Mutants and coverage
 
 Sign-off also scores the bench by mutants and by coverage at each level, with the twelve runs above as they stand. A mutant is one bit of the RTL inverted or stuck, and it is caught when some run fails or hangs. The bar is 26 of 30 mutants drawn over all modules and 14 of 20 drawn in control logic. Coverage must reach 90% of the lines and branches over all runs.
 
-.. list-table:: Mutants caught, before and after the checks added for the survivors
+.. list-table:: Mutants caught
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -276,10 +276,10 @@ Sign-off also scores the bench by mutants and by coverage at each level, with th
      - Control, before
      - Control, after
    * - ``qm_slice``
-     - 21 of 30
-     - 24 of 30
-     - 14 of 20
-     - 14 of 20, 15 with the settings check
+     - 23 of 30
+     - 26 of 30
+     - 15 of 20
+     - 15 of 20
    * - ``qm_egress``
      - 25 of 30
      - 26 of 30
@@ -291,23 +291,33 @@ Sign-off also scores the bench by mutants and by coverage at each level, with th
      - 16 of 20
      - 17 of 20 in single mutant runs
 
-The "after" figures of the slice and the egress engine come from a second sign-off run with every check below except the settings check, which was added last and was tried on its slice mutant alone. The top was not run again as a whole. Its survivors were run one by one in ``registers`` instead, where the headroom phase on slice 3 now catches a wrong bit of that slice's shared limit and the settings check catches an ``XON`` write enable that answered other settings' addresses. Coverage passed at all three levels before the change, with only the test-mode arm of the reset synchronizer unreached in the egress engine, and was not run again. The checks that were added for survivors are these:
+The slice's figures are from the RTL with the interface's new admission and XON rules. "Before" is the bench with the scenarios of the second review (run ``mutants-slice``), and "after" the bench with the checks below (runs ``mutants-slice-2`` and ``mutants-slice-3``, the same survivors). The egress engine's and the top's figures are older, from the bench before the scenarios, and were not run again. The top's "after" figures come from its survivors run one by one in ``registers``.
 
-- ``HEADROOM_OCCUPIED`` had only been read at zero, so a flag that never set went unseen. It is now read against the predictor in ``pool_pressure`` and, with all 64 port-priorities of slice 3 in headroom, in ``registers``.
-- A stuck XOFF bit of a lossy priority is held low by the ``LOSSLESS`` mask, so ``registers`` now makes every priority of slice 3 lossless on an idle slice, where no bit may rise.
-- The XOFF compare had never seen a level above 1,024 cells, where the upper bits of its offset matter. ``registers`` now runs a lossless port-priority at alpha 0 with ``XOFF`` 1,100.
-- A queue fed from every slice always finds a head wherever its slice pointer stands, which hid a head-present bit read wrongly. ``four_lanes`` now feeds every queue from one slice at a time.
-- One priority's settings of slice 3 are written with five different values and read back, with ``GUARANTEED`` of the other seven priorities unchanged, so that a write that reaches another row or setting is seen.
+Earlier survivors gave the bench these checks:
 
-These survivors remain, and we found no RTL bug behind any of them:
+- ``HEADROOM_OCCUPIED`` is read against the predictor in ``pool_pressure`` and, with all 64 port-priorities of slice 3 in headroom, in ``registers``, where it had only been read at zero.
+- ``registers`` makes every priority of slice 3 lossless on an idle slice, where no ``xoff`` bit may rise, since a stuck bit of a lossy priority is held low by the ``LOSSLESS`` mask.
+- ``registers`` runs a lossless port-priority at alpha 0 with ``XOFF`` 1,100, where the upper bits of the XOFF compare's offset matter.
+- ``four_lanes`` feeds every queue from one slice at a time, since a queue fed from every slice finds a head wherever its slice pointer stands.
+- One priority's settings of slice 3 are written with five different values and read back, with ``GUARANTEED`` of the other seven priorities unchanged.
 
-- The order in which one queue serves its slices (the egress queue's ``hold`` and ``~answered`` terms, and the head-present scan that starts one slice late). The interface leaves the order of packets from different slices free, so the bench accepts any order.
+The checks added for the slice's survivors of this round are these:
+
+- The last part of ``xon_empty_pool`` sweeps a guaranteed arrival across the release that clears XOFF. At 5 cycles before the answer it meets the release in the counter pipeline, where the XON check takes the headroom count from the decision register, and a stuck bit of that count keeps XOFF high.
+- ``precedence`` releases port 0 of priority 1 on slice 1 in every cycle while port 4, at its guarantee and precedence 3, sends 48 cells that must all be dropped. Port-priorities 1 and 33 differ only in the bit that a stuck bit of the release's port-priority hid, which let the arrival count port 0's releases as its own.
+- ``link_bank_cluster`` refills its freed bank-0 pointers into one sub-queue that is released meanwhile, so that more than nine link writes wait at once. A free-slot scan that missed slot 9 then lost a link, and 4 cells stayed linked at the end of ``pointer_exhaustion``.
+
+These survivors remain:
+
 - A link-memory bank whose write enable is stuck high. Idle cycles present a zero write mask, so the stuck enable writes nothing.
-- The reset of a port's header queue register. A core reset closes every packet, and the header is read only for later cells of an open packet.
-- An inverted gated clock on one group of the egress counters, and an inverted constant address bit of a lane buffer write. Neither changed any output that the runs observe.
-- The copies of the shared and headroom counts used by the XON check (one bit of one entry, in the slice and in slice 1 of the top), the headroom count of the XON check's decision bypass, and the link buffer's free-slot scan above nine slots and its match on slot 5. These need a release to meet an arrival of the same port-priority in a given cycle, or ten link parts waiting on one bank, which the runs do not produce.
-- In the slice's control draw, the header registers' clock-gate enable stuck high, a release-memory write enable stuck high, and the link buffer's bank-conflict check. They were not analysed further.
-- In the top's draw, one bit of the egress arbiter's last group, which was not analysed further.
+- The reset of a port's header queue register. A core reset closes every packet, and the header is read only for later cells of an open packet, after a first cell has loaded it.
+- Bit 13 of the first entry of the flop copies of the shared admitted counts, used by the XON check. ``registers`` takes every port-priority of slice 3 through XOFF and a clear at S = 0, and the flipped bit does not change the result there. We found no stimulus that shows it.
+- Bit 2 of slot 5's pointer in the link buffer's merge compare. The scenarios of ``link_bank_cluster`` fill the buffer past slot 5 with neighbouring bank-0 entries, and no run showed it.
+- In the control draw, the header registers' clock-gate enable stuck high (two mutants), a releases memory write enable stuck high for releases charged to no allowance, which no release is now that markers are charged to G, and two mutants of the link buffer's bank-conflict check. They were not analysed further.
+
+The survivors of the egress engine and the top, from their last runs, are the order in which one queue serves its slices (the egress queue's ``hold`` and ``~answered`` terms, and the head-present scan that starts one slice late), which the interface leaves free, an inverted gated clock on one group of the egress counters and an inverted constant address bit of a lane buffer write, which changed no output that the runs observe, and in the top's draw one bit of the egress arbiter's last group, which was not analysed further.
+
+Coverage was not run again for these changes. It passed at all three levels before the interface changed, with only the test-mode arm of the reset synchronizer unreached in the egress engine.
 
 What is not checked
 -------------------
