@@ -259,7 +259,7 @@ The checks added with the interface's new rules and the scenarios were tried in 
 - a fall allowed only at S = H = 0, in ``xon_drain`` (``xoff[3] (slice 0 port-priority 3) fell in cycle 1091 with no release near that may clear it``);
 - the bank-0 run required at 97, the truncations at 96, the last release of ``xon_empty_pool`` taken one release early, XOFF required low after the release of ``xon_reserve``, and at most 9 requests accepted behind the waiting queue of ``lane_loop``.
 
-The lossless checks of ``xon_reserve`` and ``marker_reserve`` failed on the RTL before the fix (see above).
+The lossless checks of ``xon_reserve`` and ``marker_reserve`` failed on the RTL before the fix (see above). The checks added for this round's mutant survivors each failed on their mutant in run ``mutants-slice-2``: ``xon_empty_pool: xoff[20] still high 6 cycles after the answer of cycle 10456, with a guaranteed arrival -5 cycles from it``, ``47 of 48 cells of a port-priority at precedence 3 with its guarantee full were dropped``, and for the link buffer ``4 cells still linked after a drain of 40000 cycles``.
 
 Mutants and coverage
 --------------------
