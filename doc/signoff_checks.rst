@@ -52,7 +52,7 @@ Two partitions face each other when their outlines overlap along one axis. The c
 Threshold mix
 ~~~~~~~~~~~~~
 
-Cells are counted by the Vt suffix of their master (``_R``, ``_L``, ``_SL``), with fill, decap, taps and macros left out. Tie cells count, which the flow's own ``thresholds:`` line leaves out (409 of them in a slice, 16 in the egress engine). The whole block is the top's own cells and four slices and one egress engine, as many instances as the top's DEF holds. A cell whose master no LEF describes fails the check, and so does a master without one of the three suffixes.
+Cells are counted by the Vt suffix of their master (``_R``, ``_L``, ``_SL``), with fill, decap, taps and macros left out. Tie cells count, which the flow's own ``thresholds:`` line leaves out (427 of them in the slice, 16 in the egress engine and 30 in the top, in run own-checks-2). The whole block is the top's own cells and four slices and one egress engine, as many instances as the top's DEF holds. A cell whose master no LEF describes fails the check, and so does a master without one of the three suffixes.
 
 Clocks
 ~~~~~~
