@@ -184,3 +184,5 @@ Limits and gaps
 - The clock check judges no insertion delay or skew, because no document states a limit. The sign-off command's own clock check holds the registers on port paths near their mean arrival at each level.
 - The flat figures depend on the format of the flat timing's ``clock at`` lines, and they cover ``clk`` in the functional mode only. ``reg_clk`` exists only at the top, where its figures are the top's own.
 - The channel check sees only channels between facing partitions. It does not judge the margins between a partition and the die edge or the notch.
+- The shares add up to exactly 2%, so the stacked drop can only pass 2% where a level already misses its share. The stacked figure shows how much room is left where the levels meet.
+- The top's IR analysis draws each partition's current at one node near the partition's centre, and the stack takes the top's drop at that node. The check reads the wording of sign-off's ``ir`` items and the copy of the layout in its run folder, so a change of either fails the check until the script follows it.
