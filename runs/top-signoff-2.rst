@@ -288,9 +288,8 @@ What stays open
 - Levels and record, as in the first round.
 - The partitions' views of the second build were made in the same make call as flat timing,
   which rebuilt both partitions from the sources of that moment without making their GDS again.
-  The slice has since been rebuilt whole, but the engine's GDS is still older than its DEF and
-  views, so the top's GDS of the third build merges an older engine layout. DRC and LVS of it
-  mean nothing until the engine's GDS is made again and the top's merge repeated.
+  The slice has since been rebuilt whole. The engine's rebuild gave the same DEF, and its own
+  whole run found its GDS equal to that database, so only the GDS file's time is older.
 - The hold slack of 1.6 ps at FF on ``scan_in[39]`` is the thinnest margin of the top.
 - ``make flat-timing`` names the partitions' netlists and parasitics, so it rebuilds any
   partition whose sources have changed before it times the top.
