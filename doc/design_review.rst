@@ -158,7 +158,7 @@ The last column names the testbench run (*Thika-QM verification*) or the layout 
      - With the plan's one entry per pointer, an arrival's own write and its predecessor's link fall in the same bank whenever freed pointers come back clustered. Eight ports send to eight egress ports, ports 1 to 7 are paused, and port 0's 64 cells, all in bank 0, drain and are handed out again at a cell per cycle. Bank 0 then takes two writes a cycle, and a write queue shallower than the arrival-to-release latency overflows.
      - serious
      - The design already splits each entry into a cell part, written once straight into a cell bank, and a link part, whose writes wait in a merging buffer of 16 slots with the release hold-back of R18 (*Thika-QM specification*, Link memory and its write buffer). No macro takes more than one cell-part write per arrival, whatever the pointers.
-     - ``cut_through``, scenario ``link_bank_cluster``, and the assertions on the buffer bound.
+     - ``pointer_exhaustion``, scenario ``link_bank_cluster``, and the assertions on the buffer bound. The free list hands out every fresh pointer before a freed one, so the cluster forms only once the slice has been nearly full, and the scenario builds it there.
    * - R30
      - With the plan's two-entry lane buffer, queue Q has 4 pending requests and waits for a cut-through cell while lane 0 requests Q in every cycle. A fifth request blocks at the head, ready falls in the egress engine one edge later and at the pins one more, and two further requests are accepted in the meantime. Three requests meet two entries and one is lost.
      - serious
