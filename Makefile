@@ -8,6 +8,7 @@ SIGNOFF_CORES ?= 4
 -include flow/top.mk
 -include model/model.mk
 -include tests/checks.mk
+-include tests/own_checks.mk
 
 .PHONY: all ci function early design-json handoff own-checks signoff $(foreach level,$(LEVELS),function-$(level))
 
@@ -37,13 +38,15 @@ early: build/qm_slice/globalplace.def build/qm_egress/synth/qm_egress.v build/th
 build/qm_slice/globalplace.def: build/qm_slice/globalplace.odb ;
 
 # The continuous-integration run
-ci: design-json ci-layout early xcheck
+ci: design-json ci-layout early xcheck own-scripts-faults
 
 # Hand-off views of every level: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
 handoff: $(foreach level,$(LEVELS),$(level)-handoff)
 
-# The project's own checks of what the sign-off command does not measure
+# The project's own checks of what the sign-off command does not measure. The scripts read
+# the flat timing's logs and the levels' sign-off reports, so they come last.
 own-checks: flat-timing xcheck scan-shift
+	$(MAKE) own-scripts
 
 # Every level from a clean checkout to GDS, the whole sign-off of each, one at a time, then
 # the project's own checks. Every step runs even when one before it fails.

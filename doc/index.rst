@@ -15,3 +15,4 @@ Thika-QM is the cut-through queue manager of a 32-port 100GbE switch with lossle
    top
    models
    verification
+   signoff_checks

@@ -157,7 +157,7 @@ The IR figures come from sign-off's own reports on the same layouts: ``signoff r
 How they were seen to fail
 --------------------------
 
-``make own-scripts-faults`` runs each script on small inputs in ``tests/own_faults/``: clean ones on which it must pass, and bad ones on which it must exit with 1 and print the expected fault. A crash does not count as a catch. All 36 cases behaved as expected.
+``make own-scripts-faults`` runs each script on small inputs in ``tests/cases/own_faults/``, laid by ``tests/own_faults.py``: clean ones on which it must pass, and bad ones on which it must exit with 1 and print the expected fault. A crash does not count as a catch. All 36 cases behaved as expected.
 
 .. list-table::
    :header-rows: 1

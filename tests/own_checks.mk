@@ -51,4 +51,4 @@ own-ir:
 
 # Each check on clean inputs, where it must pass, and on planted faults, where it must fail
 own-scripts-faults:
-	python3 tests/own_faults/faults.py --out $(OWN)/faults
+	python3 tests/own_faults.py --out $(OWN)/faults

@@ -7,8 +7,8 @@ import shutil
 import subprocess
 import sys
 
-HERE = pathlib.Path(__file__).resolve().parent
-ROOT = HERE.parent.parent
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+HERE = ROOT / "tests" / "cases" / "own_faults"
 PARTITIONS_LEF = ["--lef", "partitions.lef"]
 LEVEL_DEFS = ["--def", "qm_egress=partition.def", "--def", "thika_qm=top.def"]
 CLOCKS = ["--logs", "{folder}", "--flat", "{folder}", "--databases", "partition.def", "top.def"]
@@ -75,13 +75,13 @@ CASES = [
     ("report without the IR check", "check_ir.py", REPORTS, ("ir", "ir_no_check"), "has no ir check"),
     ("IR item not understood", "check_ir.py", REPORTS, ("ir", "ir_unparsed"), "unparsed ir item drop/VSS"),
     ("report of another layout", "check_ir.py", REPORTS, ("ir", "ir_stale"),
-     "was made on another tests/own_faults/partition.def"),
+     "was made on another tests/cases/own_faults/partition.def"),
     ("top over its share at a slice", "check_ir.py", REPORTS, ("ir", "ir_stack"),
      "VSS at u_slice2 drops 2.250% through the levels, over 2%"),
     ("voltage file without the egress engine", "check_ir.py", REPORTS, ("ir", "ir_no_node"),
      "VDD.voltage.csv has no node of u_egress"),
     ("slice rebuilt during its run", "check_ir.py", REPORTS, ("ir", None, ["qm_slice/layout/final.def"]),
-     "tests/own_faults/partition.def was written after the run of"),
+     "tests/cases/own_faults/partition.def was written after the run of"),
     ("run without its layout", "check_ir.py", REPORTS, ("ir", None, (), ["qm_egress/layout/final.def"]),
      "qm_egress/layout/final.def is missing"),
     ("report cut short", "check_ir.py", REPORTS, ("ir", "ir_cut"), "is not a whole report"),
