@@ -45,8 +45,13 @@ handoff: $(foreach level,$(LEVELS),$(level)-handoff)
 
 # The project's own checks of what the sign-off command does not measure. The scripts read
 # the flat timing's logs and the levels' sign-off reports, so they come last.
-own-checks: flat-timing xcheck scan-shift
-	$(MAKE) own-scripts
+# Each runs even when one before it fails.
+own-checks:
+	status=0; \
+	for target in flat-timing xcheck scan-shift own-scripts; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
 
 # Every level from a clean checkout to GDS, the whole sign-off of each, one at a time, then
 # the project's own checks. Every step runs even when one before it fails.
