@@ -282,10 +282,9 @@ Before and after
 What stays open
 ---------------
 
-- The pending rows for the top's slack, crossings and electrical checks cover nothing any more
-  and fail as stale until they are removed.
-- The pending row for gate simulation is stale in the same way.
-- Levels and record, as in the first round.
+- The pending rows for the top's slack, crossings, electrical and gate-simulation checks, which
+  these runs found stale, are gone from the pending list.
+- Levels, until a whole run of the slice judges the slice GDS that the top merges, and the record.
 - The partitions' views of the second build were made in the same make call as flat timing,
   which rebuilt both partitions from the sources of that moment without making their GDS again.
   The slice has since been rebuilt whole. The engine's rebuild gave the same DEF, and its own
