@@ -15,19 +15,19 @@ qm_egress,setup_slack_ns,0.07842
 qm_egress,synth_cells,61019
 qm_egress,timed_endpoints,32557
 qm_egress,wire_length_um,393522
-qm_slice,bench_cycles,10764
+qm_slice,bench_cycles,10453
 qm_slice,bench_slice_mcells_per_s,835
 qm_slice,bench_xoff_latency_cycles,5
-qm_slice,cell_area_um2,4086.12
-qm_slice,core_area_um2,18155.9
-qm_slice,die_area_um2,18764.4
+qm_slice,cell_area_um2,4128.24
+qm_slice,core_area_um2,18220.3
+qm_slice,die_area_um2,18829.8
 qm_slice,excepted_endpoints,2758
 qm_slice,exceptions,7
-qm_slice,hold_slack_ns,0.009814
+qm_slice,hold_slack_ns,0.008785
 qm_slice,max_delays_ns,1.111
 qm_slice,period_ns,1.111
-qm_slice,power_mw,109.559
-qm_slice,setup_slack_ns,0.11113
-qm_slice,synth_cells,25872
-qm_slice,timed_endpoints,25735
-qm_slice,wire_length_um,225742
+qm_slice,power_mw,109.936
+qm_slice,setup_slack_ns,0.114214
+qm_slice,synth_cells,26213
+qm_slice,timed_endpoints,25791
+qm_slice,wire_length_um,224660

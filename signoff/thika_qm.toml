@@ -85,11 +85,7 @@ reason = "every partition takes the raw rst_n into a two-flop synchronizer of it
 # Supply bumps: feed points on the M9 mesh under each 12 um pad, as scripts/bumps.py writes them
 # from the routed DEF (pads at 32.4 um per rail)
 [power]
-# Until whole runs of the partitions are on the GDS that the top merges, each counts with the
-# power of its last whole run (the sign-off record): 109.6 mW a slice, 99.8 mW of it in its
-# SRAMs by Liberty, and 7.18 mW for the egress engine. Without them the top draws 10 mW in all.
-macro_mw.qm_slice = 109.6
-macro_mw.qm_egress = 7.18
+# Each partition counts with the power of its own whole run on the GDS that the top merges.
 # VDD: 124 bumps of 12 um at a pitch of 32.4 um, one a line
 sources.VDD = [
   ["M9", 8.680, 1.071], ["M9", 8.680, 4.071], ["M9", 8.680, 7.071], ["M9", 8.680, 10.071], ["M9", 8.680, 13.071],
