@@ -163,3 +163,62 @@ specification's 2 mW per SRAM, so the drop is judged at more than three times th
 A fifth run on the same layout, with ``--record``, wrote the slice's figures to the sign-off
 record and ended OPEN, with 26 checks passed and the mutant score (80%, 24 of 30) the only
 miss.
+
+Sixth and seventh runs, on the frozen RTL
+-----------------------------------------
+
+The slice RTL changed for the second review's cases (commits 4edc873, 5884828 and 302d96e):
+truncation markers are charged to G, XON clears at S = H = 0 or below the effective level only
+while the free pointers exceed the reserve plus the gap, and a marker's release makes no buffer
+read. The slice also gained 104 spare cells after global placement for revision B0. On a new
+machine with an empty build folder, ``make qm_slice-handoff`` rebuilt it from synthesis to GDS
+and views in about five minutes.
+
+The sixth run, with ``--record``, passed every check that judges the design, and the mutant
+score met both bars (26 of 30, 15 of 20 in control logic). It failed only because the pending
+list still held the slice's mutant row, which the run had read at its start:
+
+.. code-block:: text
+
+   FAIL  mutants      2 of 3 items passed
+     fail pending/all: nothing fails under the pending row qm_slice:mutants:all: remove the row
+   SIGNOFF FAIL qm_slice (not signed off): 26 passed; failed: mutants
+
+With the row gone, the seventh run on the same layout signed the slice off:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: synth_cells=26213 cell_area_um2=4128.2 power_mw=109.94 setup_slack_ns=0.11421
+     hold_slack_ns=0.008785
+   SIGNOFF PASS qm_slice: 27 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-signoff-5
+     - slice-signoff-7
+   * - Setup slack, SS
+     - 111.1 ps
+     - 114.2 ps
+   * - Hold slack, FF
+     - 9.8 ps
+     - 8.8 ps
+   * - Cells, utilization
+     - 30,257, 49.6%
+     - 29,917, 49.8%
+   * - Mutants caught, all and control
+     - 24 of 30, 14 of 20
+     - 26 of 30, 15 of 20
+   * - Power on the workload
+     - 109.6 mW
+     - 109.9 mW
+
+The SRAM clocks now lead their registers by only 15 to 37 ps at the tree's estimate (16 to 32 ps
+at SS in the own clock check), against the specification's aim of about 50 ps, and hold repair
+after the tree added 342 cells. Power and IR drop rest on the typical-only SRAM views and are
+estimates. Sign-off adds the locked 2 mW per SRAM to each macro's Liberty power, where the
+specification takes 2 mW in all, so the slice's 109.9 mW and its drop of 0.44% are pessimistic.
