@@ -26,4 +26,4 @@ top-partial-2,2026-12-20,e7c9f53,thika_qm,signoff-partial,0.0925,0.0,0.0119,0,,1
 top-partial-3,2026-12-20,0e9ab4d,thika_qm,signoff-partial,0.1181,0.0,0.0016,0,,1207,12016,61,same checks on the top rebuilt from slice views of 08:27 (new admission and XON RTL) and the engine views of 07:54; every item passes but stale pending rows; hold at FF 1.6 ps on scan_in[39]; IR VDD 0.75% VSS 1.39% at 449 mW; flat timing passes every mode and corner; gate simulation 24 of 24; see top-signoff-2.rst
 egress-signoff-5,2026-12-20,6cfdf3f,qm_egress,signoff,0.0784,0.0,0.0094,0,0,7968,68604,47.5,rebuilt on a new machine from synthesis; whole run with --record on the testbench of the second review's scenarios; SIGNOFF PASS
 slice-signoff-6,2026-12-20,a64c82d,qm_slice,signoff,0.1142,0.0,0.0088,0,0,4128,29917,49.8,frozen RTL with spares; rebuilt on a new machine; every design check passes and mutants meet both bars; fails on the stale pending row of the mutants
-slice-signoff-7,2026-12-20,8dcfa98,qm_slice,signoff,0.1142,0.0,0.0088,0,0,4128,29917,49.8,same layout with the pending row gone and --record; SIGNOFF PASS
+slice-signoff-7,2026-12-20,a64c82d,qm_slice,signoff,0.1142,0.0,0.0088,0,0,4128,29917,49.8,same layout with the pending row gone and --record; SIGNOFF PASS
