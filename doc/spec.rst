@@ -5,7 +5,7 @@ Thika-QM is the cut-through queue manager of a 32-port 100GbE switch with lossle
 
 The block is split into four identical ingress slices of eight ports each and one egress engine, all hardened partitions, and the top level, which holds the pin registers, the crossbar between the partitions, the shared-pool accountant and the register port. What is seen at the ports and registers is stated in the *Thika-QM interface*, which is binding, and the unit notes give the microarchitecture in detail.
 
-RTL status: not frozen yet. The sizes and measured figures below come from trial runs on the RTL as it stood at each run, and they will be taken again at freeze.
+RTL status: revision A0 is frozen at commit 302d96e. A later change to the RTL needs a reason from a report, a review finding or a failing test, and the change scripts of revision B0 start from this RTL and its routed slice.
 
 Data flow
 ---------
@@ -46,43 +46,43 @@ Units
 
 A slice learns its index from its ``slice_id`` input, which the top ties. No partition has parameters at instantiation, and one slice master serves all four instances.
 
-.. list-table:: Sizes from trial synthesis and placement
+.. list-table:: Sizes of the frozen RTL, synthesized and routed
    :header-rows: 1
 
    * - Level
      - Requirement's estimate
      - Synthesized
      - Flops
-     - As placed
+     - As routed
      - Run
    * - Slice (each)
      - 20,000 cells
-     - 25,654 cells
-     - 5,523
-     - 28,945 cells and 15 macros, core 176.8 × 102.6 um at 49%
-     - slice-place-2
+     - 26,213 cells
+     - 5,531
+     - 29,917 cells and 15 macros, core 176.8 × 102.6 um at 49.8%
+     - slice-signoff-7
    * - Egress engine
      - 22,000 cells
      - 61,019 cells
      - 7,908
-     - 66,669 cells, core 114.0 × 148.2 um at 46.5%
-     - egress-place-3
+     - 68,604 cells, core 114.0 × 148.2 um at 47.5%
+     - egress-signoff-5
    * - Top's own logic
      - 12,000 cells
-     - 3,119 cells
+     - 3,111 cells
      - 1,131
-     - 6,780 cells, die 338.3 × 451.4 um
-     - top-place-2
+     - 12,016 cells, die 338.3 × 451.4 um
+     - top-signoff-3
    * - Whole block
      - 114,000 cells
-     - 166,754 cells
-     - 31,131
-     - about 189,000 cells and 60 macros
+     - 167,982 cells
+     - 31,163
+     - about 200,000 cells and 60 macros
      -
 
-The run names are those of the run table. The top's synthesized figures are those of the *Thika-QM top level* note (Size), with the partitions as black boxes. Slice figures rest on the typical-only SRAM views, and the top was placed with the partitions' placed views, so both are estimates. The egress engine has since been routed at 47% and passed timing, layout and the DRC and LVS decks in its first sign-off (run egress-signoff-1), with 65.9 ps of setup slack at SS and 9.2 ps of hold slack at FF. That run did not pass as a whole, because the checks that build the testbench and read the RTL stopped on an outdated design description.
+The run names are those of the run table, and the synthesized counts are sign-off's. The top's own logic was synthesized with the partitions as black boxes. Each slice also holds 104 spare cells for revision B0, 12 of them scan flops, placed after global placement and not counted among its flops. The routed top holds mostly buffers (8,886 of its 12,016 cells), on the long routes of the crossbar and the pins. Figures that rest on the typical-only SRAM views are estimates.
 
-The block is about 46% above the requirement's estimate of 114,000 cells when synthesized, and about 66% as placed. Most of the difference is the egress engine, at 61,019 cells against 22,000. One queue's release state synthesizes to 87 cells with its 11 flops and its count to about 76 cells with 15 flops, because every flop brings a reset gate and often an inverter, and the counts of 256 queues take four enqueues and four requests in every cycle (R10). The slice is above 20,000 mainly because of the XON copies, 2,048 flops of admitted counts that the release pipeline compares on every release (R7). The link unit alone synthesizes to about 12,800 cells, 16-slot link write buffer included. No function is cut to meet a count.
+The block is about 47% above the requirement's estimate of 114,000 cells when synthesized, and about 76% as routed. Most of the difference is the egress engine, at 61,019 cells against 22,000. One queue's release state synthesizes to 87 cells with its 11 flops and its count to about 76 cells with 15 flops, because every flop brings a reset gate and often an inverter, and the counts of 256 queues take four enqueues and four requests in every cycle (R10). The slice is above 20,000 mainly because of the XON copies, 2,048 flops of admitted counts that the release pipeline compares on every release (R7). The link unit alone synthesizes to about 12,800 cells, 16-slot link write buffer included. No function is cut to meet a count.
 
 Slice
 -----
@@ -630,7 +630,7 @@ All flops except the synchronizers are scan flops. Each clock domain has chains 
      - Bits of ``scan_in``, ``scan_out``
    * - Slice s
      - 10
-     - 5,521, at most 553 a chain (2,048 of them XON copies)
+     - 5,529, at most 553 a chain (2,048 of them XON copies), and 12 spare flops that join the nearest chains below 600
      - 10s to 10s+9
    * - Egress engine
      - 16
