@@ -75,7 +75,9 @@ The order between packets of different slices in one queue is free, so the gener
 Readings the model had to choose
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The interface leaves four details of XOFF open. The model takes one reading of each, and for all but the pool of a release's compare it keeps the XOFF bits of the other reading in parallel. A case checks an XOFF bit (an ``X`` line or an ``XOFF_STATE`` read) only where all readings agree, and writes a comment line where they do not.
+The model takes one reading of three details of XOFF, and for all but the pool of a release's compare it keeps the XOFF bits of the other reading in parallel. A case checks an XOFF bit (an ``X`` line or an ``XOFF_STATE`` read) only where all readings agree, and writes a comment line where they do not.
+
+The free pointers in a release's XON compare count the pointer that the release returns, as the *Thika-QM interface* (section XOFF and XON) states, so the model increments the free pointers before the compare. This is no longer an open reading and no bits are kept for the other one. With the reserve at 1,818 and a gap of 20, a release that finds 1,838 free pointers compares 1,839 and clears XOFF, where a model without its own pointer would keep it.
 
 .. list-table::
    :header-rows: 1
@@ -93,9 +95,6 @@ The interface leaves four details of XOFF open. The model takes one reading of e
    * - Which pool does a release's XON compare use?
      - The pool before the release returns its own shared cell.
      - After. A full drain ends at S = H = 0 either way, so no case sees it, and no bits are kept.
-   * - Do the free pointers in a release's XON compare count the pointer that the release returns?
-     - No. The compare sees the free pointers of a descriptor 2 to 8 cycles before the answer, and a released pointer may take up to 16 cycles to be seen. The model does count every earlier release, although in a drain the last few may not be seen yet.
-     - Yes. With the reserve at 1,818 and a gap of 20, a release that finds 1,838 free pointers keeps XOFF in the model and clears it in this reading. The bits are kept, but a full drain ends at S = H = 0, so no case sees it either.
 
 Cases
 ~~~~~
@@ -137,9 +136,11 @@ The self-test (``cd model && python3 -m unittest``) has 27 checks whose expected
 
 - Lossy two-cell packets at a full guarantee of 100, with shared admission closed at a reserve of 100. Each round releases one cell and offers a packet. A charged marker makes every second packet drop, so the free pointers alternate between 99 and 100, and a lossless port-priority still gets its 4 guaranteed and 80 headroom cells. Uncharged markers would take one pointer a round.
 - A port-priority paused by a headroom charge with the pool empty (XON level 0). XOFF stays set at S = 0 while H is 1, and clears when the last release leaves S and H at zero.
-- Lossy cells hold the free pointers at a reserve of 1,900, and a lossless port-priority with XOFF 100 and XON 80 fills 60 cells of headroom. Releases of its guaranteed cells leave S = 0 below the XON level of 80, but XOFF stays set at 1,836 and 1,837 free pointers, under 1,900 + 20. With the reserve lowered to 1,818 it clears at 1,839 in A0, and in B0 only when H reaches zero.
+- Lossy cells hold the free pointers at a reserve of 1,900, and a lossless port-priority with XOFF 100 and XON 80 fills 60 cells of headroom. Releases of its guaranteed cells leave S = 0 below the XON level of 80, but XOFF stays set at 1,836 and 1,837 free pointers, under 1,900 + 20. With the reserve lowered to 1,818 it clears in A0 at the release that finds 1,838, because the compare counts that release's own pointer, and in B0 only when H reaches zero.
 
-Twenty faults were planted one at a time in a scratch copy of the model, and each failed at least one check: the precedence 3 limit, the B0 XON term, the pointer reserve and ``SHARED_RESERVE`` compares, the pool guard, the XOFF reading, XOFF kept after a ``LOSSLESS`` write, the old reset values of ``SHARED_RESERVE`` and ``POOL_SIZE``, an uncharged marker, a marker charged to S, a marker release that credits nothing, the old XON rule, no clear at S = H = 0, a clear at S = 0 with headroom in use, no reserve term, the reserve term without the gap, at or above instead of above, the gap taken from an ``XON`` above ``XOFF``, and the release's own pointer counted.
+Twenty faults were planted one at a time in a scratch copy of the model, while it still took the free pointers before the release's own pointer, and each failed at least one check: the precedence 3 limit, the B0 XON term, the pointer reserve and ``SHARED_RESERVE`` compares, the pool guard, the XOFF reading, XOFF kept after a ``LOSSLESS`` write, the old reset values of ``SHARED_RESERVE`` and ``POOL_SIZE``, an uncharged marker, a marker charged to S, a marker release that credits nothing, the old XON rule, no clear at S = H = 0, a clear at S = 0 with headroom in use, no reserve term, the reserve term without the gap, at or above instead of above, the gap taken from an ``XON`` above ``XOFF``, and the release's own pointer counted.
+
+Once the model counted the release's own pointer, eight faults of the XON compare were planted again, and each failed at least one check: the own pointer left out (the old reading, caught by two checks of the reserve and gap) or counted twice, at or above instead of above, no reserve term, the reserve term without the gap, the gap taken from an ``XON`` above ``XOFF``, no clear at S = H = 0, and no B0 term. The other faults lie outside the release's compare and were not planted again.
 
 On the cases before markers were charged, the testbench's ``model`` run checked all six against the RTL with no mismatch: 75,975 cycles, 426 outcomes, 46 XOFF rises and 544 register accesses. With one ``X`` line and one ``Q`` line of ``headroom_xoff`` altered, it reported both.
 
@@ -289,4 +290,4 @@ Each row is one variant, what the checker reported, the rule that the design fol
      - A slice's messages reach the egress engine in the order sent, and in one cycle the answer is applied before the availability.
      - R1 sweep at the offsets where C2 arrives right after C1's release is decided, with requests waiting. C2 is answered.
 
-Other findings concern the interface rather than the pipeline: the open XOFF readings in the table of the reference model, which the *Thika-QM interface* should settle.
+Other findings concern the interface rather than the pipeline: the XOFF readings in the table of the reference model. The *Thika-QM interface* has since settled the free pointers of a release's XON compare, and the model follows it.

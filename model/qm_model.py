@@ -14,7 +14,7 @@ GUARANTEED, SHARED, HEADROOM = 1, 2, 3
 # XOFF details that the interface leaves open. The model follows one reading
 # of each and keeps the XOFF bits of the others in parallel, so that cases
 # check a bit only where every reading agrees.
-OTHER_READINGS = ("pool_after_own_charge", "unchecked_cells_compare", "xon_sees_own_pointer")
+OTHER_READINGS = ("pool_after_own_charge", "unchecked_cells_compare")
 
 # Slice words, per-priority settings in groups of 8 below LOSSLESS
 LOSSLESS_WORD = 0x028
@@ -211,7 +211,6 @@ class Slice:
         if raises(level):
             self.xoff[port_priority] = 1
             self.other_readings["unchecked_cells_compare"][port_priority] = 1
-            self.other_readings["xon_sees_own_pointer"][port_priority] = 1
         if raises(self.xoff_level(priority)):
             self.other_readings["pool_after_own_charge"][port_priority] = 1
 
@@ -246,8 +245,8 @@ class Slice:
             usage[allowance] -= 1
         if not usage[HEADROOM]:
             self.headroom_occupied[port_priority] = 0
-        self.release_xon(port_priority, priority)
         self.free_pointers += 1
+        self.release_xon(port_priority, priority)
         if allowance == SHARED:
             self.top.pool_used -= 1
         return desc, packet
@@ -256,9 +255,9 @@ class Slice:
         return self.xoff_threshold[priority] - min(self.xon_threshold[priority],
                                                    self.xoff_threshold[priority])
 
-    # The pool and the free pointers are taken before the release returns
-    # its own shared cell and pointer
-    def xon_clears(self, port_priority, priority, free_pointers):
+    # The free pointers count the release's own pointer, but the pool is
+    # taken before the release returns its own shared cell
+    def xon_clears(self, port_priority, priority):
         shared = self.usage[port_priority][SHARED]
         headroom = self.usage[port_priority][HEADROOM]
         if shared == 0 and headroom == 0:
@@ -266,14 +265,13 @@ class Slice:
         if self.top.revision == "B0" and headroom:
             return False
         return (shared < self.xon_level(priority)
-                and free_pointers > self.shared_reserve + self.gap(priority))
+                and self.free_pointers > self.shared_reserve + self.gap(priority))
 
     def release_xon(self, port_priority, priority):
-        if self.xon_clears(port_priority, priority, self.free_pointers):
+        if self.xon_clears(port_priority, priority):
             self.xoff[port_priority] = 0
-        for name, bits in self.other_readings.items():
-            free_pointers = self.free_pointers + (name == "xon_sees_own_pointer")
-            if self.xon_clears(port_priority, priority, free_pointers):
+        for bits in self.other_readings.values():
+            if self.xon_clears(port_priority, priority):
                 bits[port_priority] = 0
 
     def open_packets(self):

@@ -317,14 +317,14 @@ class ReserveAndXon(unittest.TestCase):
             self.assertEqual(self.release(qm), (1837, 1, True), revision)
 
     def test_xoff_clears_above_the_reserve_and_gap_in_a0(self):
-        # With the reserve at 1818 the compare is against 1838. At 1838 the
-        # model keeps XOFF, and a reading in which the release's own pointer
-        # is already counted clears it, so that bit is marked open.
+        # With the reserve at 1818 the compare is against 1838, and it counts
+        # the release's own pointer. The release that finds 1837 free sees
+        # 1838 and keeps XOFF, the one that finds 1838 sees 1839 and clears.
         qm = self.qm["A0"]
         qm.write(0x0029, 1818)
         self.assertEqual(self.release(qm), (1836, 1, True))
         self.assertEqual(self.release(qm), (1837, 1, True))
-        self.assertEqual(self.release(qm), (1838, 1, False))
+        self.assertEqual(self.release(qm), (1838, 0, True))
         self.assertEqual(self.release(qm), (1839, 0, True))
 
     def test_xoff_in_b0_waits_for_empty_headroom(self):
@@ -337,13 +337,14 @@ class ReserveAndXon(unittest.TestCase):
 
     def test_gap_of_xon_above_xoff_is_zero(self):
         # XON 120 acts as 100, so the gap is 0 and the compare is against
-        # the reserve itself: 1836 and 1837 keep XOFF, 1838 clears it.
+        # the reserve itself. Counting its own pointer, the release that
+        # finds 1836 free keeps XOFF and the one that finds 1837 clears it.
         qm = self.qm["A0"]
         qm.write(0x001B, 120)
         qm.write(0x0029, 1837)
         self.assertEqual(qm.slices[0].xon_level(3), 100)
         self.assertEqual(self.release(qm), (1836, 1, True))
-        self.assertEqual(self.release(qm), (1837, 1, False))
+        self.assertEqual(self.release(qm), (1837, 0, True))
         self.assertEqual(self.release(qm), (1838, 0, True))
 
 
