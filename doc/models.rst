@@ -144,7 +144,7 @@ Once the model counted the release's own pointer, eight faults of the XON compar
 
 On the cases before markers were charged, the testbench's ``model`` run checked all six against the RTL with no mismatch: 75,975 cycles, 426 outcomes, 46 XOFF rises and 544 register accesses. With one ``X`` line and one ``Q`` line of ``headroom_xoff`` altered, it reported both.
 
-The sign-off's bench group (``--only bench``, output ``bench-model``) first failed on buffer reads of markers, which the interface rules out. The link unit skipped the read of a cell whose allowance is none, and a marker now carries G. The ``model`` run had found no mismatch against the model in the cases it reached before it stopped. With the link unit skipping the read of a zero-byte cell instead, the group passes all 15 items, and the ``model`` run checks all six cases with no mismatch: 66,646 cycles, 431 outcomes, 48 XOFF sets, 70 XON clears and 545 register accesses.
+The sign-off's bench group (``--only bench``, output ``bench-model``) first failed on buffer reads of markers, which the interface rules out. The link unit skipped the read of a cell whose allowance is none, and a marker now carries G. The ``model`` run had found no mismatch against the model in the cases it reached before it stopped. With the link unit skipping the read of a zero-byte cell instead, the group passes all 15 items, and the ``model`` run checks all six cases with no mismatch: 66,646 cycles, 431 outcomes, 48 XOFF sets, 70 XON clears and 545 register accesses. After the model took the release's own pointer into the XON compare, the cases came out of the generator unchanged, and the bench group (output ``bench-model-2``) again passes all 15 items, the ``model`` run checking all six cases with 0 mismatches in 66,646 cycles.
 
 Cases written by a wrong model were also run in the simulator. With uncharged markers, ``truncation`` gave 6 mismatches, the first being arrival 49, not written where that model expects an admit. With the old reset values of ``SHARED_RESERVE`` and ``POOL_SIZE``, ``register_defaults`` gave 4 and 3.
 
