@@ -27,3 +27,4 @@ top-partial-3,2026-12-20,0e9ab4d,thika_qm,signoff-partial,0.1181,0.0,0.0016,0,,1
 egress-signoff-5,2026-12-20,6cfdf3f,qm_egress,signoff,0.0784,0.0,0.0094,0,0,7968,68604,47.5,rebuilt on a new machine from synthesis; whole run with --record on the testbench of the second review's scenarios; SIGNOFF PASS
 slice-signoff-6,2026-12-20,a64c82d,qm_slice,signoff,0.1142,0.0,0.0088,0,0,4128,29917,49.8,frozen RTL with spares; rebuilt on a new machine; every design check passes and mutants meet both bars; fails on the stale pending row of the mutants
 slice-signoff-7,2026-12-20,a64c82d,qm_slice,signoff,0.1142,0.0,0.0088,0,0,4128,29917,49.8,same layout with the pending row gone and --record; SIGNOFF PASS
+top-partial-4,2026-12-20,0b2deb2,thika_qm,signoff-partial,0.1181,0.0,0.0016,0,,1207,12016,61,same build as top-partial-3 with each partition at its own whole run's power (slice 109.9 mW and engine 7.31 mW; both runs PASS on the GDS merged); all six checks pass; IR VDD 0.76% VSS 1.40% at 450 mW; see top-signoff-2.rst

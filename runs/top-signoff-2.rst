@@ -186,6 +186,10 @@ since no run of either judges the GDS that the top merges. The first top was jud
      - 449
      - 0.75%
      - 1.39%
+   * - the same, each partition at its own run's power (top-partial-4)
+     - 450
+     - 0.76%
+     - 1.40%
 
 The bumps stay on a plain grid of 12 um pads at 32.4 um for each rail. A pair of bumps at each
 partition's centre, tried in the round before, did not move the VSS figure and was dropped
@@ -222,6 +226,13 @@ its netlists.
    flat timing func FF: setup +282.7 ps, hold +6.3 ps
    flat timing shift SS: setup +516.0 ps, hold +21.1 ps
    flat timing shift FF: setup +831.4 ps, hold +6.3 ps
+
+Once the slice's whole run on its GDS of 08:26 and the engine's on its own GDS had both said
+PASS, the configuration dropped ``macro_mw`` and each partition counted with its own run's power
+(109.9 mW a slice, 7.31 mW for the engine). Run top-partial-4, on the same build, passes all six
+checks outright, the pending rows being gone, with 450 mW in all and the drop at 0.76% on VDD
+and 1.40% on VSS. The levels check alone (run top-levels) finds both partitions' runs PASS, and
+fails only on its pending row, which covers nothing now.
 
 The hold slack at FF is 1.6 ps, on a scan input that goes through one buffer to slice 3's scan
 pin, where the flow's own parasitics had given it the 10 ps hold margin of repair. It passes,
@@ -266,7 +277,7 @@ Before and after
    * - IR drop, VDD and VSS
      - 0.55% and 0.52% at 9.9 mW
      - 0.77% and 1.40% at 448 mW
-     - 0.75% and 1.39% at 449 mW
+     - 0.75% and 1.39% at 449 mW (0.76% and 1.40% at 450 mW in top-partial-4)
      - 1.5%
    * - Flat timing, shift SS setup
      - -4.036 ns
@@ -284,7 +295,7 @@ What stays open
 
 - The pending rows for the top's slack, crossings, electrical and gate-simulation checks, which
   these runs found stale, are gone from the pending list.
-- Levels, until a whole run of the slice judges the slice GDS that the top merges, and the record.
+- The pending row for levels is stale, and the record waits for a whole run of the top.
 - The partitions' views of the second build were made in the same make call as flat timing,
   which rebuilt both partitions from the sources of that moment without making their GDS again.
   The slice has since been rebuilt whole. The engine's rebuild gave the same DEF, and its own
