@@ -231,8 +231,7 @@ Once the slice's whole run on its GDS of 08:26 and the engine's on its own GDS h
 PASS, the configuration dropped ``macro_mw`` and each partition counted with its own run's power
 (109.9 mW a slice, 7.31 mW for the engine). Run top-partial-4, on the same build, passes all six
 checks outright, the pending rows being gone, with 450 mW in all and the drop at 0.76% on VDD
-and 1.40% on VSS. The levels check alone (run top-levels) finds both partitions' runs PASS, and
-fails only on its pending row, which covers nothing now.
+and 1.40% on VSS. The levels check alone (run top-levels) finds both partitions' runs PASS.
 
 The hold slack at FF is 1.6 ps, on a scan input that goes through one buffer to slice 3's scan
 pin, where the flow's own parasitics had given it the 10 ps hold margin of repair. It passes,
@@ -293,9 +292,9 @@ Before and after
 What stays open
 ---------------
 
-- The pending rows for the top's slack, crossings, electrical and gate-simulation checks, which
-  these runs found stale, are gone from the pending list.
-- The pending row for levels is stale, and the record waits for a whole run of the top.
+- The pending rows for the top's slack, crossings, electrical, gate-simulation and levels checks,
+  which these runs found stale, are gone from the pending list.
+- The record waits for a whole run of the top.
 - The partitions' views of the second build were made in the same make call as flat timing,
   which rebuilt both partitions from the sources of that moment without making their GDS again.
   The slice has since been rebuilt whole. The engine's rebuild gave the same DEF, and its own
