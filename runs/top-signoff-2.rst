@@ -234,8 +234,8 @@ checks outright, the pending rows being gone, with 450 mW in all and the drop at
 and 1.40% on VSS. The levels check alone (run top-levels) finds both partitions' runs PASS.
 
 The hold slack at FF is 1.6 ps, on a scan input that goes through one buffer to slice 3's scan
-pin, where the flow's own parasitics had given it the 10 ps hold margin of repair. It passes,
-but with less margin than any other path.
+pin. The flow's own final timing read 10.2 ps on it, and sign-off's extraction takes 8.6 ps
+away. It passes, but with less margin than any other path.
 
 Before and after
 ----------------
