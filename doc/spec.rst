@@ -557,7 +557,7 @@ Clocks and modes
      - 10 ns
      - the register port's pin registers and its side of the handshake
 
-In ``func`` both ``scan_en`` and ``test_mode`` are low, and in ``shift`` both are high. ``reg_clk`` is asynchronous to ``clk``. The only crossing is the register port's four-phase handshake. The request and acknowledge go through two-flop synchronizers behind a wrapper, and the address and data cross as qualified data, held stable while the request (or, for read data, the acknowledge) is high. Each crossing path is bounded by a maximum delay of one core period (1.111 ns) without clock latency, and its hold check is removed. No clock groups or full false paths are used.
+In ``func`` both ``scan_en`` and ``test_mode`` are low, and in ``shift`` both are high, with ``rst_n`` and ``reg_rst_n`` held high through the shift, since a reset would clear the synchronizers' flops, which are in no chain. ``reg_clk`` is asynchronous to ``clk``. The only crossing is the register port's four-phase handshake. The request and acknowledge go through two-flop synchronizers behind a wrapper, and the address and data cross as qualified data, held stable while the request (or, for read data, the acknowledge) is high. Each crossing path is bounded by a maximum delay of one core period (1.111 ns) without clock latency, and its hold check is removed. No clock groups or full false paths are used.
 
 Timing is closed at SS, 0.63 V, 100 C with 5% OCV and a 10% derate on the SRAMs, which have only a typical view, and hold also at FF. Setup uncertainty is 30 ps and hold uncertainty 10 ps. The SRAM clock-to-output is 218 ps typical and 240 ps with the derate. A path between registers has room for about 20 gate levels at SS, and a path from an SRAM read for fewer. SLVT cells are at most 28% of the cells at every level, and LVT is unrestricted.
 
