@@ -212,6 +212,10 @@ moved and no cell removed.
      - 
      - 0 errors in 625 cycles
 
+A copy of the B0 netlist in which one read bit's AO21 has its product term cut (its second
+input on the first) fails the same equivalence check, as not equivalent (run b0-fault-1). The
+patch script's own final proof was not tried on a planted fault.
+
 The worst setup path of B0 is in the link unit, which the patch does not touch. Rerouting moves
 neighbouring wires, and the slack of that path fell by 21 ps. The captured write data bit is
 the only sink that changed leaves: it left a free-running leaf for that of its clock gate. Hold
