@@ -1,8 +1,8 @@
 Revision B0 of the slice
 ========================
 
-Revision B0 is A0 with the two changes that the customer asked for after the RTL freeze. They
-are made as a script on the routed A0 slice, so that the SRAMs, the ports, the clock tree and
+Revision B0 is A0 with the two functional changes that the requirements add after the RTL
+freeze. They are made as a script on the routed A0 slice, so that the SRAMs, the ports, the clock tree and
 the top's database stay as they are, and at most 200 cells of a partition are added or moved.
 This note describes the spare cells that A0 carries for it, how the change is built and applied,
 and what the trial on the current A0 measured. The trial runs ahead of the freeze, so its
@@ -27,10 +27,10 @@ their rules (*Thika-QM interface*, XOFF and XON, and Revision B0).
      - ``LOSSLESS_DROP`` at slice word 0x02D (``qm_arrival_registers``): bit 31 is set by a
        lossless cell that passes the pointer check and fails, bits 5:0 load that cell's
        port-priority when the flag was clear or is being cleared in the same cycle, and a
-       write with bit 31 set clears it. Its word is ORed into the read data after the read mux.
+       write with bit 31 set clears it. The word is ORed into the read data after the read mux.
 
 The changes are the patch ``eco/b0/rtl.patch``, which make applies to a copy of ``rtl/`` in
-``build/qm_slice_b0/rtl``; ``rtl/`` itself stays A0. Two details of the patch serve the change
+``build/qm_slice_b0/rtl``. The sources in ``rtl/`` stay A0. Two details of the patch serve the change
 on the routed database. The new read word joins ``cfg_rdata`` after the read mux rather than as
 one more case in it, so that synthesis leaves the mux as A0 has it, and the word is kept as a
 named net (``keep`` attribute), from which the patch takes its product term.
