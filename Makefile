@@ -9,6 +9,7 @@ SIGNOFF_CORES ?= 4
 -include model/model.mk
 -include tests/checks.mk
 -include tests/own_checks.mk
+-include eco/eco.mk
 
 .PHONY: all ci function early design-json handoff own-checks signoff $(foreach level,$(LEVELS),function-$(level))
 

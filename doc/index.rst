@@ -16,3 +16,4 @@ Thika-QM is the cut-through queue manager of a 32-port 100GbE switch with lossle
    models
    verification
    signoff_checks
+   revision_b0

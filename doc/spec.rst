@@ -630,7 +630,7 @@ All flops except the synchronizers are scan flops. Each clock domain has chains 
      - Bits of ``scan_in``, ``scan_out``
    * - Slice s
      - 10
-     - 5,529, at most 553 a chain (2,048 of them XON copies), and 12 spare flops that join the nearest chains below 600
+     - 5,541 with 12 spare flops, at most 561 a chain (2,048 of them XON copies)
      - 10s to 10s+9
    * - Egress engine
      - 16
@@ -738,7 +738,7 @@ Revision B0
 Revision A0 is the base. Revision B0 adds the two changes of the requirements as scripts on the routed slice, with at most 200 cells added or moved per partition, and the SRAMs, ports, clock tree and top database unchanged.
 
 - The new XON rule adds headroom usage to the XON compare in the release pipeline. A0 already keeps the headroom-occupied flag there, so the change is one more term, and that path keeps slack for it.
-- The lossless-drop flag and its port-priority are 7 flops. They must see a drop and a register write in any cycle, so they join a free-running clock leaf next to the counter loop and the register read path, not a configuration leaf that opens only on writes (R9). A0 places spare gates and a few spare scan flops there after global placement.
+- The lossless-drop flag and its port-priority are 7 flops, and one more holds bit 31 of a register write for the clear, since A0 captures only the lower 16 bits of the write data. They must see a drop and a register write in any cycle, so they join a free-running clock leaf next to the counter loop and the register read path, not a configuration leaf that opens only on writes (R9). A0 places 104 spare cells there after global placement, 12 of them scan flops on the free-running clock. The trial of the B0 change on the routed slice used 20 spare gates and 8 spare flops and added or moved 71 cells (*Thika-QM revision B0*).
 
 Both change scripts are tried on the routed slice before A0 is frozen, counting the cells added or moved, with equivalence against the patched RTL, timing, and a scan shift simulation through the changed chain.
 

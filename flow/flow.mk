@@ -15,7 +15,7 @@ build/$(1)/floorplan.odb: build/$(1)/synth/$(1).v $(FLOORPLAN_SCRIPTS) $(FLOW_CO
 	LEVEL=$(1) $$(LAYOUT) flow/$(2).tcl > build/$(1)/floorplan.log 2>&1 \
 	  || { tail -30 build/$(1)/floorplan.log; exit 1; }
 
-build/$(1)/globalplace.odb: build/$(1)/floorplan.odb flow/globalplace.tcl flow/scan_stitch.tcl $(FLOW_COMMON) flow/settings/$(1).tcl
+build/$(1)/globalplace.odb: build/$(1)/floorplan.odb flow/globalplace.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_COMMON) flow/settings/$(1).tcl
 	LEVEL=$(1) $$(LAYOUT) flow/globalplace.tcl > build/$(1)/globalplace.log 2>&1 \
 	  || { tail -30 build/$(1)/globalplace.log; exit 1; }
 
