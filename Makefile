@@ -55,11 +55,13 @@ own-checks:
 	exit $$status
 
 # Every level from a clean checkout to GDS, the whole sign-off of each, one at a time, then
-# the project's own checks. Every step runs even when one before it fails.
+# the project's own checks and revision B0 on the routed slice. Every step runs even when one
+# before it fails.
 signoff: handoff
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j 8 || status=1; \
 	done; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-b0 || status=1; \
 	exit $$status
