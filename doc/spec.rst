@@ -59,7 +59,7 @@ A slice learns its index from its ``slice_id`` input, which the top ties. No par
      - 20,000 cells
      - 26,213 cells
      - 5,531
-     - 29,917 cells and 15 macros, core 176.8 × 102.6 um at 49.8%
+     - 29,917 cells and 15 macros, core 176.8 × 102.6 um at 49.65%
      - slice-signoff-7
    * - Egress engine
      - 22,000 cells

@@ -25,6 +25,6 @@ top-partial-1,2026-12-20,e11440e,thika_qm,signoff-partial,0.0322,0.0,0.0098,0,,,
 top-partial-2,2026-12-20,e7c9f53,thika_qm,signoff-partial,0.0925,0.0,0.0119,0,,1082,10136,61,same checks on the top rebuilt from slice views of 07:51 and engine views of 07:54 with the committed constraints (resets held high in shift) and the engine at 7.18 mW; every item passes but stale pending rows; IR VDD 0.77% VSS 1.40% at 448 mW; flat timing passes every mode and corner; see top-signoff-2.rst
 top-partial-3,2026-12-20,0e9ab4d,thika_qm,signoff-partial,0.1181,0.0,0.0016,0,,1207,12016,61,same checks on the top rebuilt from slice views of 08:27 (new admission and XON RTL) and the engine views of 07:54; every item passes but stale pending rows; hold at FF 1.6 ps on scan_in[39]; IR VDD 0.75% VSS 1.39% at 449 mW; flat timing passes every mode and corner; gate simulation 24 of 24; see top-signoff-2.rst
 egress-signoff-5,2026-12-20,6cfdf3f,qm_egress,signoff,0.0784,0.0,0.0094,0,0,7968,68604,47.5,rebuilt on a new machine from synthesis; whole run with --record on the testbench of the second review's scenarios; SIGNOFF PASS
-slice-signoff-6,2026-12-20,a64c82d,qm_slice,signoff,0.1142,0.0,0.0088,0,0,4128,29917,49.8,frozen RTL with spares; rebuilt on a new machine; every design check passes and mutants meet both bars; fails on the stale pending row of the mutants
-slice-signoff-7,2026-12-20,a64c82d,qm_slice,signoff,0.1142,0.0,0.0088,0,0,4128,29917,49.8,same layout with the pending row gone and --record; SIGNOFF PASS
+slice-signoff-6,2026-12-20,a64c82d,qm_slice,signoff,0.1142,0.0,0.0088,0,0,4128,29917,49.65,frozen RTL with spares; rebuilt on a new machine; every design check passes and mutants meet both bars; fails on the stale pending row of the mutants
+slice-signoff-7,2026-12-20,a64c82d,qm_slice,signoff,0.1142,0.0,0.0088,0,0,4128,29917,49.65,same layout with the pending row gone and --record; SIGNOFF PASS
 top-partial-4,2026-12-20,0b2deb2,thika_qm,signoff-partial,0.1181,0.0,0.0016,0,,1207,12016,61,same build as top-partial-3 with each partition at its own whole run's power (slice 109.9 mW and engine 7.31 mW; both runs PASS on the GDS merged); all six checks pass; IR VDD 0.76% VSS 1.40% at 450 mW; see top-signoff-2.rst

@@ -209,7 +209,7 @@ With the row gone, the seventh run on the same layout signed the slice off:
      - 8.8 ps
    * - Cells, utilization
      - 30,257, 49.6%
-     - 29,917, 49.8%
+     - 29,917, 49.65%
    * - Mutants caught, all and control
      - 24 of 30, 14 of 20
      - 26 of 30, 15 of 20
