@@ -69,13 +69,13 @@ A slice learns its index from its ``slice_id`` input, which the top ties. No par
      - egress-signoff-5
    * - Top's own logic
      - 12,000 cells
-     - 3,111 cells
+     - 3,106 cells
      - 1,131
      - 12,016 cells, die 338.3 × 451.4 um
      - top-signoff-3
    * - Whole block
      - 114,000 cells
-     - 167,982 cells
+     - 167,977 cells
      - 31,163
      - about 200,000 cells and 60 macros
      -

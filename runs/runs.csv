@@ -28,3 +28,4 @@ egress-signoff-5,2026-12-20,6cfdf3f,qm_egress,signoff,0.0784,0.0,0.0094,0,0,7968
 slice-signoff-6,2026-12-20,a64c82d,qm_slice,signoff,0.1142,0.0,0.0088,0,0,4128,29917,49.65,frozen RTL with spares; rebuilt on a new machine; every design check passes and mutants meet both bars; fails on the stale pending row of the mutants
 slice-signoff-7,2026-12-20,a64c82d,qm_slice,signoff,0.1142,0.0,0.0088,0,0,4128,29917,49.65,same layout with the pending row gone and --record; SIGNOFF PASS
 top-partial-4,2026-12-20,0b2deb2,thika_qm,signoff-partial,0.1181,0.0,0.0016,0,,1207,12016,61,same build as top-partial-3 with each partition at its own whole run's power (slice 109.9 mW and engine 7.31 mW; both runs PASS on the GDS merged); all six checks pass; IR VDD 0.76% VSS 1.40% at 450 mW; see top-signoff-2.rst
+top-signoff-3,2026-12-20,980bfc5,thika_qm,signoff,0.1181,0.0,0.0016,0,0,1207,12016,61.1,whole run with --record on the third top build (slice and engine signed off on the merged GDS); SIGNOFF PASS

@@ -31,3 +31,19 @@ qm_slice,setup_slack_ns,0.114214
 qm_slice,synth_cells,26213
 qm_slice,timed_endpoints,25791
 qm_slice,wire_length_um,224660
+thika_qm,bench_cycles,10453
+thika_qm,bench_slice_mcells_per_s,835
+thika_qm,bench_xoff_latency_cycles,5
+thika_qm,cell_area_um2,1207.24
+thika_qm,core_area_um2,154301
+thika_qm,die_area_um2,156022
+thika_qm,excepted_endpoints,985
+thika_qm,exceptions,16
+thika_qm,hold_slack_ns,0.001638
+thika_qm,max_delays_ns,1.111
+thika_qm,period_ns,1.111
+thika_qm,power_mw,449.99
+thika_qm,setup_slack_ns,0.118141
+thika_qm,synth_cells,3106
+thika_qm,timed_endpoints,7323
+thika_qm,wire_length_um,160557

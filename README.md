@@ -6,47 +6,51 @@ Thika-QM is the cut-through queue manager of a 32-port 100GbE switch with lossle
 
 The picture shows the routed top: the four slices stacked in the west column, the egress engine in the east arm against the south edge, and the packet buffer's notch empty at the north-east corner.
 
+## Status
+
+All three levels of revision A0 have a routed database, GDS and hand-off views, and each has passed a whole `signoff` run in both modes (func and shift): the egress engine in run egress-signoff-5, the slice in slice-signoff-7 and the top in top-signoff-3, each with `--record` into [runs/signoff.csv](runs/signoff.csv). [signoff/pending](signoff/pending) is empty. The RTL of revision A0 is frozen at commit 302d96e. The figures in this file come from the runs named, on commits up to 980bfc5 (the top's run; the RTL is that of 302d96e).
+
+Closed:
+- The specification, the interface, the plan review (R1 to R17), the review of the changes made during RTL design (R18 to R25), and a second review of the plan (R26 to R30), each finding with the test or run that covers it. R27 and R28 found lossless drops in the design (XON cleared while the slice's pointer reserve kept shared admission closed, and uncharged truncation markers eating the reserve), and the RTL was changed for both. R26 changed the XON clear at zero usage, and R29 and R30 held for the design as built.
+- The Python reference model, with six generated cases that the testbench replays, and two Murphi models (the release protocol and the slice's link pipeline), each shown to reject its broken variants.
+- The full-size RTL of all three levels, with 60 SRAMs, frozen: 26,213 synthesized cells per slice, 61,019 for the egress engine and 3,106 of the top's own.
+- The self-checking testbench: twelve runs pass at every level in Verilator, four-state in Poppy and on both netlists of each level from random starts; 835 Mcells/s per slice and XOFF within 5 cycles. The second review's five cases run as directed scenarios, and the two that dropped lossless cells on the design before the fix were seen to fail there.
+- Mutants and coverage at every level, now also in CI.
+- Layout at every level: scan chains stitched by location, clock trees with the SRAMs' clocks ahead of their registers, routing with no router marker, DRC and LVS clean, IR drop within each level's share at the partitions' own power, and 104 spare cells in each slice for revision B0.
+- Flat timing across the levels in both modes at SS and FF, the four-state reset check, the scan shift simulation through every chain, and the project's own scripts for utilization, channels, threshold mix, clocks and stacked IR drop, each seen to fail on bad inputs.
+- A trial of revision B0 as a change on the routed slice: 71 cells added or moved (limit 200), clock tree, SRAMs and ports unchanged, routed clean, setup and hold met, and the patched netlist proved equal to the patched RTL ([doc/revision_b0.rst](doc/revision_b0.rst)).
+
+Open:
+- Revisions A0 and B0 are not released. B0 was tried on a slice built ahead of the freeze, and has no sign-off configuration, testbench run or sign-off run of its own yet.
+- Margins are thin in places: hold at the top is +1.6 ps on a scan input, the top's VSS drop (1.40%) leaves 0.1% of its 1.5% share and stacks to 1.84% of 2% at slice 1, the slice's utilization is 49.65% against 50%, and the slice's SRAM clocks lead their registers by 16 to 32 ps at SS where the specification aims at about 50 ps.
+- Power and IR drop rest on the SRAMs' typical-only views. Sign-off adds the locked 2 mW per SRAM to each macro's Liberty power (about 6.7 mW), where the specification takes 2 mW in all, so the slice's 109.9 mW and every drop are pessimistic.
+- The design is above the requirement's estimate of 114,000 cells (about 168,000 synthesized and 200,000 routed), mainly from the egress engine's per-queue state and count update; the specification derives why.
+- The slice's mutant survivors (four of 30, five of 20 in control logic) and the egress engine's and top's are listed with their causes in the verification note.
+- CI takes about 37 minutes from a clean clone on a loaded machine, against the 20 minutes aimed at, most of it in the mutant runs of the three levels.
+
 ## Targets and results
 
-Figures are from the runs named in the last column, on the commits that [runs/runs.csv](runs/runs.csv) gives for them. Timing is sign-off's, with extracted parasitics, 5% OCV, 30 ps setup and 10 ps hold uncertainty and the SRAMs' 10% derate; the SRAM views are typical-only, so power and IR figures are estimates.
+Figures are from the runs named in the last column; [runs/runs.csv](runs/runs.csv) gives the commit of each, and the sign-off record [runs/signoff.csv](runs/signoff.csv) holds the figures of each level's last recorded whole run. Timing is sign-off's, with extracted parasitics, 5% OCV, 30 ps setup and 10 ps hold uncertainty and the SRAMs' 10% derate. The SRAM views are typical-only, so every power and IR figure, and every path through an SRAM, is an estimate.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS (slice / egress engine / top) | 1.111 ns, slack at least 0 | +65 ps / +78 ps / +60 ps | slice-signoff-2, egress-signoff-2, top-route-1 |
-| Hold at FF (slice / egress engine / top) | slack at least 0 | +7 ps / +9 ps / +7 ps | slice-signoff-2, egress-signoff-2, top-route-1 |
-| Flat timing across the levels, functional mode | slack at least 0 | setup +39.7 ps (SS), hold +7.4 ps (FF) | top-flat-1 |
-| Flat timing, scan shift | slack at least 0 | fails on `test_mode` into `reg_clk` flops (constraints) | top-flat-1 |
+| Verdict (slice / egress engine / top) | SIGNOFF PASS | PASS / PASS / PASS | slice-signoff-7, egress-signoff-5, top-signoff-3 |
+| Core clock, setup at SS (slice / egress engine / top) | 1.111 ns, slack at least 0 | +114.2 ps / +78.4 ps / +118.1 ps | slice-signoff-7, egress-signoff-5, top-signoff-3 |
+| Hold at FF (slice / egress engine / top) | slack at least 0 | +8.8 ps / +9.4 ps / +1.6 ps | slice-signoff-7, egress-signoff-5, top-signoff-3 |
+| Flat timing across the levels, setup at SS and hold at FF | slack at least 0 | func +67.4 ps and +6.3 ps, shift +516.0 ps and +6.3 ps | flat timing of the top-partial-3 build |
 | Lowest slice rate in the workload | at least 722 Mcells/s | 835 Mcells/s | testbench `workload` |
 | XOFF latency | at most 6 cycles | 5 cycles | testbench, every run that raises XOFF |
-| Release round trip of one queue | at most 9 cycles | 7 cycles | testbench `four_lanes` |
-| Utilization (slice / egress engine) | 50% | 49.6% / 47.5% | slice-signoff-2, egress-signoff-2 |
-| Static IR drop (slice / egress engine) | 0.5% each | 0.72% / 0.20% | slice-signoff-2, egress-signoff-2 |
-| Router markers and DRC (slice / egress engine / top) | none | none / none / none | slice-signoff-2, egress-signoff-2, top-route-1 |
-| Mutants caught (slice / egress engine / top) | 26 of 30 | 24 / 26 / 28 | mutant runs of the verification note |
-| Line and branch coverage | 90% | slice 97.9% and 95.8%, egress 100% and 98.5% | mutant runs of the verification note |
-| Cells as synthesized (slice / egress engine / top's own) | planned 20,000 / 22,000 / 12,000 | 25,872 / 61,019 / 3,119 | slice-signoff-1, egress-place-3, top-place-2 |
-
-
-## Status
-
-No level is signed off yet: no whole `signoff` run has given SIGNOFF PASS. Every open item stands in [signoff/pending](signoff/pending) with its figure and cause, and the run records in [runs/](runs/) give the report lines behind them. The figures above come from the runs named, on commits up to 6cf6456.
-
-Closed:
-- The specification, the interface, the plan review (R1 to R17) and the review of the changes made during RTL design (R18 to R25), each finding with the test or run that covers it.
-- The Python reference model, with six generated cases that the testbench replays, and two Murphi models (the release protocol between the egress engine and a slice, and the slice's link pipeline), both passing and each shown to reject eleven broken variants.
-- The full-size RTL of all three levels, with 60 SRAMs: 25,900 synthesized cells per slice, 61,000 for the egress engine and 3,100 of the top's own.
-- The self-checking testbench: twelve runs pass at every level, in Verilator and four-state in Poppy, with 835 Mcells/s per slice and XOFF within 5 cycles.
-- Constraints by mode, and the flow through clock tree, routing, GDS and per-corner views at every level, with no router marker at any level. The egress engine's second whole run passed timing, layout, power, IR drop and the decks.
-- Four-state reset check and scan shift simulation through every chain, each shown to fail on a planted fault.
-
-Open:
-- Slice IR drop of 0.72% against its 0.5% share (slice-signoff-2), at the SRAM clock buffers by the north macros.
-- Slice mutants: 24 of 30 caught against 26; the survivors and their causes are in the verification note.
-- The egress engine needs a whole run on the current testbench, which now passes its gate simulation and mutant bars, and a recorded row in runs/signoff.csv.
-- The top's first whole run, and the levels check, which waits for both partitions to pass.
-- Flat timing in scan shift mode fails on `test_mode` into the `reg_clk` flops, a constraint fault of the top (top-flat-1).
-- The RTL is not frozen, and revisions A0 and B0 (the two ECOs) are not started.
-- The design is above the requirement's estimate of 114,000 cells (about 167,000 synthesized), mainly from the egress engine's per-queue state and count update; the specification derives why.
+| Utilization (slice / egress engine) | 50% | 49.65% / 47.5% | slice-signoff-7, egress-signoff-5 |
+| Channels between partitions | plain, at most 12 um | 7.3 um and 10.8 um, plain | own-checks-2 |
+| SLVT share (slice / egress engine / top / block) | at most 28% | 6.1% / 10.0% / 5.1% / 7.3% | own-checks-2 |
+| Static IR drop, VDD and VSS (slice / egress engine / top) | 0.5% / 0.5% / 1.5% | 0.44% and 0.44% / 0.20% and 0.20% / 0.76% and 1.40% | slice-signoff-7, egress-signoff-5, top-signoff-3 |
+| IR drop stacked through the levels | 2% | 1.84% on VSS at slice 1 | own-checks-3 |
+| Power on the workload (slice / egress engine / top) | | 109.9 mW / 7.3 mW / 450 mW, 447 mW of it in the partitions | slice-signoff-7, egress-signoff-5, top-signoff-3 |
+| Router markers, DRC and LVS | none | none at every level | the three sign-off runs |
+| Mutants caught, all and control (slice / egress engine / top) | 26 of 30 and 14 of 20 | 26 and 15 / 27 and 17 / 28 and 18 | the three sign-off runs |
+| Line and branch coverage (slice / egress engine / top) | 90% | 98.7% and 97.5% / 100% and 98.5% / 99.2% and 98.3% | the three sign-off runs |
+| Cells as synthesized (slice / egress engine / top's own) | estimates 20,000 / 22,000 / 12,000 | 26,213 / 61,019 / 3,106 | the three sign-off runs |
+| Revision B0 on the routed slice | at most 200 cells added or moved | 71 | trial in doc/revision_b0.rst |
 
 
 ## Building and checking
@@ -55,12 +59,14 @@ The flow needs the machine's installed tools: the sign-off command `signoff`, th
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | The test command: installs what it uses, then runs `make -j 3 function` and `make ci` (about 50 minutes) |
-| `make -j 3 function` | Lock, design rules, testbench and mutants at every level (`signoff run --only lock,design,bench,mutants`), the levels side by side |
-| `make ci` | The slice through global placement with its floorplan check and the equivalence of that netlist with the RTL, the early constraint checks at every level, and the four-state reset check |
-| `make signoff` | Rebuilds every level from a clean checkout to GDS and runs the whole sign-off and the project's own checks at every level |
-| `make model` | The reference model's self-test and the two Murphi models (outside CI, about 4 minutes) |
-| `make flat-timing` | Timing across the hierarchy from every level's routed netlist and parasitics |
+| `bash .ci/run` | The test command: checks the tools, then runs `make -j 3 function` and `make ci` (37 minutes from a clean clone on a loaded machine, above the 20 minutes aimed at; mutants take most of it) |
+| `make -j 3 function` | Lock, design rules, testbench, mutants and coverage at every level (`signoff run --only lock,design,bench,mutants,coverage`), the levels side by side |
+| `make ci` | The slice through global placement with its floorplan check and the equivalence of that netlist with the RTL, the early constraint checks at every level, the four-state reset check, and each of the own sign-off scripts failing on its bad inputs |
+| `make signoff` | Rebuilds every level from a clean checkout to GDS, runs the whole sign-off of each level, then the flat timing, the four-state and scan shift simulations and the own sign-off scripts |
+| `make LEVEL-handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of one level (`qm_slice`, `qm_egress`, `thika_qm`) |
+| `make flat-timing` | Timing across the hierarchy from every level's routed netlist and parasitics, in both modes at SS and FF |
+| `make own-scripts` | Utilization, channels, threshold mix, clocks and stacked IR drop on the routed levels ([doc/signoff_checks.rst](doc/signoff_checks.rst)) |
+| `make model` | The reference model's self-test and the two Murphi models (outside CI) |
 | `make xcheck scan-shift` | Four-state reset check and scan shift simulation through every chain |
 
 ## Documents
@@ -69,6 +75,7 @@ The flow needs the machine's installed tools: the sign-off command `signoff`, th
 - [doc/interface.rst](doc/interface.rst): what is seen at the ports and registers
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the tests that cover them
 - [doc/verification.rst](doc/verification.rst): the testbench's runs and what they check
+- [doc/signoff_checks.rst](doc/signoff_checks.rst): the project's own sign-off scripts
 - [doc/models.rst](doc/models.rst): the reference model and the protocol models
 - [runs/](runs/): the run table and a record of each run that decided something
 - [signoff/pending](signoff/pending): every open sign-off item, with its figure and cause
