@@ -29,3 +29,5 @@ slice-signoff-6,2026-12-20,a64c82d,qm_slice,signoff,0.1142,0.0,0.0088,0,0,4128,2
 slice-signoff-7,2026-12-20,a64c82d,qm_slice,signoff,0.1142,0.0,0.0088,0,0,4128,29917,49.65,same layout with the pending row gone and --record; SIGNOFF PASS
 top-partial-4,2026-12-20,0b2deb2,thika_qm,signoff-partial,0.1181,0.0,0.0016,0,,1207,12016,61,same build as top-partial-3 with each partition at its own whole run's power (slice 109.9 mW and engine 7.31 mW; both runs PASS on the GDS merged); all six checks pass; IR VDD 0.76% VSS 1.40% at 450 mW; see top-signoff-2.rst
 top-signoff-3,2026-12-20,980bfc5,thika_qm,signoff,0.1181,0.0,0.0016,0,0,1207,12016,61.1,whole run with --record on the third top build (slice and engine signed off on the merged GDS); SIGNOFF PASS
+own-checks-2,2026-12-20,5a9b569,all,own-checks,,,,,,,,,utilization channels Vt clocks and IR scripts on the egress engine of 07:54 the slice of 08:25 and the top of 08:48; all pass; see doc/signoff_checks.rst
+own-checks-3,2026-12-20,d6bc6e8,all,own-checks,,,,,,,,,utilization channels and Vt again and the IR script on the three recorded whole runs; stacked VSS 1.835% at slice 1 against 2%; all pass
