@@ -24,3 +24,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at the 50% utilization of the frozen egress engine as routed (cells and taps,
+# 8,031 um2), to the half point: the die at 49.5% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16780

@@ -29,3 +29,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at the 50% utilization of the frozen slice as routed (cells, taps and its 15 macros,
+# 9,046 um2), to the half point: the die at 49.5% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 18880

@@ -88,3 +88,9 @@ min = 722
 [[goal]]
 figure = "bench_max_xoff_latency_cycles"
 max = 6
+
+# Outline of the L: the column of four slices at their 50% outline, the channels within 12 um
+# and the pin-register margins, with the notch at 40% of the width and 45% of the height
+[[goal]]
+figure = "die_area_um2"
+max = 156100
