@@ -13,10 +13,11 @@ eco-b0-layout: $(B0)/final.odb
 eco-b0-equiv: $(B0)/equiv/final.pass
 eco-b0-scan: $(B0)/scan/shift.pass
 
-# RTL: a copy of rtl/ with the revision's changes
-$(B0)/rtl/patched: $(RTL_qm_slice) eco/b0/rtl.patch
+# RTL: a copy of rtl/ with ECO 1 (the XON rule) and then ECO 2 (the lossless-drop flag)
+$(B0)/rtl/patched: $(RTL_qm_slice) eco/eco1/rtl.patch eco/eco2/rtl.patch
 	rm -rf $(B0)/rtl && mkdir -p $(B0) && cp -r rtl $(B0)/rtl
-	patch -d $(B0)/rtl -p1 --no-backup-if-mismatch < eco/b0/rtl.patch
+	patch -d $(B0)/rtl -p1 --no-backup-if-mismatch < eco/eco1/rtl.patch
+	patch -d $(B0)/rtl -p1 --no-backup-if-mismatch < eco/eco2/rtl.patch
 	touch $@
 
 $(eval $(call eco_synthesis_rule,$(B0),qm_slice,$(B0_SOURCES)))
