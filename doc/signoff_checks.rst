@@ -15,8 +15,8 @@ The sign-off command judges timing, layout, power, IR drop and the decks at each
      - Source of the limit
    * - ``own-utilization``
      - ``scripts/check_utilization.py``
-     - 50% for the slice and for the egress engine
-     - *Thika-QM requirements*, Targets
+     - 49.5% to 50.5% for the slice and for the egress engine
+     - *Thika-QM requirements*, Targets, to the half point
    * - ``own-channels``
      - ``scripts/check_channels.py``
      - plain channels between partitions, at most 12 um
@@ -40,7 +40,9 @@ What each check counts
 Utilization
 ~~~~~~~~~~~
 
-Utilization is the area of the cells, taps and macros over the core, as sign-off's placement check gives it, so fill and decap cells (LEF class ``CORE SPACER``) count as nothing. The core is the die less the level's ``core_margin`` on every side. A partition fails above 50%.
+Utilization is the area of the cells, taps and macros over the core, as sign-off's placement check gives it, so fill and decap cells (LEF class ``CORE SPACER``) count as nothing. The core is the die less the level's ``core_margin`` on every side. The script's figure is the ``utilisation_pct`` of the level's sign-off report to the second decimal (49.65% for the slice and 47.53% for the egress engine).
+
+The requirements set 50% as the target of each partition, and the outline is sized from it, so a partition passes between 49.5% and 50.5%, the figures that round to 50%. Below 49.5% the outline is larger than its cells need, and the area goes to waste in the top's column of slices. Above 50.5% the partition is fuller than planned, with less room for repair buffers and the cells of revision B0 along the slice pin edges, where routing runs out first. The locked limits hold each partition's die to the frozen level's 50% utilization to the same half point (its ``die_area_um2`` goal), so sign-off also fails an outline below 49.5%. The upper edge is judged by this script alone.
 
 The top's core is the L: the die's bounding box less the margin, with the notch at the north-east corner taken out. The layout tools' own figure divides by the bounding box and reads 61% on the top, where the L gives 74%. No document gives the top a utilization limit, so the script prints two figures for it and judges neither: everything over the L, and the top's own cells over the part of the L that the partitions leave free. It also prints the notch's share of the die's width and height, which the plan puts at 40% and 45%.
 
@@ -82,10 +84,10 @@ These figures come from run own-checks-2, on the layouts routed on 20 December 2
      - Limit
    * - Slice utilization
      - 49.65%
-     - 50%
+     - 49.5% to 50.5%
    * - Egress engine utilization
-     - 47.53%
-     - 50%
+     - 47.53%, under the window
+     - 49.5% to 50.5%
    * - Top utilization over the L
      - 74.5% with the partitions, 4.4% of the free core
      - none stated
@@ -148,6 +150,8 @@ These figures come from run own-checks-2, on the layouts routed on 20 December 2
      - 256.4 to 290.5
      - 34.1
 
+The egress engine was laid out before the utilization window was set, and at 47.53% it fails ``own-utilization`` until its outline is resized. The slice passes, 0.15% above the lower edge.
+
 In the flat block at SS the means of the level copies lie between 0.9 ps before the top's registers (the egress engine) and 15.0 ps after them (slice 0), and at FF between 5.9 and 13.3 ps after them. Adding each partition's own insertion to the arrival at its clock pin in the top alone puts its registers 18 to 31 ps after the top's at SS, more than the flat figures show, so the flat figures are the ones to go by.
 
 The SRAM clocks of the slice lead their registers by less than the aim of about 50 ps (27.3 ps on average at SS). They are still ahead, so the check passes, but the early clock covers less of the SRAM inputs' 50 ps hold time than planned.
@@ -157,7 +161,7 @@ The IR figures come from sign-off's own reports on the same layouts: ``signoff r
 How they were seen to fail
 --------------------------
 
-``make own-scripts-faults`` runs each script on small inputs in ``tests/cases/own_faults/``, laid by ``tests/own_faults.py``: clean ones on which it must pass, and bad ones on which it must exit with 1 and print the expected fault. A crash does not count as a catch. All 36 cases behaved as expected.
+``make own-scripts-faults`` runs each script on small inputs in ``tests/cases/own_faults/``, laid by ``tests/own_faults.py``: clean ones on which it must pass, and bad ones on which it must exit with 1 and print the expected fault. A crash does not count as a catch. All 37 cases behaved as expected.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +170,7 @@ How they were seen to fail
    * - Script
      - Bad inputs, each caught
    * - Utilization
-     - a partition at 51.25%, a component without its orientation, a DEF without components, a DEF cut off inside them, a missing DEF
+     - an outline one site too wide (49.38%) and one too narrow (50.63%), a component without its orientation, a DEF without components, a DEF cut off inside them, a missing DEF
    * - Channels
      - a 15 um channel, the egress engine abutting slice 3, an SRAM in a channel, a DEF without partitions
    * - Threshold mix
@@ -176,7 +180,7 @@ How they were seen to fail
    * - IR drop
      - a slice at 0.72% on VSS, a top judged against 5%, an ``ir`` check that ended in an error, a report without the ``ir`` check, an item that does not read as a drop, a report made on another layout, a top at 1.8% at the pins of slice 2 (2.25% stacked), a voltage file without the egress engine, a layout written after the run had read it, a run folder without the copy of the layout that it read, a report cut short
 
-The clean utilization input carries four fill cells, so counting fill would fail it.
+The clean utilization input stands at exactly 50% with two taps and four fill cells, so counting fill (55%) or leaving out the taps (47.5%) would fail it. The script of the former rule, which passed any partition at 50% or less, passes the outline that is one site too wide.
 
 Limits and gaps
 ---------------

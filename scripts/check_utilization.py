@@ -6,7 +6,10 @@ from check_inputs import (PARTITIONS, InputFault, area, block, core_margin, mast
                           read_masters, run)
 
 # Thika-QM requirements, Targets: slices 50%, egress engine 50%. No document gives the top one.
-LIMITS = {"qm_slice": 50.0, "qm_egress": 50.0}
+# The outline is sized to the target, so a partition must round to it at the half point: under
+# 49.5% its outline is larger than its cells need, over 50.5% it is fuller than planned.
+TARGETS = {"qm_slice": 50.0, "qm_egress": 50.0}
+HALF_POINT = 0.5
 
 
 def outline(design, margin):
@@ -65,18 +68,27 @@ def main():
     print(f"{arguments.level}: cells {cells:.1f} um2, taps {taps:.1f} um2, macros {macros:.1f} um2, "
           f"partitions {partitions:.1f} um2, core {core_area:.1f} um2 of a {die_area:.1f} um2 die")
 
-    if arguments.level not in LIMITS:
+    if arguments.level not in TARGETS:
         own = 100 * (cells + taps + macros) / (core_area - partitions)
         print(f"{arguments.level}: the L's notch takes {100 * notch[0]:.1f}% of the width and "
               f"{100 * notch[1]:.1f}% of the height" if notch else f"{arguments.level}: the die is a box")
         print(f"{arguments.level}: utilization {utilization:.1f}% with the partitions, {own:.1f}% of the core "
               f"outside them; no limit stated, figures only")
         return 0
-    limit = LIMITS[arguments.level]
-    verdict = "PASS" if utilization <= limit else "FAIL"
-    print(f"{verdict} {arguments.level}: utilization {utilization:.2f}%, limit {limit:.0f}%"
-          + ("" if verdict == "PASS" else ", over the limit"))
-    return 0 if verdict == "PASS" else 1
+
+    target = TARGETS[arguments.level]
+    low, high = target - HALF_POINT, target + HALF_POINT
+    if utilization < low:
+        print(f"FAIL {arguments.level}: utilization {utilization:.2f}%, under {low:.1f}%, "
+              f"outline too large for the {target:.0f}% target")
+        return 1
+    if utilization > high:
+        print(f"FAIL {arguments.level}: utilization {utilization:.2f}%, over {high:.1f}%, "
+              f"outline too small for the {target:.0f}% target")
+        return 1
+    print(f"PASS {arguments.level}: utilization {utilization:.2f}%, within {low:.1f}% to {high:.1f}% "
+          f"of the {target:.0f}% target")
+    return 0
 
 
 if __name__ == "__main__":

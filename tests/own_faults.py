@@ -19,11 +19,13 @@ REPORTS = [argument for level in ("qm_slice", "qm_egress", "thika_qm")
 # files made old or taken out), and the words that the failure must print (None where the check
 # must pass). Arguments are relative to this folder, and {folder} is the laid copy.
 CASES = [
-    ("utilization", "check_utilization.py", ["--level", "qm_egress", "--def", "partition.def"], None, None),
+    ("utilization", "check_utilization.py", ["--level", "qm_egress", "--def", "utilization.def"], None, None),
     ("utilization of the top", "check_utilization.py",
      ["--level", "thika_qm", "--def", "top.def"] + PARTITIONS_LEF, None, None),
-    ("utilization over 50%", "check_utilization.py", ["--level", "qm_egress", "--def", "utilization_over.def"],
-     None, "utilization 51.25%, limit 50%, over the limit"),
+    ("outline one site too wide", "check_utilization.py", ["--level", "qm_egress", "--def", "utilization_under.def"],
+     None, "utilization 49.38%, under 49.5%, outline too large for the 50% target"),
+    ("outline one site too narrow", "check_utilization.py", ["--level", "qm_egress", "--def", "utilization_over.def"],
+     None, "utilization 50.63%, over 50.5%, outline too small for the 50% target"),
     ("component without orientation", "check_utilization.py", ["--level", "qm_egress", "--def", "unparsed.def"],
      None, "unparsed component: - u_count.inv_0"),
     ("DEF without components", "check_utilization.py", ["--level", "qm_egress", "--def", "no_components.def"],
