@@ -5,6 +5,19 @@ LAYOUT := laypnr -exit -no_splash
 EQUIV := eqcheck
 SIMULATE := poppy
 
+# Every program that the build and CI call, and the kit
+TOOLS := signoff $(SYNTH) $(firstword $(LAYOUT)) $(EQUIV) $(SIMULATE) verilator openroad
+
+.PHONY: tools-check
+tools-check:
+	@status=0; \
+	for tool in $(TOOLS); do \
+	  if path=$$(command -v $$tool); then echo "$$tool: $$path"; else echo "missing tool: $$tool"; status=1; fi; \
+	done; \
+	if [ -d "$(FLOW_HOME)/platforms/asap7" ]; then echo "kit: $(FLOW_HOME)/platforms/asap7"; \
+	else echo "missing kit: FLOW_HOME is '$(FLOW_HOME)', without platforms/asap7"; status=1; fi; \
+	exit $$status
+
 KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(KIT_LIBS)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 MACRO_LIBS := $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64,$(KIT_LIBS)/$(macro).lib)
