@@ -6,7 +6,7 @@ top-place-1,2026-12-19,e60c298,thika_qm,place,-0.3905,-2.7467,0.0109,,,4374,6861
 top-place-2,2026-12-19,3135fca,thika_qm,place,0.0261,0.0,0.0112,0.0980,,4363,6780,62.0,scan pins at the chains' ends; die 338.26 x 451.44 um; partitions as placed views
 slice-place-2,2026-12-19,3135fca,qm_slice,place,0.0529,0.0,0.0052,0.0996,,4082,28945,49.3,arrival unit from the working tree (25654 synthesized cells); chains of 691 flops; see slice-scan-chains.rst
 egress-place-3,2026-12-19,3135fca,qm_egress,place,0.0166,0.0,0.0048,0.0999,,7850,66669,46.5,RTL of b455c7f (61019 synthesized cells)
-slice-ci-1,2026-12-19,3135fca,qm_slice,globalplace,,,,0.0996,,,,,make ci-layout from a clean build in 39 s with synthesis and equivalence (EQUIVALENT); fails on the chain length
+slice-ci-1,2026-12-19,3135fca,qm_slice,globalplace,,,,0.0996,,,,,make ci-layout from a clean build in 39 s with synthesis and equivalence (proved equal); fails on the chain length
 slice-gating-1,2026-12-19,3135fca,qm_slice,synth,,,,,,3038,22925,,inferred clock gates at 16 bits or more against 25654 cells without; not adopted; see clock-gating.rst
 egress-signoff-1,2026-12-19,fc4bd04,qm_egress,signoff,0.0659,0.0,0.0092,0,0,7934,67980,47.3,first whole sign-off: layout; decks and timing pass; stale design description stops bench and RTL checks; see egress-signoff-1.rst
 egress-check-2,2026-12-20,fc4bd04,qm_egress,signoff,0.0594,0.0,0.0094,0,0,8045,68773,48,test_mode port buffer; structure crossings electrical and slack only; all four pass

@@ -14,7 +14,7 @@ Closed:
 - The specification, the interface, the plan review (R1 to R17), the review of the changes made during RTL design (R18 to R25), and a second review of the plan (R26 to R30), each finding with the test or run that covers it. R27 and R28 found lossless drops in the design (XON cleared while the slice's pointer reserve kept shared admission closed, and uncharged truncation markers eating the reserve), and the RTL was changed for both. R26 changed the XON clear at zero usage, and R29 and R30 held for the design as built.
 - The Python reference model, with six generated cases that the testbench replays, and two Murphi models (the release protocol and the slice's link pipeline), each shown to reject its broken variants.
 - The full-size RTL of all three levels, with 60 SRAMs, frozen: 26,213 synthesized cells per slice, 61,019 for the egress engine and 3,106 of the top's own.
-- The self-checking testbench: twelve runs pass at every level in Verilator, four-state in Poppy and on both netlists of each level from random starts; 835 Mcells/s per slice and XOFF within 5 cycles. The second review's five cases run as directed scenarios, and the two that dropped lossless cells on the design before the fix were seen to fail there.
+- The self-checking testbench: twelve runs pass at every level in sign-off's build of the bench, four-state in the simulator and on both netlists of each level from random starts; 835 Mcells/s per slice and XOFF within 5 cycles. The second review's five cases run as directed scenarios, and the two that dropped lossless cells on the design before the fix were seen to fail there.
 - Mutants and coverage at every level, now also in CI.
 - Layout at every level: scan chains stitched by location, clock trees with the SRAMs' clocks ahead of their registers, routing with no router marker, DRC and LVS clean, IR drop within each level's share at the partitions' own power, and 104 spare cells in each slice for revision B0.
 - Flat timing across the levels in both modes at SS and FF, the four-state reset check, the scan shift simulation through every chain, and the project's own scripts for utilization, channels, threshold mix, clocks and stacked IR drop, each seen to fail on bad inputs.
@@ -55,7 +55,7 @@ Figures are from the runs named in the last column; [runs/runs.csv](runs/runs.cs
 
 ## Building and checking
 
-The flow needs the machine's installed tools: the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools that [tools/README.rst](tools/README.rst) lists with their versions, and OpenROAD, Verilator and KLayout. The build folder `build/` may be a link to a cache folder; every result is rebuilt from committed files.
+The flow needs the machine's installed tools: the sign-off command `signoff` and the synthesis, layout, simulation and equivalence tools with the open ones beside them, which [tools/README.rst](tools/README.rst) lists with their versions and steps. `make tools-check` fails on any that is missing. The build folder `build/` may be a link to a cache folder; every result is rebuilt from committed files.
 
 | Command | What it does |
 | --- | --- |
