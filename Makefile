@@ -10,6 +10,7 @@ SIGNOFF_CORES ?= 4
 -include tests/checks.mk
 -include tests/own_checks.mk
 -include eco/eco.mk
+-include flow/handoff.mk
 
 .PHONY: all ci function early design-json handoff own-checks signoff $(foreach level,$(LEVELS),function-$(level))
 
@@ -40,9 +41,6 @@ build/qm_slice/globalplace.def: build/qm_slice/globalplace.odb ;
 
 # The continuous-integration run
 ci: design-json ci-layout early xcheck own-scripts-faults
-
-# Hand-off views of every level: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
-handoff: $(foreach level,$(LEVELS),$(level)-handoff)
 
 # The project's own checks of what the sign-off command does not measure. The scripts read
 # the flat timing's logs and the levels' sign-off reports, so they come last.
