@@ -2,10 +2,13 @@
 
 # Floorplan
 # The core holds the synthesized cells, the scan flops' extra width and this share for
-# repair and the clock tree at 50% utilization.
+# repair, the clock tree and taps at 50% utilization. The routed engine carried 9% more than
+# its synthesized cells and scan flops.
 set utilization 0.50
-set repair_margin 0.15
-# Core height over width. The engine stands in the east arm against the south edge.
+set repair_margin 0.09
+# Core height over width. The engine stands in the east arm against the south edge, under
+# the notch. A square core, with the scheduler's edge 14% longer, overflowed more at global
+# route (7,794 tracks at the first routes, against 5,158) and kept 20 ps less setup slack.
 set aspect_ratio 1.3
 set core_margin 1.08
 set tap_distance 24
@@ -38,7 +41,9 @@ set strap_pitch 5.4
 set m5_strap_pitch 5.4
 
 # Global placement
-set placement_density 0.55
+# Just above the utilization, so that the cells spread over the whole core. At 0.55 they
+# gathered in the middle, leaving the north corners empty and the middle more congested.
+set placement_density 0.52
 
 # Clock tree
 # LVT buffers throughout. The skew bound keeps the tree builder from spending skew on timing.
