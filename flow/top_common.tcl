@@ -60,3 +60,28 @@ proc report_partition_clocks {} {
       [$inst getName] $arrival $early $late $registers $top [expr {$registers - $top}]]
   }
 }
+
+# Hold margin for the top's repair. With the slow and fast corners in one session, the timer
+# launches an input from the reference register's clock later at the fast corner than its
+# early arrival there, which is what sign-off takes with one corner loaded: on scan_in[39] the
+# flow read 10.2 ps of hold slack and sign-off 1.6 ps, 7.0 ps of it from this launch. The
+# margin grows by the offset, measured on the input path with the least hold slack.
+proc top_hold_margin {} {
+  global hold_margin
+  set path [lindex [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -to [get_clocks clk] -scene FF] 0]
+  tee -quiet -variable text [list report_checks -path_delay min -from [get_property $path startpoint] \
+    -to [get_clocks clk] -scene FF -digits 3]
+  if {![regexp {input port clocked by clk\)} $text]
+      || ![regexp {([-0-9.]+)\s+[-0-9.]+\s+clock network delay \(propagated\)} $text -> launch]} {
+    error "no launch clock delay in the hold path from [get_full_name [get_property $path startpoint]]"
+  }
+  set reference [lindex [at_mean_arrival clk] end]
+  tee -quiet -variable text [list report_arrival -scene FF -digits 3 $reference]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):} $text -> early]} {
+    error "no rising clk arrival at [get_full_name $reference]"
+  }
+  set offset [expr {max(0.0, $launch - $early)}]
+  puts [format "input launch at the fast corner: %.1f ps against the reference's early arrival %.1f ps, hold margin %.1f ps" \
+    $launch $early [expr {$hold_margin + $offset}]]
+  expr {$hold_margin + $offset}
+}

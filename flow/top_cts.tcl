@@ -33,7 +33,7 @@ set cells_before [llength [$block getInsts]]
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin -case_ports
 repair_timing -setup -setup_margin $setup_margin
 set cells_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin [top_hold_margin]
 set cells_hold [llength [$block getInsts]]
 puts "cells added: [expr {$cells_setup - $cells_before}] for slew and setup, [expr {$cells_hold - $cells_setup}] for hold"
 

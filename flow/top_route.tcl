@@ -27,7 +27,7 @@ set cells_before [llength [$block getInsts]]
 # its loads without -case_ports.
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin -case_ports
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin [top_hold_margin]
 # Under case analysis the nets of the test pins have no edges, so repair leaves slow cells on
 # them, which the slew limits still cover (0.327 ns against 0.32 behind the scan enable on the
 # first routed top). They are repaired with the case analysis lifted, and the constraints are
