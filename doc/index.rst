@@ -13,6 +13,7 @@ Thika-QM is the cut-through queue manager of a 32-port 100GbE switch with lossle
    slice_link
    egress
    top
+   integration
    models
    verification
    signoff_checks

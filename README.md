@@ -73,6 +73,7 @@ The flow needs the machine's installed tools: the sign-off command `signoff` and
 
 - [doc/spec.rst](doc/spec.rst): the specification, with its floorplan, clocking and derived sizes
 - [doc/interface.rst](doc/interface.rst): what is seen at the ports and registers
+- [doc/integration.rst](doc/integration.rst): the integration notes, on how the block is placed, connected, timed, powered and tested, and what the hand-off of revisions A0 and B0 holds
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the tests that cover them
 - [doc/verification.rst](doc/verification.rst): the testbench's runs and what they check
 - [doc/signoff_checks.rst](doc/signoff_checks.rst): the project's own sign-off scripts
