@@ -10,10 +10,16 @@ build/thika_qm/cts.odb: build/thika_qm/place.odb flow/top_cts.tcl $(TOP_COMMON)
 	grep -E "^(partition clock|cells added|worst slack|tns|thresholds|Design area)" build/thika_qm/cts.log
 
 # Global and detailed route, fill
-build/thika_qm/final.odb: build/thika_qm/cts.odb flow/top_route.tcl $(TOP_COMMON)
+build/thika_qm/routed.odb: build/thika_qm/cts.odb flow/top_route.tcl $(TOP_COMMON)
 	LEVEL=thika_qm $(LAYOUT) flow/top_route.tcl > build/thika_qm/route.log 2>&1 \
 	  || { tail -30 build/thika_qm/route.log; exit 1; }
-	grep -E "^(partition clock|cells added|worst slack|tns|thresholds|Design area)|DRT-0199" build/thika_qm/route.log | tail -20
+	grep -E "^(partition clock|input launch|cells added|worst slack|tns|thresholds|Design area)|DRT-0199" build/thika_qm/route.log | tail -20
+
+# Hold at the fast corner alone, mended on the routed database
+build/thika_qm/final.odb: build/thika_qm/routed.odb flow/top_hold_eco.tcl $(TOP_COMMON)
+	LEVEL=thika_qm $(LAYOUT) flow/top_hold_eco.tcl > build/thika_qm/hold_eco.log 2>&1 \
+	  || { tail -30 build/thika_qm/hold_eco.log; exit 1; }
+	grep -E "^(worst slack|hold cells|thresholds|Design area)|DRT-0199" build/thika_qm/hold_eco.log | tail -12
 
 # Flat timing of the routed levels, in each mode at the slow and fast corners
 FLAT_MODES := func shift

@@ -68,5 +68,4 @@ check_supplies
 check_threshold_mix
 report_design_area
 
-save_stage final
-write_verilog -remove_cells $fill_cells $build/final.v
+save_stage routed
