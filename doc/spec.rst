@@ -654,6 +654,8 @@ SRAM clocks
 
 Every SRAM input has a 50 ps hold time in the typical-only view, and a slice has 2,010 SRAM inputs (8 × 144 + 5 × 142 + 2 × 74). One or two hold buffers on each would take the slice past its utilization (R12). Each SRAM clock pin therefore gets an insertion target about 50 ps earlier than the registers around it. A register that launches into the SRAM then does so 50 ps after the SRAM's capture edge, which covers the hold time, and the read data leaves 50 ps earlier, which gives the read path those 50 ps. Paths into the SRAM lose the same 50 ps, but they come straight from registers.
 
+As built, the SRAM clocks lead their registers by 16 to 32 ps at SS, not 50 ps (run own-checks-2). Their tree starts at the clock port, which is 100 to 170 um from the macros, and a hand-built tree of three stages came no earlier. The lead stands because the SRAM inputs meet their hold time with it, after repair. Their least hold slack is 18.0 ps at FF (the write address of link bank 3) and 89.8 ps at SS, and the slice's least setup slack is +114 ps at SS (run slice-signoff-7).
+
 Floorplan
 ---------
 
@@ -669,7 +671,7 @@ The die is an L wrapped around the packet buffer's notch, which takes 40% of the
      - core 176.8 × 102.6 um, 179.0 × 104.8 um with its margin
      - west column, slice 0 north
    * - Egress engine
-     - core 114.0 × 148.2 um, 116.2 × 150.4 um with its margin
+     - core 111.2 × 144.7 um, 113.3 × 146.9 um with its margin
      - east arm, against the south edge
    * - Top logic
      - the channels, and about 135 × 84 um of the east arm
@@ -678,9 +680,9 @@ The die is an L wrapped around the packet buffer's notch, which takes 40% of the
      - 338.3 × 451.4 um bounding box
      - notch 135.2 × 203.0 um at the north-east corner
 
-The partition outlines come from trial synthesis at 50% utilization, macros included. The cell area gets 15% more for repair and the clock tree, and each scan flop is five sites wider than the plain flop that synthesis counts. For the slice, 3,340 um² of cells (3,840 um² with the 15%), 400 um² for the scan flops and the 4,822 um² of macros make 9,070 um², or 18,140 um² at 50%. At a height of 0.58 times the width that is 176.8 × 102.6 um, and the placed slice filled 49% of it (run slice-place-2). For the egress engine, 6,841 um² of cells (7,870 um² with the 15%) and 580 um² for the scan flops make 8,440 um², or 16,890 um² at 50%, which is 114.0 × 148.2 um at a height of 1.3 times the width. It placed at 46.5% and routed at 47%. The plan's first estimates were 160 × 95 um for the slice and 293 × 422 um for the die. As the plan expected, the slice outline moved most, and the column and the die grew with it.
+The partition outlines come from trial synthesis at 50% utilization, macros included. The cell area gets 15% more for repair and the clock tree, and each scan flop is five sites wider than the plain flop that synthesis counts. For the slice, 3,340 um² of cells (3,840 um² with the 15%), 400 um² for the scan flops and the 4,822 um² of macros make 9,070 um², or 18,140 um² at 50%. At a height of 0.58 times the width that is 176.8 × 102.6 um, and the placed slice filled 49% of it (run slice-place-2). The egress engine's first outline took the same 15% and routed at 47.5%, since repair, the tree and taps added only 9% to its synthesized cells and scan flops. Its outline is therefore sized with 9%: 6,841 um² of cells (7,456 um² with the 9%) and 576 um² for the scan flops make 8,033 um², or 16,065 um² at 50%. At a height of 1.3 times the width that is 111.2 × 144.7 um, and 113.3 × 146.9 um (16,649 um²) with its margin. The scheduler's 396 pins are on the south edge and the crossbar's 216 on the west edge, which is the long one. A square core, with the south edge 14% longer, overflowed more at global route (7,794 tracks at the first routes, against 5,158) and kept 20 ps less setup slack after repair, so the engine keeps the taller outline. Its cells are placed at a density of 0.52, just above the utilization, so that they fill the corners: at 0.55 they gathered in the middle and left the north corners empty. The plan's first estimates were 160 × 95 um for the slice and 293 × 422 um for the die. As the plan expected, the slice outline moved most, and the column and the die grew with it.
 
-The die follows from the slices. Across the column there are 12.1 um of margin and west channel for the descriptor and XOFF pin registers, 179.0 um of slice and a 10.8 um channel on the east, 201.9 um in all. With the 1.1 um margin beyond it, the column is 60% of the width, so the die is (201.9 + 1.1) / 0.6 = 338.3 um wide. The height is 13.0 um of margin and south channel for the scheduler's pin registers and the register port, 4 × 104.8 + 3 × 5.4 = 435.2 um of slices and channels, and 3.2 um at the north, or 451.4 um. The notch is then 135.2 um wide and 203.0 um high, and the east arm is 135.2 um wide and 248.4 um high. The egress engine stands in it from 13.0 to 163.4 um, which leaves 84 um above it for the top logic. The L holds 152,702 − 27,454 = 125,248 um². The top placed in it with 26 ps of setup slack at ideal clocks (run top-place-2).
+The die follows from the slices. Across the column there are 12.1 um of margin and west channel for the descriptor and XOFF pin registers, 179.0 um of slice and a 10.8 um channel on the east, 201.9 um in all. With the 1.1 um margin beyond it, the column is 60% of the width, so the die is (201.9 + 1.1) / 0.6 = 338.3 um wide. The height is 13.0 um of margin and south channel for the scheduler's pin registers and the register port, 4 × 104.8 + 3 × 5.4 = 435.2 um of slices and channels, and 3.2 um at the north, or 451.4 um. The notch is then 135.2 um wide and 203.0 um high, and the east arm is 135.2 um wide and 248.4 um high. The egress engine stands in it from 13.0 to 159.8 um, which leaves 88 um above it for the top logic. The L holds 152,702 − 27,454 = 125,248 um². The top placed in it with 26 ps of setup slack at ideal clocks (run top-place-2).
 
 Inside a slice, the macros are grouped next to the logic that uses them: the link banks between the arrival and release logic, the counter memories by the counter loop, and the free list, heads and tails near the arrival pipeline. All their pins are on one edge (M4), and they are placed in mirrored pairs along the north and south edges of the slice, which leaves the middle to the logic.
 
