@@ -31,3 +31,8 @@ top-partial-4,2026-12-20,0b2deb2,thika_qm,signoff-partial,0.1181,0.0,0.0016,0,,1
 top-signoff-3,2026-12-20,980bfc5,thika_qm,signoff,0.1181,0.0,0.0016,0,0,1207,12016,61.1,whole run with --record on the third top build (slice and engine signed off on the merged GDS); SIGNOFF PASS
 own-checks-2,2026-12-20,5a9b569,all,own-checks,,,,,,,,,utilization channels Vt clocks and IR scripts on the egress engine of 07:54 the slice of 08:25 and the top of 08:48; all pass; see doc/signoff_checks.rst
 own-checks-3,2026-12-20,d6bc6e8,all,own-checks,,,,,,,,,utilization channels and Vt again and the IR script on the three recorded whole runs; stacked VSS 1.835% at slice 1 against 2%; all pass
+egress-outline-a,2026-12-20,8d88de4,qm_egress,route,0.0575,0.0,0.0109,7,0,8023,,50,trial: aspect 1.3 and density 0.55 at the 9% outline; north corners empty; see egress-outline-1.rst
+egress-outline-b,2026-12-20,8d88de4,qm_egress,route,0.0374,0.0,0.0103,22,0,8080,,50,trial: square core and density 0.55; most overflow at the first routes (7794 tracks); see egress-outline-1.rst
+egress-outline-c,2026-12-20,8d88de4,qm_egress,route,0.0361,0.0,0.0108,2,0,8035,,50,trial: aspect 1.3 and density 0.52; corners filled and least overflow; adopted; see egress-outline-1.rst
+egress-outline-d,2026-12-20,8d88de4,qm_egress,route,0.0325,0.0,0.0104,22,0,8026,,50,trial: aspect 1.3 and density 0.60; see egress-outline-1.rst
+egress-check-6,2026-12-20,f6eab91,qm_egress,signoff-partial,0.0633,0.0,0.0087,0,,7972,,49.93,placement slack electrical clocks and goals on the 50% outline (die 16648 um2 against 16780); all pass
