@@ -1,15 +1,24 @@
-# Revision B0 on the routed slice: the functional patch, its cells placed, incremental routing
+# One ECO on a routed database: the functional patch, its cells placed, incremental routing
 source flow/common.tcl
 source flow/checks.tcl
 
 set eco_build $::env(ECO_BUILD)
+set eco_name $::env(ECO_NAME)
 file mkdir $eco_build/reports
+
+# Start database at both corners
 set ::clock_tree_built 1
-load_corners final
+define_corners SS FF
+foreach corner {SS FF} {
+  read_libraries $corner $corner
+}
+read_db $::env(ECO_START)
+read_constraints func
+set_wire_values
 set_routing_layers -signal $routing_layers
 set block [ord::get_db_block]
 
-# Cells of A0 as routed, fill and taps aside
+# Cells of the start as routed, fill and taps aside
 proc physical {inst} {
   global fill_cells
   set master [[$inst getMaster] getName]
@@ -128,7 +137,7 @@ foreach flop $patch_flops {
 }
 
 # An input that the patch reads for the first time gets its port buffer, as the layout gives
-# every port one. Hold is then repaired with the flow's margin, on the placement estimate.
+# every port one.
 foreach port [all_inputs -no_clocks] {
   set bterm [$block findBTerm [get_full_name $port]]
   set net [$bterm getNet]
@@ -139,11 +148,15 @@ foreach port [all_inputs -no_clocks] {
   if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     continue
   }
-  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer_b0 -net_name port_buffer_b0
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${eco_name}_port_buffer -net_name ${eco_name}_port_buffer
+  foreach iterm [[[lindex [$net getITerms] 0] getInst] getITerms] {
+    touch [$iterm getNet]
+  }
 }
-# Repair on the placement estimate, of the patch's own cells only. Its nets run from the
-# register block to the counter loop, further than the spare gates can drive. A0's cells are
-# held by dont_touch meanwhile, since the repair otherwise resized thousands of them.
+
+# Repair on the placement estimate may change only the patch's own cells and nets. The start's
+# cells and the nets that the patch did not touch are held by dont_touch meanwhile, because
+# the repair otherwise resized thousands of them and buffered the start's own paths.
 set renamed_flops {}
 foreach flop $patch_flops {
   lappend renamed_flops [escaped [lindex $flop 1]]
@@ -156,16 +169,26 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+
+# The estimate ran 11 ps optimistic in hold on the new input cfg_wdata[31], whose flop sits on
+# a gated leaf that is late against the port, so the patch's paths get 15 ps more hold
+# margin than the flow's.
 estimate_parasitics -placement
 set cells_before [llength [$block getInsts]]
 repair_limits
 repair_timing -setup -setup_margin $setup_margin
 set cells_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin [expr {$hold_margin + 15}]
 puts "repair: [expr {$cells_setup - $cells_before}] cells for slew and setup,\
   [expr {[llength [$block getInsts]] - $cells_setup}] for hold"
-foreach inst $held {
-  $inst setDoNotTouch 0
+foreach object $held {
+  $object setDoNotTouch 0
 }
 
 # Cells that are new or resized now, and their nets
@@ -176,19 +199,17 @@ foreach inst [$block getInsts] {
     continue
   }
   if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend fresh $name
-  }
-}
-foreach name $fresh {
-  foreach iterm [[$block findInst $name] getITerms] {
-    touch [$iterm getNet]
+    lappend fresh $inst
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
   }
 }
 
 # Only the new and resized cells move: every other cell is locked while they are legalized.
 set statuses {}
 foreach inst [$block getInsts] {
-  if {[$inst getName] ni $fresh && ![physical $inst]} {
+  if {$inst ni $fresh && ![physical $inst]} {
     lappend statuses $inst [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
@@ -199,11 +220,12 @@ foreach {inst status} $statuses {
 }
 check_placement -verbose
 
-# Incremental route of the touched nets
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# Incremental route of the touched nets. Repair can remove a net that the patch touched, so
+# each is found again by name.
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental -congestion_report_file $eco_build/reports/congestion.rpt
@@ -222,7 +244,7 @@ check_macros
 check_supplies
 check_threshold_mix
 
-# Cells added, moved, resized and removed against A0, fill and taps aside
+# Cells added, moved, resized and removed against the start, fill and taps aside
 set counts [dict create added 0 moved 0 resized 0 removed 0]
 set clock_changes 0
 set renamed [dict create]
@@ -268,7 +290,7 @@ puts "changes: [dict get $counts added] cells added, [dict get $counts moved] mo
 
 # Clock tree: the same buffers in the same places, since the new registers are spare flops
 # already on its leaves
-puts "clock tree: [llength [get_cells -quiet clkbuf_*]] buffers, A0 $clock_cells, $clock_changes changed"
+puts "clock tree: [llength [get_cells -quiet clkbuf_*]] buffers, $clock_cells at the start, $clock_changes changed"
 if {[llength [get_cells -quiet clkbuf_*]] != $clock_cells || $clock_changes} {
   error "the clock tree changed"
 }
@@ -277,9 +299,12 @@ write_db $eco_build/final.odb
 write_def $eco_build/final.def
 write_verilog -remove_cells $fill_cells $eco_build/final.v
 
-# Timing at both corners on extracted parasitics
+# Parasitics and constraints for the views, and timing at both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_build/final.spef
+file mkdir $eco_build/views
+write_spef $eco_build/views/$level.spef
+read_spef $eco_build/views/$level.spef
+write_sdc $eco_build/views/$level.sdc
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $eco_build/reports/final_paths.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $eco_build/reports/final_hold.txt
 report_check_types -violators -max_slew -max_capacitance -max_fanout > $eco_build/reports/final_limits.txt
