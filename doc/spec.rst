@@ -734,7 +734,7 @@ Partitions route on M1 to M6 and bring their power straps up to M6 as block pins
 
 The static IR limit of 2% per rail is shared between the levels, because their drops add. A partition takes 0.5% and the top 1.5%, or 3.5 mV and 10.5 mV at the nominal 0.7 V. Each SRAM is taken at 2 mW, 30 mW per slice and 120 mW for the 60 macros. Channels between partitions are plain and at most 12 um wide.
 
-The top's VSS drop is the thinnest of these margins. It reads 1.40% of the top's 1.5% (9.8 mV over slice 1, run top-partial-5), and stacked on the slice's own drop at that point it reads 1.84% of the 2% (run own-checks-3), while VDD reads 0.76%. VSS is the worse rail because its bumps sit half a pitch off the VDD grid, so 560 of its feed points fall inside the L against 620 for VDD, and slice 1's centre lies between them. The margin stands as it is, because the load behind it is pessimistic twice over. Each slice counts with the power of its own whole run, 109.9 mW, in which sign-off adds the limits' 2 mW to each SRAM's own Liberty power of about 6.7 mW. At the 2 mW per SRAM of this specification a slice draws about 40 mW. The analysis also draws each partition's whole current at one point near its centre, where the top's drop peaks, instead of through the partition's M6 pins across its area. The figure is an estimate on the SRAMs' typical-only views.
+The top's VSS drop is the thinnest of these margins. It reads 1.40% of the top's 1.5% (9.8 mV over slice 1, run top-partial-5), and stacked on the slice's own drop at that point it reads 1.84% of the 2% (run own-checks-3), while VDD reads 0.76%. VSS is the worse rail because its bumps sit half a pitch off the VDD grid, so 560 of its feed points fall inside the L against 620 for VDD, and the nearest of them is 17.5 um from slice 1's centre, where the nearest VDD point is 4.9 um away. The margin stands as it is, because the load behind it is pessimistic twice over. Each slice counts with the power of its own whole run, 109.9 mW, in which sign-off adds the limits' 2 mW to each SRAM's own Liberty power of about 6.7 mW. At the 2 mW per SRAM of this specification a slice draws about 40 mW. The analysis also draws each partition's whole current at one point near its centre, where the top's drop peaks, instead of through the partition's M6 pins across its area. The figure is an estimate on the SRAMs' typical-only views.
 
 Revision B0
 -----------
