@@ -36,3 +36,4 @@ egress-outline-b,2026-12-20,8d88de4,qm_egress,route,0.0374,0.0,0.0103,22,0,8080,
 egress-outline-c,2026-12-20,8d88de4,qm_egress,route,0.0361,0.0,0.0108,2,0,8035,,50,trial: aspect 1.3 and density 0.52; corners filled and least overflow; adopted; see egress-outline-1.rst
 egress-outline-d,2026-12-20,8d88de4,qm_egress,route,0.0325,0.0,0.0104,22,0,8026,,50,trial: aspect 1.3 and density 0.60; see egress-outline-1.rst
 egress-check-6,2026-12-20,f6eab91,qm_egress,signoff-partial,0.0633,0.0,0.0087,0,,7972,,49.93,placement slack electrical clocks and goals on the 50% outline (die 16648 um2 against 16780); all pass
+top-partial-5,2026-12-20,afb1f5b,thika_qm,signoff-partial,0.1434,0.0,0.0139,0,,1131,,61,top rebuilt on the egress engine at its 50% outline with the hold margin offset and the hold ECO at FF alone (198 cells); placement slack electrical clocks power and ir pass; IR VDD 0.76% VSS 1.40% at 443 mW; goals fail only on the bench figures a partial run lacks; see top-hold-1.rst
