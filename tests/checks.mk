@@ -57,9 +57,10 @@ xcheck-netlist: build/qm_slice/synth/qm_slice.v build/qm_egress/synth/qm_egress.
 	done
 
 # Scan shift. The chains are traced from the netlist written right after stitching, and each
-# stage's netlist must then shift through them. A copy with two scan inputs swapped must fail.
+# stage's netlist, the routed one included, must then shift through them. A copy with two scan
+# inputs swapped must fail.
 SCAN_LEVELS := qm_slice qm_egress thika_qm
-SCAN_STAGES ?= globalplace place
+SCAN_STAGES ?= globalplace place final
 SCAN_MACROS := rtl/macros/fakeram_256x64.sv rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeregfile_64x64.sv
 scan_partitions = $(if $(filter thika_qm,$(1)),qm_slice qm_egress)
 
