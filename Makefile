@@ -12,7 +12,8 @@ SIGNOFF_CORES ?= 4
 -include eco/eco.mk
 -include flow/handoff.mk
 
-.PHONY: all ci function early design-json handoff own-checks signoff $(foreach level,$(LEVELS),function-$(level))
+.PHONY: all ci ci-checks function early design-json handoff own-checks signoff \
+  $(foreach level,$(LEVELS),function-$(level) mutants-$(level) early-$(level))
 
 all: function
 
@@ -20,27 +21,45 @@ design-json:
 	python3 scripts/design_json.py
 	git diff --exit-code design.json designs/
 
-# Testbench, mutants, coverage, design rules and the lock at every level. The levels run side by side
-# under make -j, each with its own output folder.
-FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
-function: $(foreach level,$(LEVELS),function-$(level))
+# Testbench, mutants, coverage, design rules and the lock at every level, each run with its own
+# output folder and core count. The mutants run apart from the other checks, because they take
+# longest (the top's most of all) and a shared run would queue their build behind the others.
+FUNCTION_CHECKS ?= lock,design,bench,coverage
+MUTANT_CORES_qm_slice ?= $(SIGNOFF_CORES)
+MUTANT_CORES_qm_egress ?= $(SIGNOFF_CORES)
+MUTANT_CORES_thika_qm ?= $(SIGNOFF_CORES)
+function: $(foreach level,$(LEVELS),mutants-$(level) function-$(level))
 
 define function_rule
 function-$(1):
 	signoff run signoff/$(1).toml --only $$(FUNCTION_CHECKS) -j $$(SIGNOFF_CORES) --out build/signoff/function/$(1)
+
+mutants-$(1):
+	signoff run signoff/$(1).toml --only mutants -j $$(MUTANT_CORES_$(1)) --out build/signoff/function/$(1)-mutants
 endef
 $(foreach level,$(LEVELS),$(eval $(call function_rule,$(level))))
 
 # Constraints and taps before routing: the slice on its placed DEF, the others on their netlists
-early: build/qm_slice/globalplace.def build/qm_egress/synth/qm_egress.v build/thika_qm/synth-boxes/thika_qm.v
-	signoff run signoff/qm_slice.toml --early build/qm_slice/globalplace.def -j $(SIGNOFF_CORES)
-	signoff run signoff/qm_egress.toml --early build/qm_egress/synth/qm_egress.v -j $(SIGNOFF_CORES)
-	signoff run signoff/thika_qm.toml --early build/thika_qm/synth-boxes/thika_qm.v -j $(SIGNOFF_CORES)
+EARLY_CORES ?= $(SIGNOFF_CORES)
+EARLY_qm_slice := build/qm_slice/globalplace.def
+EARLY_qm_egress := build/qm_egress/synth/qm_egress.v
+EARLY_thika_qm := build/thika_qm/synth-boxes/thika_qm.v
+early: $(foreach level,$(LEVELS),early-$(level))
+
+define early_rule
+early-$(1): $$(EARLY_$(1))
+	signoff run signoff/$(1).toml --early $$(EARLY_$(1)) -j $$(EARLY_CORES)
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))
 
 build/qm_slice/globalplace.def: build/qm_slice/globalplace.odb ;
 
-# The continuous-integration run
-ci: design-json ci-layout early xcheck own-scripts-faults
+# The continuous-integration run. Its parts are independent, so CI runs them under make -j, the
+# mutants first and the top's first of all. design.json is checked before any of them reads it.
+ci: design-json
+	$(MAKE) --no-print-directory ci-checks
+
+ci-checks: mutants-thika_qm mutants-qm_slice mutants-qm_egress function ci-layout early xcheck own-scripts-faults
 
 # The project's own checks of what the sign-off command does not measure. The scripts read
 # the flat timing's logs and the levels' sign-off reports, so they come last.
