@@ -59,9 +59,9 @@ The flow needs the machine's installed tools: the sign-off command `signoff` and
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | The test command: checks the tools, then runs `make -j 3 function` and `make ci` (37 minutes from a clean clone on a loaded machine, above the 20 minutes aimed at; mutants take most of it) |
-| `make -j 3 function` | Lock, design rules, testbench, mutants and coverage at every level (`signoff run --only lock,design,bench,mutants,coverage`), the levels side by side |
-| `make ci` | The slice through global placement with its floorplan check and the equivalence of that netlist with the RTL, the early constraint checks at every level, the four-state reset check, and each of the own sign-off scripts failing on its bad inputs |
+| `bash .ci/run` | The test command: checks the tools (`make tools-check`), then runs `make -O -k -j 9 ci` with the machine's cores shared out between its steps |
+| `make ci` | Every check of CI, side by side: lock, design rules, testbench and coverage at every level (`signoff run --only lock,design,bench,coverage`), the mutants of every level in runs of their own (`--only mutants`), the slice through global placement with its floorplan check and the equivalence of that netlist with the RTL, the early constraint checks at every level, the four-state reset check, and each of the own sign-off scripts failing on its bad inputs |
+| `make -j 6 function` | The function checks alone: lock, design rules, testbench, coverage and mutants at every level |
 | `make signoff` | Rebuilds every level from a clean checkout to GDS, runs the whole sign-off of each level, then the flat timing, the four-state and scan shift simulations and the own sign-off scripts |
 | `make LEVEL-handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of one level (`qm_slice`, `qm_egress`, `thika_qm`) |
 | `make flat-timing` | Timing across the hierarchy from every level's routed netlist and parasitics, in both modes at SS and FF |
