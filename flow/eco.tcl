@@ -126,12 +126,14 @@ foreach name $patch_removed {
 }
 
 # New registers take the spare flops' names, so that they pair with the RTL by name. One
-# behind a clock gate moves to the leaf of a register of that gate.
+# behind a clock gate moves to the leaf of a register of that gate. Its scan input then meets
+# a later clock than its chain neighbour's, so that net is left to the hold repair too.
 foreach flop $patch_flops {
   lassign $flop spare register clock
   set inst [inst_of $spare]
   if {$clock ne ""} {
     reconnect $inst CLK $clock
+    touch [[$inst findITerm SI] getNet]
   }
   $inst rename [escaped $register]
 }
@@ -156,15 +158,23 @@ foreach port [all_inputs -no_clocks] {
 
 # Repair on the placement estimate may change only the patch's own cells and nets. The start's
 # cells and the nets that the patch did not touch are held by dont_touch meanwhile, because
-# the repair otherwise resized thousands of them and buffered the start's own paths.
+# the repair otherwise resized thousands of them and buffered the start's own paths. The
+# start's cells are also locked until the new ones are legalized, since the repair shifted
+# a neighbour of its buffers by a site.
 set renamed_flops {}
 foreach flop $patch_flops {
   lappend renamed_flops [escaped [lindex $flop 1]]
 }
 set held {}
+set statuses {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {([dict exists $before $name] || $name in $renamed_flops) && ![$inst isDoNotTouch]} {
+  if {[physical $inst] || !([dict exists $before $name] || $name in $renamed_flops)} {
+    continue
+  }
+  lappend statuses $inst [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+  if {![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held $inst
   }
@@ -191,29 +201,16 @@ foreach object $held {
   $object setDoNotTouch 0
 }
 
-# Cells that are new or resized now, and their nets
-set fresh {}
+# The new cells and their nets
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[physical $inst] || $name in $renamed_flops} {
-    continue
-  }
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend fresh $inst
+  if {![physical $inst] && ![dict exists $before $name] && $name ni $renamed_flops} {
     foreach iterm [$inst getITerms] {
       touch [$iterm getNet]
     }
   }
 }
 
-# Only the new and resized cells move: every other cell is locked while they are legalized.
-set statuses {}
-foreach inst [$block getInsts] {
-  if {$inst ni $fresh && ![physical $inst]} {
-    lappend statuses $inst [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
-}
 detailed_placement
 foreach {inst status} $statuses {
   $inst setPlacementStatus $status
