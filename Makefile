@@ -71,14 +71,31 @@ own-checks:
 	done; \
 	exit $$status
 
-# Every level from a clean checkout to GDS, the whole sign-off of each, one at a time, then
-# the project's own checks and revision B0 on the routed slice. Every step runs even when one
-# before it fails.
-signoff: handoff
+# Every level of both revisions from a clean checkout to GDS, the whole sign-off of each, the
+# project's own checks and the hand-off. The slice and the engine run side by side, then the top,
+# whose levels check reads their runs, beside B0's slice, then B0's top. Every step runs even
+# when one before it fails, and the target fails at the end if any did.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_RUNS := qm_slice qm_egress thika_qm qm_slice_b0 thika_qm_b0
+
+.PHONY: $(foreach config,$(SIGNOFF_RUNS),signoff-$(config))
+$(foreach config,$(SIGNOFF_RUNS),signoff-$(config)):
+	mkdir -p build/signoff
+	signoff run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS) --record > build/signoff/$(@:signoff-%=%).log 2>&1; \
+	  echo $$? > build/signoff/$(@:signoff-%=%).status
+	tail -n 1 build/signoff/$(@:signoff-%=%).log
+signoff-thika_qm: signoff-qm_slice signoff-qm_egress
+signoff-qm_slice_b0: signoff-qm_slice signoff-qm_egress
+signoff-thika_qm_b0: signoff-qm_slice_b0 signoff-qm_egress
+
+signoff:
 	status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory $(foreach level,$(LEVELS),$(level)-handoff) || status=1; \
+	$(MAKE) --no-print-directory eco-b0 b0-handoff || status=1; \
+	$(MAKE) --no-print-directory -j 2 $(foreach config,$(SIGNOFF_RUNS),signoff-$(config)) || status=1; \
+	for config in $(SIGNOFF_RUNS); do \
+	  test "$$(cat build/signoff/$$config.status)" = 0 || status=1; \
 	done; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-b0 || status=1; \
+	$(MAKE) --no-print-directory own-checks flat-timing-b0 || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status

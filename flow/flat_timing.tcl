@@ -6,13 +6,18 @@ set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : 
 set out [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/thika_qm/flat"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set instances {qm_slice {u_slice0 u_slice1 u_slice2 u_slice3} qm_egress {u_egress}}
+# Revision B0 swaps in the slice of its ECO build.
+set folders [dict create qm_slice build/qm_slice qm_egress build/qm_egress]
+if {[info exists ::env(SLICE_BUILD)]} {
+  dict set folders qm_slice $::env(SLICE_BUILD)
+}
 
 # Inputs
 set netlists [list build/thika_qm/final.v]
 set parasitics [list build/thika_qm/views/thika_qm.spef]
 foreach {partition copies} $instances {
-  lappend netlists build/$partition/final.v
-  lappend parasitics build/$partition/views/$partition.spef
+  lappend netlists [dict get $folders $partition]/final.v
+  lappend parasitics [dict get $folders $partition]/views/$partition.spef
 }
 foreach file [concat $netlists $parasitics [list $constraints/$mode.sdc]] {
   if {![file exists $file]} {
@@ -50,7 +55,7 @@ set_timing_derate -late 1.10 -cell_delay $srams
 read_spef [lindex $parasitics 0]
 foreach {partition copies} $instances {
   foreach copy $copies {
-    read_spef -path $copy build/$partition/views/$partition.spef
+    read_spef -path $copy [dict get $folders $partition]/views/$partition.spef
   }
 }
 

@@ -40,3 +40,19 @@ flat-timing: $(FLAT_INPUTS)
 	  done; \
 	done; \
 	exit $$status
+
+# The same for revision B0, with the slice of its ECO build
+FLAT_B0_INPUTS := $(subst build/qm_slice/,build/qm_slice_b0/,$(FLAT_INPUTS))
+
+.PHONY: flat-timing-b0
+flat-timing-b0: $(FLAT_B0_INPUTS)
+	mkdir -p build/thika_qm_b0/flat
+	status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    SLICE_BUILD=build/qm_slice_b0 FLAT_OUT=build/thika_qm_b0/flat MODE=$$mode CORNER=$$corner \
+	      $(LAYOUT) flow/flat_timing.tcl > build/thika_qm_b0/flat/$$mode.$$corner.log 2>&1 || status=1; \
+	    grep -E "^(clock at top|flat timing|Error)" build/thika_qm_b0/flat/$$mode.$$corner.log; \
+	  done; \
+	done; \
+	exit $$status
