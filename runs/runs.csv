@@ -37,3 +37,8 @@ egress-outline-c,2026-12-20,8d88de4,qm_egress,route,0.0361,0.0,0.0108,2,0,8035,,
 egress-outline-d,2026-12-20,8d88de4,qm_egress,route,0.0325,0.0,0.0104,22,0,8026,,50,trial: aspect 1.3 and density 0.60; see egress-outline-1.rst
 egress-check-6,2026-12-20,f6eab91,qm_egress,signoff-partial,0.0633,0.0,0.0087,0,,7972,,49.93,placement slack electrical clocks and goals on the 50% outline (die 16648 um2 against 16780); all pass
 top-partial-5,2026-12-20,afb1f5b,thika_qm,signoff-partial,0.1434,0.0,0.0139,0,,1131,,61,top rebuilt on the egress engine at its 50% outline with the hold margin offset and the hold ECO at FF alone (198 cells); placement slack electrical clocks power and ir pass; IR VDD 0.76% VSS 1.40% at 443 mW; goals fail only on the bench figures a partial run lacks; see top-hold-1.rst
+b0-layout-1,2026-12-20,69e2586,qm_slice_b0,signoff-partial,0.1126,0.0,0.0052,,,4131,30546,49.66,B0 as ECO 1 then ECO 2 on the routed A0 slice; layout checks; frozen fails on the 8 renamed spare flops and clocks on a 96.7 ps slew at request_data[31] on a spare 129 um from its gate; see b0-layout.rst
+b0-layout-2,2026-12-20,3cb550f,qm_slice_b0,signoff-partial,0.1122,0.0,0.0088,,,4131,30543,49.66,B0 rebuilt with the gated register on the spare nearest its gate and the renamed spares under except; frozen placement macros grid routing parasitics slack electrical clocks and goals pass; 44 cells added and none moved; router 0; see b0-layout.rst
+eco2-layout-1,2026-12-20,3cb550f,qm_slice_eco2,signoff-partial,0.1142,0.0,0.0088,,,4130,30536,49.66,ECO 2 alone on the routed A0 slice with the same checks; all pass; 37 cells added and none moved; router 0; see b0-layout.rst
+b0-layout-eco1-1,2026-12-20,3cb550f,qm_slice_b0,signoff-partial,0.1127,0.0,0.0088,,,,,,ECO 1 stage against A0: frozen and slack; no cell added or moved and 4 nets rerouted; frozen fails only on except names that ECO 1 leaves untouched; see b0-layout.rst
+b0-layout-eco2-1,2026-12-20,3cb550f,qm_slice_b0,signoff-partial,,,,,,,,,ECO 2 stage against ECO 1: frozen passes with 44 cells added and 8 removed (the renamed spare flops); see b0-layout.rst
