@@ -89,5 +89,14 @@ nets rerouted, and setup +112.7 ps and hold +8.8 ps. Its frozen check failed onl
 cells added and 8 removed, the same as B0 against A0. Both stage runs left out placement, so
 their die-area goal had no figure and failed.
 
+A run of the B0 top's levels check alone (b0-layout-top-levels) stops where it should, on the
+slice's whole run that is not there yet:
+
+.. code-block:: text
+
+   ERROR levels       0 of 1 items passed
+         error run: macro.report: there is no file build/signoff/qm_slice_b0/report.json
+
 Not run here: power, IR drop, DRC, LVS and the function and logic groups of B0, which the
-whole run ``signoff run signoff/qm_slice_b0.toml -j 8`` covers, and any check of the B0 top.
+whole run ``signoff run signoff/qm_slice_b0.toml -j 8`` covers and writes to that folder, and
+every other check of the B0 top.
