@@ -322,7 +322,7 @@ Revision A0 is the frozen base, signed off at every level. Revision B0 is A0 wit
      - ``build/thika_qm``, signed off in top-signoff-3
      - A0's database, with the B0 slice merged into its GDS (``build/thika_qm_b0/final.gds``). The other files are A0's.
 
-The B0 top's timing models are A0's. Every functional port ends at a top pin register, which B0 does not change, but the arcs of the slices' scan ports run into the slice models and were not written again from the B0 slice. B0 has no sign-off run of its own yet. The trial of the B0 change on the slice before the freeze added or moved 71 cells of the 200 allowed, and its netlist was proved equal to the B0 RTL (*Revision B0 of the slice*, Trial on the current A0).
+The B0 top's timing models are A0's. Every functional port ends at a top pin register, which B0 does not change, but the arcs of the slices' scan ports run into the slice models and were not written again from the B0 slice. On the signed-off A0 slice, B0 added 44 cells of the 200 allowed and moved none, and each ECO's netlist was proved equal to its own RTL (*Revision B0 of the slice*). The B0 top's sign-off configuration times it on the B0 slice's views.
 
 Hand-off
 --------

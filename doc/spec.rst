@@ -741,10 +741,10 @@ Revision B0
 
 Revision A0 is the base. Revision B0 adds the two changes of the requirements as scripts on the routed slice, with at most 200 cells added or moved per partition, and the SRAMs, ports, clock tree and top database unchanged.
 
-- The new XON rule adds headroom usage to the XON compare in the release pipeline. A0 already keeps the headroom-occupied flag there, so the change is one more term, and that path keeps slack for it.
-- The lossless-drop flag and its port-priority are 7 flops, and one more holds bit 31 of a register write for the clear, since A0 captures only the lower 16 bits of the write data. They must see a drop and a register write in any cycle, so they join a free-running clock leaf next to the counter loop and the register read path, not a configuration leaf that opens only on writes (R9). A0 places 104 spare cells there after global placement, 12 of them scan flops on the free-running clock. The trial of the B0 change on the routed slice used 20 spare gates and 8 spare flops and added or moved 71 cells (*Thika-QM revision B0*).
+- ECO 1, the new XON rule, adds headroom usage to the XON compare in the release pipeline. A0 already keeps the headroom-occupied flag there, so the change is one more term, and that path keeps slack for it.
+- ECO 2, the lossless-drop flag and its port-priority, takes 7 flops, and one more holds bit 31 of a register write for the clear, since A0 captures only the lower 16 bits of the write data. They must see a drop and a register write in any cycle, so they join a free-running clock leaf next to the counter loop and the register read path, not a configuration leaf that opens only on writes (R9). A0 places 104 spare cells there after global placement, 12 of them scan flops on the free-running clock.
 
-Both change scripts are tried on the routed slice before A0 is frozen, counting the cells added or moved, with equivalence against the patched RTL, timing, and a scan shift simulation through the changed chain.
+Each ECO is its own stage on a routed database: ECO 1 on the routed A0 slice, then ECO 2 on ECO 1's database, which gives B0. ECO 2 also runs alone on A0, for the case that ECO 1 is not approved. On the signed-off A0 slice B0 added 44 cells and moved none, using 18 spare gates and 8 spare flops, and each stage was proved equal to its RTL and shifted through every chain (*Thika-QM revision B0*).
 
 Verification
 ------------
