@@ -2,6 +2,7 @@
 # ECO 2 on ECO 1's database. ECO 2 also runs alone on A0, for a B0 without ECO 1.
 
 -include tools/eco.mk
+-include eco/bench.mk
 
 # Stages: build folder, ECO, start folder and the RTL patches of the folder's copy, in order
 ECO_STAGES := b0-eco1 b0 a0-eco2

@@ -1,3 +1,6 @@
+# Revision B0 of the slice. The design description reads the patched RTL and bench in
+# build/eco-bench/b0, which make eco-bench-copies (eco/bench.mk) builds; the layout files come
+# from the ECO build in build/qm_slice_b0.
 include = "signoff/qm_slice.limits.toml"
 design = "designs/qm_slice_b0.json"
 
