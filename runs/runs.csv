@@ -42,3 +42,7 @@ b0-layout-2,2026-12-20,3cb550f,qm_slice_b0,signoff-partial,0.1122,0.0,0.0088,,,4
 eco2-layout-1,2026-12-20,3cb550f,qm_slice_eco2,signoff-partial,0.1142,0.0,0.0088,,,4130,30536,49.66,ECO 2 alone on the routed A0 slice with the same checks; all pass; 37 cells added and none moved; router 0; see b0-layout.rst
 b0-layout-eco1-1,2026-12-20,3cb550f,qm_slice_b0,signoff-partial,0.1127,0.0,0.0088,,,,,,ECO 1 stage against A0: frozen and slack; no cell added or moved and 4 nets rerouted; frozen fails only on except names that ECO 1 leaves untouched; see b0-layout.rst
 b0-layout-eco2-1,2026-12-20,3cb550f,qm_slice_b0,signoff-partial,,,,,,,,,ECO 2 stage against ECO 1: frozen passes with 44 cells added and 8 removed (the renamed spare flops); see b0-layout.rst
+egress-signoff-6,2026-12-20,e477320,qm_egress,signoff,0.0633,0.0,0.0087,0,0,7972,68536,49.93,whole run with --record on the 50% outline (die 16648 um2 against the goal's 16780); SIGNOFF PASS; IR 0.23% and 0.25%; 7.44 mW
+slice-signoff-8,2026-12-20,e477320,qm_slice,signoff,0.1142,0.0,0.0088,0,0,4128,30507,49.65,whole run with --record on the layout of slice-signoff-7 at the commit of the other levels' runs; SIGNOFF PASS
+flat-timing-a0-2,2026-12-20,e477320,all,flat,0.0537,0.0,0.0091,,,,,,flat timing of the rebuilt engine and top with the signed-off slice; func setup +53.7 ps at SS and hold +9.1 ps at FF; shift +683.8 ps and +9.1 ps
+flat-timing-b0-1,2026-12-20,4110b04,all,flat,0.0537,0.0,0.0091,,,,,,flat timing of revision B0 (the B0 slice in A0's top); func setup +53.7 ps at SS and hold +9.1 ps at FF; shift +683.8 ps and +9.1 ps
