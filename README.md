@@ -26,7 +26,7 @@ Open:
 - Power and IR drop rest on the SRAMs' typical-only views. Sign-off adds the locked 2 mW per SRAM to each macro's Liberty power (about 6.7 mW), where the specification takes 2 mW in all, so the slice's 109.9 mW and every drop are pessimistic.
 - The design is above the requirement's estimate of 114,000 cells (about 168,000 synthesized and 200,000 routed), mainly from the egress engine's per-queue state and count update; the specification derives why.
 - The slice's mutant survivors (four of 30, five of 20 in control logic) and the egress engine's and top's are listed with their causes in the verification note.
-- CI takes about 37 minutes from a clean clone on a loaded machine, against the 20 minutes aimed at, most of it in the mutant runs of the three levels.
+- CI has not been shown to meet the 20 minutes aimed at. It took 39 minutes in a rehearsal on 8 of the 15 cores of a loaded machine, and its 213 minutes of CPU time would take at least 14 minutes on all 15.
 
 ## Targets and results
 
@@ -68,6 +68,21 @@ The flow needs the machine's installed tools: the sign-off command `signoff` and
 | `make own-scripts` | Utilization, channels, threshold mix, clocks and stacked IR drop on the routed levels ([doc/signoff_checks.rst](doc/signoff_checks.rst)) |
 | `make model` | The reference model's self-test and the two Murphi models (outside CI) |
 | `make xcheck scan-shift` | Four-state reset check and scan shift simulation through every chain |
+
+CI aims at 20 minutes. Its steps run side by side under `make -j`, and `.ci/run` shares the machine's cores out between them: on 15 cores, 7 go to the top's mutants, 4 to each partition's, 3 to each level's other function checks and 2 to each early run. The mutants decide the length. Every mutant gets its own proof from the sign-off command before the bench runs on it, and the bench's runs (58 s a pass at the top, 21 s of it in `model`, whose 545 register accesses cannot be cut without dropping cases) are less than half of that time.
+
+The latest rehearsal ran from a clean clone, pinned to 8 of the machine's 15 cores, while whole sign-off and layout runs of other work kept the load between 5 and 37 (22 on average). It passed in 39 minutes, and an earlier one at a load of 26 in 51 minutes:
+
+| Step | Cores | Minutes |
+| --- | --- | --- |
+| Mutants of the top, slice and egress engine | 4, 2, 2 | 36.4, 38.7, 38.9 |
+| Lock, design rules, testbench and coverage of the top, slice and egress engine | 2 each | 26.8, 24.4, 27.0 |
+| Early runs of the top, slice and egress engine | 1 each | 8.7, 16.8, 16.9 |
+| Slice through global placement, floorplan check and equivalence | 4 | 3.7 |
+| Four-state reset check, with the synthesis it waits for | 4 | 1.8 |
+| Whole run | 8 | 39.0 |
+
+The steps took 213 minutes of CPU time, so the run cannot take less than 14 minutes on 15 cores. Run one at a time on 4 cores in a working checkout at a load of 10 to 16, the mutants took 13.1 minutes at the slice, 12.8 at the egress engine and 20.7 at the top. CI has not been timed on a whole machine without other work, so the 20 minutes are not shown.
 
 ## Documents
 
