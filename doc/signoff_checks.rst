@@ -40,7 +40,7 @@ What each check counts
 Utilization
 ~~~~~~~~~~~
 
-Utilization is the area of the cells, taps and macros over the core, as sign-off's placement check gives it, so fill and decap cells (LEF class ``CORE SPACER``) count as nothing. The core is the die less the level's ``core_margin`` on every side. The script's figure is the ``utilisation_pct`` of the level's sign-off report to the second decimal (49.65% for the slice and 47.53% for the egress engine).
+Utilization is the area of the cells, taps and macros over the core, as sign-off's placement check gives it, so fill and decap cells (LEF class ``CORE SPACER``) count as nothing. The core is the die less the level's ``core_margin`` on every side. The script's figure is the ``utilisation_pct`` of the level's sign-off report to the second decimal (49.65% for the slice, 49.93% for the resized egress engine).
 
 The requirements set 50% as the target of each partition, and the outline is sized from it, so a partition passes between 49.5% and 50.5%, the figures that round to 50%. Below 49.5% the outline is larger than its cells need, and the area goes to waste in the top's column of slices. Above 50.5% the partition is fuller than planned, with less room for repair buffers and the cells of revision B0 along the slice pin edges, where routing runs out first. The locked limits hold each partition's die to the frozen level's 50% utilization to the same half point (its ``die_area_um2`` goal), so sign-off also fails an outline below 49.5%. The upper edge is judged by this script alone.
 
@@ -150,7 +150,7 @@ These figures come from run own-checks-2, on the layouts routed on 20 December 2
      - 256.4 to 290.5
      - 34.1
 
-The egress engine was laid out before the utilization window was set, and at 47.53% it fails ``own-utilization`` until its outline is resized. The slice passes, 0.15% above the lower edge.
+The egress engine of that run, laid out before the utilization window was set, fails ``own-utilization`` at 47.53%. Its resized outline reads 49.93% in the script and in its whole sign-off run, and passes. The slice passes, 0.15% above the lower edge.
 
 In the flat block at SS the means of the level copies lie between 0.9 ps before the top's registers (the egress engine) and 15.0 ps after them (slice 0), and at FF between 5.9 and 13.3 ps after them. Adding each partition's own insertion to the arrival at its clock pin in the top alone puts its registers 18 to 31 ps after the top's at SS, more than the flat figures show, so the flat figures are the ones to go by.
 
