@@ -278,13 +278,16 @@ diff -ru a/thika_qm_tb.sv b/thika_qm_tb.sv
    // Workload: every slice loaded, many queues, all four lanes requesting
    task automatic test_workload();
      int start_cycle;
-@@ -1043,6 +1087,22 @@
+@@ -1043,6 +1087,35 @@
      u_scoreboard.lossless_failures_allowed = 1;
    endtask
  
-+  // lossless_at_pointers (revision B0, ECO 2): lossless cells that fail at the Pointers step leave
-+  // LOSSLESS_DROP clear, which end_checks reads. Port 7 of slice 0 leaves the random traffic once
-+  // its packet is closed and sends 8 lossless single-cell packets while no pointer is released.
++  // lossless_at_pointers (revision B0, ECO 2): lossless cells that fail at the Pointers step do not
++  // set LOSSLESS_DROP. While slice 0 is out of pointers and none is released, port 7 leaves the
++  // random traffic once its packet is closed and sends 8 lossless single-cell packets of port-
++  // priority 59, which must all fail. After the drain, with the pool at its guard, port-priority
++  // 60 fails at the headroom step, and the word must read 8000003C: a flag that a failure at the
++  // Pointers step had set would hold 59.
 +  task automatic lossless_at_pointers();
 +    int failures;
 +    while (u_ingress.in_packet[0][7]) step(1);
@@ -298,10 +301,20 @@ diff -ru a/thika_qm_tb.sv b/thika_qm_tb.sv
 +    u_ingress.port_enable[0][7] = 1;
 +  endtask
 +
++  task automatic lossless_after_pointers();
++    u_scheduler.auto_enable = 0;
++    write_register(top_address(REG_POOL_SIZE), POOL_GUARD);
++    send_to_headroom(0, 7, 30, 4, 1);
++    wait_sent();
++    expect_lossless_drop(0, 32'h8000_003C, "lossless_at_pointers: a headroom drop after drops at the Pointers step");
++    write_register(top_address(REG_POOL_SIZE), RESET_POOL_SIZE);
++    drain(5000);
++  endtask
++
    // R4 and R16: pointer exhaustion with every port mid-packet
    task automatic test_pointer_exhaustion();
      write_register(slice_address(0, REG_GUARANTEED + 0), 16'hFFFF);
-@@ -1056,6 +1116,7 @@
+@@ -1056,6 +1129,7 @@
      u_ingress.random_enable = 1;
      step(600);
      if (u_scoreboard.expected_truncated[0] == 0) fail("no packet was truncated at pointer exhaustion");
@@ -309,7 +322,15 @@ diff -ru a/thika_qm_tb.sv b/thika_qm_tb.sv
  
      // Near empty: pushes and pops in the same cycles
      for (int q = 0; q < QUEUES; q++) u_scheduler.queue_allowed[q] = (q % PRIORITIES == 0);
-@@ -1543,18 +1604,67 @@
+@@ -1065,6 +1139,7 @@
+     u_scheduler.lane_percent = 100;
+     stop_traffic();
+     drain(40000);
++    lossless_after_pointers();
+     end_checks();
+   endtask
+ 
+@@ -1543,18 +1618,67 @@
                       u_scoreboard.expected_drops[1] - drops));
      u_scheduler.auto_enable = 0;
      drain(20000);
@@ -377,7 +398,7 @@ diff -ru a/thika_qm_tb.sv b/thika_qm_tb.sv
      // Congest two lossless port-priorities per slice while other ports run
      for (int s = 0; s < SLICES; s++) begin
        u_ingress.configure_port(s, 0, 8'h08, 32'h0000_0800, 256, 1024, 0);
-@@ -1571,18 +1681,23 @@
+@@ -1571,18 +1695,23 @@
      paused = 0;
      for (int b = 0; b < 256; b++) paused += xoff[b];
      $display("%0d port-priorities in XOFF before the core reset", paused);
@@ -404,7 +425,7 @@ diff -ru a/thika_qm_tb.sv b/thika_qm_tb.sv
        end
      join_none
      step(6);
-@@ -1630,7 +1745,15 @@
+@@ -1630,7 +1759,15 @@
      logic [31:0] data;
      bit completed;
      int writes_before;
@@ -420,7 +441,7 @@ diff -ru a/thika_qm_tb.sv b/thika_qm_tb.sv
      for (int s = 0; s < SLICES; s++) begin
        for (int p = 0; p < PORTS; p++) u_ingress.configure_port(s, p, 8'h7F, 32'hFFFF_FFFF, 128, 1518, 0);
        u_ingress.load_percent[s] = 80;
-@@ -1657,9 +1780,16 @@
+@@ -1657,9 +1794,16 @@
      if (completed) fail("the access cut by reg_rst_n completed");
      reg_rst_n = 1;
  
@@ -439,7 +460,7 @@ diff -ru a/thika_qm_tb.sv b/thika_qm_tb.sv
      read_register(slice_address(3, REG_GUARANTEED + 7), data);
      if (data !== 11 && data !== RESET_GUARANTEED) fail($sformatf("setting written across reg_rst_n reads %h", data));
      write_register(slice_address(3, REG_GUARANTEED + 7), RESET_GUARANTEED);
-@@ -1689,7 +1819,7 @@
+@@ -1689,7 +1833,7 @@
        expect_register(slice_address(s, REG_DROP_CELLS), 0, "DROP_CELLS reset");
        expect_register(slice_address(s, REG_TRUNCATED), 0, "TRUNCATED reset");
        expect_register(slice_address(s, REG_FREE_POINTERS), POINTERS, "FREE_POINTERS reset");
@@ -448,7 +469,7 @@ diff -ru a/thika_qm_tb.sv b/thika_qm_tb.sv
        for (int w = 0; w < 4; w++) expect_register(slice_address(s, REG_XOFF_STATE + w), 0, "XOFF_STATE and HEADROOM_OCCUPIED reset");
      end
      expect_register(top_address(REG_POOL_SIZE), RESET_POOL_SIZE, "POOL_SIZE reset");
-@@ -1720,15 +1850,15 @@
+@@ -1720,15 +1864,15 @@
      write_register(slice_address(1, REG_XON + 2), RESET_XON);
      write_register(slice_address(1, REG_HEADROOM + 2), RESET_HEADROOM);
  
@@ -467,7 +488,7 @@ diff -ru a/thika_qm_tb.sv b/thika_qm_tb.sv
      write_register(top_address(REG_POOL_USED), 32'h0000_0100);
      expect_register(top_address(REG_POOL_USED), 0, "POOL_USED after a write");
      write_register(top_address(REG_POOL_FREE), 32'h0000_0100);
-@@ -1821,9 +1951,50 @@
+@@ -1821,9 +1965,50 @@
      expect_register(slice_address(3, REG_HEADROOM + 0), 'h44, "HEADROOM[0] among written settings");
      for (int r = 1; r < PRIORITIES; r++)
        expect_register(slice_address(3, REG_GUARANTEED + r), RESET_GUARANTEED, "GUARANTEED of a priority not written");
