@@ -2,19 +2,19 @@ name,figure,value
 qm_egress,bench_cycles,10453
 qm_egress,bench_slice_mcells_per_s,835
 qm_egress,bench_xoff_latency_cycles,5
-qm_egress,cell_area_um2,7967.93
-qm_egress,core_area_um2,16897.3
-qm_egress,die_area_um2,17468.4
+qm_egress,cell_area_um2,7972.05
+qm_egress,core_area_um2,16090.8
+qm_egress,die_area_um2,16648.3
 qm_egress,excepted_endpoints,14608
 qm_egress,exceptions,7
-qm_egress,hold_slack_ns,0.009402
+qm_egress,hold_slack_ns,0.008658
 qm_egress,max_delays_ns,1.111
 qm_egress,period_ns,1.111
-qm_egress,power_mw,7.31277
-qm_egress,setup_slack_ns,0.07842
+qm_egress,power_mw,7.43921
+qm_egress,setup_slack_ns,0.06333
 qm_egress,synth_cells,61019
 qm_egress,timed_endpoints,32557
-qm_egress,wire_length_um,393522
+qm_egress,wire_length_um,407323
 qm_slice,bench_cycles,10453
 qm_slice,bench_slice_mcells_per_s,835
 qm_slice,bench_xoff_latency_cycles,5
@@ -34,16 +34,16 @@ qm_slice,wire_length_um,224660
 thika_qm,bench_cycles,10453
 thika_qm,bench_slice_mcells_per_s,835
 thika_qm,bench_xoff_latency_cycles,5
-thika_qm,cell_area_um2,1207.24
+thika_qm,cell_area_um2,1131.26
 thika_qm,core_area_um2,154301
 thika_qm,die_area_um2,156022
 thika_qm,excepted_endpoints,985
 thika_qm,exceptions,16
-thika_qm,hold_slack_ns,0.001638
+thika_qm,hold_slack_ns,0.013947
 thika_qm,max_delays_ns,1.111
 thika_qm,period_ns,1.111
-thika_qm,power_mw,449.99
-thika_qm,setup_slack_ns,0.118141
-thika_qm,synth_cells,3106
+thika_qm,power_mw,450.102
+thika_qm,setup_slack_ns,0.143433
+thika_qm,synth_cells,3117
 thika_qm,timed_endpoints,7323
-thika_qm,wire_length_um,160557
+thika_qm,wire_length_um,160242
