@@ -8,25 +8,26 @@ The picture shows the routed top: the four slices stacked in the west column, th
 
 ## Status
 
-All three levels of revision A0 have a routed database, GDS and hand-off views, and each has passed a whole `signoff` run in both modes (func and shift): the egress engine in run egress-signoff-5, the slice in slice-signoff-7 and the top in top-signoff-3, each with `--record` into [runs/signoff.csv](runs/signoff.csv). [signoff/pending](signoff/pending) is empty. The RTL of revision A0 is frozen at commit 302d96e. The figures in this file come from the runs named, on commits up to 980bfc5 (the top's run; the RTL is that of 302d96e).
+All three levels of revision A0 passed a whole `signoff` run in both modes (func and shift) on commit e477320, each with `--record` into [runs/signoff.csv](runs/signoff.csv): the egress engine in run egress-signoff-6, the slice in slice-signoff-8 and the top in top-signoff-4. Each level meets its locked outline goal. [signoff/pending](signoff/pending) is empty. The RTL of revision A0 is frozen at commit 302d96e. Revision B0 is built as two ECOs on the signed-off A0 slice, and its layout checks pass, but it has no whole sign-off run yet. Neither revision is released. The figures in this file come from the runs named in the table, on commit e477320 unless the run table says otherwise.
 
 Closed:
-- The specification, the interface, the plan review (R1 to R17), the review of the changes made during RTL design (R18 to R25), and a second review of the plan (R26 to R30), each finding with the test or run that covers it. R27 and R28 found lossless drops in the design (XON cleared while the slice's pointer reserve kept shared admission closed, and uncharged truncation markers eating the reserve), and the RTL was changed for both. R26 changed the XON clear at zero usage, and R29 and R30 held for the design as built.
+- The specification, the interface, the plan review (R1 to R17), the review of the changes made during RTL design (R18 to R25), and a second review of the plan (R26 to R30), each finding with the test or run that covers it.
 - The Python reference model, with six generated cases that the testbench replays, and two Murphi models (the release protocol and the slice's link pipeline), each shown to reject its broken variants.
-- The full-size RTL of all three levels, with 60 SRAMs, frozen: 26,213 synthesized cells per slice, 61,019 for the egress engine and 3,106 of the top's own.
-- The self-checking testbench: twelve runs pass at every level in sign-off's build of the bench, four-state in the simulator and on both netlists of each level from random starts; 835 Mcells/s per slice and XOFF within 5 cycles. The second review's five cases run as directed scenarios, and the two that dropped lossless cells on the design before the fix were seen to fail there.
-- Mutants and coverage at every level, now also in CI.
-- Layout at every level: scan chains stitched by location, clock trees with the SRAMs' clocks ahead of their registers, routing with no router marker, DRC and LVS clean, IR drop within each level's share at the partitions' own power, and 104 spare cells in each slice for revision B0.
-- Flat timing across the levels in both modes at SS and FF, the four-state reset check, the scan shift simulation through every chain, and the project's own scripts for utilization, channels, threshold mix, clocks and stacked IR drop, each seen to fail on bad inputs.
-- A trial of revision B0 as a change on the routed slice: 71 cells added or moved (limit 200), clock tree, SRAMs and ports unchanged, routed clean, setup and hold met, and the patched netlist proved equal to the patched RTL ([doc/revision_b0.rst](doc/revision_b0.rst)).
+- The full-size RTL of all three levels, with 60 SRAMs, frozen: 26,213 synthesized cells per slice, 61,019 for the egress engine and 3,117 of the top's own.
+- The self-checking testbench: twelve runs pass at every level in sign-off's build of the bench, four-state in the simulator and on both netlists of each level from random starts; 835 Mcells/s per slice and XOFF within 5 cycles.
+- Mutants and coverage at every level, also in CI.
+- Layout at every level at its 50% outline: the egress engine resized to 49.93% utilization ([runs/egress-outline-1.rst](runs/egress-outline-1.rst)), scan chains stitched by location, clock trees with the SRAMs' clocks ahead of their registers, routing with no router marker, DRC and LVS clean, IR drop within each level's share, and 104 spare cells in each slice.
+- The top's input hold: the flow's two-corner repair read 7 ps more hold on the inputs than sign-off, and a hold ECO stage at the fast corner alone now mends it on the routed top (+1.6 ps before, +13.9 ps worst and +27.4 ps on that input after; [runs/top-hold-1.rst](runs/top-hold-1.rst)).
+- Flat timing across the levels in both modes at SS and FF, the four-state reset check, the scan shift simulation through every chain up to the routed netlists, and the project's own scripts for utilization (now a 49.5% to 50.5% window), channels, threshold mix, clocks and stacked IR drop, each seen to fail on bad inputs.
+- Revision B0 as ECO 1 and then ECO 2, each a scripted stage on a routed database, and ECO 2 alone on A0: B0 added 44 cells and moved none (limit 200), with clock tree, SRAMs, ports and the slice's LEF unchanged, each stage proved equal to its RTL and shifted through every chain, and sign-off's frozen, placement, routing, slack, electrical and clock checks passing ([doc/revision_b0.rst](doc/revision_b0.rst)). Flat timing of B0 passes (func setup +53.7 ps, hold +9.1 ps).
 
 Open:
-- Revisions A0 and B0 are not released. B0 was tried on a slice built ahead of the freeze, and has no sign-off configuration, testbench run or sign-off run of its own yet.
-- Margins are thin in places: hold at the top is +1.6 ps on a scan input, the top's VSS drop (1.40%) leaves 0.1% of its 1.5% share and stacks to 1.84% of 2% at slice 1, the slice's utilization is 49.65% against 50%, and the slice's SRAM clocks lead their registers by 16 to 32 ps at SS where the specification aims at about 50 ps.
+- Revision B0 has no whole sign-off run of its slice or its top, and neither revision is released. The B0 top's run needs the B0 slice's whole run first.
+- Margins that stand, each stated in the specification with its cause: the top's VSS drop reads 1.40% of its 1.5% share and stacks to 1.84% of 2% at slice 1, on a pessimistic load, and the slice's SRAM clocks lead their registers by 16 to 32 ps at SS, not the 50 ps aimed at, which leaves 18.0 ps of hold at the SRAM inputs at FF.
 - Power and IR drop rest on the SRAMs' typical-only views. Sign-off adds the locked 2 mW per SRAM to each macro's Liberty power (about 6.7 mW), where the specification takes 2 mW in all, so the slice's 109.9 mW and every drop are pessimistic.
-- The design is above the requirement's estimate of 114,000 cells (about 168,000 synthesized and 200,000 routed), mainly from the egress engine's per-queue state and count update; the specification derives why.
-- The slice's mutant survivors (four of 30, five of 20 in control logic) and the egress engine's and top's are listed with their causes in the verification note.
-- CI has not been shown to meet the 20 minutes aimed at. It took 39 minutes in a rehearsal on 8 of the 15 cores of a loaded machine, and its 213 minutes of CPU time would take at least 14 minutes on all 15.
+- The design is above the requirement's estimate of 114,000 cells (about 169,000 synthesized and 201,000 routed), mainly from the egress engine's per-queue state and count update; the specification derives why.
+- The mutant survivors of each level are listed with their causes in the verification note.
+- CI has not been shown to meet the 20 minutes aimed at (see below).
 
 ## Targets and results
 
@@ -34,24 +35,25 @@ Figures are from the runs named in the last column; [runs/runs.csv](runs/runs.cs
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Verdict (slice / egress engine / top) | SIGNOFF PASS | PASS / PASS / PASS | slice-signoff-7, egress-signoff-5, top-signoff-3 |
-| Core clock, setup at SS (slice / egress engine / top) | 1.111 ns, slack at least 0 | +114.2 ps / +78.4 ps / +118.1 ps | slice-signoff-7, egress-signoff-5, top-signoff-3 |
-| Hold at FF (slice / egress engine / top) | slack at least 0 | +8.8 ps / +9.4 ps / +1.6 ps | slice-signoff-7, egress-signoff-5, top-signoff-3 |
-| Flat timing across the levels, setup at SS and hold at FF | slack at least 0 | func +67.4 ps and +6.3 ps, shift +516.0 ps and +6.3 ps | flat timing of the top-partial-3 build |
+| Verdict (slice / egress engine / top), revision A0 | SIGNOFF PASS | PASS / PASS / PASS | slice-signoff-8, egress-signoff-6, top-signoff-4 |
+| Die (slice / egress engine / top) | at most 18,880 / 16,780 / 156,100 um² | 18,830 / 16,648 / 156,022 um² | the three sign-off runs |
+| Core clock, setup at SS (slice / egress engine / top) | 1.111 ns, slack at least 0 | +114.2 ps / +63.3 ps / +143.4 ps | the three sign-off runs |
+| Hold at FF (slice / egress engine / top) | slack at least 0 | +8.8 ps / +8.7 ps / +13.9 ps | the three sign-off runs |
+| Flat timing across the levels, setup at SS and hold at FF | slack at least 0 | func +53.7 ps and +9.1 ps, shift +683.8 ps and +9.1 ps | flat-timing-a0-2 |
 | Lowest slice rate in the workload | at least 722 Mcells/s | 835 Mcells/s | testbench `workload` |
 | XOFF latency | at most 6 cycles | 5 cycles | testbench, every run that raises XOFF |
-| Utilization (slice / egress engine) | 50% | 49.65% / 47.5% | slice-signoff-7, egress-signoff-5 |
-| Channels between partitions | plain, at most 12 um | 7.3 um and 10.8 um, plain | own-checks-2 |
-| SLVT share (slice / egress engine / top / block) | at most 28% | 6.1% / 10.0% / 5.1% / 7.3% | own-checks-2 |
-| Static IR drop, VDD and VSS (slice / egress engine / top) | 0.5% / 0.5% / 1.5% | 0.44% and 0.44% / 0.20% and 0.20% / 0.76% and 1.40% | slice-signoff-7, egress-signoff-5, top-signoff-3 |
-| IR drop stacked through the levels | 2% | 1.84% on VSS at slice 1 | own-checks-3 |
-| Power on the workload (slice / egress engine / top) | | 109.9 mW / 7.3 mW / 450 mW, 447 mW of it in the partitions | slice-signoff-7, egress-signoff-5, top-signoff-3 |
+| Utilization (slice / egress engine) | 50%, held to 49.5% to 50.5% | 49.65% / 49.93% | the partitions' sign-off runs, own-checks-4 |
+| Channels between partitions | plain, at most 12 um | 7.3 um and 10.8 um, plain | own-checks-4 |
+| SLVT share (slice / egress engine / top / block) | at most 28% | 6.1% / 9.8% / 7.1% / 7.4% | own-checks-4 |
+| Static IR drop, VDD and VSS (slice / egress engine / top) | 0.5% / 0.5% / 1.5% | 0.44% and 0.44% / 0.23% and 0.25% / 0.76% and 1.40% | the three sign-off runs |
+| IR drop stacked through the levels | 2% | 1.84% on VSS at slice 1 | own-checks-4 |
+| Power on the workload (slice / egress engine / top) | | 109.9 mW / 7.4 mW / 450 mW, 447 mW of it in the partitions | the three sign-off runs |
 | Router markers, DRC and LVS | none | none at every level | the three sign-off runs |
-| Mutants caught, all and control (slice / egress engine / top) | 26 of 30 and 14 of 20 | 26 and 15 / 27 and 17 / 28 and 18 | the three sign-off runs |
+| Mutants caught, all and control (slice / egress engine / top) | 85% and 70% | 26 of 30 and 15 of 20 / 27 and 17 / 28 and 18 | the three sign-off runs |
 | Line and branch coverage (slice / egress engine / top) | 90% | 98.7% and 97.5% / 100% and 98.5% / 99.2% and 98.3% | the three sign-off runs |
-| Cells as synthesized (slice / egress engine / top's own) | estimates 20,000 / 22,000 / 12,000 | 26,213 / 61,019 / 3,106 | the three sign-off runs |
-| Revision B0 on the routed slice | at most 200 cells added or moved | 71 | trial in doc/revision_b0.rst |
-
+| Cells as synthesized (slice / egress engine / top's own) | estimates 20,000 / 22,000 / 12,000 | 26,213 / 61,019 / 3,117 | the three sign-off runs |
+| Revision B0 on the routed slice | at most 200 cells added or moved | 44 added, none moved | b0-layout-2 |
+| Flat timing of revision B0, setup at SS and hold at FF | slack at least 0 | func +53.7 ps and +9.1 ps | flat-timing-b0-1 |
 
 ## Building and checking
 
