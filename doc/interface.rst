@@ -193,7 +193,7 @@ For a lossless port-priority, the effective XOFF level is the lower of ``XOFF[r]
 
 - An arriving cell that is checked (admitted or failing, but not a cell of a packet that its port is dropping) sets XOFF if it is charged to headroom, or if afterwards S is at least the effective XOFF level and above zero. The shared limit in that compare is the one in force when the cell is checked, before its own charge reaches the pool.
 - A released cell of a port-priority in XOFF clears XOFF if afterwards S and H are both zero, or if S is below the effective XON level while the slice's free pointers exceed ``SHARED_RESERVE`` plus the gap ``XOFF[r] - XON[r]``.
-- In revision B0, the second condition also needs H to be zero afterwards.
+- In revision B0, the second condition also needs H to be zero afterwards (see Revision B0).
 
 The free pointers in that compare are those that the Pointers step would see for a descriptor at the pins 2 to 8 cycles before the release's answer is at ``deq_rsp_valid``, and they include the pointer of that release.
 
@@ -297,7 +297,7 @@ Registers are 32-bit words. ``reg_addr[15:12]`` selects the partition and ``reg_
      - spare
      - 31:0
      - 0
-     - Reserved for the next revision; reads zero in A0.
+     - Reserved for the next revision; reads zero in A0. ``LOSSLESS_DROP`` in revision B0 (see Revision B0).
    * - 0x030, 0x031
      - ``XOFF_STATE``
      - 31:0
@@ -393,9 +393,22 @@ Edge 0 below is the first rising edge of the respective clock at which its reset
 Revision B0
 -----------
 
-Revision B0 changes the XON rule as stated above, and uses the spare slice word 0x02D for a sticky lossless-drop flag:
+Revision B0 is A0 with two changes to the slices: the XON rule waits for headroom usage (ECO 1), and the spare slice word 0x02D becomes a sticky lossless-drop flag (ECO 2). Everything else in this document holds for both revisions. ECO 2 can also stand alone on A0, with A0's XON rule, and then the flag below holds as stated.
 
-.. list-table::
+XON in revision B0
+~~~~~~~~~~~~~~~~~~
+
+A released cell of a port-priority in XOFF clears XOFF if afterwards
+
+- S and H are both zero, whatever the levels, as in A0, or
+- S is below the effective XON level, H is zero, and the slice's free pointers exceed ``SHARED_RESERVE`` plus the gap ``XOFF[r] - XON[r]``.
+
+S and H are the counts after that release, in both clauses. A release that leaves H above zero therefore never clears XOFF, however low S is, and the release that takes H to zero clears it if S is then below the effective XON level (with the free pointers above the reserve plus the gap) or zero. With the pool empty the effective XON level is zero, so only the release that leaves S and H both at zero clears XOFF, as in A0. Everything else about XOFF and XON, the free pointers of the compare and the latencies, is as in A0.
+
+The lossless-drop flag
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Slice word 0x02D in revision B0
    :header-rows: 1
    :widths: 14 18 8 10 50
 
@@ -406,6 +419,42 @@ Revision B0 changes the XON rule as stated above, and uses the spare slice word 
      - Meaning
    * - 0x02D
      - ``LOSSLESS_DROP``
-     - 5:0, 31
+     - 31
      - 0
-     - Bit 31 is set when a lossless cell fails at the headroom step (it is dropped or truncated). Bits 5:0 hold the port-priority of the first such cell since the flag was last clear. Writing 1 to bit 31 clears the flag. When a clear and a drop meet in one cycle, the flag ends set with the port-priority of that drop.
+     - Flag: set by a lossless cell that fails at the headroom step. Writing 1 to bit 31 clears it.
+   * -
+     -
+     - 5:0
+     - 0
+     - Port-priority (local port times 8 plus priority) of the first such cell since the flag was last clear.
+
+Bits 30:6 read zero. A write with bit 31 low changes nothing, and the other bits of a write are ignored.
+
+- The flag is set by a cell of a priority that is lossless (bit r of ``LOSSLESS``) when the cell is checked, passes the Pointers step and fails, that is, finds its guarantee, its shared allowance and its headroom all unavailable. It is then dropped (a first cell) or truncated (a later cell), and counted in ``DROP_CELLS`` or ``TRUNCATED`` as in A0.
+- No other cell sets it: not a cell of a lossy priority, not a lossless cell that fails at the Pointers step, not a cell of a packet that its port is dropping, and not a later cell on a port with no open packet.
+- A cell that sets the flag while it is clear loads bits 5:0 with its port-priority. While the flag is set, further such cells leave bits 5:0 as they are.
+- A write with bit 31 set clears bit 31 and leaves bits 5:0 as they are, so until the next such cell the word reads the last port-priority with bit 31 low.
+
+A read of ``LOSSLESS_DROP`` returns the word as it stands in one core cycle between the request and its acknowledge: it includes every such cell whose descriptor was at the pins 8 cycles or more before ``reg_req`` rose, and none whose descriptor comes after ``reg_ack`` is seen high. A clearing write likewise acts in one core cycle between the two, so such a cell at the pins 8 cycles or more before ``reg_req`` rose counts before the clear, and one that comes after ``reg_ack`` is seen high counts after it. Between these bounds either order is possible.
+
+.. list-table:: A drop and a register access that meet in one cycle
+   :header-rows: 1
+   :widths: 40 60
+
+   * - In the same core cycle
+     - Outcome
+   * - A clearing write and a cell that sets the flag
+     - The clear acts first: the flag ends set, with the port-priority of that cell, whether the flag was set or clear before.
+   * - A write with bit 31 low and such a cell
+     - As if there were no write.
+   * - A read and such a cell
+     - The read returns the word as it was before that cell.
+   * - A write to a setting (``LOSSLESS``, ``GUARANTEED``, ``HEADROOM``, ``ALPHA``, ``SHARED_RESERVE``, ``POOL_SIZE``) and a cell
+     - As for every setting: a cell at the pins less than 8 cycles after the write's acknowledge may be checked against either value, and sets the flag if it fails under the value it was checked against.
+   * - A write that clears ``DROP_CELLS`` or ``TRUNCATED`` and such a cell
+     - The counter follows its own rule above; the flag does not depend on the counters.
+
+The two resets act on the word as on the rest of the core:
+
+- ``rst_n`` alone clears the whole word, flag and port-priority, like every other core register. A read that is pending or raised during the reset is carried out after it and returns 0, and cells up to cycle 79 after ``rst_n`` rises are ignored and set nothing.
+- ``reg_rst_n`` alone leaves the word as it is, with the rest of the core. A clearing write that ``reg_rst_n`` cuts short before its acknowledge may or may not have acted; the first access after the reset reads the word as the core holds it.

@@ -319,13 +319,233 @@ The survivors of the egress engine and the top, from their last runs, are the or
 
 Coverage was not run again for these changes. It passed at all three levels before the interface changed, with only the test-mode arm of the reset synchronizer unreached in the egress engine.
 
+Revision B0
+-----------
+
+Revision B0's bench is A0's with two patches, ``eco/eco1/tb.patch`` (the XON rule) and ``eco/eco2/tb.patch`` (``LOSSLESS_DROP``), applied in that order to a copy of ``tb/``, as the RTL patches are applied to a copy of ``rtl/``. ``tb/`` stays A0's bench. ECO 2's bench patch also applies alone to A0's bench, for a B0 without ECO 1, and each patch applies with ``patch`` allowed no fuzz. The twelve runs stay as they are, and the new scenarios sit inside six of them and in the ``model`` run's case list.
+
+``eco/bench.mk``, included from ``eco/eco.mk``, makes the copies and runs the bench on them through the sign-off's bench check. B0's sign-off configuration ``signoff/qm_slice_b0.toml`` reads ``designs/qm_slice_b0.json``, A0's description with the sources and runs of the copy in ``build/eco-bench/b0``. ``designs/thika_qm_b0.json`` does the same for the top, for ``signoff/thika_qm_b0.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it does
+   * - ``make eco-bench-copies``
+     - The copies ``build/eco-bench/b0`` (A0 with ECO 1 and ECO 2) and ``build/eco-bench/eco2`` (A0 with ECO 2 alone), each with ``rtl/``, ``tb/`` and its design description. The B0 design descriptions read the first.
+   * - ``make eco-bench``
+     - The bench on both copies. Every run must pass.
+   * - ``make eco-bench-against``
+     - Each bench on RTL without its changes: B0's bench on A0, on A0 with ECO 1 alone and on A0 with ECO 2 alone, and ECO 2's bench on A0. Each must fail, and the first errors of every run are printed.
+   * - ``make eco-bench-top``
+     - B0's bench with the top's design description (``signoff/thika_qm_b0.toml``, design and bench checks).
+   * - ``make eco-bench-check``
+     - The committed B0 design descriptions and ``tests/cases/b0`` are those that the copy and the reference model give.
+   * - ``make eco-b0-function``
+     - Lock, design rules, bench, mutants and coverage of B0's slice, into ``build/signoff/b0-function``.
+
+The scoreboard models both changes, so every run checks them:
+
+- XON (ECO 1). A release may clear XOFF by the threshold clause only if the lowest H that it can leave is zero, and must clear it by that clause only if the highest H is zero. A fall of ``xoff`` that only A0's rule allows, after a release that leaves S below the XON level with headroom certainly in use, is an error in any run.
+- ``LOSSLESS_DROP`` (ECO 2). Each slice's word is modelled from events. A checked lossless cell that fails with the free pointers certainly above the port reserve sets the flag; one whose pointers may be at the reserve, or that arrived while a setting was being written, may set it. A write with bit 31 set clears it, in one cycle from 8 cycles before the bench started the access to the cycle it ended, and a write that ``reg_rst_n`` cut short may or may not have acted. Where the bench cannot tell whether or in which order an event acted, the word is kept as the set of values it may hold. A read is judged 16 cycles after it ends, once every cell up to its end has been evaluated, against the values that the word may hold from 8 cycles before the read started to its end. The end checks read the word of every slice that saw a descriptor.
+- The ``model`` run replays ``tests/cases/b0/headroom_xoff``, the reference model's case for B0 (``ThikaQM("B0")``). Of the six cases only this one differs from A0's, in its read of ``LOSSLESS_DROP`` of slice 1 after the headroom runs out, which is ``80000004`` (port-priority 4) instead of zero.
+
+Scenarios of revision B0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Scenario
+     - Run
+     - What it does and checks
+   * - ``xon_headroom``
+     - ``xon_drain``
+     - ECO 1. First R26 with the pool recovering. With the pool empty, as ``xon_empty_pool`` leaves it, port-priority 28 of slice 0 sends its 4 guaranteed cells to one queue and 6 more, which go to headroom and raise XOFF, to another. ``POOL_SIZE`` then returns to 1,760, which takes the effective XON level to 48, above S = 0. XOFF must still be high 6 cycles after each of the 4 guaranteed releases and after each headroom release but the last, and low 6 cycles after the last, which leaves S = H = 0. Then S below the XON level with H above zero: slice 1's priority 4 at ``ALPHA`` 7 (a shared limit of 13) with ``XON`` 60 (a gap of 4 below ``XOFF`` 64, so an effective XON level of 9). Port-priority 20 takes 4 guaranteed, 13 shared and 3 headroom cells, each kind in a queue of its own. XOFF must stay high after each of the 5 releases that take S from 13 to 8, below the XON level, with H at 3, and after the first two headroom releases; the third, which leaves H = 0 with S at 8, must lower it within 6 cycles.
+   * - ``lossless_drop_flag``
+     - ``registers``
+     - ECO 2. With the pool at its guard, port-priority A of each slice sends 85 cells, of which the last finds its guarantee and headroom full, and then port-priority B the same (A and B are 11 and 20 on slice 0, 28 and 3 on slice 1, 43 and 60 on slice 2, 52 and 11 on slice 3). Each slice's word, read at its own address through the top's register port, must be ``80000000`` plus A. A write of ``80000000`` to slice 0 must leave ``0000000B`` (flag clear, port-priority kept), a write of ``7FFFFFFF`` to slice 1 nothing changed. Five lossy cells of slice 0 at a full guarantee, the last dropped, and a later cell on port 1 with no open packet (whose last packet was lossless) must leave slice 0 at ``0000000B``. One more cell of B then sets ``80000014``.
+   * - ``lossless_drop_clear``
+     - ``precedence``
+     - ECO 2. With the pool at its guard, port-priority 3 of slice 3 sets the flag and port-priority 12 fills its headroom. 160 cells of port-priority 12 then fail in every cycle, and 30 cycles into them a write clears the flag, so one of the failures meets the clear in its cycle. The cells must outlast the write, and the word must then read ``8000000C``: set, with the port-priority of the failing cells and not the 3 from before the clear. Before it, ``precedence``'s lossy drops at precedence 3 and its truncations leave slices 1 and 2 clear, which the end checks read.
+   * - ``lossless_at_pointers``
+     - ``pointer_exhaustion``
+     - ECO 2. While slice 0 is out of pointers and none is released, port 7 leaves the random traffic once its packet is closed and sends 8 lossless single-cell packets of port-priority 59, which must all fail, at the Pointers step. After the drain, with the pool at its guard, port-priority 60 fails at the headroom step, and the word must read ``8000003C``: a flag that a failure at the Pointers step had set would hold 59.
+   * - reset, core
+     - ``reset_core``
+     - ECO 2. Before the traffic, port-priority 8 × (4 + s) + 4 of each slice s (36, 44, 52 and 60) sets its slice's flag as in ``lossless_drop_flag``. In mid-traffic slice 0 must read ``80000024``. The read raised while ``rst_n`` is low is now of slice 0's ``LOSSLESS_DROP``, and it must be acknowledged after the reset with the reset value 0; the setting read that A0's bench raised there follows it. The end checks then read every slice's word, which the model holds at zero since the reset.
+   * - reset, register port
+     - ``reset_register``
+     - ECO 2. Before the traffic port-priority 19 sets slice 1's flag. After ``reg_rst_n`` alone, in mid-traffic, the request raised in the first ``reg_clk`` cycle is a read of slice 1's word, which must be ``80000013``; A0's read of ``LOSSLESS`` follows it.
+
+Two further checks in B0's bench aim at survivors of the slice's mutant runs that A0's note gives as unexplained or unreached. Both test A0 logic and pass on A0 as well:
+
+- ``xon_first_entry``, in ``xon_drain`` at the start of ``xon_headroom``: port-priority 0 of slice 2, made lossless with no guarantee, sends one cell to headroom while the pool is empty, and its release must lower XOFF within 6 cycles. This is done twice, the second release requested one cycle later after its cell than the first. Port-priority 0's XON compare reads the first entry of the flop copies of the admitted counts, and a mutant that inverts one bit of that entry's flops leaves the stored bit toggling between writes, so the wrong count shows on every other cycle; one of the two releases meets it.
+- In ``precedence``, the later cells of a packet on port 3 of slice 0 carry another egress port, priority and precedence, and all its cells must be answered in its first cell's queue. Between the cells of a packet on port 4, ``ing_desc`` shows a first cell of port 4 for another queue while ``ing_valid`` is low. Both are rules of A0's interface that no run had exercised; they reach the packet-header clock gate's enable of ports 3 and 4.
+
+Results of revision B0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bench ran on the B0 RTL and on RTL that lacks each change (``make eco-bench`` and ``make eco-bench-against``, with the bench as sign-off builds it). "ECO 1 alone" and "ECO 2 alone" are A0 with that RTL patch only. Each failing cell quotes the scenario's first error.
+
+.. list-table:: B0's bench on each RTL
+   :header-rows: 1
+   :widths: 16 30 18 18 18
+
+   * - Scenario
+     - A0
+     - ECO 1 alone
+     - ECO 2 alone
+     - B0
+   * - ``xon_headroom``
+     - Fail: ``xon_headroom, guaranteed queue: xoff[28] low 6 cycles after the answer of cycle 11483, with headroom cells queued``, at each of the 9 releases but the last; then ``xon_headroom, shared queue: xoff[84] low 6 cycles after the answer of cycle 12045, with headroom cells queued`` and 2 more at the headroom releases. The predictor adds ``xoff[28] (slice 0 port-priority 28) fell in cycle 11484 with no release near that may clear it``.
+     - Pass.
+     - Fail, as on A0.
+     - Pass.
+   * - ``lossless_drop_flag``
+     - Fail: ``first lossless drop of the slice: LOSSLESS_DROP of slice 0 reads 00000000, expected 8000000b``, and at each of its 8 reads.
+     - Fail, as on A0.
+     - Pass.
+     - Pass.
+   * - ``lossless_drop_clear``
+     - Fail: ``before a clear among lossless drops: LOSSLESS_DROP of slice 3 reads 00000000, expected 80000003``, then ``a clear among lossless drops in every cycle: ... reads 00000000, ... 8000000c``.
+     - Fail, as on A0.
+     - Pass.
+     - Pass.
+   * - ``lossless_at_pointers``
+     - Fail: ``lossless_at_pointers: a headroom drop after drops at the Pointers step: LOSSLESS_DROP of slice 0 reads 00000000, expected 8000003c``.
+     - Fail, as on A0.
+     - Pass.
+     - Pass.
+   * - reset, core
+     - Fail: ``in mid-traffic before the core reset: LOSSLESS_DROP of slice 0 reads 00000000, expected 80000024``. The read in the reset passes, since A0 reads zero there too.
+     - Fail, as on A0.
+     - Pass.
+     - Pass.
+   * - reset, register port
+     - Fail: ``LOSSLESS_DROP read first after reg_rst_n returned 00000000``.
+     - Fail, as on A0.
+     - Pass.
+     - Pass.
+   * - ``model``, B0's case
+     - Fail: ``case tests/cases/b0/headroom_xoff: register 102d reads 00000000, the model expects 80000004``.
+     - Fail, as on A0.
+     - Pass.
+     - Pass.
+   * - Predictor, every run
+     - Seven runs fail on XON (below).
+     - Pass.
+     - Seven runs fail on XON.
+     - Pass.
+
+Where the RTL clears XOFF at S below the XON level with headroom still in use, the predictor's B0 rule fails the run wherever that happens, as on A0 and on ECO 2 alone in ``model`` (``xoff[3] (slice 0 port-priority 3) fell in cycle 14328 with no release near that may clear it``), ``pointer_exhaustion`` (``marker_reserve``'s lossless port-priorities of slice 3, ``xoff[220] ... fell in cycle 9496``), ``precedence``, ``registers``, ``reset_core`` and ``reset_register`` (the drains of the port-priorities that set the flags, once the pool is back), and ``xon_drain``. ``workload``, ``pool_pressure``, ``incast``, ``four_lanes`` and ``cut_through`` pass on every RTL. ECO 2's own bench (``eco/eco2/tb.patch`` alone) passes every run on A0 with ECO 2 and fails on A0 with the same ECO 2 messages as above and no XON error.
+
+The finer rules of the flag were each planted as a fault in a scratch copy of the B0 RTL, and each but one failed its scenario:
+
+.. list-table:: Faults planted in the B0 RTL
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Fault
+     - First error
+   * - The port-priority loads only while the flag is clear, not on a clear in the same cycle
+     - ``precedence``: ``a clear among lossless drops in every cycle: LOSSLESS_DROP of slice 3 reads 80000003, expected 8000000c``
+   * - A clear also zeroes bits 5:0 (the reference model's reading)
+     - ``registers``: ``after a clear: LOSSLESS_DROP of slice 0 reads 00000000, expected 0000000b``
+   * - A cell that fails at the Pointers step sets the flag
+     - ``pointer_exhaustion``: ``lossless_at_pointers: a headroom drop after drops at the Pointers step: LOSSLESS_DROP of slice 0 reads 8000003b, expected 8000003c``
+   * - A cell of a packet that is not checked sets the flag
+     - ``registers``: ``after lossy drops and a cell without an open packet: LOSSLESS_DROP of slice 0 reads 8000000b, expected 0000000b``
+   * - The core reset leaves the word
+     - ``reset_core``: ``LOSSLESS_DROP read raised during the core reset returned 80000024, not its reset value 0``
+   * - ECO 1's term takes H from before the release (R26's warning for B0)
+     - ``xon_drain``: ``xon_headroom, headroom queue after the shared releases: xoff[84] still high 6 cycles after the answer of cycle 12114, the last release``
+   * - A clear wins over a drop in its cycle
+     - None: every run passes (see below).
+
+.. list-table:: B0's runs, sign-off's bench check (run b0-function, CPU seconds at a load average near 14)
+   :header-rows: 1
+   :widths: 22 16 16 12
+
+   * - Run
+     - Cycles, A0
+     - Cycles, B0
+     - Seconds, B0
+   * - ``workload``
+     - 10,453
+     - 10,795
+     - 2.6
+   * - ``model``
+     - 66,646
+     - 66,988
+     - 12.1
+   * - ``pool_pressure``
+     - 14,261
+     - 14,603
+     - 3.1
+   * - ``incast``
+     - 9,679
+     - 9,778
+     - 1.9
+   * - ``pointer_exhaustion``
+     - 11,624
+     - 13,118
+     - 2.4
+   * - ``xon_drain``
+     - 14,108
+     - 16,682
+     - 3.5
+   * - ``four_lanes``
+     - 7,663
+     - 8,005
+     - 1.6
+   * - ``cut_through``
+     - 5,818
+     - 6,160
+     - 1.7
+   * - ``precedence``
+     - 4,504
+     - 7,438
+     - 1.4
+   * - ``reset_core``
+     - 9,067
+     - 9,724
+     - 2.5
+   * - ``reset_register``
+     - 5,296
+     - 6,025
+     - 1.3
+   * - ``registers``
+     - 15,053
+     - 17,978
+     - 3.2
+   * - All
+     - 174,172
+     - 187,294
+     - 37.2
+
+The reads of ``LOSSLESS_DROP`` at the end of every run cost about 340 cycles a run. The figures of ``workload`` are unchanged: 835 Mcells/s and XOFF within 5 cycles.
+
+B0's function checks at sign-off (``make eco-b0-function``, run b0-function) pass lock, design, bench, coverage and mutants. Coverage reaches 98.8% of the lines and 97.6% of the branches, with the same six items unreached as in A0. The mutant draw is A0's but for one mutant: A0's bit 5 of ``cfg_rdata`` inverted gives way to the flag's clear stuck at 1, in the new code, which ``reset_register`` catches. 27 of 30 mutants are caught (bar 26) and 17 of 20 in control logic (bar 14), where B0's bench without ``xon_first_entry`` and the packet-field checks caught A0's 26 and 15. ``xon_first_entry`` catches bit 13 of the first entry of the flop copies inverted, and the packet-field checks catch the header clock-gate enables of ports 3 and 4 stuck high. The survivors left are those of A0's list: a link-memory bank's write enable stuck high, the reset of a port's header queue register, bit 2 of slot 5's pointer in the link buffer's merge compare, the releases memory's write enable for releases charged to no allowance, and the two link buffer bank-conflict mutants.
+
+The top's bench on B0 (``make eco-bench-top``, ``signoff/thika_qm_b0.toml`` with ``designs/thika_qm_b0.json``) passes the design and bench checks, with the same twelve runs.
+
+What B0's bench does not check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A clear and a drop in one core cycle are made to meet, but the meeting is not seen as such. The bench cannot place the write in a given cycle, so ``lossless_drop_clear`` makes every cycle of the write's window hold a failing cell, and the word then reads ``8000000C`` and not ``80000003``, which shows the port-priority loaded on the clear. A flag whose clear won over the drop of its cycle would be set again by the next cycle's drop and read the same: at the pins such a design cannot be told from one whose clear acts a cycle later, which the interface allows, and the planted fault above passes.
+- The reference model (``model/qm_model.py``) clears the whole word on a write with bit 31 set, where the RTL and the interface keep bits 5:0. No model case reads the word after a clear, so the cases agree with the RTL; the bench follows the interface.
+- Gate-level simulation of B0, which ``--only`` leaves out; the B0 netlist comes from the change on the routed slice.
+
 What is not checked
 -------------------
 
 - The bench cannot see which allowance a cell was charged to, so near a limit it accepts either outcome within the windows above. ``HEADROOM_OCCUPIED`` is read only in ``pool_pressure``, in ``registers`` and at the end of every run.
 - The case of the interface where a counter's clear and its count meet in one cycle is not aimed at, because the register clock cannot place a write in a given core cycle.
 - Truncation markers take a pointer but are never read, so their addresses are outside the live-address check. Their order in the queue is checked.
-- Scan shift and test mode are held low. Revision B0 (the later XON rule and ``LOSSLESS_DROP``) is not run.
+- Scan shift and test mode are held low. Revision B0 (the later XON rule and ``LOSSLESS_DROP``) runs on its own bench, above.
 - The lane-wait bound of 12 cycles and the XON and release windows above are the bench's own figures, since the interface states no bound for them.
 - The interface does not say how late an arrival's charge reaches the XON compare of a release. The bench leaves arrivals of the 24 cycles before an answer out of the lowest usage, so a clear that only such an arrival would forbid is accepted.
 - Near ``SHARED_RESERVE`` plus the gap, the free count of the XON compare is known only over its window of 2 to 8 cycles before the answer, and a clear there is accepted either way.
