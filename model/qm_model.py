@@ -323,7 +323,8 @@ class Slice:
         elif word == TRUNCATED_WORD:
             self.truncated = 0
         elif word == SPARE_WORD and self.top.revision == "B0" and data >> 31:
-            self.lossless_drop = 0
+            # The clear takes the flag down and leaves the port-priority of the last drop.
+            self.lossless_drop &= 0x3F
 
 
 def pack_bits(bits, base):

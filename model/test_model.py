@@ -274,7 +274,9 @@ class Flow(unittest.TestCase):
         self.assertEqual(qm.arrive(0, single(5, 4)), "drop")
         self.assertEqual(qm.read(0x002D), 0x80000000 | 20)
         qm.write(0x002D, 0x80000000)
-        self.assertEqual(qm.read(0x002D), 0)
+        self.assertEqual(qm.read(0x002D), 20)
+        self.assertEqual(qm.arrive(0, single(5, 4)), "drop")
+        self.assertEqual(qm.read(0x002D), 0x80000000 | 44)
         self.assertEqual(self.qm["A0"].read(0x002D), 0)
 
 
