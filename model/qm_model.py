@@ -323,7 +323,7 @@ class Slice:
         elif word == TRUNCATED_WORD:
             self.truncated = 0
         elif word == SPARE_WORD and self.top.revision == "B0" and data >> 31:
-            # The clear takes the flag down and leaves the port-priority of the last drop.
+            # The clear takes the flag down and leaves the port-priority bits as they are.
             self.lossless_drop &= 0x3F
 
 
