@@ -3,7 +3,7 @@ Thika-QM integration notes
 
 For the chip, Thika-QM is one hard macro, ``thika_qm``, an L-shaped die that wraps the north-east corner of the packet buffer. The buffer fills the notch of the L and abuts the block along the notch's two edges. Inside, four slices stand in the west column and the egress engine in the east arm. The chip sees only the top's pins, and every functional pin is registered in a top flop placed next to it, so the block's timing at its boundary is that of a register and a short wire.
 
-The figures of revision A0 come from its signed-off builds, with the top in run top-signoff-3 (commit 980bfc5), the slice in slice-signoff-7 and the egress engine in egress-signoff-5. The egress engine's outline is now being resized to meet the utilization window, and the engine and the top will be rebuilt and signed off again. Every figure of the egress engine and the top below will be refreshed from those runs. The run table gives the commit of each run.
+The figures of revision A0 come from its signed-off builds, the three whole runs on commit e477320: the top in run top-signoff-4, the slice in slice-signoff-8 and the egress engine, at its 50% outline, in egress-signoff-6. The flat timing and the project's own checks ran on the same layouts (runs flat-timing-a0-2 and own-checks-4).
 
 Outline
 -------
@@ -24,7 +24,7 @@ The die's bounding box is 339.12 by 460.08 um, and the notch takes its north-eas
    * - ``u_egress``
      - ``qm_egress``
      - 202.176, 12.96
-     - 116.154 by 150.39
+     - 113.346 by 146.88
 
 Every partition is placed in orientation R0. The top's own logic fills the channels and the east arm between the egress engine and the notch.
 
@@ -33,7 +33,7 @@ Pins
 
 Every signal pin of the top is 24 nm wide and 84 or 96 nm deep, on M4 on the vertical edges and on M5 on the horizontal ones, on the routing tracks of its layer. The supply pins are the M9 straps of the power mesh (see Power).
 
-.. list-table:: Top pins (A0, from the LEF of the top-signoff-3 build)
+.. list-table:: Top pins (A0, from the LEF of the build that top-signoff-4 signed off)
    :header-rows: 1
    :widths: 26 10 8 26 8 22
 
@@ -48,13 +48,13 @@ Every signal pin of the top is 24 nm wide and 84 or 96 nm deep, on M4 on the ver
      - 4, 96
      - west, each slice's beside it
      - M4
-     - y 77.3 to 431.6
+     - y 77.3 to 433.0
    * - ``xoff``
      - out
      - 256
      - west, each slice's beside it
      - M4
-     - y 65.9 to 391.5
+     - y 64.8 to 393.1
    * - ``buf_*`` of slices 0 and 1
      - out
      - 56
@@ -72,7 +72,7 @@ Every signal pin of the top is 24 nm wide and 84 or 96 nm deep, on M4 on the ver
      - 4, 32
      - south, under the egress engine
      - M5
-     - x 205.9 to 316.2 for all ``deq_*``
+     - x 205.8 to 314.8 for all ``deq_*``
    * - ``deq_req_ready``, ``deq_rsp_valid``, ``deq_rsp_desc``, ``deq_nonempty``
      - out
      - 4, 4, 96, 256
@@ -96,19 +96,19 @@ Every signal pin of the top is 24 nm wide and 84 or 96 nm deep, on M4 on the ver
      - 1 each
      - south
      - M5
-     - x 149.5, 186.7, 199.2, 200.2
+     - x 149.8, 186.3, 199.5, 201.1
    * - ``scan_in``, ``scan_out`` 0 to 39 and 56 to 60
      - in, out
      - 45 each
      - west, the slices' chains level with each slice
      - M4
-     - y 2.7 to 445.4
+     - y 2.2 to 445.4
    * - ``scan_in``, ``scan_out`` 40 to 55
      - in, out
      - 16 each
      - south, under the egress engine
      - M5
-     - x 203.2 to 315.9
+     - x 204.3 to 314.3
 
 The partitions' pins face their neighbours inside the top. A slice has its descriptor, XOFF and scan pins on its west edge and all others on its east edge, all on M4. The egress engine has its crossbar pins on its west edge on M4, and its register bus, clock, reset and test pins on its north edge and its scheduler and scan pins on its south edge, on M5. Their supply pins are M6 straps. Partitions route on M1 to M6, the top routes signals on M2 to M7, and M8 and M9 carry the power mesh, so the chip routes no signal over the block.
 
@@ -117,7 +117,7 @@ Note that the top's LEF abstract, as the flow writes it, is a rectangle of the b
 Clocks
 ------
 
-.. list-table:: Clocks and their latency at the pins (top-signoff-3)
+.. list-table:: Clocks and their latency at the pins (top-signoff-4)
    :header-rows: 1
 
    * - Clock
@@ -128,22 +128,22 @@ Clocks
    * - ``clk``
      - 1.111 ns
      - 10 ns
-     - 415.7 / 314.0 / 256.1 ps
-     - 28.9 ps (867 registers)
+     - 396.7 / 301.8 / 247.6 ps
+     - 24.3 ps (867 registers)
    * - ``reg_clk``
      - 10 ns
      - 10 ns
-     - 175.4 / 135.1 / 112.5 ps
-     - 2.7 ps (83 registers)
+     - 184.5 / 141.2 / 116.8 ps
+     - 4.4 ps (83 registers)
 
-The latency is counted from the clock pin to the clock pins of the registers on port paths, with the parasitics of the routed top and its partitions' models. ``reg_clk`` is asynchronous to ``clk``. Its only crossing is the register handshake inside the block, which needs nothing from the chip. Across all 1,136 clock pins of the top the skew was 49.0 ps and the worst clock slew at TT 34.6 ps. The top's tree reaches each partition's clock pin early by that partition's own insertion delay, so the registers of all levels see ``clk`` together. In the flat timing of the same build the mean arrival of every level lay within 15 ps of the top's registers at SS (*Thika-QM own sign-off checks*, Results).
+The latency is counted from the clock pin to the clock pins of the registers on port paths, with the parasitics of the routed top and its partitions' models. ``reg_clk`` is asynchronous to ``clk``. Its only crossing is the register handshake inside the block, which needs nothing from the chip. Across all 1,136 clock pins of the top the skew was 46.1 ps and the worst clock slew at TT 33.6 ps. The top's tree reaches each partition's clock pin early by that partition's own insertion delay, so the registers of all levels see ``clk`` together. In the flat timing of the same layouts (run flat-timing-a0-2) the mean arrival of every level lay between 0.2 and 15.5 ps after the top's registers at SS (*Thika-QM own sign-off checks*, Results).
 
 Port budgets
 ------------
 
-Each port's budget is the time that the outside takes of the clock period. We count it from the mean arrival of the clock at the block's registers, not from the clock pin. The constraints give every input and output delay a reference pin, the clock pin of the register whose arrival lies nearest that mean, so the tree's latency is part of the reference. For example, a descriptor flop in the ingress pipeline whose clock edge reaches it together with our port registers (415.7 ps after our ``clk`` pin at SS) may take 500 ps from that edge to our ``ing_desc`` pin. Its data must not change before that edge, since every minimum delay is zero. The chip's tree should therefore deliver ``clk`` to our pin early by our latency, as the top does for its own partitions.
+Each port's budget is the time that the outside takes of the clock period. We count it from the mean arrival of the clock at the block's registers, not from the clock pin. The constraints give every input and output delay a reference pin, the clock pin of the register whose arrival lies nearest that mean, so the tree's latency is part of the reference. For example, a descriptor flop in the ingress pipeline whose clock edge reaches it together with our port registers (396.7 ps after our ``clk`` pin at SS) may take 500 ps from that edge to our ``ing_desc`` pin. Its data must not change before that edge, since every minimum delay is zero. The chip's tree should therefore deliver ``clk`` to our pin early by our latency, as the top does for its own partitions.
 
-.. list-table:: Budgets at the top and the worst slack at the pins (top-signoff-3)
+.. list-table:: Budgets at the top and the worst slack at the pins (top-signoff-4)
    :header-rows: 1
 
    * - Ports
@@ -154,47 +154,47 @@ Each port's budget is the time that the outside takes of the clock period. We co
    * - ``ing_valid``, ``ing_desc``
      - ``clk``
      - 500 ps
-     - +249.6 ps
-     - +2.8 ps
+     - +273.3 ps
+     - +28.6 ps
    * - ``buf_*``
      - ``clk``
      - 390 ps
-     - +393.7 ps
-     - +67.9 ps
+     - +468.0 ps
+     - +64.1 ps
    * - ``deq_req_valid``, ``deq_req_queue``
      - ``clk``
      - 555 ps
-     - +247.0 ps
-     - +18.3 ps
+     - +178.6 ps
+     - +43.6 ps
    * - ``deq_req_ready``, ``deq_rsp_*``, ``deq_nonempty``
      - ``clk``
      - 555 ps
-     - +202.1 ps
-     - +99.9 ps
+     - +288.9 ps
+     - +63.8 ps
    * - ``xoff``
      - ``clk``
      - 610 ps
-     - +118.1 ps
-     - +106.2 ps
+     - +168.8 ps
+     - +88.5 ps
    * - ``reg_*``
      - ``reg_clk``
      - 4 ns of 10 ns
-     - +5.07 ns
-     - +27.9 ps
+     - +5.25 ns
+     - +34.9 ps
    * - ``scan_in``, ``scan_out`` (functional mode)
      - ``clk``, chain 60 on ``reg_clk``
      - 555 ps
-     - +140.9 ps
-     - +1.6 ps
+     - +164.6 ps
+     - +27.4 ps
 
-The hold slack on the inputs is thin (1.6 ps on ``scan_in[39]`` and 2.8 ps on ``ing_valid[0]``), so an input must be held at least until the clock edge at our registers, with no help from the block. In ``shift`` every port has 4 ns of the 10 ns period, the register port and chain 60 on ``reg_clk`` and all others on ``clk``, and ``test_mode`` has 4 ns on both clocks. ``rst_n`` and ``reg_rst_n`` have no budget. Their paths are bounded to one core period from the pin and have no hold check, because both resets are asserted asynchronously and released through synchronizers.
+The least hold slack on an input is 27.4 ps on ``scan_in[39]``, then 28.6 ps on ``ing_desc[94]``, since the top's flow repairs hold after routing as sign-off times it, at FF alone (*Hold of the top's inputs at the fast corner*). In run top-signoff-3, before that stage, ``scan_in[39]`` had 1.6 ps. The constraints still take every minimum input delay as zero, so an input must be held at least until the clock edge at our registers. The slack above is the block's margin beyond that. In ``shift`` every port has 4 ns of the 10 ns period, the register port and chain 60 on ``reg_clk`` and all others on ``clk``, and ``test_mode`` has 4 ns on both clocks. ``rst_n`` and ``reg_rst_n`` have no budget. Their paths are bounded to one core period from the pin and have no hold check, because both resets are asserted asynchronously and released through synchronizers.
 
-Inside the top every partition port is registered at both ends, and each partition counts 40% of the period (444 ps) for the outside of its ports, and 4 ns in ``shift``, from its own mean clock arrival. These budgets matter only to a flat analysis. Flat timing across the levels passed in both modes, with setup +67.4 ps at SS and hold +6.3 ps at FF in ``func`` (build of run top-partial-3, which top-signoff-3 judged).
+Inside the top every partition port is registered at both ends, and each partition counts 40% of the period (444 ps) for the outside of its ports, and 4 ns in ``shift``, from its own mean clock arrival. These budgets matter only to a flat analysis. Flat timing across the levels passed in both modes, with setup +53.7 ps at SS and hold +9.1 ps at FF in ``func`` (run flat-timing-a0-2, on the layouts of the three whole runs).
 
 Packet buffer
 -------------
 
-The buffer abuts the notch. Slices 0 and 1 have their write and read addresses on the notch's west edge (M4) and slices 2 and 3 on its south edge (M5). Each slice's 28 pins form one group in the order ``buf_wr_valid``, ``buf_rd_valid``, ``buf_wr_addr`` bits 0 to 12 and ``buf_rd_addr`` bits 0 to 12 of that slice, at 0.384 um, which is every eighth track. Each pin stops 96 nm short of the notch edge, because the router takes the notch for an obstruction and a pin ending on it was both a short and an end-of-line fault. The buffer's wire must therefore reach 96 nm into the die. Each pin is driven through an output buffer from its pin register, which sits by the notch (*Thika-QM top level*, Pin registers). The outputs leave 390 ps of the period to the buffer, with +393.7 ps of slack at SS. The buffer must clock its address registers together with our port registers, as the budgets assume.
+The buffer abuts the notch. Slices 0 and 1 have their write and read addresses on the notch's west edge (M4) and slices 2 and 3 on its south edge (M5). Each slice's 28 pins form one group in the order ``buf_wr_valid``, ``buf_rd_valid``, ``buf_wr_addr`` bits 0 to 12 and ``buf_rd_addr`` bits 0 to 12 of that slice, at 0.384 um, which is every eighth track. Each pin stops 96 nm short of the notch edge, because the router takes the notch for an obstruction and a pin ending on it was both a short and an end-of-line fault. The buffer's wire must therefore reach 96 nm into the die. Each pin is driven through an output buffer from its pin register, which sits by the notch (*Thika-QM top level*, Pin registers). The outputs leave 390 ps of the period to the buffer, with +468.0 ps of slack at SS (run top-signoff-4). The buffer must clock its address registers together with our port registers, as the budgets assume.
 
 Resets
 ------
@@ -239,19 +239,19 @@ The IR analysis took bumps of 12 um on a grid of 32.4 um for each rail, the VSS 
      - 0.44%
      - 0.44%
      - 0.5%
-     - slice-signoff-7
+     - slice-signoff-8
    * - Egress engine
-     - 0.20%
-     - 0.20%
+     - 0.23%
+     - 0.25%
      - 0.5%
-     - egress-signoff-5
-   * - Top, at 450 mW
+     - egress-signoff-6
+   * - Top, at 450.1 mW
      - 0.76% over slice 0
      - 1.40% over slice 1
      - 1.5%
-     - top-signoff-3
+     - top-signoff-4
 
-The drops of the levels add. Stacked through them, the worst was 1.84% on VSS at slice 1 against the 2% of the requirements (run own-checks-3), and 1.20% on VDD at slice 0 in the run before it (own-checks-2). Of the top's 450 mW on the workload at TT, 447 mW are in the partitions, each counted with its own run's power (109.9 mW a slice, 7.3 mW for the egress engine).
+The drops of the levels add. Stacked through them, the worst was 1.84% on VSS at slice 1 against the 2% of the requirements, and 1.20% on VDD at slice 0 (run own-checks-4). Of the top's 450.1 mW on the workload at TT, 447.2 mW are in the partitions, each counted with its own run's power (109.9 mW a slice in slice-signoff-8, 7.4 mW for the egress engine in egress-signoff-6).
 
 Scan and test
 -------------
@@ -313,13 +313,13 @@ Revision A0 is the frozen base, signed off at every level. Revision B0 is A0 wit
      - A0
      - B0
    * - Slice
-     - ``build/qm_slice``, signed off in slice-signoff-7
+     - ``build/qm_slice``, signed off in slice-signoff-8
      - ``build/qm_slice_b0``: ECO 1 on the routed A0 slice, then ECO 2 on that. New GDS, netlist, SPEF, Liberty and routed SDC. The LEF must be A0's file, byte for byte, because the top's database was routed against it.
    * - Egress engine
-     - ``build/qm_egress``, signed off in egress-signoff-5
+     - ``build/qm_egress``, signed off in egress-signoff-6
      - A0's files
    * - Top
-     - ``build/thika_qm``, signed off in top-signoff-3
+     - ``build/thika_qm``, signed off in top-signoff-4
      - A0's database, with the B0 slice merged into its GDS (``build/thika_qm_b0/final.gds``). The other files are A0's.
 
 The B0 top's timing models are A0's. Every functional port ends at a top pin register, which B0 does not change, but the arcs of the slices' scan ports run into the slice models and were not written again from the B0 slice. On the signed-off A0 slice, B0 added 44 cells of the 200 allowed and moved none, and each ECO's netlist was proved equal to its own RTL (*Revision B0 of the slice*). The B0 top's sign-off configuration times it on the B0 slice's views.
