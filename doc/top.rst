@@ -148,7 +148,7 @@ Power grid
 
 The top's own cells take their supply from the M1 and M2 rails and from M5 and M6 straps every 5.4 um. M7 straps of 0.544 um cross the whole die every 2.7 um and pick up the partitions' M6 supply pins. The top routes only a few signals over the partitions, on M7, so the dense straps cost little routing. The M8 and M9 mesh above carries all the current from the bumps, with 2 um straps every 7.2 um, which is the widest strap that the kit allows and the closest pair that its spacing allows. The bumps are 12 um pads on a 32.4 um grid for each rail, the VSS grid offset by half a pitch both ways. ``scripts/bumps.py`` writes them from the routed DEF as feed points for the IR analysis.
 
-The IR analysis draws each partition's current at one point near its centre, so the drop of the top peaks over the slices. Each partition counts with the power of its own whole run on the GDS that the top merges, 109.9 mW a slice and 7.31 mW for the egress engine. At the specification's 2 mW per SRAM a slice would draw about 40 mW, so this is a pessimistic load. In run top-partial-4 the top drew 450 mW, and the drop was 0.76% on VDD (over slice 0) and 1.40% on VSS (over slice 1), against the top's share of 1.5%. With the first routed grid (M7 every 5.4 um and the mesh every 10.8 um) VDD read 1.89%, and a mesh every 7.2 um brought VDD to 0.94% but left VSS at 1.86% (*First sign-off of the top*, IR drop). The M7 straps at 2.7 um then took VSS to 1.40% (run top-partial-1).
+The IR analysis draws each partition's current at one point near its centre, so the drop of the top peaks over the slices. Each partition counts with the power of its own whole run on the GDS that the top merges, 109.9 mW a slice (run slice-signoff-8) and 7.44 mW for the egress engine (run egress-signoff-6). At the specification's 2 mW per SRAM a slice would draw about 40 mW, so this is a pessimistic load. In run top-signoff-4 the top drew 450.1 mW, and the drop was 0.76% on VDD (over slice 0) and 1.40% on VSS (over slice 1), against the top's share of 1.5%. With the first routed grid (M7 every 5.4 um and the mesh every 10.8 um) VDD read 1.89%, and a mesh every 7.2 um brought VDD to 0.94% but left VSS at 1.86% (*First sign-off of the top*, IR drop). The M7 straps at 2.7 um then took VSS to 1.40% (run top-partial-1).
 
 Size
 ----
@@ -169,4 +169,4 @@ Synthesis of the top with the partitions as black boxes, at the slow corner, gav
    * - Area
      - 458 um2
 
-After routing the top holds 12,016 cells in 1,207 um2, taps and fill aside (build of run top-partial-3). Buffers are 8,886 of them, by the repair that placed them: 2,888 for setup, 2,757 for hold, 2,108 for slew and 1,018 at the ports.
+After routing the top holds 10,762 cells in 1,131 um2, taps and fill aside (run top-signoff-4). Buffers are 7,620 of them, by the step that placed them: 1,589 for setup, 2,791 for hold (the hold stage after routing included), 2,109 for slew, 1,021 at the ports and 110 in the clock trees.
