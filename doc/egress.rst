@@ -214,3 +214,5 @@ Trial synthesis of the whole partition at the slow corner (SS, 0.63 V, 100 C, RV
      - 200
 
 The longest paths are the count update from the predecode flops, the arbiters from the queue state through the grant into the outstanding flags, and the lane take into the buffer shift.
+
+As signed off (run egress-signoff-6), the engine holds 68,536 cells in 7,972 um2, which fill 49.93% of a core of 111.2 by 144.7 um (*Thika-QM specification*, Floorplan). Its worst setup slack is +63.3 ps at SS, still on the count update (from a predecoded event flop into bit 13 of the count of queue 13 in group 6), and its worst hold slack is +8.7 ps at FF.
