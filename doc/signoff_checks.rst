@@ -54,12 +54,12 @@ Two partitions face each other when their outlines overlap along one axis. The c
 Threshold mix
 ~~~~~~~~~~~~~
 
-Cells are counted by the Vt suffix of their master (``_R``, ``_L``, ``_SL``), with fill, decap, taps and macros left out. Tie cells count, which the flow's own ``thresholds:`` line leaves out (427 of them in the slice, 16 in the egress engine and 30 in the top, in run own-checks-2). The whole block is the top's own cells and four slices and one egress engine, as many instances as the top's DEF holds. A cell whose master no LEF describes fails the check, and so does a master without one of the three suffixes.
+Cells are counted by the Vt suffix of their master (``_R``, ``_L``, ``_SL``), with fill, decap, taps and macros left out. Tie cells count, which the flow's own ``thresholds:`` line leaves out (427 of them in the slice, 16 in the egress engine and 30 in the top, on the layouts of run own-checks-4). The whole block is the top's own cells and four slices and one egress engine, as many instances as the top's DEF holds. A cell whose master no LEF describes fails the check, and so does a master without one of the three suffixes.
 
 Clocks
 ~~~~~~
 
-``flow/clock_figures.tcl`` loads one routed level at one corner with its extracted parasitics and its functional constraints, with the clocks propagated. It prints the late arrival of each clock at every register clock pin (with the constraints' 5% derate), the arrival at each SRAM clock pin with the mean arrival at the registers within 30 um of it, and at the top the arrival at each partition's clock pin. It runs at SS and FF for each level. ``scripts/check_clocks.py`` reads those logs and the flat timing's own ``clock at`` lines from ``build/thika_qm/flat/func.CORNER.log``. Note that the flat timing counts the SRAM clock pins among a slice's registers (5,546 pins, where the slice alone has 5,531 registers and 15 SRAMs), so its spread includes the SRAMs' early clock.
+``flow/clock_figures.tcl`` loads one routed level at one corner with its extracted parasitics and its functional constraints, with the clocks propagated. It prints the late arrival of each clock at every register clock pin (with the constraints' 5% derate), the arrival at each SRAM clock pin with the mean arrival at the registers within 30 um of it, and at the top the arrival at each partition's clock pin. It runs at SS and FF for each level. ``scripts/check_clocks.py`` reads those logs and the flat timing's own ``clock at`` lines from ``build/thika_qm/flat/func.CORNER.log``. Note that the flat timing counts the SRAM clock pins among a slice's registers (5,558 pins, where the slice alone has 5,543 registers, 12 of them spare flops, and 15 SRAMs), so its spread includes the SRAMs' early clock.
 
 No document gives a limit on insertion delay or skew, so these are figures only. The one rule that a document states is that every SRAM clock pin is ahead of the registers around it (the specification aims at about 50 ps and gives no tolerance). The check fails on an SRAM clock pin that is not ahead at all, and on a missing or unfinished log. The flat logs must be newer than the routed database of every level.
 
@@ -73,7 +73,7 @@ The levels' drops add, so the script also stacks them. For each partition instan
 Results
 -------
 
-These figures come from run own-checks-2, on the layouts routed on 20 December 2026 at 07:54 (egress engine), 08:25 (slice, with the RTL of commit 302d96e and its spare cells) and 08:48 UTC (top, on the views of that slice), with the flat timing of those three. The first run of the checks (own-checks-1, on the layouts of 07:20 to 07:32) gave much the same figures, but for the slice's SRAM clocks, which led their registers by 28.8 to 43.5 ps at SS on that slice layout.
+These figures come from run own-checks-4, on the layouts of the three whole runs of commit e477320 (egress-signoff-6 with the engine at its 50% outline, slice-signoff-8 and top-signoff-4), with the flat timing of those layouts (run flat-timing-a0-2). The first run of the checks (own-checks-1) gave much the same figures on earlier layouts, but for the slice's SRAM clocks, which led their registers by 28.8 to 43.5 ps at SS on that slice layout.
 
 .. list-table::
    :header-rows: 1
@@ -86,19 +86,19 @@ These figures come from run own-checks-2, on the layouts routed on 20 December 2
      - 49.65%
      - 49.5% to 50.5%
    * - Egress engine utilization
-     - 47.53%, under the window
+     - 49.93%
      - 49.5% to 50.5%
    * - Top utilization over the L
-     - 74.5% with the partitions, 4.4% of the free core
+     - 73.8% with the partitions, 4.1% of the free core
      - none stated
    * - Channels at the top
      - 7.29 um between slices, 10.80 um from slices 2 and 3 to the egress engine, all plain
      - 12 um
    * - SLVT share (slice, egress engine, top)
-     - 6.1%, 10.0%, 5.1%
+     - 6.1%, 9.8%, 7.1%
      - 28%
    * - SLVT share of the whole block
-     - 7.3% of 202,664 cells
+     - 7.4% of 201,326 cells
      - 28%
    * - SRAM clock lead in the slice (SS, FF)
      - 16.2 to 31.7 ps, 9.0 to 22.8 ps
@@ -107,13 +107,13 @@ These figures come from run own-checks-2, on the layouts routed on 20 December 2
      - 0.444%, 0.439%
      - 0.5%
    * - IR drop, egress engine (VDD, VSS)
-     - 0.205%, 0.196%
+     - 0.231%, 0.245%
      - 0.5%
    * - IR drop, top (VDD, VSS)
-     - 0.753%, 1.391%
+     - 0.755%, 1.396%
      - 1.5%
    * - IR drop stacked, worst instance (VDD, VSS)
-     - 1.197% at slice 0, 1.831% at slice 1
+     - 1.199% at slice 0, 1.835% at slice 1
      - 2%
 
 .. list-table:: Clock insertion (late arrival) and skew at the registers, in ps
@@ -130,33 +130,33 @@ These figures come from run own-checks-2, on the layouts routed on 20 December 2
      - 120.9
      - 15.4
    * - Egress engine, ``clk``
-     - 225.6
-     - 40.3
-     - 132.5
-     - 28.6
+     - 227.8
+     - 29.3
+     - 136.9
+     - 21.6
    * - Top, ``clk``
-     - 441.0
-     - 43.1
-     - 270.3
-     - 25.1
+     - 419.7
+     - 40.2
+     - 260.8
+     - 30.2
    * - Top, ``reg_clk``
-     - 184.9
-     - 5.3
+     - 188.6
+     - 7.0
      - 117.9
-     - 4.1
+     - 4.6
    * - Flat, ``clk``, every register and SRAM
-     - 416.0 to 467.1
-     - 51.1
-     - 256.4 to 290.5
-     - 34.1
+     - 388.0 to 445.5
+     - 57.5
+     - 240.1 to 281.8
+     - 41.7
 
-The egress engine of that run, laid out before the utilization window was set, fails ``own-utilization`` at 47.53%. Its resized outline reads 49.93% in the script and in its whole sign-off run, and passes. The slice passes, 0.15% above the lower edge.
+Both partitions pass, the slice 0.15% and the egress engine 0.43% above the lower edge. The egress engine's first outline, laid out before the utilization window was set, had read 47.53% (run own-checks-2), which led to its resize (*Egress engine at its 50% outline*).
 
-In the flat block at SS the means of the level copies lie between 0.9 ps before the top's registers (the egress engine) and 15.0 ps after them (slice 0), and at FF between 5.9 and 13.3 ps after them. Adding each partition's own insertion to the arrival at its clock pin in the top alone puts its registers 18 to 31 ps after the top's at SS, more than the flat figures show, so the flat figures are the ones to go by.
+In the flat block at SS the means of the level copies lie between 0.2 ps (slice 2) and 15.5 ps (slice 0) after the top's registers, and at FF between 0.4 and 14.1 ps after them. Adding each partition's own insertion to the arrival at its clock pin in the top alone puts its registers 14 to 37 ps after the top's at SS, more than the flat figures show, so the flat figures are the ones to go by.
 
 The SRAM clocks of the slice lead their registers by less than the aim of about 50 ps (27.3 ps on average at SS). They are still ahead, so the check passes, but the early clock covers less of the SRAM inputs' 50 ps hold time than planned.
 
-The IR figures come from sign-off's own reports on the same layouts: ``signoff run --only power,ir`` of each partition (runs own-ir-qm_slice at 109.9 mW and own-ir-qm_egress at 7.18 mW) and a partial run of the top with power and IR (top-partial-3, 448.5 mW). The top's run counts each slice at the 109.6 mW of the slice's last whole run. On VSS the top itself takes 1.39% of its 1.5% at slice 1, so the slices' ground rail has the least room, 0.17% in all.
+The IR figures come from the reports of the three whole runs on the same layouts: slice-signoff-8 at 109.9 mW, egress-signoff-6 at 7.44 mW and top-signoff-4 at 450.1 mW. The top's run counts each partition at the power of its own whole run. On VSS the top itself takes 1.40% of its 1.5% at slice 1, so the slices' ground rail has the least room, 0.17% in all.
 
 How they were seen to fail
 --------------------------
