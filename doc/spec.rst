@@ -65,24 +65,24 @@ A slice learns its index from its ``slice_id`` input, which the top ties. No par
      - 22,000 cells
      - 61,019 cells
      - 7,908
-     - 68,604 cells, core 114.0 × 148.2 um at 47.5%
-     - egress-signoff-5
+     - 68,536 cells, core 111.2 × 144.7 um at 49.93%
+     - egress-signoff-6
    * - Top's own logic
      - 12,000 cells
-     - 3,106 cells
+     - 3,117 cells
      - 1,131
-     - 12,016 cells, die 338.3 × 451.4 um
-     - top-signoff-3
+     - 10,762 cells, die 339.12 × 460.08 um
+     - top-signoff-4
    * - Whole block
      - 114,000 cells
-     - 167,977 cells
+     - 168,988 cells
      - 31,163
      - about 200,000 cells and 60 macros
      -
 
-The run names are those of the run table, and the synthesized counts are sign-off's. The top's own logic was synthesized with the partitions as black boxes. Each slice also holds 104 spare cells for revision B0, 12 of them scan flops, placed after global placement and not counted among its flops. The routed top holds mostly buffers (8,886 of its 12,016 cells), on the long routes of the crossbar and the pins. Figures that rest on the typical-only SRAM views are estimates.
+The run names are those of the run table, and the synthesized counts are sign-off's. The top's own logic was synthesized with the partitions as black boxes. Each slice also holds 104 spare cells for revision B0, 12 of them scan flops, placed after global placement and not counted among its flops. The routed top holds mostly buffers (7,620 of its 10,762 cells), on the long routes of the crossbar and the pins. Figures that rest on the typical-only SRAM views are estimates.
 
-The block is about 47% above the requirement's estimate of 114,000 cells when synthesized, and about 76% as routed. Most of the difference is the egress engine, at 61,019 cells against 22,000. One queue's release state synthesizes to 87 cells with its 11 flops and its count to about 76 cells with 15 flops, because every flop brings a reset gate and often an inverter, and the counts of 256 queues take four enqueues and four requests in every cycle (R10). The slice is above 20,000 mainly because of the XON copies, 2,048 flops of admitted counts that the release pipeline compares on every release (R7). The link unit alone synthesizes to about 12,800 cells, 16-slot link write buffer included. No function is cut to meet a count.
+The block is about 48% above the requirement's estimate of 114,000 cells when synthesized, and about 75% as routed. Most of the difference is the egress engine, at 61,019 cells against 22,000. One queue's release state synthesizes to 87 cells with its 11 flops and its count to about 76 cells with 15 flops, because every flop brings a reset gate and often an inverter, and the counts of 256 queues take four enqueues and four requests in every cycle (R10). The slice is above 20,000 mainly because of the XON copies, 2,048 flops of admitted counts that the release pipeline compares on every release (R7). The link unit alone synthesizes to about 12,800 cells, 16-slot link write buffer included. No function is cut to meet a count.
 
 Slice
 -----
@@ -654,7 +654,7 @@ SRAM clocks
 
 Every SRAM input has a 50 ps hold time in the typical-only view, and a slice has 2,010 SRAM inputs (8 × 144 + 5 × 142 + 2 × 74). One or two hold buffers on each would take the slice past its utilization (R12). Each SRAM clock pin therefore gets an insertion target about 50 ps earlier than the registers around it. A register that launches into the SRAM then does so 50 ps after the SRAM's capture edge, which covers the hold time, and the read data leaves 50 ps earlier, which gives the read path those 50 ps. Paths into the SRAM lose the same 50 ps, but they come straight from registers.
 
-As built, the SRAM clocks lead their registers by 16 to 32 ps at SS, not 50 ps (run own-checks-2). Their tree starts at the clock port, which is 100 to 170 um from the macros, and a hand-built tree of three stages came no earlier. The lead stands because the SRAM inputs meet their hold time with it, after repair. Their least hold slack is 18.0 ps at FF (the write address of link bank 3) and 89.8 ps at SS, and the slice's least setup slack is +114 ps at SS (run slice-signoff-7).
+As built, the SRAM clocks lead their registers by 16 to 32 ps at SS, not 50 ps (run own-checks-4). Their tree starts at the clock port, which is 100 to 170 um from the macros, and a hand-built tree of three stages came no earlier. The lead stands because the SRAM inputs meet their hold time with it, after repair. Their least hold slack is 18.0 ps at FF (the write address of link bank 3) and 89.8 ps at SS, and the slice's least setup slack is +114 ps at SS (run slice-signoff-7).
 
 Floorplan
 ---------
@@ -734,7 +734,7 @@ Partitions route on M1 to M6 and bring their power straps up to M6 as block pins
 
 The static IR limit of 2% per rail is shared between the levels, because their drops add. A partition takes 0.5% and the top 1.5%, or 3.5 mV and 10.5 mV at the nominal 0.7 V. Each SRAM is taken at 2 mW, 30 mW per slice and 120 mW for the 60 macros. Channels between partitions are plain and at most 12 um wide.
 
-The top's VSS drop is the thinnest of these margins. It reads 1.40% of the top's 1.5% (9.8 mV over slice 1, run top-partial-5), and stacked on the slice's own drop at that point it reads 1.84% of the 2% (run own-checks-3), while VDD reads 0.76%. VSS is the worse rail because its bumps sit half a pitch off the VDD grid, so 560 of its feed points fall inside the L against 620 for VDD, and the nearest of them is 17.5 um from slice 1's centre, where the nearest VDD point is 4.9 um away. The margin stands as it is, because the load behind it is pessimistic twice over. Each slice counts with the power of its own whole run, 109.9 mW, in which sign-off adds the limits' 2 mW to each SRAM's own Liberty power of about 6.7 mW. At the 2 mW per SRAM of this specification a slice draws about 40 mW. The analysis also draws each partition's whole current at one point near its centre, where the top's drop peaks, instead of through the partition's M6 pins across its area. The figure is an estimate on the SRAMs' typical-only views.
+The top's VSS drop is the thinnest of these margins. It reads 1.40% of the top's 1.5% (9.8 mV over slice 1, run top-signoff-4), and stacked on the slice's own drop at that point it reads 1.84% of the 2% (run own-checks-4), while VDD reads 0.76%. VSS is the worse rail because its bumps sit half a pitch off the VDD grid, so 560 of its feed points fall inside the L against 620 for VDD, and the nearest of them is 17.5 um from slice 1's centre, where the nearest VDD point is 4.9 um away. The margin stands as it is, because the load behind it is pessimistic twice over. Each slice counts with the power of its own whole run, 109.9 mW, in which sign-off adds the limits' 2 mW to each SRAM's own Liberty power of about 6.7 mW. At the 2 mW per SRAM of this specification a slice draws about 40 mW. The analysis also draws each partition's whole current at one point near its centre, where the top's drop peaks, instead of through the partition's M6 pins across its area. The figure is an estimate on the SRAMs' typical-only views.
 
 Revision B0
 -----------
