@@ -282,16 +282,16 @@ Sign-off also scores the bench by mutants and by coverage at each level, with th
      - 15 of 20
    * - ``qm_egress``
      - 25 of 30
-     - 26 of 30
+     - 27 of 30
      - 17 of 20
      - 17 of 20
    * - ``thika_qm``
      - 27 of 30
-     - 28 of 30 in single mutant runs
+     - 28 of 30
      - 16 of 20
-     - 17 of 20 in single mutant runs
+     - 18 of 20
 
-The slice's figures are from the RTL with the interface's new admission and XON rules. "Before" is the bench with the scenarios of the second review (run ``mutants-slice``), and "after" the bench with the checks below (runs ``mutants-slice-2`` and ``mutants-slice-3``, the same survivors). The egress engine's and the top's figures are older, from the bench before the scenarios, and were not run again. The top's "after" figures come from its survivors run one by one in ``registers``.
+The slice's figures are from the RTL with the interface's new admission and XON rules. "Before" is the bench with the scenarios of the second review (run ``mutants-slice``), and "after" the bench with the checks below (runs ``mutants-slice-2`` and ``mutants-slice-3``, the same survivors). The egress engine's and the top's "before" figures are from the bench before the scenarios, and their "after" figures from the whole runs of A0 on the current bench, which drew 27 of 30 and 17 of 20 for the egress engine (run egress-signoff-6) and 28 of 30 and 18 of 20 for the top (run top-signoff-4). The slice's whole run (slice-signoff-8) drew 26 of 30 and 15 of 20, as above.
 
 Earlier survivors gave the bench these checks:
 
@@ -317,7 +317,7 @@ These survivors remain:
 
 The survivors of the egress engine and the top, from their last runs, are the order in which one queue serves its slices (the egress queue's ``hold`` and ``~answered`` terms, and the head-present scan that starts one slice late), which the interface leaves free, an inverted gated clock on one group of the egress counters and an inverted constant address bit of a lane buffer write, which changed no output that the runs observe, and in the top's draw one bit of the egress arbiter's last group, which was not analysed further.
 
-Coverage was not run again for these changes. It passed at all three levels before the interface changed, with only the test-mode arm of the reset synchronizer unreached in the egress engine.
+Coverage passed at all three levels in the whole runs of A0 on the current bench: 98.7% of the lines and 97.5% of the branches in the slice (slice-signoff-8), 100% and 98.5% in the egress engine (egress-signoff-6), with only the test-mode arm of the reset synchronizer unreached, and 99.2% and 98.3% at the top (top-signoff-4).
 
 Revision B0
 -----------
