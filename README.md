@@ -65,7 +65,9 @@ The flow needs the machine's installed tools: the sign-off command `signoff` and
 | `bash .ci/run` | The test command: checks the tools (`make tools-check`), then runs `make -O -k -j 9 ci` with the machine's cores shared out between its steps |
 | `make ci` | Every check of CI, side by side: lock, design rules, testbench and coverage at every level (`signoff run --only lock,design,bench,coverage`), the mutants of every level in runs of their own (`--only mutants`), the slice through global placement with its floorplan check and the equivalence of that netlist with the RTL, the early constraint checks at every level, the four-state reset check, and each of the own sign-off scripts failing on its bad inputs |
 | `make -j 6 function` | The function checks alone: lock, design rules, testbench, coverage and mutants at every level |
-| `make signoff` | Rebuilds every level from a clean checkout to GDS, runs the whole sign-off of each level, then the flat timing, the four-state and scan shift simulations and the own sign-off scripts |
+| `make signoff` | Rebuilds every level of both revisions from a clean checkout to GDS, the ECOs included, runs the five whole sign-offs (the slice and the egress engine side by side, then the top beside B0's slice, then B0's top), the flat timing of both revisions, the four-state and scan shift simulations and the own sign-off scripts, and builds the hand-off |
+| `make handoff` | Both revisions' hand-off folders, `build/handoff/A0` and `build/handoff/B0`: each level's views with its scan chain list, B0's ECO patches and equivalence results, and a SHA-256 manifest of each folder ([doc/integration.rst](doc/integration.rst)) |
+| `make eco-b0`, `make eco-a0-eco2` | Revision B0 as ECO 1 and then ECO 2 on the routed A0 slice, and ECO 2 alone on A0, each proved equal to its RTL and shifted through every chain ([doc/revision_b0.rst](doc/revision_b0.rst)) |
 | `make LEVEL-handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of one level (`qm_slice`, `qm_egress`, `thika_qm`) |
 | `make flat-timing` | Timing across the hierarchy from every level's routed netlist and parasitics, in both modes at SS and FF |
 | `make own-scripts` | Utilization, channels, threshold mix, clocks and stacked IR drop on the routed levels ([doc/signoff_checks.rst](doc/signoff_checks.rst)) |
