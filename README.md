@@ -28,7 +28,7 @@ Open:
 - Power and IR drop rest on the SRAMs' typical-only views. Sign-off adds the locked 2 mW per SRAM to each macro's Liberty power (about 6.7 mW), where the specification takes 2 mW in all, so the slice's 109.9 mW and every drop are pessimistic.
 - The design is above the requirement's estimate of 114,000 cells (about 169,000 synthesized and 201,000 routed), mainly from the egress engine's per-queue state and count update; the specification derives why.
 - The mutant survivors of each level are listed with their causes in the verification note.
-- CI has not been shown to meet the 20 minutes aimed at (see below).
+- CI met the 20 minutes aimed at (18 minutes) only on a machine with no other work; on a loaded machine it took 39 minutes (see below).
 
 ## Targets and results
 
@@ -76,18 +76,18 @@ The flow needs the machine's installed tools: the sign-off command `signoff` and
 
 CI aims at 20 minutes. Its steps run side by side under `make -j`, and `.ci/run` shares the machine's cores out between them: on 15 cores, 7 go to the top's mutants, 4 to each partition's, 3 to each level's other function checks and 2 to each early run. The mutants decide the length. Every mutant gets its own proof from the sign-off command before the bench runs on it, and the bench's runs (58 s a pass at the top, 21 s of it in `model`, whose 545 register accesses cannot be cut without dropping cases) are less than half of that time.
 
-The latest rehearsal ran from a clean clone, pinned to 8 of the machine's 15 cores, while whole sign-off and layout runs of other work kept the load between 5 and 37 (22 on average). It passed in 39 minutes, and an earlier one at a load of 26 in 51 minutes:
+The latest rehearsal ran `bash .ci/run` from a clean clone with an empty HOME and an empty build folder, on all 15 cores, with no other work on the machine (load 3.1 at the start, falling from a finished run). It passed in 18 minutes 2 seconds, on commit 0b069b9:
 
-| Step | Cores | Minutes |
+| Step | Cores | Minutes from the start |
 | --- | --- | --- |
-| Mutants of the top, slice and egress engine | 4, 2, 2 | 36.4, 38.7, 38.9 |
-| Lock, design rules, testbench and coverage of the top, slice and egress engine | 2 each | 26.8, 24.4, 27.0 |
-| Early runs of the top, slice and egress engine | 1 each | 8.7, 16.8, 16.9 |
-| Slice through global placement, floorplan check and equivalence | 4 | 3.7 |
-| Four-state reset check, with the synthesis it waits for | 4 | 1.8 |
-| Whole run | 8 | 39.0 |
+| Mutants of the top, slice and egress engine | 7, 4, 4 | 18.0, 15.4, 16.0 |
+| Lock, design rules, testbench and coverage of the top, slice and egress engine | 3 each | 9.8, 9.6, 9.7 |
+| Early runs of the top, slice and egress engine | 2 each | 3.1, 8.1, 7.2 |
+| Slice through global placement, floorplan check and equivalence | 4 | 1.5 |
+| Four-state reset check, with the synthesis it waits for | 4 | 0.9 |
+| Whole run | 15 | 18.0 |
 
-The steps took 213 minutes of CPU time, so the run cannot take less than 14 minutes on 15 cores. Run one at a time on 4 cores in a working checkout at a load of 10 to 16, the mutants took 13.1 minutes at the slice, 12.8 at the egress engine and 20.7 at the top. CI has not been timed on a whole machine without other work, so the 20 minutes are not shown.
+The top's mutants decide the length. Earlier rehearsals on 8 cores of a machine loaded by other sign-off and layout runs (average load 22 and 26) took 39 and 51 minutes, and their steps took 213 minutes of CPU time in all, so on a loaded machine CI runs past the 20 minutes.
 
 ## Documents
 
