@@ -85,8 +85,8 @@ $(foreach config,$(SIGNOFF_RUNS),signoff-$(config)):
 	  echo $$? > build/signoff/$(@:signoff-%=%).status
 	tail -n 1 build/signoff/$(@:signoff-%=%).log
 signoff-thika_qm: signoff-qm_slice signoff-qm_egress
-signoff-qm_slice_b0: signoff-qm_slice signoff-qm_egress
-signoff-thika_qm_b0: signoff-qm_slice_b0 signoff-qm_egress
+signoff-qm_slice_b0: signoff-qm_slice signoff-qm_egress eco-bench-copies
+signoff-thika_qm_b0: signoff-qm_slice_b0 signoff-qm_egress eco-bench-copies
 
 signoff:
 	status=0; \

@@ -23,7 +23,8 @@ Closed:
 - B0's testbench as patches in eco/ on a copy of the bench, with directed scenarios for both ECOs inside the twelve runs, each seen to fail on RTL without its change; B0's lock, design, bench, coverage and mutant checks pass (27 of 30 mutants, 17 of 20 in control logic; run b0-function) ([doc/verification.rst](doc/verification.rst)).
 
 Open:
-- Revision B0 has no whole sign-off run of its slice or its top, and neither revision is released. The B0 top's run needs the B0 slice's whole run first.
+- Revision B0 has no whole sign-off run of its slice or its top, and neither revision is released: `make signoff` from a clean checkout, which runs all five configurations on one commit, has not been run. B0's design descriptions read the bench's patched copy of the RTL (`build/eco-bench/b0`), while its synthesis reads the ECO build's copy, made from the same patches.
+- The top's LEF abstract is its bounding rectangle, obstructed over the notch as well, so chip integration cannot place the packet buffer from it alone ([doc/integration.rst](doc/integration.rst)).
 - Margins that stand, each stated in the specification with its cause: the top's VSS drop reads 1.40% of its 1.5% share and stacks to 1.84% of 2% at slice 1, on a pessimistic load, and the slice's SRAM clocks lead their registers by 16 to 32 ps at SS, not the 50 ps aimed at, which leaves 18.0 ps of hold at the SRAM inputs at FF.
 - Power and IR drop rest on the SRAMs' typical-only views. Sign-off adds the locked 2 mW per SRAM to each macro's Liberty power (about 6.7 mW), where the specification takes 2 mW in all, so the slice's 109.9 mW and every drop are pessimistic.
 - The design is above the requirement's estimate of 114,000 cells (about 169,000 synthesized and 201,000 routed), mainly from the egress engine's per-queue state and count update; the specification derives why.
