@@ -50,3 +50,4 @@ top-signoff-4,2026-12-20,e477320,thika_qm,signoff,0.1434,0.0,0.0139,0,0,1131,107
 own-checks-4,2026-12-20,e477320,all,own-checks,,,,,,,,,utilization 49.65% and 49.93% in the 49.5 to 50.5% window; channels 7.29 and 10.80 um plain; SLVT 7.4%; clocks; stacked VSS 1.835% at slice 1; flat timing; reset check; scan shift at every stage and on the routed netlists; all pass
 b0-function,2026-12-20,0b069b9,qm_slice_b0,signoff-partial,,,,,,,,,lock design bench coverage and mutants of revision B0's slice on its patched RTL and bench copies; all pass; mutants 27 of 30 and 17 of 20 in control; lines 98.8% and branches 97.6%
 ci-rehearsal-4,2026-12-20,0b069b9,all,ci,,,,,,,,,bash .ci/run from a clean clone with an empty HOME on all 15 cores of an otherwise idle machine; passed in 18 min 2 s; the top's mutants the longest step (18.0 min)
+b0-partial-1,2026-12-20,e67f882,qm_slice_b0,signoff-partial,,,,,,,,,size equiv rtl structure crossings gatesim power ir and lvs of the B0 slice; all pass; 109.9 mW; IR 0.44% on VDD and VSS; DRC and the whole run not yet run

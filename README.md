@@ -19,7 +19,7 @@ Closed:
 - Layout at every level at its 50% outline: the egress engine resized to 49.93% utilization ([runs/egress-outline-1.rst](runs/egress-outline-1.rst)), scan chains stitched by location, clock trees with the SRAMs' clocks ahead of their registers, routing with no router marker, DRC and LVS clean, IR drop within each level's share, and 104 spare cells in each slice.
 - The top's input hold: the flow's two-corner repair read 7 ps more hold on the inputs than sign-off, and a hold ECO stage at the fast corner alone now mends it on the routed top (+1.6 ps before, +13.9 ps worst and +27.4 ps on that input after; [runs/top-hold-1.rst](runs/top-hold-1.rst)).
 - Flat timing across the levels in both modes at SS and FF, the four-state reset check, the scan shift simulation through every chain up to the routed netlists, and the project's own scripts for utilization (now a 49.5% to 50.5% window), channels, threshold mix, clocks and stacked IR drop, each seen to fail on bad inputs.
-- Revision B0 as ECO 1 and then ECO 2, each a scripted stage on a routed database, and ECO 2 alone on A0: B0 added 44 cells and moved none (limit 200), with clock tree, SRAMs, ports and the slice's LEF unchanged, each stage proved equal to its RTL and shifted through every chain, and sign-off's frozen, placement, routing, slack, electrical and clock checks passing ([doc/revision_b0.rst](doc/revision_b0.rst)). Flat timing of B0 passes (func setup +53.7 ps, hold +9.1 ps).
+- Revision B0 as ECO 1 and then ECO 2, each a scripted stage on a routed database, and ECO 2 alone on A0: B0 added 44 cells and moved none (limit 200), with clock tree, SRAMs, ports and the slice's LEF unchanged, each stage proved equal to its RTL and shifted through every chain, and sign-off's frozen, placement, routing, slack, electrical and clock checks passing ([doc/revision_b0.rst](doc/revision_b0.rst)). Flat timing of B0 passes (func setup +53.7 ps, hold +9.1 ps), and so do its slice's synthesis, equivalence, structure, crossings, gate simulation, power, IR drop and LVS checks (run b0-partial-1).
 - B0's testbench as patches in eco/ on a copy of the bench, with directed scenarios for both ECOs inside the twelve runs, each seen to fail on RTL without its change; B0's lock, design, bench, coverage and mutant checks pass (27 of 30 mutants, 17 of 20 in control logic; run b0-function) ([doc/verification.rst](doc/verification.rst)).
 
 Open:
