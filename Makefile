@@ -72,30 +72,50 @@ own-checks:
 	exit $$status
 
 # Every level of both revisions from a clean checkout to GDS, the whole sign-off of each, the
-# project's own checks and the hand-off. The slice and the engine run side by side, then the top,
-# whose levels check reads their runs, beside B0's slice, then B0's top. Every step runs even
-# when one before it fails, and the target fails at the end if any did.
-SIGNOFF_JOBS ?= 6
+# project's own checks and the hand-off. The two partitions and B0's slice run side by side; each
+# top starts once the runs that its levels and power checks read have ended (the slice's or B0's,
+# and the engine's). The partitions take 5 cores each and the tops 7, so that the two waves fill
+# 15 cores. Every step runs even when one before it fails, and the target fails at the end if any
+# did. `make release` then repeats every configuration with the release bars, side by side, into
+# build/release, comparing its figures with the record that `make signoff` wrote.
+SIGNOFF_JOBS ?= 5
+TOP_SIGNOFF_JOBS ?= 7
+RELEASE_JOBS ?= 3
 SIGNOFF_RUNS := qm_slice qm_egress thika_qm qm_slice_b0 thika_qm_b0
+signoff_jobs = $(if $(filter thika_qm%,$(1)),$(TOP_SIGNOFF_JOBS),$(SIGNOFF_JOBS))
 
-.PHONY: $(foreach config,$(SIGNOFF_RUNS),signoff-$(config))
+.PHONY: release $(foreach config,$(SIGNOFF_RUNS),signoff-$(config) release-$(config))
 $(foreach config,$(SIGNOFF_RUNS),signoff-$(config)):
 	mkdir -p build/signoff
-	signoff run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS) --record > build/signoff/$(@:signoff-%=%).log 2>&1; \
-	  echo $$? > build/signoff/$(@:signoff-%=%).status
+	signoff run signoff/$(@:signoff-%=%).toml -j $(call signoff_jobs,$(@:signoff-%=%)) --record \
+	  > build/signoff/$(@:signoff-%=%).log 2>&1; echo $$? > build/signoff/$(@:signoff-%=%).status
 	tail -n 1 build/signoff/$(@:signoff-%=%).log
 signoff-thika_qm: signoff-qm_slice signoff-qm_egress
-signoff-qm_slice_b0: signoff-qm_slice signoff-qm_egress eco-bench-copies
+signoff-qm_slice_b0: eco-bench-copies
 signoff-thika_qm_b0: signoff-qm_slice_b0 signoff-qm_egress eco-bench-copies
 
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory $(foreach level,$(LEVELS),$(level)-handoff) || status=1; \
-	$(MAKE) --no-print-directory eco-b0 b0-handoff || status=1; \
-	$(MAKE) --no-print-directory -j 2 $(foreach config,$(SIGNOFF_RUNS),signoff-$(config)) || status=1; \
+	$(MAKE) --no-print-directory -j 3 $(foreach level,$(LEVELS),$(level)-handoff) eco-b0 || status=1; \
+	$(MAKE) --no-print-directory b0-handoff eco-bench-copies || status=1; \
+	$(MAKE) --no-print-directory -j 3 $(foreach config,$(SIGNOFF_RUNS),signoff-$(config)) || status=1; \
 	for config in $(SIGNOFF_RUNS); do \
 	  test "$$(cat build/signoff/$$config.status)" = 0 || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks flat-timing-b0 || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
+
+$(foreach config,$(SIGNOFF_RUNS),release-$(config)):
+	mkdir -p build/release
+	signoff run signoff/$(@:release-%=%).toml -j $(RELEASE_JOBS) --release --out build/release/$(@:release-%=%) \
+	  > build/release/$(@:release-%=%).log 2>&1; echo $$? > build/release/$(@:release-%=%).status
+	tail -n 1 build/release/$(@:release-%=%).log
+
+release:
+	status=0; \
+	$(MAKE) --no-print-directory -j 5 $(foreach config,$(SIGNOFF_RUNS),release-$(config)) || status=1; \
+	for config in $(SIGNOFF_RUNS); do \
+	  test "$$(cat build/release/$$config.status)" = 0 || status=1; \
+	done; \
 	exit $$status

@@ -112,7 +112,7 @@ Every signal pin of the top is 24 nm wide and 84 or 96 nm deep, on M4 on the ver
 
 The partitions' pins face their neighbours inside the top. A slice has its descriptor, XOFF and scan pins on its west edge and all others on its east edge, all on M4. The egress engine has its crossbar pins on its west edge on M4, and its register bus, clock, reset and test pins on its north edge and its scheduler and scan pins on its south edge, on M5. Their supply pins are M6 straps. Partitions route on M1 to M6, the top routes signals on M2 to M7, and M8 and M9 carry the power mesh, so the chip routes no signal over the block.
 
-Note that the top's LEF abstract, as the flow writes it, is a rectangle of the bounding box, obstructed on every layer from the wells to Pad over the whole of it, notch included. A chip that places the packet buffer in the notch must cut the notch out of the abstract's size and obstructions, or take the outline from the GDS.
+The top's LEF abstract gives the bounding box as its SIZE (339.12 by 460.08 um) and obstructs every layer from the wells to Pad over the L alone, as two rectangles: x 0 to 339.12 um below y = 254.88 um, and x 0 to 203.472 um above it. The notch is free on every layer, so the packet buffer can be placed in it from the abstract. The layout tool writes the abstract as the whole box; the flow then cuts its obstructions to the die's outline from the routed DEF (``scripts/lef_outline.py``), and fails if a pin shape would lie outside the die. The partitions' abstracts are rectangles and stay as written.
 
 Clocks
 ------

@@ -51,10 +51,13 @@ build/$(1)/views/$(1).spef: build/$(1)/final.odb flow/extract.tcl $(FLOW_COMMON)
 	grep -E "^(worst slack|tns)" build/$(1)/extract.log
 build/$(1)/views/$(1).sdc: build/$(1)/views/$(1).spef ;
 
-# Views for the top: the abstract with the slow model, then the fast and typical ones
-build/$(1)/views/$(1).SS.lib: build/$(1)/views/$(1).spef flow/abstract.tcl
+# Views for the top: the abstract with the slow model, then the fast and typical ones. The
+# abstract is the die's box; lef_outline.py cuts its obstructions to a die that is not a
+# rectangle (the top's notch) and leaves a rectangular one as it is.
+build/$(1)/views/$(1).SS.lib: build/$(1)/views/$(1).spef flow/abstract.tcl scripts/lef_outline.py
 	CORNER=SS LEVEL=$(1) $$(LAYOUT) flow/abstract.tcl > build/$(1)/abstract.SS.log 2>&1 \
 	  || { tail -30 build/$(1)/abstract.SS.log; exit 1; }
+	python3 scripts/lef_outline.py --def build/$(1)/final.def --lef build/$(1)/views/$(1).lef
 build/$(1)/views/$(1).%.lib: build/$(1)/views/$(1).SS.lib
 	CORNER=$$* LEVEL=$(1) $$(LAYOUT) flow/abstract.tcl > build/$(1)/abstract.$$*.log 2>&1 \
 	  || { tail -30 build/$(1)/abstract.$$*.log; exit 1; }

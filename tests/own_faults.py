@@ -12,6 +12,7 @@ HERE = ROOT / "tests" / "cases" / "own_faults"
 PARTITIONS_LEF = ["--lef", "partitions.lef"]
 LEVEL_DEFS = ["--def", "qm_egress=partition.def", "--def", "thika_qm=top.def"]
 CLOCKS = ["--logs", "{folder}", "--flat", "{folder}", "--databases", "partition.def", "top.def"]
+OUTLINE = ["--def", "{folder}/die.def", "--lef", "{folder}/abstract.lef"]
 REPORTS = [argument for level in ("qm_slice", "qm_egress", "thika_qm")
            for argument in ("--report", f"{level}={{folder}}/{level}/report.json")]
 
@@ -67,6 +68,18 @@ CASES = [
      "gives no clock arrival for u_slice3"),
     ("flat timing older than a level", "check_clocks.py", CLOCKS, ("clocks", None, ["func.SS.log"]),
      "func.SS.log is older than partition.def; run the flat timing again"),
+
+    ("abstract of the L", "lef_outline.py", OUTLINE, ("outline", None), None),
+    ("pin in the notch", "lef_outline.py", OUTLINE, ("outline", "outline_pin_in_notch"),
+     "pin shape RECT  203.52 357.648 203.616 357.672 ; lies outside the die"),
+    ("obstruction short of the box", "lef_outline.py", OUTLINE, ("outline", "outline_obs_partial"),
+     "obstruction RECT  0 0 339.12 254.88 ; is not the die's box"),
+    ("abstract of another size", "lef_outline.py", OUTLINE, ("outline", "outline_size"),
+     "SIZE 339.12 BY 470.08 is not the die's box 339.12 by 460.08"),
+    ("DEF without a die area", "lef_outline.py", OUTLINE, ("outline", "outline_no_diearea"), "has no DIEAREA"),
+    ("die with a slanted edge", "lef_outline.py", OUTLINE, ("outline", "outline_diagonal"),
+     "DIEAREA edge (203472 460080) to (339120 254880) is not horizontal or vertical"),
+    ("abstract missing", "lef_outline.py", OUTLINE, ("outline", None, (), ["abstract.lef"]), "abstract.lef is missing"),
 
     ("IR drop", "check_ir.py", REPORTS, ("ir", None), None),
     ("slice over its share", "check_ir.py", REPORTS, ("ir", "ir_over"),

@@ -19,12 +19,12 @@ Closed:
 - Layout at every level at its 50% outline: the egress engine resized to 49.93% utilization ([runs/egress-outline-1.rst](runs/egress-outline-1.rst)), scan chains stitched by location, clock trees with the SRAMs' clocks ahead of their registers, routing with no router marker, DRC and LVS clean, IR drop within each level's share, and 104 spare cells in each slice.
 - The top's input hold: the flow's two-corner repair read 7 ps more hold on the inputs than sign-off, and a hold ECO stage at the fast corner alone now mends it on the routed top (+1.6 ps before, +13.9 ps worst and +27.4 ps on that input after; [runs/top-hold-1.rst](runs/top-hold-1.rst)).
 - Flat timing across the levels in both modes at SS and FF, the four-state reset check, the scan shift simulation through every chain up to the routed netlists, and the project's own scripts for utilization (now a 49.5% to 50.5% window), channels, threshold mix, clocks and stacked IR drop, each seen to fail on bad inputs.
+- The top's LEF abstract obstructs the L alone and leaves the packet buffer's notch free; the flow cuts the layout tool's whole-box obstructions to the die's outline and fails on a pin outside it ([doc/integration.rst](doc/integration.rst)).
 - Revision B0 as ECO 1 and then ECO 2, each a scripted stage on a routed database, and ECO 2 alone on A0: B0 added 44 cells and moved none (limit 200), with clock tree, SRAMs, ports and the slice's LEF unchanged, each stage proved equal to its RTL and shifted through every chain, and sign-off's frozen, placement, routing, slack, electrical and clock checks passing ([doc/revision_b0.rst](doc/revision_b0.rst)). Flat timing of B0 passes (func setup +53.7 ps, hold +9.1 ps), and so do its slice's synthesis, equivalence, structure, crossings, gate simulation, power, IR drop and LVS checks (run b0-partial-1).
 - B0's testbench as patches in eco/ on a copy of the bench, with directed scenarios for both ECOs inside the twelve runs, each seen to fail on RTL without its change; B0's lock, design, bench, coverage and mutant checks pass (27 of 30 mutants, 17 of 20 in control logic; run b0-function) ([doc/verification.rst](doc/verification.rst)).
 
 Open:
 - Revision B0 has no whole sign-off run of its slice or its top, and neither revision is released: `make signoff` from a clean checkout, which runs all five configurations on one commit, has not been run. B0's design descriptions read the bench's patched copy of the RTL (`build/eco-bench/b0`), while its synthesis reads the ECO build's copy, made from the same patches.
-- The top's LEF abstract is its bounding rectangle, obstructed over the notch as well, so chip integration cannot place the packet buffer from it alone ([doc/integration.rst](doc/integration.rst)).
 - Margins that stand, each stated in the specification with its cause: the top's VSS drop reads 1.40% of its 1.5% share and stacks to 1.84% of 2% at slice 1, on a pessimistic load, and the slice's SRAM clocks lead their registers by 16 to 32 ps at SS, not the 50 ps aimed at, which leaves 18.0 ps of hold at the SRAM inputs at FF.
 - Power and IR drop rest on the SRAMs' typical-only views. Sign-off adds the locked 2 mW per SRAM to each macro's Liberty power (about 6.7 mW), where the specification takes 2 mW in all, so the slice's 109.9 mW and every drop are pessimistic.
 - The design is above the requirement's estimate of 114,000 cells (about 169,000 synthesized and 201,000 routed), mainly from the egress engine's per-queue state and count update; the specification derives why.
