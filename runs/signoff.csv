@@ -31,6 +31,23 @@ qm_slice,setup_slack_ns,0.114214
 qm_slice,synth_cells,26213
 qm_slice,timed_endpoints,25791
 qm_slice,wire_length_um,224660
+qm_slice_b0,bench_cycles,10795
+qm_slice_b0,bench_slice_mcells_per_s,835
+qm_slice_b0,bench_xoff_latency_cycles,5
+qm_slice_b0,cell_area_um2,4130.91
+qm_slice_b0,cells_added_or_moved,44
+qm_slice_b0,core_area_um2,18220.3
+qm_slice_b0,die_area_um2,18829.8
+qm_slice_b0,excepted_endpoints,2772
+qm_slice_b0,exceptions,7
+qm_slice_b0,hold_slack_ns,0.008777
+qm_slice_b0,max_delays_ns,1.111
+qm_slice_b0,period_ns,1.111
+qm_slice_b0,power_mw,109.887
+qm_slice_b0,setup_slack_ns,0.112209
+qm_slice_b0,synth_cells,26238
+qm_slice_b0,timed_endpoints,25807
+qm_slice_b0,wire_length_um,226002
 thika_qm,bench_cycles,10453
 thika_qm,bench_slice_mcells_per_s,835
 thika_qm,bench_xoff_latency_cycles,5
@@ -47,3 +64,19 @@ thika_qm,setup_slack_ns,0.143433
 thika_qm,synth_cells,3117
 thika_qm,timed_endpoints,7323
 thika_qm,wire_length_um,160242
+thika_qm_b0,bench_cycles,10795
+thika_qm_b0,bench_slice_mcells_per_s,835
+thika_qm_b0,bench_xoff_latency_cycles,5
+thika_qm_b0,cell_area_um2,1131.26
+thika_qm_b0,core_area_um2,154301
+thika_qm_b0,die_area_um2,156022
+thika_qm_b0,excepted_endpoints,985
+thika_qm_b0,exceptions,16
+thika_qm_b0,hold_slack_ns,0.013947
+thika_qm_b0,max_delays_ns,1.111
+thika_qm_b0,period_ns,1.111
+thika_qm_b0,power_mw,449.87
+thika_qm_b0,setup_slack_ns,0.143433
+thika_qm_b0,synth_cells,3117
+thika_qm_b0,timed_endpoints,7331
+thika_qm_b0,wire_length_um,160242
