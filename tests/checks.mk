@@ -56,6 +56,31 @@ xcheck-netlist: build/qm_slice/synth/qm_slice.v build/qm_egress/synth/qm_egress.
 	  grep "^xcheck: slice" $(CHECKS)/xcheck/netlist_slice$$slice.log; \
 	done
 
+# Reset check of revision B0: the same bench on the ECO build's patched copy of the RTL (every
+# slice, and a random two-state start), then on B0's routed slice netlist beside the engine's
+# synthesized one. The bench is unchanged, so its planted faults are not repeated here.
+B0_RTL := build/qm_slice_b0/rtl
+.PHONY: xcheck-b0
+xcheck-b0: $(B0_RTL)/patched build/qm_slice_b0/final.v build/qm_egress/synth/qm_egress.v $(CHECKS)/cells/models.f
+	mkdir -p $(CHECKS)/xcheck-b0
+	sed -e "s|^rtl/|$(B0_RTL)/|" -e "s|^-y rtl/|-y $(B0_RTL)/|" tests/xcheck/files.f > $(CHECKS)/xcheck-b0/rtl.f
+	grep -q "$(B0_RTL)/slice" $(CHECKS)/xcheck-b0/rtl.f
+	for slice in 0 1 2 3; do \
+	  $(call xcheck_simulation,$(CHECKS)/xcheck-b0/rtl.f,1,$(CHECKS)/xcheck-b0/rtl_slice$$slice.log,+slice=$$slice) \
+	    || { grep -m 20 -E "ERROR|FATAL|error" $(CHECKS)/xcheck-b0/rtl_slice$$slice.log; exit 1; }; \
+	  grep "^xcheck: slice" $(CHECKS)/xcheck-b0/rtl_slice$$slice.log | sed "s/^xcheck:/xcheck B0 RTL:/"; \
+	done
+	$(call xcheck_random_simulation,$(CHECKS)/xcheck-b0/rtl.f,7,$(CHECKS)/xcheck-b0/rtl_random.log,+slice=2) \
+	  || { grep -m 20 -E "ERROR|FATAL|error" $(CHECKS)/xcheck-b0/rtl_random.log; exit 1; }
+	grep "^xcheck: slice" $(CHECKS)/xcheck-b0/rtl_random.log | sed "s/^xcheck:/xcheck B0 RTL, random start:/"
+	{ echo build/qm_slice_b0/final.v; echo build/qm_egress/synth/qm_egress.v; cat $(CHECKS)/cells/models.f; \
+	  grep -v -e "rtl/slice$$" -e "rtl/egress$$" -e "$(KIT_VERILOG)" -e "stdcell" $(CHECKS)/xcheck-b0/rtl.f; } > $(CHECKS)/xcheck-b0/netlist.f
+	for slice in 0 3; do \
+	  $(call xcheck_simulation,$(CHECKS)/xcheck-b0/netlist.f,1,$(CHECKS)/xcheck-b0/netlist_slice$$slice.log,+slice=$$slice) \
+	    || { grep -m 20 -E "ERROR|FATAL|error" $(CHECKS)/xcheck-b0/netlist_slice$$slice.log; exit 1; }; \
+	  grep "^xcheck: slice" $(CHECKS)/xcheck-b0/netlist_slice$$slice.log | sed "s/^xcheck:/xcheck B0 routed slice:/"; \
+	done
+
 # Scan shift. The chains are traced from the netlist written right after stitching, and each
 # stage's netlist, the routed one included, must then shift through them. A copy with two scan
 # inputs swapped must fail.
