@@ -3,7 +3,7 @@ Thika-QM integration notes
 
 For the chip, Thika-QM is one hard macro, ``thika_qm``, an L-shaped die that wraps the north-east corner of the packet buffer. The buffer fills the notch of the L and abuts the block along the notch's two edges. Inside, four slices stand in the west column and the egress engine in the east arm. The chip sees only the top's pins, and every functional pin is registered in a top flop placed next to it, so the block's timing at its boundary is that of a register and a short wire.
 
-The figures of revision A0 come from its signed-off builds, the three whole runs on commit e477320: the top in run top-signoff-4, the slice in slice-signoff-8 and the egress engine, at its 50% outline, in egress-signoff-6. The flat timing and the project's own checks ran on the same layouts (runs flat-timing-a0-2 and own-checks-4).
+The figures of revision A0 come from its signed-off builds, the three whole runs on commit e477320: the top in run top-signoff-4, the slice in slice-signoff-8 and the egress engine, at its 50% outline, in egress-signoff-6. The flat timing and the project's own checks ran on the same layouts (runs flat-timing-a0-2 and own-checks-4). The release's runs, ``make signoff`` on a clean checkout of commit 073e76b (run release-signoff-1), rebuilt the same layouts and gave the same figures (top-signoff-5, slice-signoff-9, egress-signoff-7). Revision B0's slice and top passed in the same run (b0-slice-signoff-1 and b0-top-signoff-1), and B0's top has the timing of A0's.
 
 Outline
 -------

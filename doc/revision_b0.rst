@@ -333,15 +333,21 @@ A0's top database and netlist, the B0 top GDS, the B0 slice's views, and the lev
 the B0 slice's whole run (``build/signoff/qm_slice_b0``) and the egress engine's A0 run
 (``build/signoff/qm_egress``).
 
+Whole runs
+----------
+
+Both B0 configurations passed a whole run with ``--record`` in ``make signoff`` on a clean
+checkout of commit 073e76b (run release-signoff-1): the B0 slice in run b0-slice-signoff-1 and
+the B0 top in run b0-top-signoff-1, each ending in SIGNOFF PASS. The slice's frozen figures were
+44 cells added, 8 removed, none moved and none resized, with 0 changes to ports, pins, pin
+order, outline, clock tree and placement. It had setup +112.2 ps at SS, hold +8.8 ps at FF,
+109.9 mW and 0.44% of IR drop. The top was timed on the B0 slice's views, with setup
++143.4 ps and hold +13.9 ps, and its levels check passed on both partitions' runs. Flat
+timing of B0 (run flat-timing-b0-2) and its four-state reset check (run xcheck-b0-1) passed.
+
 Open items
 ----------
 
-- B0 has no whole sign-off run yet. Its slice runs as ``signoff run signoff/qm_slice_b0.toml
-  -j 8`` and then its top as ``signoff run signoff/thika_qm_b0.toml -j 8``, because the top's
-  levels check reads the slice's whole run. The slice's power, IR drop, DRC, LVS and the
-  function and logic checks were not run on B0 here.
-- The B0 top's timing models of the slice are B0's, written from the B0 slice, but the top
-  was not timed on them.
 - The patch needs the solver Z3 on the path. Without it the patch step fails. The patch
   script's own final proof was not tried on a planted fault, and the equivalence check of
   the stage's netlist with its RTL stands behind it.

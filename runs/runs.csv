@@ -51,3 +51,14 @@ own-checks-4,2026-12-20,e477320,all,own-checks,,,,,,,,,utilization 49.65% and 49
 b0-function,2026-12-20,0b069b9,qm_slice_b0,signoff-partial,,,,,,,,,lock design bench coverage and mutants of revision B0's slice on its patched RTL and bench copies; all pass; mutants 27 of 30 and 17 of 20 in control; lines 98.8% and branches 97.6%
 ci-rehearsal-4,2026-12-20,0b069b9,all,ci,,,,,,,,,bash .ci/run from a clean clone with an empty HOME on all 15 cores of an otherwise idle machine; passed in 18 min 2 s; the top's mutants the longest step (18.0 min)
 b0-partial-1,2026-12-20,e67f882,qm_slice_b0,signoff-partial,,,,,,,,,size equiv rtl structure crossings gatesim power ir and lvs of the B0 slice; all pass; 109.9 mW; IR 0.44% on VDD and VSS; DRC and the whole run not yet run
+release-signoff-1,2026-12-20,073e76b,all,make-signoff,,,,,,,,,make signoff on a clean clone of 073e76b with an empty build folder on 15 cores; every level of A0 and B0 rebuilt to GDS with the ECOs in 17 min; five whole runs with --record; own checks and hand-off; exit 0 after 3 h 39 min; see release-1.rst
+slice-signoff-9,2026-12-20,073e76b,qm_slice,signoff,0.1142,0.0,0.0088,0,0,4128,30507,49.65,whole run with --record in release-signoff-1 at -j 5; figures equal to slice-signoff-8; SIGNOFF PASS
+egress-signoff-7,2026-12-20,073e76b,qm_egress,signoff,0.0633,0.0,0.0087,0,0,7972,68536,49.93,whole run with --record in release-signoff-1 at -j 5; figures equal to egress-signoff-6; SIGNOFF PASS
+b0-slice-signoff-1,2026-12-20,073e76b,qm_slice_b0,signoff,0.1122,0.0,0.0088,0,0,4131,30543,49.66,whole run of revision B0's slice with --record in release-signoff-1 at -j 5; frozen from A0's routed slice; 44 cells added and none moved (goal 200); 109.9 mW; IR 0.44%; mutants 27 of 30 and 17 of 20; SIGNOFF PASS
+top-signoff-5,2026-12-20,073e76b,thika_qm,signoff,0.1434,0.0,0.0139,0,0,1131,10762,60.51,whole run with --record in release-signoff-1 at -j 7; levels pass on slice-signoff-9 and egress-signoff-7; figures equal to top-signoff-4; SIGNOFF PASS
+b0-top-signoff-1,2026-12-20,073e76b,thika_qm_b0,signoff,0.1434,0.0,0.0139,0,0,1131,10762,60.51,whole run of revision B0's top with --record in release-signoff-1 at -j 7; A0's top database with the B0 slice's GDS and views; levels pass on b0-slice-signoff-1 and egress-signoff-7; 449.9 mW; IR 0.76% and 1.40%; SIGNOFF PASS
+flat-timing-a0-3,2026-12-20,073e76b,all,flat,0.0537,0.0,0.0091,,,,,,flat timing in release-signoff-1; func setup +53.7 ps at SS and hold +9.1 ps at FF; shift +683.8 ps and +9.1 ps
+flat-timing-b0-2,2026-12-20,073e76b,all,flat,0.0537,0.0,0.0091,,,,,,flat timing of revision B0 in release-signoff-1; func setup +53.7 ps at SS and hold +9.1 ps at FF; shift +683.8 ps and +9.1 ps
+own-checks-5,2026-12-20,073e76b,all,own-checks,,,,,,,,,own checks in release-signoff-1; utilization 49.65% and 49.93%; channels plain; SLVT 7.4%; clocks; stacked VSS 1.835% at slice 1; reset check with both planted faults caught; scan shift at every stage of every level; all pass
+own-checks-b0-1,2026-12-20,165f701,qm_slice_b0,own-checks,,,,,,,,,utilization (49.66%) threshold mix (SLVT 6.1% and 7.4% over the block) and stacked IR drop (1.834% on VSS at slice 1) of revision B0 on the release build and B0's runs; the commands of make own-scripts-b0 run by hand before the target was added; all pass
+xcheck-b0-1,2026-12-20,640a69d,qm_slice_b0,xcheck,,,,,,,,,four-state reset check of revision B0 on its patched RTL (four slices and a random start) and on its routed slice netlist; files byte-equal to the release build's; all pass

@@ -49,6 +49,19 @@ OWN_REPORTS ?= $(foreach level,$(OWN_LEVELS),$(level)=build/signoff/$(level)/rep
 own-ir:
 	python3 scripts/check_ir.py $(foreach report,$(OWN_REPORTS),--report $(report))
 
+# Revision B0 changes the slice alone: utilization and threshold mix of its routed slice, and
+# the IR drop of its slice and top stacked on A0's engine, from B0's whole runs. Channels and
+# clock figures of the unchanged top are A0's.
+.PHONY: own-scripts-b0
+own-scripts-b0:
+	status=0; \
+	python3 scripts/check_utilization.py --level qm_slice --def build/qm_slice_b0/final.def || status=1; \
+	python3 scripts/check_vt.py --def qm_slice=build/qm_slice_b0/final.def --def qm_egress=build/qm_egress/final.def \
+	  --def thika_qm=build/thika_qm/final.def || status=1; \
+	python3 scripts/check_ir.py --report qm_slice=build/signoff/qm_slice_b0/report.json \
+	  --report qm_egress=build/signoff/qm_egress/report.json --report thika_qm=build/signoff/thika_qm_b0/report.json || status=1; \
+	exit $$status
+
 # Each check on clean inputs, where it must pass, and on planted faults, where it must fail
 own-scripts-faults:
 	python3 tests/own_faults.py --out $(OWN)/faults

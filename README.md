@@ -8,7 +8,9 @@ The picture shows the routed top: the four slices stacked in the west column, th
 
 ## Status
 
-All three levels of revision A0 passed a whole `signoff` run in both modes (func and shift) on commit e477320, each with `--record` into [runs/signoff.csv](runs/signoff.csv): the egress engine in run egress-signoff-6, the slice in slice-signoff-8 and the top in top-signoff-4. Each level meets its locked outline goal. [signoff/pending](signoff/pending) is empty. The RTL of revision A0 is frozen at commit 302d96e. Revision B0 is built as two ECOs on the signed-off A0 slice, and its layout checks pass, but it has no whole sign-off run yet. Neither revision is released. The figures in this file come from the runs named in the table, on commit e477320 unless the run table says otherwise.
+**Release 1.0 is commit 073e76b, signed off at every level of both revisions; its release-bar runs are not all done.** `make signoff` ran on a clean checkout of 073e76b with an empty build folder (run release-signoff-1). In 3 hours 39 minutes of wall time it rebuilt every level of revisions A0 and B0 to GDS, the two ECOs included, ran the five whole `signoff` runs with `--record`, and ran the project's own checks and the hand-off. All five runs ended in SIGNOFF PASS in both modes (func and shift), and every own check passed. The five runs are the A0 slice (slice-signoff-9), the egress engine (egress-signoff-7), the A0 top (top-signoff-5), the B0 slice (b0-slice-signoff-1) and the B0 top (b0-top-signoff-1). The recorded figures of the rebuilt A0 levels came out equal to those of their runs on commit e477320. The record of all five is commit 165f701. [signoff/pending](signoff/pending) is empty.
+
+The release bars (`make release`, which runs `signoff run --release` on every configuration) compare each run with that record. Their runs of the two tops started on commit 165f701, which is the release commit plus its record, and the run table gives their verdicts. The three partitions have no release-bar run yet. Unless the table says otherwise, the figures in this file come from the runs of release-signoff-1 ([runs/release-1.rst](runs/release-1.rst)).
 
 Closed:
 - The specification, the interface, the plan review (R1 to R17), the review of the changes made during RTL design (R18 to R25), and a second review of the plan (R26 to R30), each finding with the test or run that covers it.
@@ -17,45 +19,52 @@ Closed:
 - The self-checking testbench: twelve runs pass at every level in sign-off's build of the bench, four-state in the simulator and on both netlists of each level from random starts; 835 Mcells/s per slice and XOFF within 5 cycles.
 - Mutants and coverage at every level, also in CI.
 - Layout at every level at its 50% outline: the egress engine resized to 49.93% utilization ([runs/egress-outline-1.rst](runs/egress-outline-1.rst)), scan chains stitched by location, clock trees with the SRAMs' clocks ahead of their registers, routing with no router marker, DRC and LVS clean, IR drop within each level's share, and 104 spare cells in each slice.
-- The top's input hold: the flow's two-corner repair read 7 ps more hold on the inputs than sign-off, and a hold ECO stage at the fast corner alone now mends it on the routed top (+1.6 ps before, +13.9 ps worst and +27.4 ps on that input after; [runs/top-hold-1.rst](runs/top-hold-1.rst)).
-- Flat timing across the levels in both modes at SS and FF, the four-state reset check, the scan shift simulation through every chain up to the routed netlists, and the project's own scripts for utilization (now a 49.5% to 50.5% window), channels, threshold mix, clocks and stacked IR drop, each seen to fail on bad inputs.
-- The top's LEF abstract obstructs the L alone and leaves the packet buffer's notch free; the flow cuts the layout tool's whole-box obstructions to the die's outline and fails on a pin outside it ([doc/integration.rst](doc/integration.rst)).
-- Revision B0 as ECO 1 and then ECO 2, each a scripted stage on a routed database, and ECO 2 alone on A0: B0 added 44 cells and moved none (limit 200), with clock tree, SRAMs, ports and the slice's LEF unchanged, each stage proved equal to its RTL and shifted through every chain, and sign-off's frozen, placement, routing, slack, electrical and clock checks passing ([doc/revision_b0.rst](doc/revision_b0.rst)). Flat timing of B0 passes (func setup +53.7 ps, hold +9.1 ps), and so do its slice's synthesis, equivalence, structure, crossings, gate simulation, power, IR drop and LVS checks (run b0-partial-1).
-- B0's testbench as patches in eco/ on a copy of the bench, with directed scenarios for both ECOs inside the twelve runs, each seen to fail on RTL without its change; B0's lock, design, bench, coverage and mutant checks pass (27 of 30 mutants, 17 of 20 in control logic; run b0-function) ([doc/verification.rst](doc/verification.rst)).
+- The top's input hold: the flow's two-corner repair read 7 ps more hold on the inputs than sign-off did, and a hold ECO stage at the fast corner alone now fixes it on the routed top (+1.6 ps before; after, +13.9 ps worst and +27.4 ps on that input; [runs/top-hold-1.rst](runs/top-hold-1.rst)).
+- Flat timing across the levels in both modes at SS and FF for both revisions, the four-state reset check, the scan shift simulation through every chain up to the routed netlists, and the project's own scripts for utilization (a 49.5% to 50.5% window), channels, threshold mix, clocks and stacked IR drop, each seen to fail on bad inputs.
+- The top's LEF abstract obstructs the L alone and leaves the packet buffer's notch free. The flow cuts the layout tool's whole-box obstructions to the die's outline, and fails if a pin lies outside it ([doc/integration.rst](doc/integration.rst)).
+- Revision B0 is built as ECO 1 and then ECO 2, each a scripted stage on the routed A0 slice; ECO 2 also applies alone to A0. B0 added 44 cells and moved none (limit 200). Its clock tree, SRAMs, ports and LEF are unchanged, each stage is proved equal to its RTL and shifts through every chain, and both B0 levels passed a whole sign-off ([doc/revision_b0.rst](doc/revision_b0.rst)).
+- B0's testbench is a set of patches in eco/ on a copy of the bench, with directed scenarios for both ECOs inside the twelve runs. Each scenario was seen to fail on RTL without its change ([doc/verification.rst](doc/verification.rst)).
+- B0's own scripts for utilization, threshold mix and stacked IR drop (`make own-scripts-b0`), run on the release's layouts and B0's runs with the target's commands (run own-checks-b0-1). The target was added after the release commit.
+- B0's four-state reset check (`make xcheck-b0`): the bench on B0's RTL at every slice and from a random start, and on B0's routed slice netlist. It passed on the layouts of the release (run xcheck-b0-1, commit 640a69d). It was added after the release commit, so release-signoff-1 did not run it.
+- The hand-off of both revisions (`make handoff`): 33 files for A0 and 44 for B0, each folder with a SHA-256 manifest.
 
 Open:
-- Revision B0 has no whole sign-off run of its slice or its top, and neither revision is released: `make signoff` from a clean checkout, which runs all five configurations on one commit, has not been run. B0's design descriptions read the bench's patched copy of the RTL (`build/eco-bench/b0`), while its synthesis reads the ECO build's copy, made from the same patches.
-- Margins that stand, each stated in the specification with its cause: the top's VSS drop reads 1.40% of its 1.5% share and stacks to 1.84% of 2% at slice 1, on a pessimistic load, and the slice's SRAM clocks lead their registers by 16 to 32 ps at SS, not the 50 ps aimed at, which leaves 18.0 ps of hold at the SRAM inputs at FF.
-- Power and IR drop rest on the SRAMs' typical-only views. Sign-off adds the locked 2 mW per SRAM to each macro's Liberty power (about 6.7 mW), where the specification takes 2 mW in all, so the slice's 109.9 mW and every drop are pessimistic.
-- The design is above the requirement's estimate of 114,000 cells (about 169,000 synthesized and 201,000 routed), mainly from the egress engine's per-queue state and count update; the specification derives why.
+- The release-bar runs of the three partitions (`make -j 3 RELEASE_JOBS=5 release-qm_slice release-qm_egress release-qm_slice_b0`), about an hour side by side. They compare with the record of commit 165f701.
+- Sign-off's DRC checks a sample of each die's windows: 320 of 1,598 at the top, 40 of 198 in the slice and 36 of 180 in the egress engine in the release's runs. No other seed (`--seed`) has been drawn, so most of each die has not been checked against the deck in one run.
+- B0's design descriptions read the bench's patched copy of the RTL (`build/eco-bench/b0`), while its synthesis reads the ECO build's copy. Both copies are made from the same patches.
+- Margins that stand, each stated in the specification with its cause:
+  - The top's VSS drop reads 1.40% of its 1.5% share, and stacks to 1.84% of 2% at slice 1, on a pessimistic load.
+  - The slice's SRAM clocks lead their registers by 16 to 32 ps at SS, not the 50 ps aimed at. This leaves 18.0 ps of hold at the SRAM inputs at FF.
+- Power and IR drop rest on the SRAMs' typical-only views. Sign-off adds the locked 2 mW per SRAM to each macro's Liberty power (about 6.7 mW), where the specification takes 2 mW in all. The slice's 109.9 mW and every drop figure are therefore pessimistic.
+- The design is above the requirement's estimate of 114,000 cells (about 169,000 synthesized and 201,000 routed). Most of the excess is the egress engine's per-queue state and count update; the specification derives why.
 - The mutant survivors of each level are listed with their causes in the verification note.
-- CI met the 20 minutes aimed at (18 minutes) only on a machine with no other work; on a loaded machine it took 39 minutes (see below).
+- CI met its 20-minute aim (18 minutes) only on a machine with no other work. On a loaded machine it took 39 minutes (see below).
 
 ## Targets and results
 
-Figures are from the runs named in the last column; [runs/runs.csv](runs/runs.csv) gives the commit of each, and the sign-off record [runs/signoff.csv](runs/signoff.csv) holds the figures of each level's last recorded whole run. Timing is sign-off's, with extracted parasitics, 5% OCV, 30 ps setup and 10 ps hold uncertainty and the SRAMs' 10% derate. The SRAM views are typical-only, so every power and IR figure, and every path through an SRAM, is an estimate.
+Each figure comes from the run named in the last column. [runs/runs.csv](runs/runs.csv) gives the commit of each run. The sign-off record [runs/signoff.csv](runs/signoff.csv) holds the figures of each configuration's last recorded whole run. Timing is sign-off's, with extracted parasitics, 5% OCV, 30 ps setup and 10 ps hold uncertainty, and the SRAMs' 10% derate. The SRAM views are typical-only, so every power and IR figure, and every path through an SRAM, is an estimate. B0 changes the slice alone and uses A0's egress engine, so the B0 column gives its slice and its top.
 
-| Target | Limit | Measured | Run |
-| --- | --- | --- | --- |
-| Verdict (slice / egress engine / top), revision A0 | SIGNOFF PASS | PASS / PASS / PASS | slice-signoff-8, egress-signoff-6, top-signoff-4 |
-| Die (slice / egress engine / top) | at most 18,880 / 16,780 / 156,100 um² | 18,830 / 16,648 / 156,022 um² | the three sign-off runs |
-| Core clock, setup at SS (slice / egress engine / top) | 1.111 ns, slack at least 0 | +114.2 ps / +63.3 ps / +143.4 ps | the three sign-off runs |
-| Hold at FF (slice / egress engine / top) | slack at least 0 | +8.8 ps / +8.7 ps / +13.9 ps | the three sign-off runs |
-| Flat timing across the levels, setup at SS and hold at FF | slack at least 0 | func +53.7 ps and +9.1 ps, shift +683.8 ps and +9.1 ps | flat-timing-a0-2 |
-| Lowest slice rate in the workload | at least 722 Mcells/s | 835 Mcells/s | testbench `workload` |
-| XOFF latency | at most 6 cycles | 5 cycles | testbench, every run that raises XOFF |
-| Utilization (slice / egress engine) | 50%, held to 49.5% to 50.5% | 49.65% / 49.93% | the partitions' sign-off runs, own-checks-4 |
-| Channels between partitions | plain, at most 12 um | 7.3 um and 10.8 um, plain | own-checks-4 |
-| SLVT share (slice / egress engine / top / block) | at most 28% | 6.1% / 9.8% / 7.1% / 7.4% | own-checks-4 |
-| Static IR drop, VDD and VSS (slice / egress engine / top) | 0.5% / 0.5% / 1.5% | 0.44% and 0.44% / 0.23% and 0.25% / 0.76% and 1.40% | the three sign-off runs |
-| IR drop stacked through the levels | 2% | 1.84% on VSS at slice 1 | own-checks-4 |
-| Power on the workload (slice / egress engine / top) | | 109.9 mW / 7.4 mW / 450 mW, 447 mW of it in the partitions | the three sign-off runs |
-| Router markers, DRC and LVS | none | none at every level | the three sign-off runs |
-| Mutants caught, all and control (slice / egress engine / top) | 85% and 70% | 26 of 30 and 15 of 20 / 27 and 17 / 28 and 18 | the three sign-off runs |
-| Line and branch coverage (slice / egress engine / top) | 90% | 98.7% and 97.5% / 100% and 98.5% / 99.2% and 98.3% | the three sign-off runs |
-| Cells as synthesized (slice / egress engine / top's own) | estimates 20,000 / 22,000 / 12,000 | 26,213 / 61,019 / 3,117 | the three sign-off runs |
-| Revision B0 on the routed slice | at most 200 cells added or moved | 44 added, none moved | b0-layout-2 |
-| Flat timing of revision B0, setup at SS and hold at FF | slack at least 0 | func +53.7 ps and +9.1 ps | flat-timing-b0-1 |
+| Target | Limit | Revision A0 | Revision B0 | Runs |
+| --- | --- | --- | --- | --- |
+| Verdict: slice / egress engine / top | SIGNOFF PASS | PASS / PASS / PASS | PASS / (A0's) / PASS | slice-signoff-9, egress-signoff-7, top-signoff-5, b0-slice-signoff-1, b0-top-signoff-1 |
+| Die: slice / egress engine / top | at most 18,880 / 16,780 / 156,100 um² | 18,830 / 16,648 / 156,022 um² | 18,830 / – / 156,022 um² | the sign-off runs |
+| Core clock, setup at SS: slice / egress engine / top | 1.111 ns, slack at least 0 | +114.2 / +63.3 / +143.4 ps | +112.2 / – / +143.4 ps | the sign-off runs |
+| Hold at FF: slice / egress engine / top | slack at least 0 | +8.8 / +8.7 / +13.9 ps | +8.8 / – / +13.9 ps | the sign-off runs |
+| Flat timing across the levels, setup at SS and hold at FF | slack at least 0 | func +53.7 and +9.1 ps; shift +683.8 and +9.1 ps | func +53.7 and +9.1 ps; shift +683.8 and +9.1 ps | flat-timing-a0-3, flat-timing-b0-2 |
+| Lowest slice rate in the workload | at least 722 Mcells/s | 835 Mcells/s | 835 Mcells/s | testbench `workload` |
+| XOFF latency | at most 6 cycles | 5 cycles | 5 cycles | testbench, every run that raises XOFF |
+| Utilization: slice / egress engine | 50%, held to 49.5% to 50.5% | 49.65% / 49.93% | 49.66% / – | the sign-off runs, own-checks-5, own-checks-b0-1 |
+| Channels between partitions | plain, at most 12 um | 7.3 and 10.8 um, plain | the same top | own-checks-5 |
+| SLVT share: slice / egress engine / top / block | at most 28% | 6.1% / 9.8% / 7.1% / 7.4% | 6.1% / – / 7.1% / 7.4% | own-checks-5, own-checks-b0-1 |
+| Static IR drop, VDD and VSS: slice / egress engine / top | 0.5% / 0.5% / 1.5% | 0.44 and 0.44% / 0.23 and 0.25% / 0.76 and 1.40% | 0.44 and 0.44% / – / 0.76 and 1.40% | the sign-off runs |
+| IR drop stacked through the levels | 2% | 1.84% on VSS at slice 1 | 1.83% on VSS at slice 1 | own-checks-5, own-checks-b0-1 |
+| Power on the workload: slice / egress engine / top | | 109.9 / 7.4 / 450.1 mW | 109.9 / – / 449.9 mW | the sign-off runs |
+| Router markers, DRC and LVS | none | none at every level | none at either level | the sign-off runs; the DRC deck ran on the windows that sign-off samples (320 of 1,598 at the top, 40 of 198 in the slice, 36 of 180 in the engine) |
+| Mutants caught, all and control: slice / egress engine / top | 85% and 70% | 26 of 30 and 15 of 20 / 27 and 17 / 28 and 18 | 27 of 30 and 17 of 20 / – / 28 and 18 | the sign-off runs |
+| Line and branch coverage: slice / egress engine / top | 90% | 98.7 and 97.5% / 100 and 98.5% / 99.2 and 98.3% | 98.8 and 97.6% / – / 99.2 and 98.4% | the sign-off runs |
+| Cells as synthesized: slice / egress engine / top's own | estimates 20,000 / 22,000 / 12,000 | 26,213 / 61,019 / 3,117 | 26,238 / – / 3,117 | the sign-off runs |
+| ECO cells on the routed slice (added or moved; removed; resized) | at most 200 added or moved | – | 44 added, none moved; 8 removed (renamed spares); none resized | b0-slice-signoff-1 |
+| `make signoff` from a clean checkout, wall time | one session with time to spare | 3 h 39 min for both revisions | | release-signoff-1 |
 
 ## Building and checking
 
@@ -66,12 +75,14 @@ The flow needs the machine's installed tools: the sign-off command `signoff` and
 | `bash .ci/run` | The test command: checks the tools (`make tools-check`), then runs `make -O -k -j 9 ci` with the machine's cores shared out between its steps |
 | `make ci` | Every check of CI, side by side: lock, design rules, testbench and coverage at every level (`signoff run --only lock,design,bench,coverage`), the mutants of every level in runs of their own (`--only mutants`), the slice through global placement with its floorplan check and the equivalence of that netlist with the RTL, the early constraint checks at every level, the four-state reset check, and each of the own sign-off scripts failing on its bad inputs |
 | `make -j 6 function` | The function checks alone: lock, design rules, testbench, coverage and mutants at every level |
-| `make signoff` | Rebuilds every level of both revisions from a clean checkout to GDS, the ECOs included, runs the five whole sign-offs (the slice and the egress engine side by side, then the top beside B0's slice, then B0's top), the flat timing of both revisions, the four-state and scan shift simulations and the own sign-off scripts, and builds the hand-off |
+| `make signoff` | Rebuilds every level of both revisions from a clean checkout to GDS, the ECOs included. It then runs the five whole sign-offs with `--record`: the two partitions and B0's slice side by side at 5 cores each, then the two tops at 7 cores each. Last come the flat timing of both revisions, the four-state and scan shift simulations, the own sign-off scripts and the hand-off. It took 3 hours 39 minutes on 15 cores (release-signoff-1) |
+| `make release` | `signoff run --release` on all five configurations side by side, into `build/release`, after `make signoff` and with its record committed; `make release-NAME` runs one |
 | `make handoff` | Both revisions' hand-off folders, `build/handoff/A0` and `build/handoff/B0`: each level's views with its scan chain list, B0's ECO patches and equivalence results, and a SHA-256 manifest of each folder ([doc/integration.rst](doc/integration.rst)) |
 | `make eco-b0`, `make eco-a0-eco2` | Revision B0 as ECO 1 and then ECO 2 on the routed A0 slice, and ECO 2 alone on A0, each proved equal to its RTL and shifted through every chain ([doc/revision_b0.rst](doc/revision_b0.rst)) |
 | `make LEVEL-handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of one level (`qm_slice`, `qm_egress`, `thika_qm`) |
 | `make flat-timing` | Timing across the hierarchy from every level's routed netlist and parasitics, in both modes at SS and FF |
 | `make own-scripts` | Utilization, channels, threshold mix, clocks and stacked IR drop on the routed levels ([doc/signoff_checks.rst](doc/signoff_checks.rst)) |
+| `make own-scripts-b0`, `make xcheck-b0` | The same for revision B0: its slice's utilization, threshold mix and stacked IR drop, and the four-state reset check on B0's RTL and routed slice |
 | `make model` | The reference model's self-test and the two Murphi models (outside CI) |
 | `make xcheck scan-shift` | Four-state reset check and scan shift simulation through every chain |
 
