@@ -93,5 +93,9 @@ What was not run
   320 of the top's 1,598 windows, 40 of the slice's 198 and 36 of the egress engine's 180. No other
   seed was drawn for this release, so about four fifths of each die has not been checked against
   the deck in this run.
-- The release bars, which compare a run with the record that this run wrote (commit 165f701).
-  They are listed with their own records in the run table as they end.
+- The release bars of the three partitions. The release bars compare a run with the record that
+  this run wrote (commit 165f701). The two tops ran them side by side at ``-j 7`` on 165f701 from
+  22:49 to 01:01, and each ended in SIGNOFF PASS with 30 checks passed, its record check
+  included (18 of 18 figures within 2% for each), as runs release-top-1 and
+  release-b0-top-1. Each top's sign-off process held 13 GB or more, so the partitions' release
+  runs were not started beside them.

@@ -62,3 +62,5 @@ flat-timing-b0-2,2026-12-20,073e76b,all,flat,0.0537,0.0,0.0091,,,,,,flat timing 
 own-checks-5,2026-12-20,073e76b,all,own-checks,,,,,,,,,own checks in release-signoff-1; utilization 49.65% and 49.93%; channels plain; SLVT 7.4%; clocks; stacked VSS 1.835% at slice 1; reset check with both planted faults caught; scan shift at every stage of every level; all pass
 own-checks-b0-1,2026-12-20,165f701,qm_slice_b0,own-checks,,,,,,,,,utilization (49.66%) threshold mix (SLVT 6.1% and 7.4% over the block) and stacked IR drop (1.834% on VSS at slice 1) of revision B0 on the release build and B0's runs; the commands of make own-scripts-b0 run by hand before the target was added; all pass
 xcheck-b0-1,2026-12-20,640a69d,qm_slice_b0,xcheck,,,,,,,,,four-state reset check of revision B0 on its patched RTL (four slices and a random start) and on its routed slice netlist; files byte-equal to the release build's; all pass
+release-top-1,2026-12-21,165f701,thika_qm,release,0.1434,0.0,0.0139,0,0,1131,10762,60.51,signoff run --release at -j 7 beside release-b0-top-1; record check 18 of 18 within 2% of the record of release-signoff-1; SIGNOFF PASS with 30 checks passed
+release-b0-top-1,2026-12-21,165f701,thika_qm_b0,release,0.1434,0.0,0.0139,0,0,1131,10762,60.51,signoff run --release at -j 7 beside release-top-1; record check 18 of 18 within 2% of the record of release-signoff-1; SIGNOFF PASS with 30 checks passed
