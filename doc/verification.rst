@@ -341,7 +341,7 @@ Revision B0's bench is A0's with two patches, ``eco/eco1/tb.patch`` (the XON rul
    * - ``make eco-bench-top``
      - B0's bench with the top's design description (``signoff/thika_qm_b0.toml``, design and bench checks).
    * - ``make eco-bench-check``
-     - The committed B0 design descriptions and ``tests/cases/b0`` are those that the copy and the reference model give.
+     - The committed B0 design descriptions and ``tests/cases/b0`` are those that the copy and the reference model give, and the copy's ``rtl/`` equals, file by file, the copy that B0's synthesis reads (``build/qm_slice_b0/rtl``). It was seen to fail with one line of the synthesis copy changed. ``make signoff`` runs it.
    * - ``make eco-b0-function``
      - Lock, design rules, bench, mutants and coverage of B0's slice, into ``build/signoff/b0-function``.
 

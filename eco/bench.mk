@@ -6,7 +6,8 @@
 #   make eco-bench             the bench on B0 (ECO 1 and 2) and on A0 with ECO 2 alone: every run passes
 #   make eco-bench-against     each bench on RTL that lacks its changes: the new scenarios fail
 #   make eco-bench-top         B0's bench with the top's design description
-#   make eco-bench-check       the committed B0 design descriptions and model cases are up to date
+#   make eco-bench-check       the committed B0 design descriptions and model cases are up to date, and
+#                              the bench's RTL copy equals the one that B0's synthesis reads
 #   make eco-b0-function       lock, design rules, bench, mutants and coverage of B0's slice
 
 ECO_BENCH := build/eco-bench
@@ -98,9 +99,12 @@ eco-bench-top: $(ECO_BENCH)/b0/patched signoff/thika_qm_b0.toml
 
 # The committed B0 design descriptions are those of the b0 copy, and tests/cases/b0 holds the
 # reference model's cases for B0 that differ from A0's (only ECO 2 changes a case: the read of
-# LOSSLESS_DROP in headroom_xoff)
+# LOSSLESS_DROP in headroom_xoff). B0's design descriptions read the b0 copy while its synthesis
+# reads the ECO build's copy (build/qm_slice_b0/rtl): both come from the same patches, and the
+# check also finds them equal file by file.
 ECO_BENCH_CASES := headroom_xoff
-eco-bench-check: $(ECO_BENCH)/b0/patched
+eco-bench-check: $(ECO_BENCH)/b0/patched build/qm_slice_b0/rtl/patched
+	diff -r -x patched build/qm_slice_b0/rtl $(ECO_BENCH)/b0/rtl
 	mkdir -p $(ECO_BENCH)/check/cases
 	python3 -c "$$ECO_BENCH_DESIGN_PY" designs/qm_slice.json $(ECO_BENCH)/b0 $(ECO_BENCH)/check/qm_slice_b0.json
 	python3 -c "$$ECO_BENCH_DESIGN_PY" design.json $(ECO_BENCH)/b0 $(ECO_BENCH)/check/thika_qm_b0.json

@@ -31,7 +31,7 @@ Closed:
 Open:
 - The release-bar runs of the three partitions (`make -j 3 RELEASE_JOBS=5 release-qm_slice release-qm_egress release-qm_slice_b0`), about an hour side by side, against the record of commit 165f701. They were not run beside the tops, whose sign-off processes held 13 GB or more each.
 - Sign-off's DRC checks a sample of each die's windows: 320 of 1,598 at the top, 40 of 198 in the slice and 36 of 180 in the egress engine in the release's runs. No other seed (`--seed`) has been drawn, so most of each die has not been checked against the deck in one run.
-- B0's design descriptions read the bench's patched copy of the RTL (`build/eco-bench/b0`), while its synthesis reads the ECO build's copy. Both copies are made from the same patches.
+- B0's design descriptions read the bench's patched copy of the RTL (`build/eco-bench/b0`), while its synthesis reads the ECO build's copy. Both copies are made from the same patches, and `make eco-bench-check` (run by `make signoff` after the release commit) finds them equal file by file.
 - Margins that stand, each stated in the specification with its cause:
   - The top's VSS drop reads 1.40% of its 1.5% share, and stacks to 1.84% of 2% at slice 1, on a pessimistic load.
   - The slice's SRAM clocks lead their registers by 16 to 32 ps at SS, not the 50 ps aimed at. This leaves 18.0 ps of hold at the SRAM inputs at FF.
