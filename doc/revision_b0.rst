@@ -344,6 +344,9 @@ order, outline, clock tree and placement. It had setup +112.2 ps at SS, hold +8.
 109.9 mW and 0.44% of IR drop. The top was timed on the B0 slice's views, with setup
 +143.4 ps and hold +13.9 ps, and its levels check passed on both partitions' runs. Flat
 timing of B0 (run flat-timing-b0-2) and its four-state reset check (run xcheck-b0-1) passed.
+Both B0 configurations then passed the release bars on commit 165f701, which adds their record:
+the slice as run release-b0-slice-1 and the top as run release-b0-top-1, each SIGNOFF PASS with
+its record check passed.
 
 Open items
 ----------

@@ -93,9 +93,30 @@ What was not run
   320 of the top's 1,598 windows, 40 of the slice's 198 and 36 of the egress engine's 180. No other
   seed was drawn for this release, so about four fifths of each die has not been checked against
   the deck in this run.
-- The release bars of the three partitions. The release bars compare a run with the record that
-  this run wrote (commit 165f701). The two tops ran them side by side at ``-j 7`` on 165f701 from
-  22:49 to 01:01, and each ended in SIGNOFF PASS with 30 checks passed, its record check
-  included (18 of 18 figures within 2% for each), as runs release-top-1 and
-  release-b0-top-1. Each top's sign-off process held 13 GB or more, so the partitions' release
-  runs were not started beside them.
+
+Release bars
+------------
+
+The release bars (``signoff run --release``) compare a run with the record that this run wrote,
+commit 165f701, and fail on any open item. All five configurations ran them on 165f701, in the
+build folder of this run:
+
+- The two tops side by side at ``-j 7``, from 22:49 to 01:01: release-top-1 and
+  release-b0-top-1, each SIGNOFF PASS with 30 checks passed and 18 of 18 figures within 2% of
+  the record.
+- Then the three partitions side by side at ``-j 5``, from 01:21 to 02:15: release-slice-1
+  (SIGNOFF PASS, 29 checks passed, 46 minutes), release-egress-1 (SIGNOFF PASS, 28 checks
+  passed, 54 minutes) and release-b0-slice-1 (SIGNOFF PASS, 30 checks passed with the frozen
+  check, 54 minutes). Their record checks passed with 18, 18 and 19 figures within 2%.
+
+The five verdicts of the release bars, from the runs' logs:
+
+.. code-block:: text
+
+   SIGNOFF PASS thika_qm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS thika_qm_b0: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS qm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qm_egress: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qm_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each top's sign-off process held 13 GB or more, so the partitions did not run beside the tops.

@@ -64,3 +64,6 @@ own-checks-b0-1,2026-12-20,165f701,qm_slice_b0,own-checks,,,,,,,,,utilization (4
 xcheck-b0-1,2026-12-20,640a69d,qm_slice_b0,xcheck,,,,,,,,,four-state reset check of revision B0 on its patched RTL (four slices and a random start) and on its routed slice netlist; files byte-equal to the release build's; all pass
 release-top-1,2026-12-21,165f701,thika_qm,release,0.1434,0.0,0.0139,0,0,1131,10762,60.51,signoff run --release at -j 7 beside release-b0-top-1; record check 18 of 18 within 2% of the record of release-signoff-1; SIGNOFF PASS with 30 checks passed
 release-b0-top-1,2026-12-21,165f701,thika_qm_b0,release,0.1434,0.0,0.0139,0,0,1131,10762,60.51,signoff run --release at -j 7 beside release-top-1; record check 18 of 18 within 2% of the record of release-signoff-1; SIGNOFF PASS with 30 checks passed
+release-slice-1,2026-12-21,165f701,qm_slice,release,0.1142,0.0,0.0088,0,0,4128,30507,49.65,signoff run --release at -j 5 beside release-egress-1 and release-b0-slice-1 (46 min); record check 18 of 18 within 2% of the record of release-signoff-1; SIGNOFF PASS with 29 checks passed
+release-egress-1,2026-12-21,165f701,qm_egress,release,0.0633,0.0,0.0087,0,0,7972,68536,49.93,signoff run --release at -j 5 beside release-slice-1 and release-b0-slice-1 (54 min); record check 18 of 18 within 2% of the record of release-signoff-1; SIGNOFF PASS with 28 checks passed
+release-b0-slice-1,2026-12-21,165f701,qm_slice_b0,release,0.1122,0.0,0.0088,0,0,4131,30543,49.66,signoff run --release at -j 5 beside release-slice-1 and release-egress-1 (54 min); record check 19 of 19 within 2% of the record of release-signoff-1; frozen check passed; SIGNOFF PASS with 30 checks passed

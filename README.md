@@ -8,9 +8,9 @@ The picture shows the routed top: the four slices stacked in the west column, th
 
 ## Status
 
-**Release 1.0 is commit 073e76b. It is signed off at every level of both revisions, and the release bars have passed on both tops; the partitions' release-bar runs are still open.** `make signoff` ran on a clean checkout of 073e76b with an empty build folder (run release-signoff-1). In 3 hours 39 minutes of wall time it rebuilt every level of revisions A0 and B0 to GDS, the two ECOs included, ran the five whole `signoff` runs with `--record`, and ran the project's own checks and the hand-off. All five runs ended in SIGNOFF PASS in both modes (func and shift), and every own check passed. The five runs are the A0 slice (slice-signoff-9), the egress engine (egress-signoff-7), the A0 top (top-signoff-5), the B0 slice (b0-slice-signoff-1) and the B0 top (b0-top-signoff-1). The recorded figures of the rebuilt A0 levels came out equal to those of their runs on commit e477320. The record of all five is commit 165f701. [signoff/pending](signoff/pending) is empty.
+**Release 1.0 is commit 073e76b. It is signed off at every level of both revisions, and the release bars have passed at every level of both revisions.** `make signoff` ran on a clean checkout of 073e76b with an empty build folder (run release-signoff-1). In 3 hours 39 minutes of wall time it rebuilt every level of revisions A0 and B0 to GDS, the two ECOs included, ran the five whole `signoff` runs with `--record`, and ran the project's own checks and the hand-off. All five runs ended in SIGNOFF PASS in both modes (func and shift), and every own check passed. The five runs are the A0 slice (slice-signoff-9), the egress engine (egress-signoff-7), the A0 top (top-signoff-5), the B0 slice (b0-slice-signoff-1) and the B0 top (b0-top-signoff-1). The recorded figures of the rebuilt A0 levels came out equal to those of their runs on commit e477320. The record of all five is commit 165f701. [signoff/pending](signoff/pending) is empty.
 
-The release bars (`make release`, which runs `signoff run --release` on every configuration) compare each run with that record. On commit 165f701, which is the release commit plus its record, the A0 top (release-top-1) and the B0 top (release-b0-top-1) passed the release bars, each SIGNOFF PASS with 30 checks passed, its record check included. The three partitions have no release-bar run yet. Unless the table says otherwise, the figures in this file come from the runs of release-signoff-1 ([runs/release-1.rst](runs/release-1.rst)).
+The release bars (`make release`, which runs `signoff run --release` on every configuration) compare each run with that record. On commit 165f701, which is the release commit plus its record, all five configurations passed the release bars, each ending in SIGNOFF PASS with its record check passed (every figure within 2% of the record): the A0 top (release-top-1) and the B0 top (release-b0-top-1) side by side at `-j 7`, then the A0 slice (release-slice-1), the egress engine (release-egress-1) and the B0 slice (release-b0-slice-1) side by side at `-j 5` in 54 minutes. Unless the table says otherwise, the figures in this file come from the runs of release-signoff-1 ([runs/release-1.rst](runs/release-1.rst)).
 
 Closed:
 - The specification, the interface, the plan review (R1 to R17), the review of the changes made during RTL design (R18 to R25), and a second review of the plan (R26 to R30), each finding with the test or run that covers it.
@@ -29,7 +29,6 @@ Closed:
 - The hand-off of both revisions (`make handoff`): 33 files for A0 and 44 for B0, each folder with a SHA-256 manifest.
 
 Open:
-- The release-bar runs of the three partitions (`make -j 3 RELEASE_JOBS=5 release-qm_slice release-qm_egress release-qm_slice_b0`), about an hour side by side, against the record of commit 165f701. They were not run beside the tops, whose sign-off processes held 13 GB or more each.
 - Sign-off's DRC checks a sample of each die's windows: 320 of 1,598 at the top, 40 of 198 in the slice and 36 of 180 in the egress engine in the release's runs. No other seed (`--seed`) has been drawn, so most of each die has not been checked against the deck in one run.
 - B0's design descriptions read the bench's patched copy of the RTL (`build/eco-bench/b0`), while its synthesis reads the ECO build's copy. Both copies are made from the same patches, and `make eco-bench-check` (run by `make signoff` after the release commit) finds them equal file by file.
 - Margins that stand, each stated in the specification with its cause:
