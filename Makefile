@@ -102,7 +102,7 @@ signoff:
 	for config in $(SIGNOFF_RUNS); do \
 	  test "$$(cat build/signoff/$$config.status)" = 0 || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k own-checks flat-timing-b0 xcheck-b0 own-scripts-b0 eco-bench-check || status=1; \
+	$(MAKE) --no-print-directory -k own-checks flat-timing-b0 xcheck-b0 own-scripts-b0 eco-bench-check eco-patch-faults || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 

@@ -168,6 +168,17 @@ above it adds 4.
 The patch is a Tcl file of lists (``patch.tcl`` in the build folder), and its new cells and
 nets are named after the ECO (``eco2_cell_34``, ``eco2_net_57``).
 
+Before it writes the patch, the script compares the patched start with the new netlist once
+more, at every point that a patched cell reaches, and stops if one differs. ``make
+eco-patch-faults`` plants a fault for that comparison at each stage: ``eco/plant_patch_fault.py``
+runs a copy of the script in which, just before the comparison, the first gate of the patch
+with a partner of the same pins gets the partner's function (NAND2 and NOR2, AND2 and OR2, and
+the same for three inputs). The check passes only if the copy ends with the comparison's error
+and writes no patch. It caught the fault at ECO 1 (the spare OR2 that it takes made an AND2: 64
+points differ) and at ECO 2 on ECO 1's database (``eco2_cell_26`` made a NOR2: 7 points
+differ), and at ECO 2 alone on A0 (its ``eco2_cell_26`` made a NAND2: 14 points differ). With the comparison's error turned into a message in a scratch copy, the check failed,
+saying that the script wrote its patch with the fault in it.
+
 Applying it
 -----------
 
@@ -352,8 +363,9 @@ Open items
 ----------
 
 - The patch needs the solver Z3 on the path. Without it the patch step fails. The patch
-  script's own final proof was not tried on a planted fault, and the equivalence check of
-  the stage's netlist with its RTL stands behind it.
+  script's final comparison was tried on one planted fault per stage (``make
+  eco-patch-faults``), a gate of the wrong function; the equivalence check of the stage's
+  netlist with its RTL stands behind it.
 - The patch follows the two netlists, so its choices differ from start to start. For the same
   port-priority bit, ECO 2 copied 19 cells in B0 and 12 alone on A0.
 - The clock pin of bit 31 of the write data, at 50.4 ps, has the least slew margin of the

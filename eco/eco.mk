@@ -26,7 +26,9 @@ eco_sources = $(patsubst rtl/%,$(1)/rtl/%,$(RTL_qm_slice))
 
 # Stage, folder, ECO, start folder, RTL patches
 define eco_rules
-.PHONY: eco-$(1) eco-$(1)-patch eco-$(1)-layout eco-$(1)-equiv eco-$(1)-scan eco-$(1)-views eco-$(1)-gds
+.PHONY: eco-$(1) eco-$(1)-patch eco-$(1)-layout eco-$(1)-equiv eco-$(1)-scan eco-$(1)-views eco-$(1)-gds \
+  eco-$(1)-patch-fault
+eco-$(1)-patch-fault: $(2)/patch-fault/caught
 eco-$(1): eco-$(1)-equiv eco-$(1)-scan
 eco-$(1)-patch: $(2)/patch.tcl
 eco-$(1)-layout: $(2)/final.odb
@@ -51,6 +53,14 @@ $(2)/patch.tcl: $(4)/final.v $(4)/final.def $(2)/synth/qm_slice.v eco/functional
 	  --constant scan_en=0 --inserted 'scan_out\[\d+\]' --prefix $(3) --work $(2)/patch --out $$@ \
 	  > $(2)/patch.log 2>&1 || { tail -20 $(2)/patch.log; exit 1; }
 	grep -E "^(compared|mended|patch)" $(2)/patch.log
+
+# The patch script's final comparison, seen to stop a patch with one gate of the wrong function
+$(2)/patch-fault/caught: $(4)/final.v $(4)/final.def $(2)/synth/qm_slice.v eco/functional_patch.py \
+  eco/plant_patch_fault.py
+	python3 eco/plant_patch_fault.py --work $(2)/patch-fault -- --routed $(4)/final.v --def $(4)/final.def \
+	  --new $(2)/synth/qm_slice.v $$(foreach lib,$$(CELL_LIBS) $$(MACRO_LIBS),--lib $$(lib)) \
+	  --constant scan_en=0 --inserted 'scan_out\[\d+\]' --prefix $(3)
+	touch $$@
 
 # The patch on the start's database: placement of its cells, incremental routing, parasitics
 $(2)/final.odb: $(4)/final.odb $(2)/patch.tcl flow/eco.tcl $(FLOW_COMMON) flow/settings/qm_slice.tcl
@@ -94,6 +104,10 @@ endef
 $(foreach stage,$(ECO_STAGES),$(eval $(call eco_rules,$(stage),$(ECO_FOLDER_$(stage)),$(ECO_NAME_$(stage)),$(ECO_START_$(stage)),$(ECO_PATCHES_$(stage)))))
 $(foreach stage,$(ECO_STAGES),$(eval $(call eco_synthesis_rule,$(ECO_FOLDER_$(stage)),qm_slice,$(call eco_sources,$(ECO_FOLDER_$(stage))))))
 $(foreach stage,$(ECO_STAGES),$(eval $(call eco_equivalence_rule,$(ECO_FOLDER_$(stage)),qm_slice,final)))
+
+# The patch script's final comparison on a planted fault, at each stage
+.PHONY: eco-patch-faults
+eco-patch-faults: $(foreach stage,$(ECO_STAGES),eco-$(stage)-patch-fault)
 
 # Revision B0: both stages proved against their RTL and shifted, the slice's hand-off views
 # and the top's GDS

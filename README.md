@@ -25,6 +25,7 @@ Closed:
 - Revision B0 is built as ECO 1 and then ECO 2, each a scripted stage on the routed A0 slice; ECO 2 also applies alone to A0. B0 added 44 cells and moved none (limit 200). Its clock tree, SRAMs, ports and LEF are unchanged, each stage is proved equal to its RTL and shifts through every chain, and both B0 levels passed a whole sign-off ([doc/revision_b0.rst](doc/revision_b0.rst)).
 - B0's testbench is a set of patches in eco/ on a copy of the bench, with directed scenarios for both ECOs inside the twelve runs. Each scenario was seen to fail on RTL without its change ([doc/verification.rst](doc/verification.rst)).
 - B0's own scripts for utilization, threshold mix and stacked IR drop (`make own-scripts-b0`), run on the release's layouts and B0's runs with the target's commands (run own-checks-b0-1). The target was added after the release commit.
+- The patch script's final comparison, tried at each ECO stage on a planted gate of the wrong function (`make eco-patch-faults`, added after the release): it stopped all three with 64, 7 and 14 points differing.
 - B0's four-state reset check (`make xcheck-b0`): the bench on B0's RTL at every slice and from a random start, and on B0's routed slice netlist. It passed on the layouts of the release (run xcheck-b0-1, commit 640a69d). It was added after the release commit, so release-signoff-1 did not run it.
 - The hand-off of both revisions (`make handoff`): 33 files for A0 and 44 for B0, each folder with a SHA-256 manifest.
 
@@ -79,6 +80,7 @@ The flow needs the machine's installed tools: the sign-off command `signoff` and
 | `make release` | `signoff run --release` on all five configurations side by side, into `build/release`, after `make signoff` and with its record committed; `make release-NAME` runs one |
 | `make handoff` | Both revisions' hand-off folders, `build/handoff/A0` and `build/handoff/B0`: each level's views with its scan chain list, B0's ECO patches and equivalence results, and a SHA-256 manifest of each folder ([doc/integration.rst](doc/integration.rst)) |
 | `make eco-b0`, `make eco-a0-eco2` | Revision B0 as ECO 1 and then ECO 2 on the routed A0 slice, and ECO 2 alone on A0, each proved equal to its RTL and shifted through every chain ([doc/revision_b0.rst](doc/revision_b0.rst)) |
+| `make eco-patch-faults`, `make eco-bench-check` | The patch script's final comparison stopping a planted wrong gate at each ECO stage; B0's design descriptions, model case and RTL copies up to date and equal |
 | `make LEVEL-handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of one level (`qm_slice`, `qm_egress`, `thika_qm`) |
 | `make flat-timing` | Timing across the hierarchy from every level's routed netlist and parasitics, in both modes at SS and FF |
 | `make own-scripts` | Utilization, channels, threshold mix, clocks and stacked IR drop on the routed levels ([doc/signoff_checks.rst](doc/signoff_checks.rst)) |
