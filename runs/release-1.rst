@@ -92,7 +92,8 @@ What was not run
 - The sign-off command checks DRC on a sample of windows, and gives each run's count in a note:
   320 of the top's 1,598 windows, 40 of the slice's 198 and 36 of the egress engine's 180. No other
   seed was drawn for this release, so about four fifths of each die has not been checked against
-  the deck in this run.
+  the deck in this run. Other seeds were drawn afterwards on the same layouts, and every draw
+  passed (run drc-seeds-1).
 
 Release bars
 ------------

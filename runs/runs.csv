@@ -67,3 +67,9 @@ release-b0-top-1,2026-12-21,165f701,thika_qm_b0,release,0.1434,0.0,0.0139,0,0,11
 release-slice-1,2026-12-21,165f701,qm_slice,release,0.1142,0.0,0.0088,0,0,4128,30507,49.65,signoff run --release at -j 5 beside release-egress-1 and release-b0-slice-1 (46 min); record check 18 of 18 within 2% of the record of release-signoff-1; SIGNOFF PASS with 29 checks passed
 release-egress-1,2026-12-21,165f701,qm_egress,release,0.0633,0.0,0.0087,0,0,7972,68536,49.93,signoff run --release at -j 5 beside release-slice-1 and release-b0-slice-1 (54 min); record check 18 of 18 within 2% of the record of release-signoff-1; SIGNOFF PASS with 28 checks passed
 release-b0-slice-1,2026-12-21,165f701,qm_slice_b0,release,0.1122,0.0,0.0088,0,0,4131,30543,49.66,signoff run --release at -j 5 beside release-slice-1 and release-egress-1 (54 min); record check 19 of 19 within 2% of the record of release-signoff-1; frozen check passed; SIGNOFF PASS with 30 checks passed
+drc-seeds-slice-1,2026-12-21,165f701,qm_slice,drc,,,,,0,,,,signoff run --only drc with seeds 2 to 7 on the release's slice GDS at -j 4; 40 of 198 windows a draw; DRC check passed in all six with 0 markers judged (runs/drc-seeds-1.rst)
+drc-seeds-egress-1,2026-12-21,165f701,qm_egress,drc,,,,,0,,,,signoff run --only drc with seeds 2 to 7 on the release's egress GDS at -j 4; 36 of 180 windows a draw; DRC check passed in all six with 0 markers judged
+drc-seeds-b0-slice-1,2026-12-21,165f701,qm_slice_b0,drc,,,,,0,,,,signoff run --only drc with seeds 2 to 6 on the release's B0 slice GDS at -j 4; 40 of 198 windows a draw; DRC check passed in all five with 0 markers judged
+drc-seeds-top-1,2026-12-21,165f701,thika_qm,drc,,,,,0,,,,signoff run --only drc --seed 2 on the release's top GDS at -j 7; 320 of 1598 windows; DRC check passed with 0 markers judged; 7329 s
+drc-seeds-b0-top-1,2026-12-21,165f701,thika_qm_b0,drc,,,,,0,,,,signoff run --only drc --seed 3 on the release's B0 top GDS at -j 11; 320 of 1598 windows; DRC check passed with 0 markers judged; 5174 s
+eco-patch-faults-1,2026-12-21,52e3d4f,qm_slice_b0,eco,,,,,,,,,patch script's final comparison on a planted wrong gate at each ECO stage (make eco-patch-faults commands): ECO 1 64 points; ECO 2 on ECO 1 7 points; ECO 2 alone 14 points; all caught; the check failed with the comparison turned off
