@@ -59,7 +59,7 @@ Each figure comes from the run named in the last column. [runs/runs.csv](runs/ru
 | Static IR drop, VDD and VSS: slice / egress engine / top | 0.5% / 0.5% / 1.5% | 0.44 and 0.44% / 0.23 and 0.25% / 0.76 and 1.40% | 0.44 and 0.44% / – / 0.76 and 1.40% | the sign-off runs |
 | IR drop stacked through the levels | 2% | 1.84% on VSS at slice 1 | 1.83% on VSS at slice 1 | own-checks-5, own-checks-b0-1 |
 | Power on the workload: slice / egress engine / top | | 109.9 / 7.4 / 450.1 mW | 109.9 / – / 449.9 mW | the sign-off runs |
-| Router markers, DRC and LVS | none | none at every level | none at either level | the sign-off runs; the DRC deck ran on the windows that sign-off samples (320 of 1,598 at the top, 40 of 198 in the slice, 36 of 180 in the engine) |
+| Router markers, DRC and LVS | none | none at every level | none at either level | the sign-off runs; the DRC deck ran on the windows that sign-off samples (320 of 1,598 at the top, 40 of 198 in the slice, 36 of 180 in the engine), and on other draws in drc-seeds-1 |
 | Mutants caught, all and control: slice / egress engine / top | 85% and 70% | 26 of 30 and 15 of 20 / 27 and 17 / 28 and 18 | 27 of 30 and 17 of 20 / – / 28 and 18 | the sign-off runs |
 | Line and branch coverage: slice / egress engine / top | 90% | 98.7 and 97.5% / 100 and 98.5% / 99.2 and 98.3% | 98.8 and 97.6% / – / 99.2 and 98.4% | the sign-off runs |
 | Cells as synthesized: slice / egress engine / top's own | estimates 20,000 / 22,000 / 12,000 | 26,213 / 61,019 / 3,117 | 26,238 / – / 3,117 | the sign-off runs |
