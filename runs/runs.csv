@@ -73,3 +73,4 @@ drc-seeds-b0-slice-1,2026-12-21,165f701,qm_slice_b0,drc,,,,,0,,,,signoff run --o
 drc-seeds-top-1,2026-12-21,165f701,thika_qm,drc,,,,,0,,,,signoff run --only drc --seed 2 on the release's top GDS at -j 7; 320 of 1598 windows; DRC check passed with 0 markers judged; 7329 s
 drc-seeds-b0-top-1,2026-12-21,165f701,thika_qm_b0,drc,,,,,0,,,,signoff run --only drc --seed 3 on the release's B0 top GDS at -j 11; 320 of 1598 windows; DRC check passed with 0 markers judged; 5174 s
 eco-patch-faults-1,2026-12-21,52e3d4f,qm_slice_b0,eco,,,,,,,,,patch script's final comparison on a planted wrong gate at each ECO stage (make eco-patch-faults commands): ECO 1 64 points; ECO 2 on ECO 1 7 points; ECO 2 alone 14 points; all caught; the check failed with the comparison turned off
+eco-patch-faults-2,2026-12-21,66cc607,qm_slice_b0,eco,,,,,,,,,make -j 3 eco-patch-faults eco-bench-check on the release build: the same three planted faults caught (64, 7 and 14 points) and B0's RTL copies equal, design descriptions and model case up to date; 5 min
