@@ -75,3 +75,6 @@ What this does not show
   the share of each die that all the draws together checked is not known. Each die has still
   not been checked whole in one run.
 - A seed draws the same kind of sample as the whole run, so the runs add windows, not rules.
+- A third draw of the A0 top (seed 4, at ``-j 11``) was started after the others and stopped
+  unfinished, with 202 of its 320 windows run, so that the session would end between runs. It
+  gave no verdict and is not counted above.

@@ -30,7 +30,7 @@ Closed:
 - The hand-off of both revisions (`make handoff`): 33 files for A0 and 44 for B0, each folder with a SHA-256 manifest.
 
 Open:
-- Sign-off's DRC checks a sample of each die's windows: 320 of 1,598 at the top, 40 of 198 in the slice and 36 of 180 in the egress engine in the release's runs. Other draws (`--seed`) on the release's layouts all passed the DRC check with no marker judged: seeds 2 to 7 of the slice and of the egress engine, 2 to 6 of B0's slice, seed 2 of the A0 top and seed 3 of the B0 top ([runs/drc-seeds-1.rst](runs/drc-seeds-1.rst)). The draws can overlap and the reports do not list their windows, so how much of each die they covered together is not known; no die has been checked whole in one run.
+- Sign-off's DRC checks a sample of each die's windows: 320 of 1,598 at the top, 40 of 198 in the slice and 36 of 180 in the egress engine in the release's runs. Other draws (`--seed`) on the release's layouts all passed the DRC check with no marker judged: seeds 2 to 7 of the slice and of the egress engine, 2 to 6 of B0's slice, seed 2 of the A0 top and seed 3 of the B0 top ([runs/drc-seeds-1.rst](runs/drc-seeds-1.rst)). The draws can overlap and the reports do not list their windows, so how much of each die they covered together is not known; no die has been checked whole in one run. A further draw of the A0 top (seed 4) was stopped unfinished and gave no verdict.
 - B0's design descriptions read the bench's patched copy of the RTL (`build/eco-bench/b0`), while its synthesis reads the ECO build's copy. Both copies are made from the same patches, and `make eco-bench-check` (run by `make signoff` after the release commit) finds them equal file by file.
 - Margins that stand, each stated in the specification with its cause:
   - The top's VSS drop reads 1.40% of its 1.5% share, and stacks to 1.84% of 2% at slice 1, on a pessimistic load.
