@@ -72,49 +72,71 @@ own-checks:
 	exit $$status
 
 # Every level of both revisions from a clean checkout to GDS, the whole sign-off of each, the
-# project's own checks and the hand-off. The two partitions and B0's slice run side by side; each
-# top starts once the runs that its levels and power checks read have ended (the slice's or B0's,
-# and the engine's). The partitions take 5 cores each and the tops 7, so that the two waves fill
-# 15 cores. Every step runs even when one before it fails, and the target fails at the end if any
-# did. `make release` then repeats every configuration with the release bars, side by side, into
-# build/release, comparing its figures with the record that `make signoff` wrote.
+# project's own checks and the hand-off. The two partitions and B0's slice run side by side at
+# 5 cores each. The tops then run one after the other on all 15 cores: a top's sign-off holds
+# up to about 14 GB in its own process and as much again in its layout and timing tools, so two
+# tops side by side can run out of the machine's 47 GiB. Every step runs even when one before
+# it fails, and the target fails at the end if any did. Each step's peak memory goes to
+# build/signoff/memory/. `make release` then repeats every configuration with the release bars
+# in the same order, into build/release, comparing its figures with the record that `make
+# signoff` wrote.
 SIGNOFF_JOBS ?= 5
-TOP_SIGNOFF_JOBS ?= 7
-RELEASE_JOBS ?= 3
+TOP_SIGNOFF_JOBS ?= 15
+RELEASE_JOBS ?= 5
+TOP_RELEASE_JOBS ?= 15
 SIGNOFF_RUNS := qm_slice qm_egress thika_qm qm_slice_b0 thika_qm_b0
+SIGNOFF_PARTITIONS := qm_slice qm_egress qm_slice_b0
 signoff_jobs = $(if $(filter thika_qm%,$(1)),$(TOP_SIGNOFF_JOBS),$(SIGNOFF_JOBS))
+release_jobs = $(if $(filter thika_qm%,$(1)),$(TOP_RELEASE_JOBS),$(RELEASE_JOBS))
+measure = mkdir -p $(dir $(1)) && python3 scripts/peak_memory.py --out $(1) --trace $(basename $(1)).trace --
 
 .PHONY: release $(foreach config,$(SIGNOFF_RUNS),signoff-$(config) release-$(config))
 $(foreach config,$(SIGNOFF_RUNS),signoff-$(config)):
 	mkdir -p build/signoff
-	signoff run signoff/$(@:signoff-%=%).toml -j $(call signoff_jobs,$(@:signoff-%=%)) --record \
+	$(call measure,build/signoff/memory/$(@:signoff-%=%).txt) \
+	  signoff run signoff/$(@:signoff-%=%).toml -j $(call signoff_jobs,$(@:signoff-%=%)) --record \
 	  > build/signoff/$(@:signoff-%=%).log 2>&1; echo $$? > build/signoff/$(@:signoff-%=%).status
 	tail -n 1 build/signoff/$(@:signoff-%=%).log
+	grep "^peak" build/signoff/memory/$(@:signoff-%=%).txt
 signoff-thika_qm: signoff-qm_slice signoff-qm_egress
 signoff-qm_slice_b0: eco-bench-copies
 signoff-thika_qm_b0: signoff-qm_slice_b0 signoff-qm_egress eco-bench-copies
 
+# In make signoff and make release the tops wait for every partition, and for each other.
+ifdef SIGNOFF_WAVES
+signoff-thika_qm: signoff-qm_slice_b0
+signoff-thika_qm_b0: signoff-thika_qm
+release-thika_qm: $(foreach config,$(SIGNOFF_PARTITIONS),release-$(config))
+release-thika_qm_b0: release-thika_qm
+endif
+
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory -j 3 $(foreach level,$(LEVELS),$(level)-handoff) eco-b0 || status=1; \
-	$(MAKE) --no-print-directory b0-handoff eco-bench-copies || status=1; \
-	$(MAKE) --no-print-directory -j 3 $(foreach config,$(SIGNOFF_RUNS),signoff-$(config)) || status=1; \
+	$(call measure,build/signoff/memory/build.txt) \
+	  $(MAKE) --no-print-directory -j 3 $(foreach level,$(LEVELS),$(level)-handoff) eco-b0 || status=1; \
+	$(call measure,build/signoff/memory/build-b0.txt) \
+	  $(MAKE) --no-print-directory b0-handoff eco-bench-copies || status=1; \
+	$(MAKE) --no-print-directory -j 3 SIGNOFF_WAVES=1 $(foreach config,$(SIGNOFF_RUNS),signoff-$(config)) || status=1; \
 	for config in $(SIGNOFF_RUNS); do \
 	  test "$$(cat build/signoff/$$config.status)" = 0 || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k own-checks flat-timing-b0 xcheck-b0 own-scripts-b0 eco-bench-check eco-patch-faults || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(call measure,build/signoff/memory/own-checks.txt) \
+	  $(MAKE) --no-print-directory -k own-checks flat-timing-b0 xcheck-b0 own-scripts-b0 eco-bench-check eco-patch-faults || status=1; \
+	$(call measure,build/signoff/memory/handoff.txt) \
+	  $(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 $(foreach config,$(SIGNOFF_RUNS),release-$(config)):
 	mkdir -p build/release
-	signoff run signoff/$(@:release-%=%).toml -j $(RELEASE_JOBS) --release --out build/release/$(@:release-%=%) \
+	$(call measure,build/release/memory/$(@:release-%=%).txt) \
+	  signoff run signoff/$(@:release-%=%).toml -j $(call release_jobs,$(@:release-%=%)) --release --out build/release/$(@:release-%=%) \
 	  > build/release/$(@:release-%=%).log 2>&1; echo $$? > build/release/$(@:release-%=%).status
 	tail -n 1 build/release/$(@:release-%=%).log
+	grep "^peak" build/release/memory/$(@:release-%=%).txt
 
 release:
 	status=0; \
-	$(MAKE) --no-print-directory -j 5 $(foreach config,$(SIGNOFF_RUNS),release-$(config)) || status=1; \
+	$(MAKE) --no-print-directory -j 3 SIGNOFF_WAVES=1 $(foreach config,$(SIGNOFF_RUNS),release-$(config)) || status=1; \
 	for config in $(SIGNOFF_RUNS); do \
 	  test "$$(cat build/release/$$config.status)" = 0 || status=1; \
 	done; \
