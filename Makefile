@@ -3,6 +3,16 @@
 LEVELS := qm_slice qm_egress thika_qm
 SIGNOFF_CORES ?= 4
 
+# The 1 GHz speed grade: revision B0's function on the 900 MHz outlines, as levels of their own
+# whose modules keep the 900 MHz names
+SPEED_LEVELS := qm_slice_1ghz qm_egress_1ghz thika_qm_1ghz
+DESIGN_qm_slice_1ghz := qm_slice
+DESIGN_qm_egress_1ghz := qm_egress
+DESIGN_thika_qm_1ghz := thika_qm
+PARTITION_BUILDS_thika_qm := qm_slice qm_egress
+PARTITION_BUILDS_thika_qm_1ghz := qm_slice_1ghz qm_egress_1ghz
+design_of = $(or $(DESIGN_$(1)),$(1))
+
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/top.mk
@@ -11,6 +21,8 @@ SIGNOFF_CORES ?= 4
 -include tests/own_checks.mk
 -include eco/eco.mk
 -include flow/handoff.mk
+-include flow/speed.mk
+-include tests/speed_checks.mk
 
 .PHONY: all ci ci-checks function early design-json handoff own-checks signoff \
   $(foreach level,$(LEVELS),function-$(level) mutants-$(level) early-$(level))

@@ -32,7 +32,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-puts "clock figures $level $corner"
+# The header names the module. check_clocks.py knows a level by its module, which a speed
+# grade's level keeps.
+puts "clock figures $design $corner"
 foreach clock [all_clocks] {
   set name [get_name $clock]
 

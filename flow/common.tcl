@@ -4,7 +4,18 @@ set level $::env(LEVEL)
 set build build/$level
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macros {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64}
+# The design is the level's module, unless its settings name another (a speed grade's level)
+set design $level
 source flow/settings/$level.tcl
+
+# Build folder of a partition, by its module: the module's name, unless the settings map it
+# to a speed grade's level
+proc partition_build {partition} {
+  if {[info exists ::partition_builds] && [dict exists $::partition_builds $partition]} {
+    return [dict get $::partition_builds $partition]
+  }
+  return $partition
+}
 
 # Runs repeat exactly only at a fixed thread count.
 set_thread_count 4
@@ -26,7 +37,8 @@ proc read_libraries {{corner SS} {scene {}}} {
   }
   if {[info exists ::partitions]} {
     foreach partition $::partitions {
-      read_liberty {*}$options build/$partition/views/$partition.$corner.lib
+      set folder [partition_build $partition]
+      read_liberty {*}$options build/$folder/views/$folder.$corner.lib
     }
   }
 }
@@ -42,7 +54,8 @@ proc read_physical {} {
   }
   if {[info exists ::partitions]} {
     foreach partition $::partitions {
-      read_lef build/$partition/views/$partition.lef
+      set folder [partition_build $partition]
+      read_lef build/$folder/views/$folder.lef
     }
   }
 }
@@ -115,12 +128,21 @@ proc save_stage {stage} {
   write_def $build/$stage.def
 }
 
+# Settings of sizing, buffering and rebuilding that a level gives, for every stage after the
+# floorplan
+proc set_optimization {} {
+  if {[info exists ::optimization]} {
+    set_opt_config {*}$::optimization
+  }
+}
+
 proc load_stage {stage {corner SS}} {
   global build
   read_libraries $corner
   read_db $build/$stage.odb
   read_constraints func
   set_wire_values
+  set_optimization
 }
 
 # Slow and fast corners in one session, for repairs that must hold setup and hold at once
@@ -133,6 +155,7 @@ proc load_corners {stage} {
   read_db $build/$stage.odb
   read_constraints func
   set_wire_values
+  set_optimization
 }
 
 file mkdir $build/reports

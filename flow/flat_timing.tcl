@@ -1,23 +1,39 @@
 # Flat timing across the levels: the routed netlists and parasitics of the top and of every
 # partition instance, with the top's constraints, in one mode and at one corner a session
+
+proc environment {name default} {
+  expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints/thika_qm"}]
-set out [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/thika_qm/flat"}]
+set constraints [environment CONSTRAINTS constraints/thika_qm]
+set out [environment FLAT_OUT build/thika_qm/flat]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set instances {qm_slice {u_slice0 u_slice1 u_slice2 u_slice3} qm_egress {u_egress}}
-# Revision B0 swaps in the slice of its ECO build.
-set folders [dict create qm_slice build/qm_slice qm_egress build/qm_egress]
-if {[info exists ::env(SLICE_BUILD)]} {
-  dict set folders qm_slice $::env(SLICE_BUILD)
+
+# Build folder and view file name of each level. Revision B0 swaps in the slice of its ECO
+# build, whose views keep the module's name. A speed grade's levels have folders of their own,
+# with views named after the folder.
+set folders [dict create \
+  thika_qm [environment TOP_BUILD build/thika_qm] \
+  qm_slice [environment SLICE_BUILD build/qm_slice] \
+  qm_egress [environment EGRESS_BUILD build/qm_egress]]
+set views [dict create \
+  thika_qm [environment TOP_VIEW thika_qm] \
+  qm_slice [environment SLICE_VIEW qm_slice] \
+  qm_egress [environment EGRESS_VIEW qm_egress]]
+set spef {}
+dict for {level folder} $folders {
+  dict set spef $level $folder/views/[dict get $views $level].spef
 }
 
 # Inputs
-set netlists [list build/thika_qm/final.v]
-set parasitics [list build/thika_qm/views/thika_qm.spef]
+set netlists [list [dict get $folders thika_qm]/final.v]
+set parasitics [list [dict get $spef thika_qm]]
 foreach {partition copies} $instances {
   lappend netlists [dict get $folders $partition]/final.v
-  lappend parasitics [dict get $folders $partition]/views/$partition.spef
+  lappend parasitics [dict get $spef $partition]
 }
 foreach file [concat $netlists $parasitics [list $constraints/$mode.sdc]] {
   if {![file exists $file]} {
@@ -55,7 +71,7 @@ set_timing_derate -late 1.10 -cell_delay $srams
 read_spef [lindex $parasitics 0]
 foreach {partition copies} $instances {
   foreach copy $copies {
-    read_spef -path $copy [dict get $folders $partition]/views/$partition.spef
+    read_spef -path $copy [dict get $spef $partition]
   }
 }
 

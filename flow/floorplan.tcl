@@ -4,7 +4,7 @@ source flow/common.tcl
 read_physical
 read_libraries
 read_verilog $build/synth/$level.v
-link_design $level
+link_design $design
 read_constraints func
 
 # Outline
@@ -29,6 +29,11 @@ set scan_area [expr {$plain_flops * 5 * 0.054 * 0.27}]
 set core_area [expr {($cell_area * (1 + $repair_margin) + $scan_area + $macro_area) / $utilization}]
 set sites [expr {int(ceil(sqrt($core_area / $aspect_ratio) / 0.054))}]
 set rows [expr {int(ceil($core_area / ($sites * 0.054) / 0.27))}]
+# A level that keeps another's outline gives its sites and rows.
+if {[info exists core_sites]} {
+  set sites $core_sites
+  set rows $core_rows
+}
 set core_width [expr {$sites * 0.054}]
 set core_height [expr {$rows * 0.27}]
 puts [format "outline: cells %.1f um2, scan %.1f um2, macros %.1f um2, core %.2f x %.2f um" \

@@ -65,11 +65,11 @@ build/$(1)/views/$(1).lef: build/$(1)/views/$(1).SS.lib ;
 
 # Pictures of the placed and the routed level, with a palette to keep them small
 doc/images/$(1).png: build/$(1)/place.odb flow/image.tcl scripts/png_palette.py
-	QT_QPA_PLATFORM=offscreen LEVEL=$(1) STAGE=place IMAGE=$$@ WIDTH=800 openroad -exit -no_splash flow/image.tcl > build/$(1)/image.log 2>&1 \
+	QT_QPA_PLATFORM=offscreen LEVEL=$(1) PARTITION_BUILDS="$(PARTITION_BUILDS_$(1))" STAGE=place IMAGE=$$@ WIDTH=800 openroad -exit -no_splash flow/image.tcl > build/$(1)/image.log 2>&1 \
 	  || { tail -10 build/$(1)/image.log; exit 1; }
 	python3 scripts/png_palette.py $$@
 doc/images/$(1)-routed.png: build/$(1)/final.odb flow/image.tcl scripts/png_palette.py
-	QT_QPA_PLATFORM=offscreen LEVEL=$(1) STAGE=final IMAGE=$$@ WIDTH=800 openroad -exit -no_splash flow/image.tcl > build/$(1)/image.log 2>&1 \
+	QT_QPA_PLATFORM=offscreen LEVEL=$(1) PARTITION_BUILDS="$(PARTITION_BUILDS_$(1))" STAGE=final IMAGE=$$@ WIDTH=800 openroad -exit -no_splash flow/image.tcl > build/$(1)/image.log 2>&1 \
 	  || { tail -10 build/$(1)/image.log; exit 1; }
 	python3 scripts/png_palette.py $$@
 
@@ -116,7 +116,7 @@ $(foreach level,qm_slice qm_egress,$(eval $(call backend_rules,$(level))))
 PARTITION_VIEWS := $(foreach level,qm_slice qm_egress,build/$(level)/views/$(level).lef \
   $(foreach corner,SS FF TT,build/$(level)/views/$(level).$(corner).lib))
 build/thika_qm/synth/thika_qm.v: $(PARTITION_VIEWS)
-build/thika_qm/floorplan.odb: flow/top_floorplan.tcl flow/top_power_grid.tcl
+build/thika_qm/floorplan.odb: flow/top_floorplan.tcl flow/top_pins.tcl flow/top_power_grid.tcl
 
 # Through global placement of the slice, held to the floorplan targets and proved equal to
 # the RTL. It fails on an unconstrained endpoint, a constraint that matches nothing, an

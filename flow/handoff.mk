@@ -19,16 +19,17 @@ handoff-a0: $(HANDOFF)/A0/manifest.sha256
 handoff-b0: eco-b0 $(HANDOFF)/B0/manifest.sha256
 
 # Files copied into the hand-off, each as place=source. Views of one level: revision, level,
-# folder of its routed layout, its GDS. The routed SDC is the functional one as written after
+# folder of its routed layout, its GDS, and the build level whose views and constraints these
+# are, where it is not the level itself. The routed SDC is the functional one as written after
 # the clock tree, with each budget's reference register in place of the helper that finds it.
 handoff_views = \
   $(HANDOFF)/$(1)/$(2)/$(2).gds=$(4) \
-  $(HANDOFF)/$(1)/$(2)/$(2).lef=$(3)/views/$(2).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)/$(2).$(corner).lib=$(3)/views/$(2).$(corner).lib) \
+  $(HANDOFF)/$(1)/$(2)/$(2).lef=$(3)/views/$(or $(5),$(2)).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)/$(2).$(corner).lib=$(3)/views/$(or $(5),$(2)).$(corner).lib) \
   $(HANDOFF)/$(1)/$(2)/$(2).v=$(3)/final.v \
-  $(HANDOFF)/$(1)/$(2)/$(2).spef=$(3)/views/$(2).spef \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(2)/$(2).$(mode).sdc=constraints/$(2)/$(mode).sdc) \
-  $(HANDOFF)/$(1)/$(2)/$(2).routed.sdc=$(3)/views/$(2).sdc
+  $(HANDOFF)/$(1)/$(2)/$(2).spef=$(3)/views/$(or $(5),$(2)).spef \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(2)/$(2).$(mode).sdc=constraints/$(or $(5),$(2))/$(mode).sdc) \
+  $(HANDOFF)/$(1)/$(2)/$(2).routed.sdc=$(3)/views/$(or $(5),$(2)).sdc
 
 # An equivalence result: place in the hand-off, build folder of the ECO stage
 handoff_equivalence = \

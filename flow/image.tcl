@@ -9,9 +9,10 @@ foreach vt {R L SL} {
 foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64} {
   read_lef $platform/lef/$macro.lef
 }
-if {$level eq "thika_qm"} {
-  foreach partition {qm_slice qm_egress} {
-    read_lef build/$partition/views/$partition.lef
+# A top reads its partitions' abstracts, from the folders that PARTITION_BUILDS names.
+if {[info exists ::env(PARTITION_BUILDS)]} {
+  foreach folder $::env(PARTITION_BUILDS) {
+    read_lef build/$folder/views/$folder.lef
   }
 }
 read_def build/$level/$stage.def

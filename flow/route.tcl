@@ -54,7 +54,10 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 repair_limits
-repair_timing -setup -setup_margin $setup_margin
+# A level short of area may repair the failing paths alone here. The repair otherwise sizes
+# every cell anew, and the faster cells then take hold buffers.
+set options [expr {[info exists route_setup_options] ? $route_setup_options : {}}]
+repair_timing -setup -setup_margin $setup_margin {*}$options
 repair_timing -hold -hold_margin $hold_margin
 puts "cells added at global route: [expr {[llength [$block getInsts]] - $cells_before}]"
 detailed_placement

@@ -108,9 +108,11 @@ foreach {clock chains} $scan_chains {
       set net [[$inst findITerm QN] getNet]
     }
 
-    # Pins on the scan edge beside the chain's ends
-    place_scan_pin "scan_in\[$chain\]" [lindex $ordered 0 0]
-    place_scan_pin "scan_out\[$chain\]" [lindex $ordered end 0]
+    # Pins on the scan edge beside the chain's ends, unless the level keeps another's pins
+    if {![info exists pins_from]} {
+      place_scan_pin "scan_in\[$chain\]" [lindex $ordered 0 0]
+      place_scan_pin "scan_out\[$chain\]" [lindex $ordered end 0]
+    }
 
     # The scan output took a tie cell in synthesis, which goes with it
     set output [$block findBTerm "scan_out\[$chain\]"]

@@ -1,25 +1,28 @@
 # Stages of the top after placement. These recipes take the place of the partitions' clock
 # tree and routing stages for thika_qm, since the top has no SRAM tree and joins partitions.
 
-TOP_COMMON := flow/top_common.tcl $(FLOW_COMMON) flow/settings/thika_qm.tcl
+TOP_COMMON := flow/top_common.tcl $(FLOW_COMMON)
 
+define top_rules
 # Clock tree and repair at both corners
-build/thika_qm/cts.odb: build/thika_qm/place.odb flow/top_cts.tcl $(TOP_COMMON)
-	LEVEL=thika_qm $(LAYOUT) flow/top_cts.tcl > build/thika_qm/cts.log 2>&1 \
-	  || { tail -30 build/thika_qm/cts.log; exit 1; }
-	grep -E "^(partition clock|cells added|worst slack|tns|thresholds|Design area)" build/thika_qm/cts.log
+build/$(1)/cts.odb: build/$(1)/place.odb flow/top_cts.tcl $(TOP_COMMON) flow/settings/$(1).tcl
+	LEVEL=$(1) $$(LAYOUT) flow/top_cts.tcl > build/$(1)/cts.log 2>&1 \
+	  || { tail -30 build/$(1)/cts.log; exit 1; }
+	grep -E "^(partition clock|cells added|worst slack|tns|thresholds|Design area)" build/$(1)/cts.log
 
 # Global and detailed route, fill
-build/thika_qm/routed.odb: build/thika_qm/cts.odb flow/top_route.tcl $(TOP_COMMON)
-	LEVEL=thika_qm $(LAYOUT) flow/top_route.tcl > build/thika_qm/route.log 2>&1 \
-	  || { tail -30 build/thika_qm/route.log; exit 1; }
-	grep -E "^(partition clock|input launch|cells added|worst slack|tns|thresholds|Design area)|DRT-0199" build/thika_qm/route.log | tail -20
+build/$(1)/routed.odb: build/$(1)/cts.odb flow/top_route.tcl $(TOP_COMMON) flow/settings/$(1).tcl
+	LEVEL=$(1) $$(LAYOUT) flow/top_route.tcl > build/$(1)/route.log 2>&1 \
+	  || { tail -30 build/$(1)/route.log; exit 1; }
+	grep -E "^(partition clock|input launch|cells added|worst slack|tns|thresholds|Design area)|DRT-0199" build/$(1)/route.log | tail -20
 
 # Hold at the fast corner alone, mended on the routed database
-build/thika_qm/final.odb: build/thika_qm/routed.odb flow/top_hold_eco.tcl $(TOP_COMMON)
-	LEVEL=thika_qm $(LAYOUT) flow/top_hold_eco.tcl > build/thika_qm/hold_eco.log 2>&1 \
-	  || { tail -30 build/thika_qm/hold_eco.log; exit 1; }
-	grep -E "^(worst slack|hold cells|thresholds|Design area)|DRT-0199" build/thika_qm/hold_eco.log | tail -12
+build/$(1)/final.odb: build/$(1)/routed.odb flow/top_hold_eco.tcl $(TOP_COMMON) flow/settings/$(1).tcl
+	LEVEL=$(1) $$(LAYOUT) flow/top_hold_eco.tcl > build/$(1)/hold_eco.log 2>&1 \
+	  || { tail -30 build/$(1)/hold_eco.log; exit 1; }
+	grep -E "^(worst slack|hold cells|thresholds|Design area)|DRT-0199" build/$(1)/hold_eco.log | tail -12
+endef
+$(eval $(call top_rules,thika_qm))
 
 # Flat timing of the routed levels, in each mode at the slow and fast corners
 FLAT_MODES := func shift

@@ -10,14 +10,15 @@ proc set_top_layer_values {} {
 # Clock insertion of a partition from its timing view: the min and max_clock_tree_path of its
 # clock pin at the given slew (ps), read from the Liberty text
 proc view_insertion {partition corner slew} {
-  set channel [open build/$partition/views/$partition.$corner.lib]
+  set folder [partition_build $partition]
+  set channel [open build/$folder/views/$folder.$corner.lib]
   set text [read $channel]
   close $channel
   set found {}
   foreach side {min max} {
     set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\)\s*\x7b\s*values\("([^"]*)"} $side]
     if {![regexp $pattern $text -> template values]} {
-      error "$partition.$corner.lib has no ${side}_clock_tree_path"
+      error "$folder.$corner.lib has no ${side}_clock_tree_path"
     }
     regexp [format {lu_table_template\(%s\)\s*\x7b[^\x7d]*index_1\("([^"]*)"} $template] $text -> index
     set slews [split $index ,]

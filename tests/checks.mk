@@ -87,17 +87,28 @@ xcheck-b0: $(B0_RTL)/patched build/qm_slice_b0/final.v build/qm_egress/synth/qm_
 SCAN_LEVELS := qm_slice qm_egress thika_qm
 SCAN_STAGES ?= globalplace place final
 SCAN_MACROS := rtl/macros/fakeram_256x64.sv rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeregfile_64x64.sv
-scan_partitions = $(if $(filter thika_qm,$(1)),qm_slice qm_egress)
 
-$(CHECKS)/scan/qm_egress.chains.json $(CHECKS)/scan/qm_slice.chains.json: $(CHECKS)/scan/%.chains.json: build/%/globalplace.odb scripts/scan_chains.py
+# A level is a build folder. A speed grade's level keeps its module's name (design_of), and its
+# top holds the partitions of its own grade.
+scan_partitions = $(PARTITION_BUILDS_$(1))
+
+# Chains of every level of the Makefile: a partition's from its own netlist, a top's through
+# its partitions' chain lists
+SCAN_TOPS := $(foreach level,$(LEVELS) $(SPEED_LEVELS),$(if $(call scan_partitions,$(level)),$(level)))
+SCAN_PARTITIONS := $(filter-out $(SCAN_TOPS),$(LEVELS) $(SPEED_LEVELS))
+$(foreach level,$(SCAN_PARTITIONS),$(CHECKS)/scan/$(level).chains.json): $(CHECKS)/scan/%.chains.json: build/%/globalplace.odb scripts/scan_chains.py
 	mkdir -p $(@D)
-	python3 scripts/scan_chains.py build/$*/globalplace.v --top $* -o $@
-$(CHECKS)/scan/thika_qm.chains.json: build/thika_qm/globalplace.odb scripts/scan_chains.py $(CHECKS)/scan/qm_slice.chains.json $(CHECKS)/scan/qm_egress.chains.json
-	python3 scripts/scan_chains.py build/thika_qm/globalplace.v --top thika_qm \
-	  --partition $(CHECKS)/scan/qm_slice.chains.json --partition $(CHECKS)/scan/qm_egress.chains.json -o $@
+	python3 scripts/scan_chains.py build/$*/globalplace.v --top $(call design_of,$*) -o $@
+$(foreach level,$(SCAN_TOPS),$(CHECKS)/scan/$(level).chains.json): $(CHECKS)/scan/%.chains.json: build/%/globalplace.odb scripts/scan_chains.py \
+    $$(foreach level,$$(call scan_partitions,$$*),$(CHECKS)/scan/$$(level).chains.json)
+	python3 scripts/scan_chains.py build/$*/globalplace.v --top $(call design_of,$*) \
+	  $(foreach level,$(call scan_partitions,$*),--partition $(CHECKS)/scan/$(level).chains.json) -o $@
 
 $(CHECKS)/scan/%_tb.sv: $(CHECKS)/scan/%.chains.json tests/scan/scan_bench.py
 	python3 tests/scan/scan_bench.py $< -o $@
+
+# The bench prints the module's name, which a speed grade's level replaces with its own.
+scan_name = $(if $(filter $(1),$(call design_of,$(1))),&,scan shift $(1))
 
 # Level, stage
 define scan_rule
@@ -108,7 +119,7 @@ $(CHECKS)/scan/$(1).$(2).pass: $(foreach level,$(1) $(call scan_partitions,$(1))
 	  echo $(CHECKS)/scan/$(1)_tb.sv; } > $(CHECKS)/scan/$(1).$(2).f
 	$$(call scan_simulation,$(CHECKS)/scan/$(1).$(2).f,$(CHECKS)/scan/$(1).$(2).log) \
 	  || { grep -m 20 -E "ERROR|FATAL|error" $(CHECKS)/scan/$(1).$(2).log; exit 1; }
-	grep "^scan shift $(1)" $(CHECKS)/scan/$(1).$(2).log | sed "s/^scan shift $(1)/& at $(2)/"
+	grep "^scan shift $(call design_of,$(1))" $(CHECKS)/scan/$(1).$(2).log | sed "s/^scan shift $(call design_of,$(1))/$(call scan_name,$(1)) at $(2)/"
 	touch $$@
 endef
 $(foreach level,$(SCAN_LEVELS),$(foreach stage,$(SCAN_STAGES),$(eval $(call scan_rule,$(level),$(stage)))))
