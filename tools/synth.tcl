@@ -1,6 +1,8 @@
 # Synthesis of one level: gatesyn tools/synth.tcl LEVEL OUTDIR SOURCES..
 lassign $argv level out
 set sources [lrange $argv 2 end]
+# The module is the level's name, unless DESIGN names another (a speed grade's level).
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : $level}]
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 file mkdir $out
 
@@ -19,9 +21,13 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64} {
 
 # Partitions as black boxes at the top, or as their own views once written
 set partitions {}
-if {$level eq "thika_qm"} {
-  foreach partition {qm_slice qm_egress} {
-    set view build/$partition/views/$partition.SS.lib
+if {$design eq "thika_qm"} {
+  set builds {qm_slice qm_egress}
+  if {[info exists ::env(PARTITION_BUILDS)] && $::env(PARTITION_BUILDS) ne ""} {
+    set builds $::env(PARTITION_BUILDS)
+  }
+  foreach partition {qm_slice qm_egress} build $builds {
+    set view build/$build/views/$build.SS.lib
     if {[file exists $view] && ![info exists ::env(PARTITIONS_AS_BOXES)]} {
       read_liberty $view
     } else {
@@ -40,7 +46,7 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-if {$level eq "thika_qm"} {
+if {$design eq "thika_qm"} {
   set_reset_inputs {rst_n reg_rst_n}
 } else {
   set_reset_inputs rst_n
@@ -50,7 +56,7 @@ set options {}
 foreach partition $partitions {
   lappend options -blackbox $partition
 }
-read_rtl -top $level {*}$options $sources
+read_rtl -top $design {*}$options $sources
 
 read_sdc -read_dir /opt/signoff constraints/$level/func.sdc
 

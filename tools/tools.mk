@@ -28,16 +28,17 @@ MACRO_LIBS := $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x6
 define synthesis_rule
 build/$(1)/synth/$(1).v: tools/synth.tcl constraints/$(1)/func.sdc $$$$(RTL_$(1))
 	mkdir -p build/$(1)/synth
-	$$(SYNTH) tools/synth.tcl $(1) build/$(1)/synth $$(RTL_$(1)) > build/$(1)/synth/synth.log 2>&1 \
+	DESIGN=$(call design_of,$(1)) PARTITION_BUILDS="$(PARTITION_BUILDS_$(1))" \
+	  $$(SYNTH) tools/synth.tcl $(1) build/$(1)/synth $$(RTL_$(1)) > build/$(1)/synth/synth.log 2>&1 \
 	  || { tail -20 build/$(1)/synth/synth.log; exit 1; }
-	$$(SYNTH) ref --top $(1) $$(foreach lib,$$(filter %SEQ_RVT_SS_nldm_220123.lib,$$(CELL_LIBS)) $$(MACRO_LIBS),--lib $$(lib)) \
-	  $(if $(filter thika_qm,$(1)),--blackbox qm_slice --blackbox qm_egress) \
+	$$(SYNTH) ref --top $(call design_of,$(1)) $$(foreach lib,$$(filter %SEQ_RVT_SS_nldm_220123.lib,$$(CELL_LIBS)) $$(MACRO_LIBS),--lib $$(lib)) \
+	  $(if $(filter thika_qm,$(call design_of,$(1))),--blackbox qm_slice --blackbox qm_egress) \
 	  --remove-port scan_out -o build/$(1)/synth/reference.v $$(RTL_$(1)) > build/$(1)/synth/reference.log 2>&1 \
 	  || { tail -20 build/$(1)/synth/reference.log; exit 1; }
 	grep -h FLOW-040 build/$(1)/synth/synth.log
 endef
 .SECONDEXPANSION:
-$(foreach level,$(LEVELS),$(eval $(call synthesis_rule,$(level))))
+$(foreach level,$(LEVELS) $(SPEED_LEVELS),$(eval $(call synthesis_rule,$(level))))
 
 # The top with its partitions as black boxes, for the early constraint check before any
 # partition is routed
