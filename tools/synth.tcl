@@ -58,7 +58,12 @@ foreach partition $partitions {
 }
 read_rtl -top $design {*}$options $sources
 
-read_sdc -read_dir /opt/signoff constraints/$level/func.sdc
+# The level's functional constraints, or those that SYNTH_CONSTRAINTS names
+set constraints constraints/$level/func.sdc
+if {[info exists ::env(SYNTH_CONSTRAINTS)] && $::env(SYNTH_CONSTRAINTS) ne ""} {
+  set constraints $::env(SYNTH_CONSTRAINTS)
+}
+read_sdc -read_dir /opt/signoff $constraints
 
 synthesize -stages $out/stages
 

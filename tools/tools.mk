@@ -26,9 +26,9 @@ MACRO_LIBS := $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x6
 # The reference for the equivalence checks is read from the same sources right after, without
 # the scan outputs, which the RTL ties low until layout stitches the chains.
 define synthesis_rule
-build/$(1)/synth/$(1).v: tools/synth.tcl constraints/$(1)/func.sdc $$$$(RTL_$(1))
+build/$(1)/synth/$(1).v: tools/synth.tcl $(or $(SYNTH_CONSTRAINTS_$(1)),constraints/$(1)/func.sdc) $$$$(RTL_$(1))
 	mkdir -p build/$(1)/synth
-	DESIGN=$(call design_of,$(1)) PARTITION_BUILDS="$(PARTITION_BUILDS_$(1))" \
+	DESIGN=$(call design_of,$(1)) PARTITION_BUILDS="$(PARTITION_BUILDS_$(1))" SYNTH_CONSTRAINTS=$(SYNTH_CONSTRAINTS_$(1)) \
 	  $$(SYNTH) tools/synth.tcl $(1) build/$(1)/synth $$(RTL_$(1)) > build/$(1)/synth/synth.log 2>&1 \
 	  || { tail -20 build/$(1)/synth/synth.log; exit 1; }
 	$$(SYNTH) ref --top $(call design_of,$(1)) $$(foreach lib,$$(filter %SEQ_RVT_SS_nldm_220123.lib,$$(CELL_LIBS)) $$(MACRO_LIBS),--lib $$(lib)) \
@@ -42,10 +42,13 @@ $(foreach level,$(LEVELS) $(SPEED_LEVELS),$(eval $(call synthesis_rule,$(level))
 
 # The top with its partitions as black boxes, for the early constraint check before any
 # partition is routed
-build/thika_qm/synth-boxes/thika_qm.v: tools/synth.tcl constraints/thika_qm/func.sdc $$(RTL_thika_qm)
-	mkdir -p build/thika_qm/synth-boxes
-	PARTITIONS_AS_BOXES=1 $(SYNTH) tools/synth.tcl thika_qm build/thika_qm/synth-boxes $(RTL_thika_qm) \
-	  > build/thika_qm/synth-boxes/synth.log 2>&1 || { tail -20 build/thika_qm/synth-boxes/synth.log; exit 1; }
+define boxes_rule
+build/$(1)/synth-boxes/$(1).v: tools/synth.tcl constraints/$(1)/func.sdc $$$$(RTL_$(1))
+	mkdir -p build/$(1)/synth-boxes
+	DESIGN=$(call design_of,$(1)) PARTITIONS_AS_BOXES=1 $$(SYNTH) tools/synth.tcl $(1) build/$(1)/synth-boxes $$(RTL_$(1)) \
+	  > build/$(1)/synth-boxes/synth.log 2>&1 || { tail -20 build/$(1)/synth-boxes/synth.log; exit 1; }
+endef
+$(foreach level,thika_qm $(filter thika_qm%,$(SPEED_LEVELS)),$(eval $(call boxes_rule,$(level))))
 
 # Equivalence of a layout's netlist with the RTL, at the pins of the macros. The checker wants
 # its inputs one folder below its own, on a path without links. Scan shift is held off, and the
