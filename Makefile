@@ -9,6 +9,9 @@ SPEED_LEVELS := qm_slice_1ghz qm_egress_1ghz thika_qm_1ghz
 DESIGN_qm_slice_1ghz := qm_slice
 DESIGN_qm_egress_1ghz := qm_egress
 DESIGN_thika_qm_1ghz := thika_qm
+# The engine keeps the 900 MHz outline with about 1% of area to spare, so it is synthesized for the
+# 900 MHz clock, which maps it 127 um2 smaller, and layout closes 1 GHz.
+SYNTH_CONSTRAINTS_qm_egress_1ghz := constraints/qm_egress/func.sdc
 PARTITION_BUILDS_thika_qm := qm_slice qm_egress
 PARTITION_BUILDS_thika_qm_1ghz := qm_slice_1ghz qm_egress_1ghz
 design_of = $(or $(DESIGN_$(1)),$(1))
@@ -62,7 +65,7 @@ define early_rule
 early-$(1): $$(EARLY_$(1))
 	signoff run signoff/$(1).toml --early $$(EARLY_$(1)) -j $$(EARLY_CORES)
 endef
-$(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))
+$(foreach level,$(LEVELS) $(SPEED_LEVELS),$(eval $(call early_rule,$(level))))
 
 build/qm_slice/globalplace.def: build/qm_slice/globalplace.odb ;
 
@@ -71,7 +74,8 @@ build/qm_slice/globalplace.def: build/qm_slice/globalplace.odb ;
 ci: design-json
 	$(MAKE) --no-print-directory ci-checks
 
-ci-checks: mutants-thika_qm mutants-qm_slice mutants-qm_egress function ci-layout early xcheck own-scripts-faults
+ci-checks: mutants-thika_qm mutants-qm_slice mutants-qm_egress function ci-layout early xcheck own-scripts-faults \
+  function-1ghz early-1ghz
 
 # The project's own checks of what the sign-off command does not measure. The scripts read
 # the flat timing's logs and the levels' sign-off reports, so they come last.

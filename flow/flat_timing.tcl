@@ -98,6 +98,12 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 report_tns -digits 1
 puts [format "flat timing %s %s: setup %+.1f ps, hold %+.1f ps" $mode $corner $setup $hold]
+
+# Worst setup slack of each class of path, at the slow corner of the functional mode
+if {$mode eq "func" && $corner eq "SS"} {
+  source flow/path_classes.tcl
+  report_path_classes
+}
 if {$setup < 0 || $hold < 0} {
   error "flat timing fails in $mode at $corner, see $out/$mode.$corner.setup.txt and .hold.txt"
 }

@@ -66,6 +66,83 @@ proc place_scan_pin {name flop} {
   }
 }
 
+# Clock-gate group of a flop: the cell or port that drives its clock pin
+proc gate_of {name} {
+  set net [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+# Nearest-flop order. The chain goes from its first flop to the nearest one left, and ends on
+# the last flop if one is given. A link between flops of two clock-gate groups sees the skew
+# between their gated subtrees, so where scan_gate_penalty is set, a change of group counts
+# as that much more distance (um).
+proc order_nearest {band first last} {
+  set penalty [expr {[info exists ::scan_gate_penalty] ? $::scan_gate_penalty : 0}]
+  set left {}
+  foreach flop $band {
+    lassign $flop name across along
+    set entry [list $name $across $along [gate_of $name]]
+    if {$name eq $first} {
+      set current $entry
+    } elseif {$name ne $last} {
+      lappend left $entry
+    }
+  }
+  set ordered [list [list $first]]
+  while {[llength $left]} {
+    lassign $current name across along gate
+    set best 0
+    set best_cost Inf
+    set index 0
+    foreach flop $left {
+      set cost [expr {abs([lindex $flop 1] - $across) + abs([lindex $flop 2] - $along)}]
+      if {[lindex $flop 3] ne $gate} {
+        set cost [expr {$cost + $penalty}]
+      }
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $index
+      }
+      incr index
+    }
+    set current [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lappend ordered [list [lindex $current 0]]
+  }
+  if {$last ne ""} {
+    lappend ordered [list $last]
+  }
+  return $ordered
+}
+
+# The band's flop nearest to a placed port, by the same coordinates as the band
+proc nearest_to_port {band port} {
+  global scan_side
+  set box [[[ord::get_db_block] findBTerm $port] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  if {$scan_side eq "west"} {
+    lassign [list $x $y] across along
+  } else {
+    lassign [list $y $x] across along
+  }
+  set best ""
+  set best_distance Inf
+  foreach flop $band {
+    set distance [expr {abs([lindex $flop 1] - $across) + abs([lindex $flop 2] - $along)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [lindex $flop 0]
+    }
+  }
+  return $best
+}
+
 foreach {clock chains} $scan_chains {
   set flops {}
   foreach cell [all_registers -clock $clock -cells] {
@@ -98,6 +175,14 @@ foreach {clock chains} $scan_chains {
       lappend ordered [list [lindex $flop 0] $strip $key]
     }
     set ordered [lsort -integer -index 1 [lsort -real -index 2 $ordered]]
+    # A level that keeps another's pins starts and ends each chain at the flops nearest to them.
+    if {[info exists pins_from]} {
+      set first [nearest_to_port $band "scan_in\[$chain\]"]
+      set last [nearest_to_port [lsearch -all -inline -not -exact -index 0 $band $first] "scan_out\[$chain\]"]
+      set ordered [order_nearest $band $first $last]
+    } elseif {[info exists scan_gate_penalty]} {
+      set ordered [order_nearest $band [lindex $ordered 0 0] ""]
+    }
 
     set net [port_net "scan_in\[$chain\]"]
     foreach flop $ordered {

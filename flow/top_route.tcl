@@ -18,6 +18,15 @@ save_stage globalroute
 
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
+# A level may even out its tree on the global routes first. A branch whose delay is mostly
+# wire keeps its slow-corner arrival but comes late at the fast corner, which hold repair then
+# pays for in delay cells that cost two and a half times as much at the slow corner.
+if {[info exists route_clock_repair]} {
+  report_clock_skew -digits 1
+  repair_clock_tree
+  estimate_parasitics -global_routing
+  report_clock_skew -digits 1
+}
 report_partition_clocks
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

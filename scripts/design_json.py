@@ -8,6 +8,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 MACROS = ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x64"]
 PARTITIONS = ["qm_slice", "qm_egress"]
+SPEED_PERIOD_NS = 1.0
 
 
 def sources(folder):
@@ -97,7 +98,37 @@ def main():
     for name, (top, files, rest, instance) in levels.items():
         text = json.dumps(design(top, files, rest, instance), indent=2) + "\n"
         (ROOT / name).write_text(text)
+
+    # The 1 GHz speed grade runs revision B0's RTL and bench: the slice and the top as B0's
+    # descriptions, the egress engine as A0's with its sources and bench in B0's copy
+    b0_slice = json.loads((ROOT / "designs/qm_slice_b0.json").read_text())
+    b0_top = json.loads((ROOT / "designs/thika_qm_b0.json").read_text())
+    egress = json.loads((ROOT / "designs/qm_egress.json").read_text())
+    egress["files"] = [b0_copy(path) for path in egress["files"]]
+    egress["bench"]["files"] = [b0_copy(path) for path in egress["bench"]["files"]]
+    egress["bench"]["plusargs"] = b0_slice["bench"]["plusargs"]
+    for level, entry in (("qm_slice", b0_slice), ("qm_egress", egress), ("thika_qm", b0_top)):
+        speed_grade(entry, f"{level}_1ghz")
+        text = json.dumps(entry, indent=2) + "\n"
+        (ROOT / f"designs/{level}_1ghz.json").write_text(text)
     return 0
+
+
+B0_COPY = "build/eco-bench/b0"
+
+
+def b0_copy(path):
+    if path.startswith("tb/") or (path.startswith("rtl/") and not path.startswith("rtl/macros/")):
+        return f"{B0_COPY}/{path}"
+    return path
+
+
+def speed_grade(entry, level):
+    for clock in entry["clocks"]:
+        if clock["port"] == "clk":
+            clock["period_ns"] = SPEED_PERIOD_NS
+            clock["target_ns"] = SPEED_PERIOD_NS
+    entry["flow"]["sdc"] = [f"constraints/{level}/func.sdc"]
 
 
 if __name__ == "__main__":

@@ -13,6 +13,7 @@ PARTITIONS_LEF = ["--lef", "partitions.lef"]
 LEVEL_DEFS = ["--def", "qm_egress=partition.def", "--def", "thika_qm=top.def"]
 CLOCKS = ["--logs", "{folder}", "--flat", "{folder}", "--databases", "partition.def", "top.def"]
 OUTLINE = ["--def", "{folder}/die.def", "--lef", "{folder}/abstract.lef"]
+FOOTPRINT = ["--reference", "{folder}/reference.lef", "--lef", "{folder}/abstract.lef"]
 REPORTS = [argument for level in ("qm_slice", "qm_egress", "thika_qm")
            for argument in ("--report", f"{level}={{folder}}/{level}/report.json")]
 
@@ -80,6 +81,22 @@ CASES = [
     ("die with a slanted edge", "lef_outline.py", OUTLINE, ("outline", "outline_diagonal"),
      "DIEAREA edge (203472 460080) to (339120 254880) is not horizontal or vertical"),
     ("abstract missing", "lef_outline.py", OUTLINE, ("outline", None, (), ["abstract.lef"]), "abstract.lef is missing"),
+
+    ("footprint", "check_lef_footprint.py", FOOTPRINT, ("footprint", None), None),
+    ("signal pin one track over", "check_lef_footprint.py", FOOTPRINT, ("footprint", "footprint_pin_moved"),
+     "pin cfg_req: shape M4 RECT 0 12.3 0.084 12.324 of the reference is missing from the other abstract"),
+    ("VDD stripe moved", "check_lef_footprint.py", FOOTPRINT, ("footprint", "footprint_supply_pin"),
+     "pin VDD: shape M6 RECT 0 7.274 60.48 7.562 of the other abstract is missing from the reference"),
+    ("footprint one row taller", "check_lef_footprint.py", FOOTPRINT, ("footprint", "footprint_size"),
+     "SIZE 60.48 BY 16.2 against 60.48 BY 16.47"),
+    ("pin left out", "check_lef_footprint.py", FOOTPRINT, ("footprint", "footprint_pin_missing"),
+     "pin xoff[1] only in the reference"),
+    ("pin on M5", "check_lef_footprint.py", FOOTPRINT, ("footprint", "footprint_layer"),
+     "pin ing_valid: shape M5 RECT 0 4.608 0.084 4.632 of the other abstract is missing from the reference"),
+    ("port line cut short", "check_lef_footprint.py", FOOTPRINT, ("footprint", "footprint_unparsed"),
+     "unparsed line 26: RECT  0 12.3 0.084 ;"),
+    ("footprint without the other abstract", "check_lef_footprint.py", FOOTPRINT,
+     ("footprint", None, (), ["abstract.lef"]), "abstract.lef is missing"),
 
     ("IR drop", "check_ir.py", REPORTS, ("ir", None), None),
     ("slice over its share", "check_ir.py", REPORTS, ("ir", "ir_over"),
