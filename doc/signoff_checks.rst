@@ -23,8 +23,8 @@ The sign-off command judges timing, layout, power, IR drop and the decks at each
      - *Thika-QM requirements*, Targets
    * - ``own-vt``
      - ``scripts/check_vt.py``
-     - SLVT at most 28% of the cells, at every level and over the block
-     - *Thika-QM requirements*, Targets, and the plan's budgets
+     - SLVT at most 28% of the cells, at every level and over the block; at the 1 GHz speed grade (``own-vt-1ghz``) each level also within its own share, 12% for the slice, 25% for the egress engine and 20% for the top (``--share``)
+     - *Thika-QM requirements*, Targets, the plan's budgets, and *Thika-QM specification*, Speed grade at 1 GHz
    * - ``own-clocks``
      - ``flow/clock_figures.tcl``, ``scripts/check_clocks.py``
      - every SRAM clock pin ahead of the registers around it

@@ -35,8 +35,9 @@ build/$(1)/%.checked: build/$(1)/%.odb scripts/check_floorplan.py tests/check_fl
 
 build/$(1)/final.def build/$(1)/final.v: build/$(1)/final.odb ;
 
-# GDS: the kit's cell layouts merged into the routed DEF. The SRAM models have no layout.
-build/$(1)/final.gds: build/$(1)/final.def flow/gds.py
+# GDS: the kit's cell layouts, and a top's partitions' GDS, merged into the routed DEF. The SRAM
+# models have no layout.
+build/$(1)/final.gds: build/$(1)/final.def flow/gds.py $$(PARTITION_GDS_$(1))
 	$$(PYTHON_EXE) flow/gds.py --def build/$(1)/final.def --tech $$(KIT)/KLayout/asap7.lyt \
 	  $$(foreach lef,$$(KIT_LEFS) $$(PARTITION_LEFS_$(1)),--lef $$(lef)) \
 	  $$(foreach gds,$$(KIT_GDS) $$(PARTITION_GDS_$(1)),--gds $$(gds)) \

@@ -29,14 +29,14 @@ def count(design, masters):
     return counts, instances
 
 
-def line(name, counts):
+def line(name, counts, limit=LIMIT):
     total = sum(counts.values())
     if not total:
         raise InputFault(f"{name} has no cells")
     share = 100 * counts["SL"] / total
-    verdict = "PASS" if share <= LIMIT else "FAIL"
+    verdict = "PASS" if share <= limit else "FAIL"
     print(f"{verdict} {name}: {total} cells, RVT {counts['R']}, LVT {counts['L']}, SLVT {counts['SL']} "
-          f"({share:.1f}%), limit {LIMIT:.0f}%" + ("" if verdict == "PASS" else ", over the limit"))
+          f"({share:.1f}%), limit {limit:g}%" + ("" if verdict == "PASS" else ", over the limit"))
     return verdict == "PASS"
 
 
@@ -45,7 +45,20 @@ def main():
     parser.add_argument("--def", dest="defs", action="append", required=True, metavar="LEVEL=DEF",
                         help="each level's routed DEF; the top's names the partitions that it holds")
     parser.add_argument("--lef", action="append", default=[], help="LEF whose masters replace those found")
+    parser.add_argument("--share", action="append", default=[], metavar="LEVEL=PCT",
+                        help="a level's own SLVT share, below the block's limit, as the specification gives it")
     arguments = parser.parse_args()
+
+    shares = {}
+    for pair in arguments.share:
+        level, _, value = pair.partition("=")
+        try:
+            shares[level] = float(value)
+        except ValueError:
+            raise InputFault(f"--share {pair} is not LEVEL=PCT") from None
+        if level not in LEVELS or not 0 < shares[level] <= LIMIT:
+            raise InputFault(f"--share {pair} is not LEVEL=PCT with a level of {', '.join(LEVELS)} "
+                             f"and a share above 0 and at most {LIMIT:g}%")
 
     levels = {}
     for pair in arguments.defs:
@@ -63,7 +76,7 @@ def main():
     passed = True
     for level in LEVELS:
         counts[level], holds[level] = count(read_def(levels[level]), masters)
-        passed &= line(level, counts[level])
+        passed &= line(level, counts[level], shares.get(level, LIMIT))
 
     # The whole block: the top's own cells and every partition instance that the top holds
     whole = dict(counts["thika_qm"])

@@ -21,6 +21,21 @@ flat-timing-1ghz: $(FLAT_1GHZ_INPUTS)
 	done; \
 	exit $$status
 
+# The plan's starting point: revision B0's 900 MHz layouts timed flat with the speed grade's
+# functional constraints at the slow corner, which reports the worst slack of each class of
+# path. Failing paths are its purpose, so it stops only where the timing run itself fails or
+# reports no classes; its log is the input of the specification's table of path classes.
+PLAN_1GHZ := build/thika_qm_b0/flat-at-1ghz
+.PHONY: flat-timing-plan-1ghz
+flat-timing-plan-1ghz: $(FLAT_B0_INPUTS) constraints/thika_qm_1ghz/func.sdc
+	mkdir -p $(PLAN_1GHZ)
+	SLICE_BUILD=build/qm_slice_b0 CONSTRAINTS=constraints/thika_qm_1ghz FLAT_OUT=$(PLAN_1GHZ) MODE=func CORNER=SS \
+	  $(LAYOUT) flow/flat_timing.tcl > $(PLAN_1GHZ)/func.SS.log 2>&1 \
+	  || grep -q "^Error: .*flat timing fails in func at SS" $(PLAN_1GHZ)/func.SS.log \
+	  || { tail -20 $(PLAN_1GHZ)/func.SS.log; exit 1; }
+	grep -q "^path class" $(PLAN_1GHZ)/func.SS.log || { echo "no path classes in $(PLAN_1GHZ)/func.SS.log"; exit 1; }
+	grep -E "^(clock at top|flat timing|path class)" $(PLAN_1GHZ)/func.SS.log
+
 # Reset check of the speed grade's netlists, the routed slice beside the engine's synthesized
 # one. The RTL part is not repeated, because the speed grade is built from B0's RTL, which
 # xcheck-b0 already runs on every slice (eco-bench-check finds B0's two RTL copies equal).
@@ -71,8 +86,12 @@ own-utilization-1ghz:
 own-channels-1ghz:
 	python3 scripts/check_channels.py --def build/thika_qm_1ghz/final.def $(OWN_1GHZ_LEFS)
 
+# Each level against its own SLVT share (Thika-QM specification, Speed grade at 1 GHz,
+# Thresholds), and the block against the requirement's 28%
+SLVT_SHARES_1GHZ := qm_slice=12 qm_egress=25 thika_qm=20
 own-vt-1ghz:
-	python3 scripts/check_vt.py $(foreach level,$(OWN_LEVELS),--def $(level)=build/$(level)_1ghz/final.def) $(OWN_1GHZ_LEFS)
+	python3 scripts/check_vt.py $(foreach level,$(OWN_LEVELS),--def $(level)=build/$(level)_1ghz/final.def) $(OWN_1GHZ_LEFS) \
+	  $(foreach share,$(SLVT_SHARES_1GHZ),--share $(share))
 
 # Clock figures of each level at each corner, logged under the module's name, then with the
 # flat timing's arrivals
