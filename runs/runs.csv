@@ -74,3 +74,19 @@ drc-seeds-top-1,2026-12-21,165f701,thika_qm,drc,,,,,0,,,,signoff run --only drc 
 drc-seeds-b0-top-1,2026-12-21,165f701,thika_qm_b0,drc,,,,,0,,,,signoff run --only drc --seed 3 on the release's B0 top GDS at -j 11; 320 of 1598 windows; DRC check passed with 0 markers judged; 5174 s
 eco-patch-faults-1,2026-12-21,52e3d4f,qm_slice_b0,eco,,,,,,,,,patch script's final comparison on a planted wrong gate at each ECO stage (make eco-patch-faults commands): ECO 1 64 points; ECO 2 on ECO 1 7 points; ECO 2 alone 14 points; all caught; the check failed with the comparison turned off
 eco-patch-faults-2,2026-12-21,66cc607,qm_slice_b0,eco,,,,,,,,,make -j 3 eco-patch-faults eco-bench-check on the release build: the same three planted faults caught (64, 7 and 14 points) and B0's RTL copies equal, design descriptions and model case up to date; 5 min
+signoff-clean-2,2026-12-21,8bbb622,all,signoff,,,,,,,,,make signoff under scripts/peak_memory.py on a clean clone with an empty build folder; build 635 s (peak 2.68 GiB) and B0's build 266 s (1.31 GiB); the A0 slice passed (SIGNOFF PASS in 3016 s at -j 5 beside the egress engine and B0's slice; peak 11.34 GiB for its process tree and 34.64 GiB on the machine under other layout work); the run was then ended by a restart of the machine and gave no verdict
+egress-1ghz-1,2026-12-21,8bbb622,qm_egress_1ghz,route,0.0651,0.0,0.0099,0,0,8224.5,,51.11,trial on the working tree before 686d9ea: B0's RTL synthesized for 1 GHz with the 900 MHz flow and the flow's own pin placer; utilization over the 50.5% window (runs/egress-1ghz-area-1.rst)
+egress-1ghz-2,2026-12-21,8bbb622,qm_egress_1ghz,cts,,,,,,8190,,,trial: threshold swaps ahead of the rest of setup repair; the repair then removed none of its 1209 buffers; 8190 um2 at the tree against 8135; dropped
+egress-1ghz-3,2026-12-21,8bbb622,qm_egress_1ghz,place,,,,,,,,,trial: set_opt_config -spend_slack 1 in placement and repair; 38 ps of setup lost and no area saved; dropped
+egress-1ghz-4,2026-12-21,8bbb622,qm_egress_1ghz,route,0.0504,0.0,0.0090,0,0,8230,,51.15,trial: every pin where the 900 MHz engine has it and only failing paths resized at global route; 1512 hold cells at the tree and 909 at global route
+egress-1ghz-5,2026-12-21,8bbb622,qm_egress_1ghz,cts,,,,,,8083,,,trial: synthesized for 900 MHz (netlist byte-equal to the 900 MHz engine's); 1445 hold buffers at the tree of which 1258 drive scan inputs; 4118 of 7906 chain links cross clock-gate groups; not routed
+egress-1ghz-6,2026-12-21,8bbb622,qm_egress_1ghz,cts,,,,,,,,,trial: repair_timing -recover_power ahead of hold repair; the tool took back its changes and saved nothing; dropped
+egress-1ghz-7,2026-12-21,8bbb622,qm_egress_1ghz,cts,,,,,,,,,trial: clock tree skew bound of 15 ps; hold buffers at the tree only down to 1240 and a larger tree; dropped
+egress-1ghz-9,2026-12-21,8bbb622,qm_egress_1ghz,route,0.0455,0.0,0.0090,0,0,8004.7,,49.75,900 MHz synthesis and scan chains kept within clock-gate groups (penalty 10 um: 622 links between groups, 15.0 to 19.3 mm of chain); 437 hold cells at the tree and 335 at global route; SLVT 13.5%; footprint equal to the 900 MHz abstract
+partitions-1ghz-10,2026-12-21,90bf564,qm_slice_1ghz,route,0.0524,0.0,0.0071,0,0,4152.6,30574,49.78,flow figures of the committed settings: slice with the 900 MHz outline and pins; SLVT 6.4%; footprint equal
+partitions-1ghz-10,2026-12-21,90bf564,qm_egress_1ghz,route,0.0480,0.0,0.0087,0,0,7951.1,67807,49.80,flow figures of the committed settings: egress engine with chains ending at the flops nearest its kept scan pins; SLVT 13.5%; footprint equal
+top-1ghz-1,2026-12-21,8bbb622,thika_qm_1ghz,globalroute,-0.031,,,,,,,,trial: 1 GHz top on the 1 GHz partitions with the 900 MHz top flow; the branch to the scheduler's pin registers came 70 ps late at FF and 26 ps early at SS, hold repair put up to six delay cells on each scheduler input and setup failed by 31 ps
+top-1ghz-2,2026-12-21,90bf564,thika_qm_1ghz,route,0.0721,0.0,0.0149,0,0,,10111,,flow figures with the clock tree evened out on the global routes before repair (route_clock_repair); no router marker; SLVT 10.1% of the top and 9.0% of the block's 200214 cells; channels 7.29 and 10.80 um plain; footprint equal
+flat-1ghz-1,2026-12-21,90bf564,all,flat,0.0480,0.0,0.0087,,,,,,flat timing of the 1 GHz levels (make flat-timing-1ghz); func setup +48.0 ps at SS and hold +8.7 ps at FF; shift +392.2 and +706.7 ps setup and +25.4 and +8.7 ps hold
+flat-900-at-1ghz-1,2026-12-21,90bf564,all,flat,-0.0573,,,,,,,,the 900 MHz layouts timed flat with the 1 GHz constraints to class the failing paths: count update -57.3 ps; egress arbiter logic -35.2; ports -19.9; SRAM read -1.8; the rest met (doc/spec.rst speed grade section)
+rebuild-1ghz-1,2026-12-21,90bf564,all,route,,,,,,,,,every 1 GHz level rebuilt on a new machine from the committed files: flow figures, utilization, SLVT shares, channels, footprints and flat timing equal to partitions-1ghz-10, top-1ghz-2 and flat-1ghz-1
