@@ -90,3 +90,10 @@ top-1ghz-2,2026-12-21,90bf564,thika_qm_1ghz,route,0.0721,0.0,0.0149,0,0,,10111,,
 flat-1ghz-1,2026-12-21,90bf564,all,flat,0.0480,0.0,0.0087,,,,,,flat timing of the 1 GHz levels (make flat-timing-1ghz); func setup +48.0 ps at SS and hold +8.7 ps at FF; shift +392.2 and +706.7 ps setup and +25.4 and +8.7 ps hold
 flat-900-at-1ghz-1,2026-12-21,90bf564,all,flat,-0.0573,,,,,,,,the 900 MHz layouts timed flat with the 1 GHz constraints to class the failing paths: count update -57.3 ps; egress arbiter logic -35.2; ports -19.9; SRAM read -1.8; the rest met (doc/spec.rst speed grade section)
 rebuild-1ghz-1,2026-12-21,90bf564,all,route,,,,,,,,,every 1 GHz level rebuilt on a new machine from the committed files: flow figures, utilization, SLVT shares, channels, footprints and flat timing equal to partitions-1ghz-10, top-1ghz-2 and flat-1ghz-1
+ir-top-1ghz-1,2026-12-21,f431d48,thika_qm_1ghz,ir,,,,,,,,,signoff run --only power,ir of the 1 GHz top on the partitions' partial power runs; sign-off took no power for the partitions from partial reports (0 mW at every partition instance); stopped
+ir-top-1ghz-2,2026-12-21,f431d48,thika_qm_1ghz,ir,,,,,,,,,--only power,ir of the 1 GHz top with the 900 MHz grid and a development configuration giving each partition the power of its partial run (118.63 mW a slice and 8.01 mW for the egress engine at 1 GHz; slice IR 0.489% and engine 0.226% in those runs); VDD 0.84% and VSS 1.51% over slice 1 (limit 1.5%)
+ir-grid-1,2026-12-21,f431d48,thika_qm_1ghz,ir,,,,,,,,,trial: M8 with two VSS straps for each VDD strap as three stripe sets; the grid generator kept only the first set of the layer (VSS at a 9 um pitch) and VDD lost its M8; VDD 114% and VSS 1.66%; dropped
+ir-grid-2,2026-12-21,f431d48,thika_qm_1ghz,ir,,,,,,,,,trial: M8 as one stripe set for each net; only VDD's was kept; stopped before its result
+ir-grid-3,2026-12-21,f431d48,thika_qm_1ghz,ir,,,,,,,,,M8 straps of 2 um every 6.0 um per rail at 1.0 um spacing (7.2 and 1.6 before); VDD 0.79% and VSS 1.41% (9.87 mV at slice 1); router clean and setup +69.7 ps at global route as before; adopted
+ir-grid-4,2026-12-21,f431d48,thika_qm_1ghz,route,0.0445,,0.0101,,61,,,,trial: M8 as ir-grid-3 and M7 straps every 2.176 um in place of 2.7; 61 router markers left and setup +44.5 ps at global route; VDD 0.87%; dropped
+rebuild-900-2,2026-12-21,f431d48,thika_qm,route,,,,,,,,,the 900 MHz top rebuilt with the M8 settings of the grid script left unset: floorplan.def globalplace.def and final.def byte-equal to those of the clean build of 90bf564 in signoff-clean-3

@@ -14,3 +14,13 @@ set pins_from build/thika_qm/globalplace.def
 # repair put up to six delay cells on each scheduler input and setup failed by 31 ps (run
 # top-1ghz-1). The tree is evened out on the global routes before repair.
 set route_clock_repair 1
+
+# Power grid
+# At the 1 GHz power (118.6 mW a slice) the top's VSS drop read 1.51% of its 1.5% over slice 1
+# with the 900 MHz grid (run ir-top-1ghz-2). M8 is the only layer over the partitions that runs
+# east to west, from the bumps' columns to the partitions, and its straps are at the layer's
+# widest already, so they are packed at the wide-metal spacing of 1.0 um, every 6.0 um per rail
+# against 7.2: VSS then read 1.41% and VDD 0.79% (run ir-grid-3). M7 straps every 2.176 um in
+# place of 2.7 cost the router 61 markers and 25 ps of setup (run ir-grid-4), so M7 stays.
+set m8_spacing 1.0
+set m8_pitch 6.0
