@@ -157,3 +157,34 @@ release:
 	  test "$$(cat build/release/$$config.status)" = 0 || status=1; \
 	done; \
 	exit $$status
+
+# The 1 GHz speed grade from a clean checkout: every level to GDS with its views, the two
+# partitions' whole sign-offs side by side at 7 cores each, then the top's on all 15, which
+# reads their runs. Then the speed grade's own checks, the footprint check against the 900 MHz
+# abstracts (which the build makes too) and its hand-off. Each step's peak memory goes to
+# build/signoff/memory/. Every step runs even when one before it fails.
+SIGNOFF_RUNS_1GHZ := qm_slice_1ghz qm_egress_1ghz thika_qm_1ghz
+SIGNOFF_JOBS_1GHZ ?= 7
+.PHONY: signoff-1ghz $(foreach config,$(SIGNOFF_RUNS_1GHZ),signoff-$(config))
+$(foreach config,$(SIGNOFF_RUNS_1GHZ),signoff-$(config)):
+	mkdir -p build/signoff
+	$(call measure,build/signoff/memory/$(@:signoff-%=%).txt) \
+	  signoff run signoff/$(@:signoff-%=%).toml -j $(if $(filter signoff-thika_qm%,$@),$(TOP_SIGNOFF_JOBS),$(SIGNOFF_JOBS_1GHZ)) --record \
+	  > build/signoff/$(@:signoff-%=%).log 2>&1; echo $$? > build/signoff/$(@:signoff-%=%).status
+	tail -n 1 build/signoff/$(@:signoff-%=%).log
+	grep "^peak" build/signoff/memory/$(@:signoff-%=%).txt
+signoff-thika_qm_1ghz: signoff-qm_slice_1ghz signoff-qm_egress_1ghz
+
+signoff-1ghz:
+	status=0; \
+	$(call measure,build/signoff/memory/build-1ghz.txt) \
+	  $(MAKE) --no-print-directory -j 3 $(foreach level,$(SPEED_LEVELS),$(level)-handoff) $(foreach level,$(LEVELS),build/$(level)/views/$(level).lef) || status=1; \
+	$(MAKE) --no-print-directory -j 2 $(foreach config,$(SIGNOFF_RUNS_1GHZ),signoff-$(config)) || status=1; \
+	for config in $(SIGNOFF_RUNS_1GHZ); do \
+	  test "$$(cat build/signoff/$$config.status)" = 0 || status=1; \
+	done; \
+	$(call measure,build/signoff/memory/own-checks-1ghz.txt) \
+	  $(MAKE) --no-print-directory -k own-checks-1ghz footprint-1ghz || status=1; \
+	$(call measure,build/signoff/memory/handoff-1ghz.txt) \
+	  $(MAKE) --no-print-directory handoff-1ghz || status=1; \
+	exit $$status

@@ -1,7 +1,7 @@
 Thika-QM design review
 ======================
 
-The plan was reviewed against the requirements before any design work, by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed, and the specification carries every fix below. R17 was added later, when the XON levels were worked out for the specification. A later change to the architecture gets the same review. R18 to R25 review the changes made during RTL design (the split link entry, the heads write buffer, the sub-queue flags, the egress lanes and the pool guard). We worked their cases on the unit notes and the RTL, and the figures come from scratch simulations of the units. A change that held up under its cases is listed as checked. R26 to R30 come from a second review of the plan, which worked five further cases through it. We ran each case as a directed scenario on the design, and the fix column says what the design does now.
+The plan was reviewed against the requirements before any design work, by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed, and the specification carries every fix below. R17 was added later, when the XON levels were worked out for the specification. A later change to the architecture gets the same review. R18 to R25 review the changes made during RTL design (the split link entry, the heads write buffer, the sub-queue flags, the egress lanes and the pool guard). We worked their cases on the unit notes and the RTL, and the figures come from scratch simulations of the units. A change that held up under its cases is listed as checked. R26 to R30 come from a second review of the plan, which worked five further cases through it. We ran each case as a directed scenario on the design, and the fix column says what the design does now. R31 to R33 come from a review of the 1 GHz speed grade's plan against its budgets (*Thika-QM specification*, Speed grade at 1 GHz).
 
 The last column names the testbench run (*Thika-QM verification*) or the layout run that covers each finding.
 
@@ -164,3 +164,18 @@ The last column names the testbench run (*Thika-QM verification*) or the layout 
      - serious
      - The design already has six entries per lane, and ready counts the fill, the request in the input flop and the last three ready values, so every request that can still arrive has a place (R24). The limit of 4 pending requests per queue does not count requests waiting in a lane.
      - ``four_lanes``, scenario ``lane_loop``, with a request every cycle on lane 0 to a queue that waits for a cell.
+   * - R31
+     - The speed grade keeps the 900 MHz outlines, and utilization must stay within 49.5% to 50.5% of each core, hold buffers included. That leaves the egress engine about 92 um² of cells and taps over its 8,034 um² (1.1%) and the slice about 155 um². A faster clock costs area in synthesis, in repair and in hold buffers, and the locked bench lets the count update take no extra stage. The first egress engine at 1 GHz routed at 51.11%.
+     - serious
+     - The egress engine is synthesized against the 900 MHz constraints, which gives the 900 MHz netlist, and layout closes 1 GHz with threshold swaps, which cost no area. Its scan chains keep to clock-gate groups, which took the hold buffers at the tree from 1,445 to 437, and repair on the global routes resizes only failing paths. The slice and top need no such change. The engine routes at 49.80% and the slice at 49.78%.
+     - ``make own-utilization-1ghz`` in run own-checks-1ghz-1; the egress engine's trials egress-1ghz-1 to 9 (*Thika-QM run records*, egress engine at 1 GHz on the 900 MHz outline).
+   * - R32
+     - The speed grade must take the 900 MHz grade's place in the chip, so each partition's LEF abstract, its M6 supply pins included, and the top's signal pins, M9 supply straps and bump grid stay as they are. The top's VSS drop at 900 MHz is 1.40% of its 1.5%, and the 1 GHz power puts it over the share unless the grid below M9 changes.
+     - serious
+     - Every pin of each 1 GHz level is placed from its 900 MHz DEF, scan pins included, and the footprint check compares each 1 GHz abstract with the 900 MHz one in outline, pins, layers and supply pins. The grid change is on the top's M8 alone (*Thika-QM specification*, Speed grade at 1 GHz, Power and IR drop).
+     - ``make footprint-1ghz`` in run footprint-1ghz-1, and the top's IR drop in its whole run.
+   * - R33
+     - Release 1.0 is out, and a shared flow script changed for the speed grade could change a released layout, or make ``make signoff`` or ``make handoff`` of 1.0 stop passing.
+     - moderate
+     - The speed grade has levels, build folders, constraints and configurations of its own, and every flow change that it needs is a setting that the 900 MHz levels leave unset. The 900 MHz levels rebuild to the same DEFs, and 1.0's ``make signoff`` and hand-off run unchanged.
+     - ``make signoff`` of both revisions from a clean checkout in run signoff-clean-3.

@@ -87,3 +87,18 @@ HANDOFF_FILES_B0 := $(call handoff_places,$(HANDOFF_COPIES_B0)) $(call handoff_c
 $(foreach revision,A0 B0,$(eval $(HANDOFF)/$(revision)/manifest.sha256: $(HANDOFF_FILES_$(revision)) scripts/handoff_manifest.py))
 $(HANDOFF)/%/manifest.sha256:
 	python3 scripts/handoff_manifest.py $(HANDOFF)/$* $(HANDOFF_FILES_$*) -o $@
+
+# The 1 GHz speed grade of revision B0: every level's views from its own build folder, under
+# the module's name, in build/handoff/B0-1GHz. It is a new implementation, so it has no ECO
+# files; its chain lists are traced through its own routed netlists.
+.PHONY: handoff-1ghz
+handoff-1ghz: $(HANDOFF)/B0-1GHz/manifest.sha256
+HANDOFF_COPIES_B0-1GHz := $(foreach level,$(HANDOFF_LEVELS), \
+  $(call handoff_views,B0-1GHz,$(level),build/$(level)_1ghz,build/$(level)_1ghz/final.gds,$(level)_1ghz))
+$(foreach pair,$(HANDOFF_COPIES_B0-1GHz), \
+  $(eval $(call handoff_copy,$(firstword $(subst =, ,$(pair))),$(lastword $(subst =, ,$(pair))))))
+$(foreach level,qm_slice qm_egress,$(eval $(call handoff_chains,B0-1GHz,$(level),build/$(level)_1ghz/final.v)))
+$(eval $(call handoff_chains,B0-1GHz,thika_qm,build/thika_qm_1ghz/final.v, \
+  $(foreach level,qm_slice qm_egress,$(HANDOFF)/B0-1GHz/$(level)/$(level).scan_chains.json)))
+HANDOFF_FILES_B0-1GHz := $(call handoff_places,$(HANDOFF_COPIES_B0-1GHz)) $(call handoff_chain_lists,B0-1GHz)
+$(HANDOFF)/B0-1GHz/manifest.sha256: $(HANDOFF_FILES_B0-1GHz) scripts/handoff_manifest.py
