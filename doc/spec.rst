@@ -746,6 +746,166 @@ Revision A0 is the base. Revision B0 adds the two changes of the requirements as
 
 Each ECO is its own stage on a routed database: ECO 1 on the routed A0 slice, then ECO 2 on ECO 1's database, which gives B0. ECO 2 also runs alone on A0, for the case that ECO 1 is not approved. On the signed-off A0 slice B0 added 44 cells and moved none, using 18 spare gates and 8 spare flops, and each stage was proved equal to its RTL and shifted through every chain (*Thika-QM revision B0*).
 
+Speed grade at 1 GHz
+--------------------
+
+The speed grade is revision B0's function with the core clock at 1.000 ns at SS, on the 900 MHz outlines, pins and LEF abstracts, so that it takes the same place in the chip. Its levels are ``qm_slice_1ghz``, ``qm_egress_1ghz`` and ``thika_qm_1ghz``. Each is a new implementation of B0's RTL (A0's RTL with both ECO patches, applied to a copy), not an ECO on B0's database, and each keeps the die, every signal and supply pin and the pin layers of its 900 MHz level. The footprint check compares each 1 GHz abstract with the 900 MHz one in outline and pins, supply pins included. Release 1.0's levels, constraints and results stay as they are.
+
+The constraints of each mode follow the period: the clock, the maximum delay of one core period on the reset and crossing paths (1,000 ps, against 1,111 ps at 900 MHz), and the partitions' port budgets at 40% of the period (400 ps). The top's external port delays stay as they are (500, 390, 555 and 610 ps, and 4 ns on the register port), because the packet buffer, the MACs and the scheduler keep their own timing, so every top port loses the whole 111 ps inside the block. ``reg_clk`` and the shift clock stay at 10 ns. Every exception keeps its reason from the 900 MHz files.
+
+Paths
+~~~~~
+
+The classes below are the worst setup slack of each kind of path in flat timing across the levels, in ``func`` at SS. The first column is revision B0 at 900 MHz (run flat-timing-b0-3), the second is B0's 900 MHz layouts timed with the 1 GHz constraints before any work (run flat-plan-1ghz-1, ``make flat-timing-plan-1ghz``), and the third is the speed grade (run flat-1ghz-2).
+
+.. list-table:: Worst setup slack of each class of path at SS, flat (ps)
+   :header-rows: 1
+
+   * - Class
+     - Paths
+     - 900 MHz
+     - 900 MHz layouts at 1 GHz
+     - Speed grade
+     - Fix
+   * - Count update
+     - the egress engine's event registers into the per-queue counts
+     - +53.7
+     - −57.3
+     - +51.8
+     - Repair at 1 GHz, with threshold swaps (the engine's SLVT share goes from 9.8% to 13.5%). The bench holds a queue's nonempty bit within 6 cycles of an accepted request, which the count update uses in full, so it takes no extra stage.
+   * - Other logic
+     - the egress engine's release arbiters
+     - +75.8
+     - −35.2
+     - +48.0
+     - As the count update, in the same repair.
+   * - Ports
+     - pin registers to top outputs (``xoff``, ``scan_out``)
+     - +91.2
+     - −19.8
+     - +71.8
+     - The top's new implementation, whose repair at 1 GHz works on these paths. The 256 ``xoff`` pin registers stay RVT.
+   * - SRAM read
+     - a slice's admission counter SRAM into the XOFF and drop flops
+     - +126.4
+     - +15.4
+     - +64.7
+     - Repair at 1 GHz in the slice; the SRAM clocks keep their lead on the registers.
+   * - SRAM write
+     - a slice's link pointer registers into the link banks
+     - +140.2
+     - +29.2
+     - +91.8
+     - None needed beyond the new implementation.
+   * - Partition ports
+     - crossbar, pool and register bus between partitions
+     - +144.8
+     - +33.8
+     - +132.8
+     - The 400 ps budget on each side; repeaters by the top's repair.
+   * - Clock-gate enables
+     - into the ICG enables of both partitions
+     - +164.6
+     - +53.6
+     - +187.5
+     - None needed.
+   * - Pin registers
+     - reset and data into the top's pin registers
+     - +290.3
+     - +179.3
+     - +193.2
+     - None needed.
+   * - Reset
+     - ``rst_n`` to the synchronizers, bounded to one period
+     - +374.8
+     - +263.8
+     - +346.2
+     - None needed.
+   * - Crossing
+     - the register port's qualified data, bounded to one period
+     - +683.8
+     - +572.8
+     - +392.2
+     - None needed.
+
+Three classes fail at 1 GHz on the 900 MHz layouts, by up to 57 ps, and all three close in the new implementation with physical fixes alone, so the speed grade has no RTL change and B0's RTL is its RTL. The slice, the egress engine and the top each reached the new clock in their first runs with the 1 GHz constraints. What took work was area and hold in the egress engine and the clock tree at the top:
+
+- The egress engine synthesized for 1 GHz mapped 127 um² more than for 900 MHz and routed at 51.11% of its core. It is therefore synthesized against the 900 MHz constraints, which gives the 900 MHz engine's netlist byte for byte, and the layout closes the rest with threshold swaps. Its scan chains are stitched within clock-gate groups where a flop of the group lies within 10 um more than the nearest other: a chain link between two gated subtrees needed a hold buffer, and 1,258 of the 1,445 hold buffers at the tree drove scan inputs (run record *Egress engine at 1 GHz on the 900 MHz outline*).
+- On the global routes, repair resizes only the egress engine's failing paths. Resizing them all swapped 9,500 cells to a lower threshold, and the faster paths then took 874 hold buffers.
+- At the top, the branch to the scheduler's pin registers under the engine came 70 ps late at FF and 26 ps early at SS on the global routes. Hold repair then put up to six delay cells on each scheduler input, and setup failed by 31 ps (run top-1ghz-1). The tree is repaired on the global routes before timing repair, and setup then met with +72 ps.
+- Each scan chain of a level that keeps its 900 MHz pins starts and ends at the flops nearest those pins, and is threaded from flop to nearest flop in between.
+
+Thresholds
+~~~~~~~~~~
+
+Repair uses LVT and SLVT only where a path needs them. The requirement allows 28% SLVT cells over the block, and each level has a share of its own, so that a level's repair cannot take another's room.
+
+.. list-table:: SLVT cells by level
+   :header-rows: 1
+
+   * - Level
+     - Share allowed
+     - 900 MHz
+     - 1 GHz
+   * - Slice
+     - 12%
+     - 6.1%
+     - 6.4% (1,968 of 30,574 cells)
+   * - Egress engine
+     - 25%
+     - 9.8%
+     - 13.5% (9,135 of 67,807)
+   * - Top's own cells
+     - 20%
+     - 7.1%
+     - 10.1% (1,020 of 10,111)
+   * - Block
+     - 28%
+     - 7.4%
+     - 9.0% (18,027 of 200,214)
+
+At the allowed shares the block would hold (4 × 30,574 × 12% + 67,807 × 25% + 10,111 × 20%) / 200,214 = 16.8%, well within its 28%. The figures are those of ``make own-vt-1ghz`` on the routed levels (run own-checks-1ghz-1).
+
+Hold
+~~~~
+
+Faster cells make hold harder, and hold is closed at FF. The flow's figures at FF on the routed levels are +7.1 ps in the slice, +8.7 ps in the egress engine and +14.9 ps at the top, against +8.8, +8.7 and +13.9 ps at 900 MHz, and flat timing across the levels reads +8.7 ps. Sign-off's figures are in the README and the run records.
+
+Area
+~~~~
+
+Each partition keeps its 900 MHz core, and its cells and taps must stay within 49.5% to 50.5% of it, hold buffers included. The slice's macros take 4,822 um² of its 18,220.3 um² core.
+
+.. list-table:: Area of cells and taps within the utilization window
+   :header-rows: 1
+
+   * - Level
+     - At 49.5%
+     - At 50.5%
+     - 900 MHz
+     - 1 GHz
+   * - Slice
+     - 4,197.0 um²
+     - 4,379.3 um²
+     - 4,224.4 um² (49.65%)
+     - 4,247.9 um² (49.78%)
+   * - Egress engine
+     - 7,965.0 um²
+     - 8,125.9 um²
+     - 8,034.1 um² (49.93%)
+     - 8,013.7 um² (49.80%)
+
+The slice could take 155 um² more than at 900 MHz, and takes 24. The egress engine could take 92 um² more, and takes 20 less, with fewer hold buffers than at 900 MHz. The engine stays under the locked ceiling of 66,000 synthesized cells, with its 61,019.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Power rises with the clock. On the workload a slice draws 118.6 mW at 1 GHz against 109.9 mW, of which 107.4 mW are its 15 SRAMs (Liberty's power and the locked 2 mW each), and the egress engine 8.0 mW against 7.4 mW. The slice's own drop reads 0.489% of its 0.5% share and the egress engine's 0.226% (runs power-slice-1ghz-1 and power-egress-1ghz-1). Inside the partitions the grid stays as it is, because their M6 supply pins are those of the 900 MHz abstracts.
+
+With the 900 MHz grid, the top's VSS drop read 1.51% at the 1 GHz power, over its 1.5% share, and VDD 0.84% (run ir-top-1ghz-2). The M9 straps and the bumps stay, so the change lies below them. M8 is the only layer over the partitions that runs east to west, and it carries the current from the bumps' columns across to the partitions' pins. Its straps are already at the layer's widest (2 um), so they are packed at the wide-metal spacing of 1.0 um, every 6.0 um per rail against 7.2 um. VSS then reads 1.41% and VDD 0.79% (run ir-grid-3), with the router clean and the setup at global route unchanged. Denser M7 straps, every 2.176 um against 2.7 um, were tried on top of that and dropped: the router left 61 markers and setup lost 25 ps at global route, since M7 is the top's only signal layer across the partitions (run ir-grid-4).
+
+The analysis draws each partition's current at one node on each of its supply pins, at the partition's centre, so the figure also depends on how far from that node the top's M7 straps cross the pin. With the denser M7 of run ir-grid-4, VDD read 0.87% where the sparser M7 read 0.79%, although the grid held more metal. The margins above are therefore judged on the grid as built and not moved to suit the analysis. Stacked through the levels the worst drop is on VSS at slice 1, and ``make own-ir-1ghz`` checks it against the 2% on the whole runs.
+
 Verification
 ------------
 

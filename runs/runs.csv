@@ -97,3 +97,7 @@ ir-grid-2,2026-12-21,f431d48,thika_qm_1ghz,ir,,,,,,,,,trial: M8 as one stripe se
 ir-grid-3,2026-12-21,f431d48,thika_qm_1ghz,ir,,,,,,,,,M8 straps of 2 um every 6.0 um per rail at 1.0 um spacing (7.2 and 1.6 before); VDD 0.79% and VSS 1.41% (9.87 mV at slice 1); router clean and setup +69.7 ps at global route as before; adopted
 ir-grid-4,2026-12-21,f431d48,thika_qm_1ghz,route,0.0445,,0.0101,,61,,,,trial: M8 as ir-grid-3 and M7 straps every 2.176 um in place of 2.7; 61 router markers left and setup +44.5 ps at global route; VDD 0.87%; dropped
 rebuild-900-2,2026-12-21,f431d48,thika_qm,route,,,,,,,,,the 900 MHz top rebuilt with the M8 settings of the grid script left unset: floorplan.def globalplace.def and final.def byte-equal to those of the clean build of 90bf564 in signoff-clean-3
+power-slice-1ghz-1,2026-12-21,e8c3380,qm_slice_1ghz,power,,,,,,,,,signoff run --only power,ir of the 1 GHz slice at -j 3; 118.63 mW on the workload (107.36 mW in the SRAMs); IR 0.489% of its 0.5%; both checks passed
+power-egress-1ghz-1,2026-12-21,e8c3380,qm_egress_1ghz,power,,,,,,,,,signoff run --only power,ir of the 1 GHz egress engine at -j 3; 8.01 mW on the workload; IR 0.226%; both checks passed
+flat-timing-b0-3,2026-12-21,f431d48,all,flat,0.0537,0.0,0.0091,,,,,,make flat-timing-b0 on the rebuilt release layouts: func setup +53.7 ps at SS with the worst slack of each class of path (the 900 MHz column of the speed grade's table)
+flat-plan-1ghz-1,2026-12-21,f431d48,all,flat,-0.0573,,,,,,,,make flat-timing-plan-1ghz: B0's 900 MHz layouts with the 1 GHz constraints; count update -57.3 ps; egress arbiter logic -35.2; ports -19.8; SRAM read +15.4; SRAM write +29.2; partition ports +33.8; the rest met

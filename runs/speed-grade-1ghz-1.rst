@@ -1,0 +1,113 @@
+Speed grade at 1 GHz: paths, thresholds and the top's grid
+==========================================================
+
+The speed grade builds revision B0's RTL as new levels (``qm_slice_1ghz``, ``qm_egress_1ghz``,
+``thika_qm_1ghz``) with the core clock at 1.000 ns, on the 900 MHz outlines and pins. This record
+gives the runs that decided the plan: where the paths stood before any work, how each level
+closed, and the grid change at the top. The egress engine's area is in its own record
+(*Egress engine at 1 GHz on the 900 MHz outline*).
+
+Paths before and after
+----------------------
+
+B0's 900 MHz layouts timed flat with the 1 GHz constraints (``make flat-timing-plan-1ghz``, run
+flat-plan-1ghz-1) failed in three classes: the egress engine's count update by 57.3 ps, its
+release arbiters by 35.2 ps and the top's output pins by 19.8 ps. SRAM reads kept 15.4 ps and
+SRAM writes 29.2 ps. The new implementations met the clock in their first runs, and flat timing
+of the speed grade reads +48.0 ps at SS in ``func``, on an egress arbiter path, and +8.7 ps of
+hold at FF (run flat-1ghz-1):
+
+.. code-block:: text
+
+   path class count_update: 51.8 ps, 2017 endpoints, ... u_egress/u_count.g_group[1].g_queue[15].count_q[14]
+   path class logic: 48.0 ps, 13339 endpoints, ... u_egress/g_slice[3].u_arbiter.last_local[0]
+   path class port: 71.8 ps, 957 endpoints, from u_egress/u_count.nonempty[232] to scan_out[52]
+   path class sram_read: 64.7 ps, 412 endpoints, ... u_slice1/u_arrival.xoff[26]
+   flat timing func SS: setup +48.0 ps, hold +25.4 ps
+   flat timing func FF: setup +238.7 ps, hold +8.7 ps
+
+The top's first run (top-1ghz-1) missed setup by 31 ps at global route. The branch of the clock
+tree to the scheduler's pin registers under the egress engine came 70 ps late at FF and 26 ps
+early at SS, and hold repair put up to six delay cells on each scheduler input. The top now
+repairs its tree on the global routes before timing repair (``route_clock_repair``), and met
+with +72.1 ps of setup and +14.9 ps of hold after extraction (top-1ghz-2).
+
+Thresholds
+----------
+
+.. list-table:: SLVT cells, 900 MHz and 1 GHz (``make own-vt`` and ``make own-vt-1ghz``)
+   :header-rows: 1
+
+   * - Level
+     - Share allowed
+     - 900 MHz
+     - 1 GHz
+   * - Slice
+     - 12%
+     - 6.1%
+     - 6.4%
+   * - Egress engine
+     - 25%
+     - 9.8%
+     - 13.5%
+   * - Top
+     - 20%
+     - 7.1%
+     - 10.1%
+   * - Block
+     - 28%
+     - 7.4%
+     - 9.0%
+
+The top's grid
+--------------
+
+The partitions' power runs at 1 GHz gave 118.63 mW a slice and 8.01 mW for the egress engine
+(power-slice-1ghz-1, power-egress-1ghz-1). A partial run of the top takes no power for its
+partitions from their partial runs (ir-top-1ghz-1 saw 0 mW at every partition), so the grid
+trials ran on a configuration of their own that gave each partition that power and was not
+committed. With the 900 MHz grid the top read VSS 1.51% over slice 1, over its 1.5%, and VDD
+0.84% (ir-top-1ghz-2).
+
+.. list-table:: Grid trials on the top (signoff --only power,ir)
+   :header-rows: 1
+
+   * - Run
+     - Change below M9
+     - VDD
+     - VSS
+     - Routing
+   * - ir-top-1ghz-2
+     - none (M8 2 um every 7.2 um per rail, 1.6 um apart)
+     - 0.84%
+     - 1.51%
+     - clean
+   * - ir-grid-1
+     - M8 as three stripe sets, two of VSS for one of VDD
+     - 114%
+     - 1.66%
+     - the grid generator kept only the layer's first set, so VDD had no M8
+   * - ir-grid-3
+     - M8 every 6.0 um per rail at 1.0 um spacing
+     - 0.79%
+     - 1.41%
+     - clean, setup +69.7 ps at global route as before
+   * - ir-grid-4
+     - as ir-grid-3, with M7 every 2.176 um in place of 2.7 um
+     - 0.87%
+     - not run
+     - 61 router markers, setup +44.5 ps at global route
+
+The speed grade takes ir-grid-3's grid. The VSS drop at slice 1 falls from 10.54 to 9.87 mV.
+Two findings of the trials stand. The grid generator takes one stripe set per layer in a grid,
+so a mesh of unequal rails needs another way than several sets. And the analysis draws each
+partition's current at one node on each supply pin at the partition's centre, so the drop also
+follows where the top's M7 straps cross those pins: the denser M7 of ir-grid-4 raised VDD from
+0.79% to 0.87% with more metal in the grid.
+
+Layouts
+-------
+
+The pictures of the routed 1 GHz levels are ``doc/images/thika_qm_1ghz-routed.png``,
+``doc/images/qm_slice_1ghz-routed.png`` and ``doc/images/qm_egress_1ghz-routed.png``, made by
+``make doc/images/LEVEL-routed.png`` from the layouts of commit 5bbbe58.
