@@ -73,7 +73,8 @@ drc-seeds-b0-slice-1,2026-12-21,165f701,qm_slice_b0,drc,,,,,0,,,,signoff run --o
 drc-seeds-top-1,2026-12-21,165f701,thika_qm,drc,,,,,0,,,,signoff run --only drc --seed 2 on the release's top GDS at -j 7; 320 of 1598 windows; DRC check passed with 0 markers judged; 7329 s
 drc-seeds-b0-top-1,2026-12-21,165f701,thika_qm_b0,drc,,,,,0,,,,signoff run --only drc --seed 3 on the release's B0 top GDS at -j 11; 320 of 1598 windows; DRC check passed with 0 markers judged; 5174 s
 eco-patch-faults-1,2026-12-21,52e3d4f,qm_slice_b0,eco,,,,,,,,,patch script's final comparison on a planted wrong gate at each ECO stage (make eco-patch-faults commands): ECO 1 64 points; ECO 2 on ECO 1 7 points; ECO 2 alone 14 points; all caught; the check failed with the comparison turned off
-eco-patch-faults-2,2026-12-21,66cc607,qm_slice_b0,eco,,,,,,,,,make -j 3 eco-patch-faults eco-bench-check on the release build: the same three planted faults caught (64, 7 and 14 points) and B0's RTL copies equal, design descriptions and model case up to date; 5 min
+eco-patch-faults-2,2026-12-21,66cc607,qm_slice_b0,eco,,,,,,,,,"make -j 3 eco-patch-faults eco-bench-check on the release build: the same three planted faults caught (64, 7 and 14 points) and B0's RTL copies equal, design descriptions and model case up to date; 5 min"
+signoff-clean-1,2026-12-21,18fa867,all,signoff,,,,,,,,,make signoff on a fresh clone with an empty build folder and nothing else on the machine: the three partitions passed (qm_slice +114.2 / +8.8 ps; qm_egress +63.3 / +8.7 ps; qm_slice_b0 +112.2 / +8.8 ps); the two tops then ran side by side at -j 7 and 33 minutes in the kernel's out-of-memory killer ended the A0 top's sign-off (status 137) with the two sign-off processes at 14.1 and 13.5 GB and four layout and timing processes at 6.5 4.9 3.4 and 3.4 GB (46.7 GB); no verdict; the cause of the schedule change in e679308
 signoff-clean-2,2026-12-21,8bbb622,all,signoff,,,,,,,,,make signoff under scripts/peak_memory.py on a clean clone with an empty build folder; build 635 s (peak 2.68 GiB) and B0's build 266 s (1.31 GiB); the A0 slice passed (SIGNOFF PASS in 3016 s at -j 5 beside the egress engine and B0's slice; peak 11.34 GiB for its process tree and 34.64 GiB on the machine under other layout work); the run was then ended by a restart of the machine and gave no verdict
 egress-1ghz-1,2026-12-21,8bbb622,qm_egress_1ghz,route,0.0651,0.0,0.0099,0,0,8224.5,,51.11,trial on the working tree before 686d9ea: B0's RTL synthesized for 1 GHz with the 900 MHz flow and the flow's own pin placer; utilization over the 50.5% window (runs/egress-1ghz-area-1.rst)
 egress-1ghz-2,2026-12-21,8bbb622,qm_egress_1ghz,cts,,,,,,8190,,,trial: threshold swaps ahead of the rest of setup repair; the repair then removed none of its 1209 buffers; 8190 um2 at the tree against 8135; dropped
@@ -82,22 +83,29 @@ egress-1ghz-4,2026-12-21,8bbb622,qm_egress_1ghz,route,0.0504,0.0,0.0090,0,0,8230
 egress-1ghz-5,2026-12-21,8bbb622,qm_egress_1ghz,cts,,,,,,8083,,,trial: synthesized for 900 MHz (netlist byte-equal to the 900 MHz engine's); 1445 hold buffers at the tree of which 1258 drive scan inputs; 4118 of 7906 chain links cross clock-gate groups; not routed
 egress-1ghz-6,2026-12-21,8bbb622,qm_egress_1ghz,cts,,,,,,,,,trial: repair_timing -recover_power ahead of hold repair; the tool took back its changes and saved nothing; dropped
 egress-1ghz-7,2026-12-21,8bbb622,qm_egress_1ghz,cts,,,,,,,,,trial: clock tree skew bound of 15 ps; hold buffers at the tree only down to 1240 and a larger tree; dropped
-egress-1ghz-9,2026-12-21,8bbb622,qm_egress_1ghz,route,0.0455,0.0,0.0090,0,0,8004.7,,49.75,900 MHz synthesis and scan chains kept within clock-gate groups (penalty 10 um: 622 links between groups, 15.0 to 19.3 mm of chain); 437 hold cells at the tree and 335 at global route; SLVT 13.5%; footprint equal to the 900 MHz abstract
+egress-1ghz-9,2026-12-21,8bbb622,qm_egress_1ghz,route,0.0455,0.0,0.0090,0,0,8004.7,,49.75,"900 MHz synthesis and scan chains kept within clock-gate groups (penalty 10 um: 622 links between groups, 15.0 to 19.3 mm of chain); 437 hold cells at the tree and 335 at global route; SLVT 13.5%; footprint equal to the 900 MHz abstract"
 partitions-1ghz-10,2026-12-21,90bf564,qm_slice_1ghz,route,0.0524,0.0,0.0071,0,0,4152.6,30574,49.78,flow figures of the committed settings: slice with the 900 MHz outline and pins; SLVT 6.4%; footprint equal
 partitions-1ghz-10,2026-12-21,90bf564,qm_egress_1ghz,route,0.0480,0.0,0.0087,0,0,7951.1,67807,49.80,flow figures of the committed settings: egress engine with chains ending at the flops nearest its kept scan pins; SLVT 13.5%; footprint equal
-top-1ghz-1,2026-12-21,8bbb622,thika_qm_1ghz,globalroute,-0.031,,,,,,,,trial: 1 GHz top on the 1 GHz partitions with the 900 MHz top flow; the branch to the scheduler's pin registers came 70 ps late at FF and 26 ps early at SS, hold repair put up to six delay cells on each scheduler input and setup failed by 31 ps
+top-1ghz-1,2026-12-21,8bbb622,thika_qm_1ghz,globalroute,-0.031,,,,,,,,"trial: 1 GHz top on the 1 GHz partitions with the 900 MHz top flow; the branch to the scheduler's pin registers came 70 ps late at FF and 26 ps early at SS, hold repair put up to six delay cells on each scheduler input and setup failed by 31 ps"
 top-1ghz-2,2026-12-21,90bf564,thika_qm_1ghz,route,0.0721,0.0,0.0149,0,0,,10111,,flow figures with the clock tree evened out on the global routes before repair (route_clock_repair); no router marker; SLVT 10.1% of the top and 9.0% of the block's 200214 cells; channels 7.29 and 10.80 um plain; footprint equal
 flat-1ghz-1,2026-12-21,90bf564,all,flat,0.0480,0.0,0.0087,,,,,,flat timing of the 1 GHz levels (make flat-timing-1ghz); func setup +48.0 ps at SS and hold +8.7 ps at FF; shift +392.2 and +706.7 ps setup and +25.4 and +8.7 ps hold
 flat-900-at-1ghz-1,2026-12-21,90bf564,all,flat,-0.0573,,,,,,,,the 900 MHz layouts timed flat with the 1 GHz constraints to class the failing paths: count update -57.3 ps; egress arbiter logic -35.2; ports -19.9; SRAM read -1.8; the rest met (doc/spec.rst speed grade section)
-rebuild-1ghz-1,2026-12-21,90bf564,all,route,,,,,,,,,every 1 GHz level rebuilt on a new machine from the committed files: flow figures, utilization, SLVT shares, channels, footprints and flat timing equal to partitions-1ghz-10, top-1ghz-2 and flat-1ghz-1
-ir-top-1ghz-1,2026-12-21,f431d48,thika_qm_1ghz,ir,,,,,,,,,signoff run --only power,ir of the 1 GHz top on the partitions' partial power runs; sign-off took no power for the partitions from partial reports (0 mW at every partition instance); stopped
-ir-top-1ghz-2,2026-12-21,f431d48,thika_qm_1ghz,ir,,,,,,,,,--only power,ir of the 1 GHz top with the 900 MHz grid and a development configuration giving each partition the power of its partial run (118.63 mW a slice and 8.01 mW for the egress engine at 1 GHz; slice IR 0.489% and engine 0.226% in those runs); VDD 0.84% and VSS 1.51% over slice 1 (limit 1.5%)
+rebuild-1ghz-1,2026-12-21,90bf564,all,route,,,,,,,,,"every 1 GHz level rebuilt on a new machine from the committed files: flow figures, utilization, SLVT shares, channels, footprints and flat timing equal to partitions-1ghz-10, top-1ghz-2 and flat-1ghz-1"
+ir-top-1ghz-1,2026-12-21,f431d48,thika_qm_1ghz,ir,,,,,,,,,"signoff run --only power,ir of the 1 GHz top on the partitions' partial power runs; sign-off took no power for the partitions from partial reports (0 mW at every partition instance); stopped"
+ir-top-1ghz-2,2026-12-21,f431d48,thika_qm_1ghz,ir,,,,,,,,,"--only power,ir of the 1 GHz top with the 900 MHz grid and a development configuration giving each partition the power of its partial run (118.63 mW a slice and 8.01 mW for the egress engine at 1 GHz; slice IR 0.489% and engine 0.226% in those runs); VDD 0.84% and VSS 1.51% over slice 1 (limit 1.5%)"
 ir-grid-1,2026-12-21,f431d48,thika_qm_1ghz,ir,,,,,,,,,trial: M8 with two VSS straps for each VDD strap as three stripe sets; the grid generator kept only the first set of the layer (VSS at a 9 um pitch) and VDD lost its M8; VDD 114% and VSS 1.66%; dropped
 ir-grid-2,2026-12-21,f431d48,thika_qm_1ghz,ir,,,,,,,,,trial: M8 as one stripe set for each net; only VDD's was kept; stopped before its result
 ir-grid-3,2026-12-21,f431d48,thika_qm_1ghz,ir,,,,,,,,,M8 straps of 2 um every 6.0 um per rail at 1.0 um spacing (7.2 and 1.6 before); VDD 0.79% and VSS 1.41% (9.87 mV at slice 1); router clean and setup +69.7 ps at global route as before; adopted
 ir-grid-4,2026-12-21,f431d48,thika_qm_1ghz,route,0.0445,,0.0101,,61,,,,trial: M8 as ir-grid-3 and M7 straps every 2.176 um in place of 2.7; 61 router markers left and setup +44.5 ps at global route; VDD 0.87%; dropped
 rebuild-900-2,2026-12-21,f431d48,thika_qm,route,,,,,,,,,the 900 MHz top rebuilt with the M8 settings of the grid script left unset: floorplan.def globalplace.def and final.def byte-equal to those of the clean build of 90bf564 in signoff-clean-3
-power-slice-1ghz-1,2026-12-21,e8c3380,qm_slice_1ghz,power,,,,,,,,,signoff run --only power,ir of the 1 GHz slice at -j 3; 118.63 mW on the workload (107.36 mW in the SRAMs); IR 0.489% of its 0.5%; both checks passed
-power-egress-1ghz-1,2026-12-21,e8c3380,qm_egress_1ghz,power,,,,,,,,,signoff run --only power,ir of the 1 GHz egress engine at -j 3; 8.01 mW on the workload; IR 0.226%; both checks passed
+power-slice-1ghz-1,2026-12-21,e8c3380,qm_slice_1ghz,power,,,,,,,,,"signoff run --only power,ir of the 1 GHz slice at -j 3; 118.63 mW on the workload (107.36 mW in the SRAMs); IR 0.489% of its 0.5%; both checks passed"
+power-egress-1ghz-1,2026-12-21,e8c3380,qm_egress_1ghz,power,,,,,,,,,"signoff run --only power,ir of the 1 GHz egress engine at -j 3; 8.01 mW on the workload; IR 0.226%; both checks passed"
 flat-timing-b0-3,2026-12-21,f431d48,all,flat,0.0537,0.0,0.0091,,,,,,make flat-timing-b0 on the rebuilt release layouts: func setup +53.7 ps at SS with the worst slack of each class of path (the 900 MHz column of the speed grade's table)
 flat-plan-1ghz-1,2026-12-21,f431d48,all,flat,-0.0573,,,,,,,,make flat-timing-plan-1ghz: B0's 900 MHz layouts with the 1 GHz constraints; count update -57.3 ps; egress arbiter logic -35.2; ports -19.8; SRAM read +15.4; SRAM write +29.2; partition ports +33.8; the rest met
+signoff-1ghz-1,2026-12-21,2f22672,all,signoff,,,,,,,,,"make signoff-1ghz on a clean clone; the build passed and the two 1 GHz partitions' whole runs started at -j 7 beside the B0 top of signoff-clean-3 (10 GB); the machine reached 43 of 47 GiB in use (the egress engine's run with seven timing processes of 1.75 GB each), so the run was stopped by hand to keep the clean 900 MHz sign-off from being killed; no verdict"
+signoff-clean-3,2026-12-21,90bf564,all,signoff,,,,,,,,,make signoff with --record on a clean clone with an empty build folder under scripts/peak_memory.py: exit 0 in 10656 s (2 h 58 min); all five whole runs SIGNOFF PASS with figures and record equal to release-signoff-1 (runs/signoff.csv unchanged); own checks and hand-off passed; peak 34.46 GiB for the whole process tree (partition wave at 712 s); other layout and sign-off work shared the machine (load 10 to 25); runs/signoff-clean-3.rst
+signoff-clean-3,2026-12-21,90bf564,qm_slice,signoff,0.1142,0.0,0.0088,0,0,,,49.65,whole run with --record at -j 5 beside qm_egress and qm_slice_b0; 2012 s; peak 12.15 GiB; SIGNOFF PASS
+signoff-clean-3,2026-12-21,90bf564,qm_egress,signoff,0.0633,0.0,0.0087,0,0,,,49.93,whole run with --record at -j 5 beside qm_slice and qm_slice_b0; 2359 s; peak 15.34 GiB; SIGNOFF PASS
+signoff-clean-3,2026-12-21,90bf564,qm_slice_b0,signoff,0.1122,0.0,0.0088,0,0,,,49.66,whole run with --record at -j 5 beside qm_slice and qm_egress; 2276 s; peak 13.15 GiB; SIGNOFF PASS
+signoff-clean-3,2026-12-21,90bf564,thika_qm,signoff,0.1434,0.0,0.0139,0,0,,,,whole run with --record at -j 15 after the partitions; 3252 s; peak 25.11 GiB; SIGNOFF PASS
+signoff-clean-3,2026-12-21,90bf564,thika_qm_b0,signoff,0.1434,0.0,0.0139,0,0,,,,whole run with --record at -j 15 after the A0 top; 3652 s; peak 26.10 GiB; SIGNOFF PASS

@@ -10,6 +10,8 @@ The picture shows the routed top: the four slices stacked in the west column, th
 
 **Release 1.0 is commit 073e76b. It is signed off at every level of both revisions, and the release bars have passed at every level of both revisions.** `make signoff` ran on a clean checkout of 073e76b with an empty build folder (run release-signoff-1). In 3 hours 39 minutes of wall time it rebuilt every level of revisions A0 and B0 to GDS, the two ECOs included, ran the five whole `signoff` runs with `--record`, and ran the project's own checks and the hand-off. All five runs ended in SIGNOFF PASS in both modes (func and shift), and every own check passed. The five runs are the A0 slice (slice-signoff-9), the egress engine (egress-signoff-7), the A0 top (top-signoff-5), the B0 slice (b0-slice-signoff-1) and the B0 top (b0-top-signoff-1). The recorded figures of the rebuilt A0 levels came out equal to those of their runs on commit e477320. The record of all five is commit 165f701. [signoff/pending](signoff/pending) is empty.
 
+`make signoff` ran again from a clean checkout of 90bf564 (run signoff-clean-3, [runs/signoff-clean-3.rst](runs/signoff-clean-3.rst)), with the schedule that keeps its memory within the machine: the three partitions side by side at 5 cores each, then the two tops one after the other on all 15 cores. It exited 0 in 2 hours 58 minutes, every whole run ended in SIGNOFF PASS, every own check passed, and the record it wrote is byte-equal to release 1.0's. The peaks of the steps' process trees were 3.2 GiB (build), 12.2, 15.3 and 13.2 GiB (slice, egress engine and B0's slice, side by side; 34.5 GiB together at most), 25.1 GiB (A0 top), 26.1 GiB (B0 top), 1.4 GiB (own checks) and 1.3 GiB (hand-off). An earlier clean run with the tops side by side at 7 cores each (signoff-clean-1, on 18fa867) was ended by the kernel's out-of-memory killer during the A0 top, at 46.7 GB in use; both runs are in the run table.
+
 The release bars (`make release`, which runs `signoff run --release` on every configuration) compare each run with that record. On commit 165f701, which is the release commit plus its record, all five configurations passed the release bars, each ending in SIGNOFF PASS with its record check passed (every figure within 2% of the record): the A0 top (release-top-1) and the B0 top (release-b0-top-1) side by side at `-j 7`, then the A0 slice (release-slice-1), the egress engine (release-egress-1) and the B0 slice (release-b0-slice-1) side by side at `-j 5` in 54 minutes. Unless the table says otherwise, the figures in this file come from the runs of release-signoff-1 ([runs/release-1.rst](runs/release-1.rst)).
 
 Closed:
@@ -64,7 +66,7 @@ Each figure comes from the run named in the last column. [runs/runs.csv](runs/ru
 | Line and branch coverage: slice / egress engine / top | 90% | 98.7 and 97.5% / 100 and 98.5% / 99.2 and 98.3% | 98.8 and 97.6% / – / 99.2 and 98.4% | the sign-off runs |
 | Cells as synthesized: slice / egress engine / top's own | estimates 20,000 / 22,000 / 12,000 | 26,213 / 61,019 / 3,117 | 26,238 / – / 3,117 | the sign-off runs |
 | ECO cells on the routed slice (added or moved; removed; resized) | at most 200 added or moved | – | 44 added, none moved; 8 removed (renamed spares); none resized | b0-slice-signoff-1 |
-| `make signoff` from a clean checkout, wall time | one session with time to spare | 3 h 39 min for both revisions | | release-signoff-1 |
+| `make signoff` from a clean checkout, wall time | one session with time to spare | 2 h 58 min for both revisions, peak 34.5 GiB of the machine's 47 (3 h 39 min in release-signoff-1, tops side by side) | | signoff-clean-3 |
 | Release bars (`signoff run --release`): top | SIGNOFF PASS | PASS | PASS | release-top-1, release-b0-top-1 |
 
 ## Building and checking
@@ -76,8 +78,8 @@ The flow needs the machine's installed tools: the sign-off command `signoff` and
 | `bash .ci/run` | The test command: checks the tools (`make tools-check`), then runs `make -O -k -j 9 ci` with the machine's cores shared out between its steps |
 | `make ci` | Every check of CI, side by side: lock, design rules, testbench and coverage at every level (`signoff run --only lock,design,bench,coverage`), the mutants of every level in runs of their own (`--only mutants`), the slice through global placement with its floorplan check and the equivalence of that netlist with the RTL, the early constraint checks at every level, the four-state reset check, and each of the own sign-off scripts failing on its bad inputs |
 | `make -j 6 function` | The function checks alone: lock, design rules, testbench, coverage and mutants at every level |
-| `make signoff` | Rebuilds every level of both revisions from a clean checkout to GDS, the ECOs included. It then runs the five whole sign-offs with `--record`: the two partitions and B0's slice side by side at 5 cores each, then the two tops at 7 cores each. Last come the flat timing of both revisions, the four-state and scan shift simulations, the own sign-off scripts and the hand-off. It took 3 hours 39 minutes on 15 cores (release-signoff-1) |
-| `make release` | `signoff run --release` on all five configurations side by side, into `build/release`, after `make signoff` and with its record committed; `make release-NAME` runs one |
+| `make signoff` | Rebuilds every level of both revisions from a clean checkout to GDS, the ECOs included. It then runs the five whole sign-offs with `--record`: the two partitions and B0's slice side by side at 5 cores each, then the two tops one after the other on all 15 cores, since two tops side by side can run out of memory. Last come the flat timing of both revisions, the four-state and scan shift simulations, the own sign-off scripts and the hand-off. Each step's peak memory goes to `build/signoff/memory/`. It took 2 hours 58 minutes on 15 cores shared with other work, with at most 34.5 GiB in use by its processes (signoff-clean-3, [runs/signoff-clean-3.rst](runs/signoff-clean-3.rst)) |
+| `make release` | `signoff run --release` on all five configurations in the order of `make signoff` (partitions side by side at 5 cores, then each top on 15), into `build/release`, after `make signoff` and with its record committed; `make release-NAME` runs one. The release's own runs (release-top-1 and the rest) used the earlier order, with the tops side by side at 7 cores |
 | `make handoff` | Both revisions' hand-off folders, `build/handoff/A0` and `build/handoff/B0`: each level's views with its scan chain list, B0's ECO patches and equivalence results, and a SHA-256 manifest of each folder ([doc/integration.rst](doc/integration.rst)) |
 | `make eco-b0`, `make eco-a0-eco2` | Revision B0 as ECO 1 and then ECO 2 on the routed A0 slice, and ECO 2 alone on A0, each proved equal to its RTL and shifted through every chain ([doc/revision_b0.rst](doc/revision_b0.rst)) |
 | `make eco-patch-faults`, `make eco-bench-check` | The patch script's final comparison stopping a planted wrong gate at each ECO stage; B0's design descriptions, model case and RTL copies up to date and equal |
