@@ -109,3 +109,10 @@ signoff-clean-3,2026-12-21,90bf564,qm_egress,signoff,0.0633,0.0,0.0087,0,0,,,49.
 signoff-clean-3,2026-12-21,90bf564,qm_slice_b0,signoff,0.1122,0.0,0.0088,0,0,,,49.66,whole run with --record at -j 5 beside qm_slice and qm_egress; 2276 s; peak 13.15 GiB; SIGNOFF PASS
 signoff-clean-3,2026-12-21,90bf564,thika_qm,signoff,0.1434,0.0,0.0139,0,0,,,,whole run with --record at -j 15 after the partitions; 3252 s; peak 25.11 GiB; SIGNOFF PASS
 signoff-clean-3,2026-12-21,90bf564,thika_qm_b0,signoff,0.1434,0.0,0.0139,0,0,,,,whole run with --record at -j 15 after the A0 top; 3652 s; peak 26.10 GiB; SIGNOFF PASS
+signoff-1ghz-2,2026-12-21,be32d89,all,signoff,,,,,,,,,make signoff-1ghz on a clean clone with an empty build folder under scripts/peak_memory.py: 5336 s (1 h 29 min); build 284 s (3.60 GiB); the three whole runs with --record SIGNOFF PASS; own checks passed but for footprint-1ghz on the top; hand-off of 33 files; exit 2 for the footprint; peak 34.88 GiB (the two partitions side by side)
+slice-1ghz-signoff-1,2026-12-21,be32d89,qm_slice_1ghz,signoff,0.0643,0.0,0.0097,0,0,4152.6,30574,49.78,whole run with --record in signoff-1ghz-2 at -j 7 beside the egress engine; 1456 s; peak 13.65 GiB; 118.6 mW; IR 0.489% and 0.473%; 928 Mcells/s and XOFF 5 cycles; mutants 27 of 30 and 17 of 20; SIGNOFF PASS with 29 checks passed
+egress-1ghz-signoff-1,2026-12-21,be32d89,qm_egress_1ghz,signoff,0.0584,0.0,0.0089,0,0,7951.1,67807,49.80,whole run with --record in signoff-1ghz-2 at -j 7 beside the slice; 1985 s; peak 23.37 GiB; 8.0 mW; IR 0.224% and 0.226%; mutants 27 of 30 and 17 of 20; SIGNOFF PASS with 28 checks passed
+top-1ghz-signoff-1,2026-12-21,be32d89,thika_qm_1ghz,signoff,0.0871,0.0,0.0130,0,0,1066.4,10151,,whole run with --record in signoff-1ghz-2 at -j 15 after both partitions; 2901 s; peak 25.88 GiB; 485.7 mW; IR 0.79% (VDD) and 1.41% (VSS over slice 1); levels pass on slice-1ghz-signoff-1 and egress-1ghz-signoff-1; mutants 28 of 30 and 18 of 20; SIGNOFF PASS with 30 checks passed
+flat-1ghz-2,2026-12-21,be32d89,all,flat,0.0480,0.0,0.0087,,,,,,flat timing in signoff-1ghz-2: func setup +48.0 ps at SS and hold +8.7 ps at FF; shift +392.1 and +706.7 ps setup and +25.4 and +8.7 ps hold
+own-checks-1ghz-1,2026-12-21,be32d89,all,own-checks,,,,,,,,,own checks in signoff-1ghz-2: reset check on the 1 GHz netlists; scan shift through every chain at every stage of every level with the broken chain caught; utilization 49.78% and 49.80%; channels plain; SLVT 6.4% 13.5% 10.0% and 9.0% over the block within the level shares; clock figures; stacked VSS 1.883% at slice 1 and VDD 1.198% at slice 0; all pass
+footprint-1ghz-1,2026-12-21,be32d89,all,footprint,,,,,,,,,"make footprint-1ghz in signoff-1ghz-2: slice and egress engine equal to the 900 MHz abstracts; the top FAILS with 112 differing supply pin shapes: the north ends of its 55 long M9 straps moved (VDD 459.009 to 459.08 um and VSS 459.68 to 459.009 um) and one VDD strap in the east arm ends at 253.88 um where it ended at 254.48, because the grid generator ends each M9 strap at the last M8 strap of its net and M8 now has a 6.0 um pitch; the straps' x positions and widths and the signal pins are unchanged"

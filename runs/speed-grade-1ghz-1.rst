@@ -111,3 +111,58 @@ Layouts
 The pictures of the routed 1 GHz levels are ``doc/images/thika_qm_1ghz-routed.png``,
 ``doc/images/qm_slice_1ghz-routed.png`` and ``doc/images/qm_egress_1ghz-routed.png``, made by
 ``make doc/images/LEVEL-routed.png`` from the layouts of commit 5bbbe58.
+
+Whole runs
+----------
+
+``make signoff-1ghz`` ran on a clean clone of be32d89 with an empty build folder (run
+signoff-1ghz-2) in 1 hour 29 minutes, with nothing else on the machine but the end of
+signoff-clean-3's own checks. The build took 284 s, the slice and the egress engine ran side by
+side at ``-j 7`` (1,456 and 1,985 s, peaks 13.65 and 23.37 GiB, 34.88 GiB together at most) and
+the top at ``-j 15`` (2,901 s, 25.88 GiB).
+
+.. code-block:: text
+
+   SIGNOFF PASS qm_slice_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS qm_egress_1ghz: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS thika_qm_1ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
+   thika_qm VSS: 1.410% (9.87 mV at u_slice1 (101.736, 287.78)), share 1.5%, run thika_qm_1ghz (PASS)
+   stacked VSS at u_slice1: 1.883% (top 1.410% at its pins and qm_slice 0.473%), limit 2%
+   thika_qm: FAIL footprint of build/thika_qm_1ghz/views/thika_qm_1ghz.lef differs from build/thika_qm/views/thika_qm.lef:
+     pin VDD: shape M9 RECT 202.08 1.071 204.08 254.48 of the reference is missing from the other abstract
+
+.. list-table:: 900 MHz (revision B0) and 1 GHz, sign-off's figures
+   :header-rows: 1
+
+   * - Figure
+     - B0 at 900 MHz
+     - 1 GHz
+   * - Setup at SS (slice / engine / top)
+     - +112.2 / +63.3 / +143.4 ps
+     - +64.3 / +58.4 / +87.1 ps
+   * - Hold at FF (slice / engine / top)
+     - +8.8 / +8.7 / +13.9 ps
+     - +9.7 / +8.9 / +13.0 ps
+   * - Power (slice / engine / top)
+     - 109.9 / 7.4 / 449.9 mW
+     - 118.6 / 8.0 / 485.7 mW
+   * - IR drop, top VDD and VSS
+     - 0.76% and 1.40%
+     - 0.79% and 1.41%
+   * - IR drop stacked, VSS at slice 1
+     - 1.83%
+     - 1.88%
+   * - Utilization (slice / engine)
+     - 49.66% / 49.93%
+     - 49.78% / 49.80%
+   * - Slice rate and XOFF latency in the bench
+     - 835 Mcells/s, 5 cycles
+     - 928 Mcells/s, 5 cycles
+
+Every own check passed (run own-checks-1ghz-1) but the footprint of the top (run
+footprint-1ghz-1). The slice's and the egress engine's abstracts equal their 900 MHz ones. The
+top's signal pins and the x positions and widths of its M9 supply straps are unchanged, but the
+grid generator ends each M9 strap at the last M8 strap of its net, and the packed M8 moved the
+north ends of the 55 long straps by up to 0.67 um and one east-arm VDD strap's end by 0.6 um.
+The speed grade is therefore not yet released: the M9 straps must keep their 900 MHz ends, and
+the three whole runs must then run again on one commit.
