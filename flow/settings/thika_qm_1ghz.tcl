@@ -24,3 +24,7 @@ set route_clock_repair 1
 # place of 2.7 cost the router 61 markers and 25 ps of setup (run ir-grid-4), so M7 stays.
 set m8_spacing 1.0
 set m8_pitch 6.0
+# The M9 straps keep their 900 MHz ends (the grid script lengthens them to those), which needs
+# the top M8 strap of each net to end below them: with M8 from 3.4 um the last VDD strap ends at
+# 458.48 um, under the VDD straps' end of 459.009 um.
+set m8_offset 3.4
