@@ -173,7 +173,7 @@ The last column names the testbench run (*Thika-QM verification*) or the layout 
      - The speed grade must take the 900 MHz grade's place in the chip, so each partition's LEF abstract, its M6 supply pins included, and the top's signal pins, M9 supply straps and bump grid stay as they are. The top's VSS drop at 900 MHz is 1.40% of its 1.5%, and the 1 GHz power puts it over the share unless the grid below M9 changes.
      - serious
      - Every pin of each 1 GHz level is placed from its 900 MHz DEF, scan pins included, and the footprint check compares each 1 GHz abstract with the 900 MHz one in outline, pins, layers and supply pins. The grid change is on the top's M8 alone (*Thika-QM specification*, Speed grade at 1 GHz, Power and IR drop).
-     - ``make footprint-1ghz`` in run footprint-1ghz-1, and the top's IR drop in its whole run (top-1ghz-signoff-1: VDD 0.79%, VSS 1.41%). The footprint check passes for both partitions and fails for the top, whose M9 supply straps end up to 0.67 um away from their 900 MHz ends after the M8 change; this stays open until the straps keep those ends.
+     - ``make footprint-1ghz`` in run footprint-1ghz-1, and the top's IR drop in its whole run (top-1ghz-signoff-1: VDD 0.79%, VSS 1.41%). The footprint check passes for both partitions and fails for the top, whose M9 supply straps end up to 0.67 um away from their 900 MHz ends after the M8 change; the flow now keeps those ends and the check passes (footprint-1ghz-2); the whole runs of that layout are still to come.
    * - R33
      - Release 1.0 is out, and a shared flow script changed for the speed grade could change a released layout, or make ``make signoff`` or ``make handoff`` of 1.0 stop passing.
      - moderate

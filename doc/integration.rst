@@ -327,7 +327,7 @@ The B0 top's timing models are A0's. Every functional port ends at a top pin reg
 Speed grade at 1 GHz
 --------------------
 
-The 1 GHz speed grade is revision B0's function with ``clk`` at 1.000 ns, built anew on B0's outlines (*Thika-QM specification*, Speed grade at 1 GHz). It is built to take B0's place in the chip unchanged: the die, every signal pin of every level on its layer, the partitions' supply pins, the top's M9 straps and the bump grid are those of the 900 MHz grade, and ``make footprint-1ghz`` compares each 1 GHz abstract with its 900 MHz one. The partitions' abstracts and the top's signal pins are equal; the ends of the top's M9 straps are not yet (below). Software sees revision B0. What the chip sees differently:
+The 1 GHz speed grade is revision B0's function with ``clk`` at 1.000 ns, built anew on B0's outlines (*Thika-QM specification*, Speed grade at 1 GHz). It is built to take B0's place in the chip unchanged: the die, every signal pin of every level on its layer, the partitions' supply pins, the top's M9 straps and the bump grid are those of the 900 MHz grade, and ``make footprint-1ghz`` compares each 1 GHz abstract with its 900 MHz one. The partitions' abstracts and the top's signal pins are equal, and since the grid fix below, the top's supply pins too. Software sees revision B0. What the chip sees differently:
 
 .. list-table:: 900 MHz and 1 GHz at the pins
    :header-rows: 1
@@ -361,7 +361,7 @@ The 1 GHz speed grade is revision B0's function with ``clk`` at 1.000 ns, built 
      - XOFF within 6 cycles of the headroom charge (5 in the bench), a queue's nonempty bit within 6 cycles of an accepted request
      - the same cycles, so 10% less time: XOFF within 6.0 ns against 6.7 ns
 
-The latencies at the pins are counted in ``clk`` cycles and do not change, because the speed grade has B0's RTL. The top's grid has its M8 straps every 6.0 um per rail against 7.2 um, below the unchanged M9 straps, so the chip's bumps must feed the same grid of feed points as at 900 MHz. The packed M8 moved the north ends of the top's M9 straps by up to 0.67 um and one east-arm strap's end by 0.6 um, so the top's abstract differs from the 900 MHz one in those supply pin shapes (run footprint-1ghz-1). Until the straps keep their 900 MHz ends, the speed grade's top abstract does not yet take B0's place byte for byte, and the speed grade is not released. The hand-off of the speed grade (``make handoff-1ghz``) is ``build/handoff/B0-1GHz``, with the same files for each level as B0's, named after the module, and the speed grade's own constraints in ``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``. It has no ``eco`` folder, since it is a new implementation of B0's RTL and not an ECO.
+The latencies at the pins are counted in ``clk`` cycles and do not change, because the speed grade has B0's RTL. The top's grid has its M8 straps every 6.0 um per rail against 7.2 um, below the unchanged M9 straps, so the chip's bumps must feed the same grid of feed points as at 900 MHz. The packed M8 moved the north ends of the top's M9 straps by up to 0.67 um and one east-arm strap's end by 0.6 um, so the top's abstract differs from the 900 MHz one in those supply pin shapes (run footprint-1ghz-1). The flow now keeps the straps' 900 MHz ends, and the footprint check passes at every level (run footprint-1ghz-2), but that layout has had no whole run yet, and the speed grade is not released. The hand-off of the speed grade (``make handoff-1ghz``) is ``build/handoff/B0-1GHz``, with the same files for each level as B0's, named after the module, and the speed grade's own constraints in ``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``. It has no ``eco`` folder, since it is a new implementation of B0's RTL and not an ECO.
 
 Hand-off
 --------

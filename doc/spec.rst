@@ -906,7 +906,7 @@ With the 900 MHz grid, the top's VSS drop read 1.51% at the 1 GHz power, over it
 
 The analysis draws each partition's current at one node on each of its supply pins, at the partition's centre, so the figure also depends on how far from that node the top's M7 straps cross the pin. With the denser M7 of run ir-grid-4, VDD read 0.87% where the sparser M7 read 0.79%, although the grid held more metal. The margins above are therefore judged on the grid as built and not moved to suit the analysis. In the whole runs the top read 0.79% on VDD and 1.41% on VSS (run top-1ghz-signoff-1), and stacked through the levels the worst drop is 1.88% on VSS at slice 1 against the 2% (run own-checks-1ghz-1).
 
-The grid generator ends each M9 strap at the last M8 strap of its net, so the packed M8 moved the north ends of the top's 55 long M9 straps by up to 0.67 um, and one VDD strap in the east arm ends 0.6 um lower. The straps' positions and widths stay, but the top's M9 supply pins are then not those of the 900 MHz abstract, and the footprint check fails on them (run footprint-1ghz-1). This is open: the M9 straps must keep the 900 MHz ends whatever M8 does, which the grid script is to set from the 900 MHz layout.
+The grid generator ends each M9 strap at the last M8 strap of its net, so the packed M8 moved the north ends of the top's 55 long M9 straps by up to 0.67 um, and one VDD strap in the east arm ends 0.6 um lower. The straps' positions and widths stay, but the top's M9 supply pins are then not those of the 900 MHz abstract, and the footprint check fails on them (run footprint-1ghz-1). The grid script now gives every M9 strap and its pin the ends that it has in the 900 MHz layout, and M8 starts at 3.4 um in place of 4.0 um so that the last VDD strap of M8 ends below the VDD straps' 900 MHz end: a strap is only ever lengthened, since a shorter one could leave a via to M8 outside it. The footprint check then passes at every level (run footprint-1ghz-2), with VDD at 0.79% and VSS at 1.41% on the top (run ir-grid-5, on the partitions' power runs). The whole runs of that layout are still to come.
 
 Verification
 ------------

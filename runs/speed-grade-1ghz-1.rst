@@ -164,5 +164,8 @@ footprint-1ghz-1). The slice's and the egress engine's abstracts equal their 900
 top's signal pins and the x positions and widths of its M9 supply straps are unchanged, but the
 grid generator ends each M9 strap at the last M8 strap of its net, and the packed M8 moved the
 north ends of the 55 long straps by up to 0.67 um and one east-arm VDD strap's end by 0.6 um.
-The speed grade is therefore not yet released: the M9 straps must keep their 900 MHz ends, and
-the three whole runs must then run again on one commit.
+The grid script now lengthens each M9 strap and its pin to the ends of the 900 MHz layout, and M8
+starts at 3.4 um so that none would have to be shortened. The top's abstract then equals the
+900 MHz one (footprint-1ghz-2), the router is clean, the flow reads +74.1 ps of setup and +14.9 ps
+of hold, and the top reads VDD 0.79% and VSS 1.41% (ir-grid-5). The 900 MHz top still rebuilds
+byte-equal. The three whole runs must run again on one commit with this layout before release 1.1.

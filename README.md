@@ -10,11 +10,11 @@ The picture shows the routed top: the four slices stacked in the west column, th
 
 **Release 1.0 is commit 073e76b. It is signed off at every level of both revisions, and the release bars have passed at every level of both revisions.** `make signoff` ran on a clean checkout of 073e76b with an empty build folder (run release-signoff-1). In 3 hours 39 minutes of wall time it rebuilt every level of revisions A0 and B0 to GDS, the two ECOs included, ran the five whole `signoff` runs with `--record`, and ran the project's own checks and the hand-off. All five runs ended in SIGNOFF PASS in both modes (func and shift), and every own check passed. The five runs are the A0 slice (slice-signoff-9), the egress engine (egress-signoff-7), the A0 top (top-signoff-5), the B0 slice (b0-slice-signoff-1) and the B0 top (b0-top-signoff-1). The recorded figures of the rebuilt A0 levels came out equal to those of their runs on commit e477320. The record of all five is commit 165f701. [signoff/pending](signoff/pending) is empty.
 
+The release bars (`make release`, which runs `signoff run --release` on every configuration) compare each run with that record. On commit 165f701, which is the release commit plus its record, all five configurations passed the release bars, each ending in SIGNOFF PASS with its record check passed (every figure within 2% of the record): the A0 top (release-top-1) and the B0 top (release-b0-top-1) side by side at `-j 7`, then the A0 slice (release-slice-1), the egress engine (release-egress-1) and the B0 slice (release-b0-slice-1) side by side at `-j 5` in 54 minutes. Unless the table says otherwise, the figures in this file come from the runs of release-signoff-1 ([runs/release-1.rst](runs/release-1.rst)).
+
 `make signoff` ran again from a clean checkout of 90bf564 (run signoff-clean-3, [runs/signoff-clean-3.rst](runs/signoff-clean-3.rst)), with the schedule that keeps its memory within the machine: the three partitions side by side at 5 cores each, then the two tops one after the other on all 15 cores. It exited 0 in 2 hours 58 minutes, every whole run ended in SIGNOFF PASS, every own check passed, and the record it wrote is byte-equal to release 1.0's. The peaks of the steps' process trees were 3.2 GiB (build), 12.2, 15.3 and 13.2 GiB (slice, egress engine and B0's slice, side by side; 34.5 GiB together at most), 25.1 GiB (A0 top), 26.1 GiB (B0 top), 1.4 GiB (own checks) and 1.3 GiB (hand-off). An earlier clean run with the tops side by side at 7 cores each (signoff-clean-1, on 18fa867) was ended by the kernel's out-of-memory killer during the A0 top, at 46.7 GB in use; both runs are in the run table.
 
-**Release 1.1, the speed grade at 1 GHz, is not made yet.** The speed grade is revision B0's function with the core clock at 1.000 ns, built anew on the 900 MHz outlines and pins (*Thika-QM specification*, Speed grade at 1 GHz). On commit be32d89, `make signoff-1ghz` from a clean checkout with an empty build folder (run signoff-1ghz-2, 1 hour 29 minutes) rebuilt its three levels, and their whole runs with `--record` all ended in SIGNOFF PASS: the slice (slice-1ghz-signoff-1), the egress engine (egress-1ghz-signoff-1) and the top (top-1ghz-signoff-1). Flat timing, the four-state reset check, the scan shift through every chain and the own scripts passed (own-checks-1ghz-1), and the hand-off was built. The footprint check failed on the top (footprint-1ghz-1): the M8 straps that the top's grid packs closer for the VSS drop at the 1 GHz power also moved the ends of its M9 supply straps by up to 0.67 um, so the top's abstract is not yet equal to the 900 MHz one. The speed grade stays open until the M9 straps keep their 900 MHz ends and the three whole runs pass again on one commit, and only then are the release bars run. The 1 GHz column of the table below comes from the runs on be32d89 ([runs/speed-grade-1ghz-1.rst](runs/speed-grade-1ghz-1.rst)).
-
-The release bars (`make release`, which runs `signoff run --release` on every configuration) compare each run with that record. On commit 165f701, which is the release commit plus its record, all five configurations passed the release bars, each ending in SIGNOFF PASS with its record check passed (every figure within 2% of the record): the A0 top (release-top-1) and the B0 top (release-b0-top-1) side by side at `-j 7`, then the A0 slice (release-slice-1), the egress engine (release-egress-1) and the B0 slice (release-b0-slice-1) side by side at `-j 5` in 54 minutes. Unless the table says otherwise, the figures in this file come from the runs of release-signoff-1 ([runs/release-1.rst](runs/release-1.rst)).
+**Release 1.1, the speed grade at 1 GHz, is not made yet.** The speed grade is revision B0's function with the core clock at 1.000 ns, built anew on the 900 MHz outlines and pins (*Thika-QM specification*, Speed grade at 1 GHz). On commit be32d89, `make signoff-1ghz` from a clean checkout with an empty build folder (run signoff-1ghz-2, 1 hour 29 minutes) rebuilt its three levels, and their whole runs with `--record` all ended in SIGNOFF PASS: the slice (slice-1ghz-signoff-1), the egress engine (egress-1ghz-signoff-1) and the top (top-1ghz-signoff-1). Flat timing, the four-state reset check, the scan shift through every chain and the own scripts passed (own-checks-1ghz-1), and the hand-off was built. The footprint check failed on the top (footprint-1ghz-1): the M8 straps that the top's grid packs closer for the VSS drop at the 1 GHz power also moved the ends of its M9 supply straps by up to 0.67 um, so the top's abstract is not yet equal to the 900 MHz one. The grid script keeps the M9 straps' 900 MHz ends since commit 14cc002: the footprint check then passes at every level (footprint-1ghz-2) and the top reads VDD 0.79% and VSS 1.41% (ir-grid-5, on the partitions' power runs). The speed grade stays open until the three whole runs pass again on one commit with that layout, and only then are the release bars run. The 1 GHz column of the table below comes from the runs on be32d89 ([runs/speed-grade-1ghz-1.rst](runs/speed-grade-1ghz-1.rst)).
 
 Closed:
 - The specification, the interface, the plan review (R1 to R17), the review of the changes made during RTL design (R18 to R25), and a second review of the plan (R26 to R30), each finding with the test or run that covers it.
@@ -37,7 +37,7 @@ Closed:
 - The speed grade's three whole runs on be32d89, each SIGNOFF PASS, and its own checks but the top's footprint (see Open).
 
 Open:
-- The 1 GHz speed grade's top keeps its signal pins and the positions and widths of its M9 supply straps, but not their ends: 55 straps end up to 0.67 um away from their 900 MHz ends, and one VDD strap 0.6 um lower, because the grid generator ends each M9 strap at the last M8 strap of its net (footprint-1ghz-1). The three 1 GHz whole runs must run again on one commit once that is fixed, and release 1.1 (`signoff run --release` on the three 1 GHz configurations) has not been run.
+- The 1 GHz whole runs on be32d89 had a top whose M9 supply straps ended up to 0.67 um away from their 900 MHz ends (footprint-1ghz-1). The flow now keeps those ends and the footprint check passes (footprint-1ghz-2), but that layout has had no whole run yet: the three 1 GHz whole runs must run again on one commit, and release 1.1 (`signoff run --release` on the three 1 GHz configurations) has not been run.
 - The speed grade's margins: the top's VSS drop reads 1.41% of its 1.5% and stacks to 1.88% of 2% at slice 1, and the slice's own drop 0.489% of its 0.5%, at 118.6 mW a slice of which 107.4 mW are the SRAMs at Liberty's power plus the locked 2 mW each.
 - CI now also runs the speed grade's lock, design and early runs (`function-1ghz`, `early-1ghz`). It has not been timed with them: the last rehearsal below is from before they were added.
 - `make release` now follows the order of `make signoff` (partitions side by side, then each top on 15 cores); it has not been run in that order, so its wall time is not measured.
