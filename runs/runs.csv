@@ -118,3 +118,4 @@ own-checks-1ghz-1,2026-12-21,be32d89,all,own-checks,,,,,,,,,own checks in signof
 footprint-1ghz-1,2026-12-21,be32d89,all,footprint,,,,,,,,,"make footprint-1ghz in signoff-1ghz-2: slice and egress engine equal to the 900 MHz abstracts; the top FAILS with 112 differing supply pin shapes: the north ends of its 55 long M9 straps moved (VDD 459.009 to 459.08 um and VSS 459.68 to 459.009 um) and one VDD strap in the east arm ends at 253.88 um where it ended at 254.48, because the grid generator ends each M9 strap at the last M8 strap of its net and M8 now has a 6.0 um pitch; the straps' x positions and widths and the signal pins are unchanged"
 footprint-1ghz-2,2026-12-21,14cc002,all,footprint,,,,,,,,,make footprint-1ghz on the top rebuilt with the M9 straps given their 900 MHz ends and M8 from 3.4 um (commit 14cc002): all three abstracts equal the 900 MHz ones; the router clean and flow setup +74.1 ps and hold +14.9 ps; the 900 MHz top rebuilt byte-equal
 ir-grid-5,2026-12-21,14cc002,thika_qm_1ghz,ir,,,,,,,,,"--only power,ir of that top on the partitions' power runs (the development configuration of ir-grid-3): VDD 0.79% and VSS 1.41%; no whole run yet"
+ci-1ghz-1,2026-12-21,14cc002,all,ci,,,,,,,,,"bash .ci/run from a clean clone with an empty HOME and an empty build folder on 15 cores, with the speed grade's lock, design and early runs in make ci; one single-threaded IR analysis still ran at its start; CI passed in 16 min 19 s with 172 min user and 5 min system CPU time in its steps"

@@ -39,7 +39,6 @@ Closed:
 Open:
 - The 1 GHz whole runs on be32d89 had a top whose M9 supply straps ended up to 0.67 um away from their 900 MHz ends (footprint-1ghz-1). The flow now keeps those ends and the footprint check passes (footprint-1ghz-2), but that layout has had no whole run yet: the three 1 GHz whole runs must run again on one commit, and release 1.1 (`signoff run --release` on the three 1 GHz configurations) has not been run.
 - The speed grade's margins: the top's VSS drop reads 1.41% of its 1.5% and stacks to 1.88% of 2% at slice 1, and the slice's own drop 0.489% of its 0.5%, at 118.6 mW a slice of which 107.4 mW are the SRAMs at Liberty's power plus the locked 2 mW each.
-- CI now also runs the speed grade's lock, design and early runs (`function-1ghz`, `early-1ghz`). It has not been timed with them: the last rehearsal below is from before they were added.
 - `make release` now follows the order of `make signoff` (partitions side by side, then each top on 15 cores); it has not been run in that order, so its wall time is not measured.
 - Sign-off's DRC checks a sample of each die's windows: 320 of 1,598 at the top, 40 of 198 in the slice and 36 of 180 in the egress engine in the release's runs. Other draws (`--seed`) on the release's layouts all passed the DRC check with no marker judged: seeds 2 to 7 of the slice and of the egress engine, 2 to 6 of B0's slice, seed 2 of the A0 top and seed 3 of the B0 top ([runs/drc-seeds-1.rst](runs/drc-seeds-1.rst)). The draws can overlap and the reports do not list their windows, so how much of each die they covered together is not known; no die has been checked whole in one run. A further draw of the A0 top (seed 4) was stopped unfinished and gave no verdict.
 - B0's design descriptions read the bench's patched copy of the RTL (`build/eco-bench/b0`), while its synthesis reads the ECO build's copy. Both copies are made from the same patches, and `make eco-bench-check` (run by `make signoff` after the release commit) finds them equal file by file.
@@ -106,7 +105,7 @@ The flow needs the machine's installed tools: the sign-off command `signoff` and
 
 CI aims at 20 minutes. Its steps run side by side under `make -j`, and `.ci/run` shares the machine's cores out between them: on 15 cores, 7 go to the top's mutants, 4 to each partition's, 3 to each level's other function checks and 2 to each early run. The mutants decide the length. Every mutant gets its own proof from the sign-off command before the bench runs on it, and the bench's runs (58 s a pass at the top, 21 s of it in `model`, whose 545 register accesses cannot be cut without dropping cases) are less than half of that time.
 
-The latest rehearsal ran `bash .ci/run` from a clean clone with an empty HOME and an empty build folder, on all 15 cores, with no other work on the machine (load 3.1 at the start, falling from a finished run). It passed in 18 minutes 2 seconds, on commit 0b069b9:
+The latest rehearsal (run ci-1ghz-1) ran `bash .ci/run` from a clean clone of 14cc002 with an empty HOME and an empty build folder, on all 15 cores, with the speed grade's lock, design and early runs (`function-1ghz`, `early-1ghz`) now part of `make ci`. One single-threaded IR analysis was still running on the machine at its start. It passed in 16 minutes 19 seconds, its steps taking 177 minutes of CPU time. Its steps were not timed one by one; the table below is from the rehearsal before it, which passed in 18 minutes 2 seconds on commit 0b069b9 with no other work on the machine:
 
 | Step | Cores | Minutes from the start |
 | --- | --- | --- |
