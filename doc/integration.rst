@@ -199,7 +199,7 @@ The buffer abuts the notch. Slices 0 and 1 have their write and read addresses o
 Resets
 ------
 
-``rst_n`` resets the core and ``reg_rst_n`` the register port's side of the handshake. Both are active low, asserted asynchronously and released through two-flop synchronizers. A core reset alone returns all core state to its reset values and loses the cells and requests in flight, while the register side keeps its state and a pending register request completes once the core is out of reset. Descriptors are accepted, and ``deq_req_ready`` is high, from cycle 80 after ``rst_n`` rises, and the valid outputs, ``xoff`` and ``deq_nonempty`` are low within 3 cycles of ``rst_n`` falling. A register port reset alone drops ``reg_ack``, lets the core finish an access it has already taken without acknowledging it, and leaves traffic undisturbed. The request must stay low for at least two ``reg_clk`` cycles after such a reset. The exact cycles are in *Thika-QM interface*, Resets, and the reasons in *Thika-QM top level*, Resets.
+``rst_n`` resets the core and ``reg_rst_n`` the register port's side of the handshake. Both are active low, asserted asynchronously and released through two-flop synchronizers. A core reset alone returns all core state to its reset values and loses the cells and requests in flight, while the register side keeps its state and a pending register request completes once the core is out of reset. Descriptors are accepted, and ``deq_req_ready`` is high, from cycle 80 after ``rst_n`` rises, and the valid outputs, ``xoff`` and ``deq_nonempty`` are low within 3 cycles of ``rst_n`` falling. A register port reset alone drops ``reg_ack``, lets the core finish an access it has already taken without acknowledging it, and leaves traffic undisturbed. A request may be raised in the first ``reg_clk`` cycle after ``reg_rst_n`` rises. ``reg_clk`` must run while ``reg_rst_n`` is asserted. At power-up both resets are asserted, and ``reg_clk`` has at least three rising edges with ``reg_rst_n`` low before ``rst_n`` is released. The exact cycles are in *Thika-QM interface*, Resets, and the reasons in *Thika-QM top level*, Resets.
 
 Power
 -----

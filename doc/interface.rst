@@ -177,7 +177,7 @@ An arriving cell is checked against counters that an earlier arrival of the same
    * - A shared charge or release, on the pool's free count
      - always from 8 cycles after the descriptor or answer that caused it
    * - A released pointer, on the free pointers of its slice
-     - always from 16 cycles after its answer, except for at most 4 pointers that wait to be written back to the free list
+     - always from 16 cycles after its answer
 
 The pool
 --------
@@ -191,31 +191,31 @@ XOFF applies to lossless priorities only. The ``xoff`` bits of other priorities 
 
 For a lossless port-priority, the effective XOFF level is the lower of ``XOFF[r]`` and the current shared limit. The effective XON level is the effective XOFF level less the gap ``XOFF[r] - XON[r]``, and never below zero. ``XON`` must not exceed ``XOFF``; a larger value acts as equal to it.
 
-- An arriving cell that is checked (admitted or failing, but not a cell of a packet that its port is dropping) sets XOFF if it is charged to headroom, or if afterwards S is at least the effective XOFF level and above zero. The shared limit in that compare is the one in force when the cell is checked, before its own charge reaches the pool.
+- An arriving cell that is checked (admitted or failing, but neither a cell of a packet that its port is dropping nor a later cell on a port with no open packet) sets XOFF if it is charged to headroom, or if afterwards S is at least the effective XOFF level and above zero. The shared limit in that compare is the one in force when the cell is checked, before its own charge reaches the pool.
 - A released cell of a port-priority in XOFF clears XOFF if afterwards S and H are both zero, or if S is below the effective XON level while the slice's free pointers exceed ``SHARED_RESERVE`` plus the gap ``XOFF[r] - XON[r]``.
 - In revision B0, the second condition also needs H to be zero afterwards (see Revision B0).
 
-The free pointers in that compare are those that the Pointers step would see for a descriptor at the pins 2 to 8 cycles before the release's answer is at ``deq_rsp_valid``, and they include the pointer of that release.
+The free pointers in that compare are those that the Pointers step would see for a descriptor at the pins 2 to 8 cycles before the release's answer is at ``deq_rsp_valid``, and they include the pointer of that release. The shared limit in the XON compare is the one in force when the release is checked, before its own shared credit reaches the pool.
 
 The ``xoff`` bit rises at most 6 cycles after the descriptor that sets it was at the pins, and falls at most 6 cycles after the answer of the release that clears it was at ``deq_rsp_valid``. When an arrival that sets XOFF and a release that clears it act on one port-priority in the same cycle, the arrival wins and XOFF stays set.
 
-Clearing a priority's bit in ``LOSSLESS`` lowers its ``xoff`` bits within 6 cycles of the write's acknowledge; cells already charged to headroom stay charged until they are released.
+Clearing a priority's bit in ``LOSSLESS`` lowers its ``xoff`` bits within 6 cycles of the write's acknowledge on the core side, so before ``reg_ack`` is seen high; cells already charged to headroom stay charged until they are released. Setting the bit again starts its port-priorities with XOFF clear.
 
 Per port-priority the slice also keeps a headroom-occupied flag, set when a cell is charged to headroom and cleared when H returns to zero.
 
 Dequeue
 -------
 
-A request is accepted at a rising edge at which ``deq_req_valid[l]`` and ``deq_req_ready[l]`` are both high. An accepted request is a promise of exactly one cell of its queue, and is answered once, on the lane of the slice that holds the cell.
+A request is accepted at a rising edge at which ``deq_req_valid[l]`` and ``deq_req_ready[l]`` are both high. A request that has not been accepted may be withdrawn or changed. An accepted request is a promise of exactly one cell of its queue, and is answered once, on the lane of the slice that holds the cell.
 
-- Cells of one queue are answered in the order in which they were linked, per packet; a packet's cells are never interleaved with those of another packet of the same queue. Packets of one queue from different slices may be answered in any order between packets.
+- Cells of one queue are answered in the order in which they were linked, per packet; a packet's cells are never interleaved with those of another packet of the same queue. Packets of one queue from one slice are answered in the order of their first cells. Packets of one queue from different slices may be answered in any order between packets.
 - A request on an empty queue is accepted and waits for a cell.
 - Each lane keeps its accepted requests in order in a buffer of 6. A request is taken from the head of its lane into its queue's pending requests while that queue has fewer than 4 pending requests that are not yet answered. A request to a queue with 4 pending waits at the head of its lane, and the requests behind it on that lane wait too. ``deq_req_ready`` goes low when the lane's buffer could not take the requests that may still arrive, so no accepted request is ever lost.
 - The scheduler keeps at most 4 accepted, unanswered requests per queue, counted from the edge that accepts a request to the cycle its answer is at ``deq_rsp_valid``. The block tolerates more, which wait in their lane, but a lane whose head waits for a cell that never comes then blocks every request behind it.
 - A queue takes at most one request per cycle. Requests at the heads of several lanes for one queue are taken in lane order, lane 0 first.
 - ``deq_nonempty[q]`` is high while queue q's linked cells exceed its accepted requests. An accepted request shows in it at most 6 cycles after the edge that accepted it, and a linked cell at most 12 cycles after its descriptor was at the pins.
 
-One queue is served at one cell per release round trip, at least one cell every 9 cycles while it has cells and requests.
+While no other queue competes for the releases of its slices, one queue is served at one cell per release round trip, at least one cell every 9 cycles while it has cells and requests. Queues with cells in one slice share its one release per cycle in round robin.
 
 Registers
 ---------
@@ -292,7 +292,7 @@ Registers are 32-bit words. ``reg_addr[15:12]`` selects the partition and ``reg_
      - ``FREE_POINTERS``
      - 11:0
      - 2048
-     - Free pointers of the slice (read only).
+     - Free pointers of the slice (read only). At rest it is 2,048 less the cells that the slice holds.
    * - 0x02D
      - spare
      - 31:0
@@ -302,7 +302,7 @@ Registers are 32-bit words. ``reg_addr[15:12]`` selects the partition and ``reg_
      - ``XOFF_STATE``
      - 31:0
      - 0
-     - XOFF of port-priorities 0 to 31 and 32 to 63 (read only).
+     - XOFF of port-priorities 0 to 31 and 32 to 63 (read only). Bit b of 0x030 is port-priority b, of 0x031 port-priority 32 + b. Bits of lossy priorities read 0.
    * - 0x032, 0x033
      - ``HEADROOM_OCCUPIED``
      - 31:0
@@ -355,10 +355,12 @@ A write to a setting takes effect for cells that arrive at the pins at least 8 c
 
 When a write clears ``DROP_CELLS`` or ``TRUNCATED`` in the cycle in which the counter counts, the clear acts first and the counter ends at 1.
 
+A read of ``DROP_CELLS``, ``TRUNCATED``, ``FREE_POINTERS``, ``XOFF_STATE``, ``HEADROOM_OCCUPIED``, ``QUEUE_STATE``, ``POOL_USED`` or ``POOL_FREE`` returns its word as it stands in one core cycle between the request and its acknowledge, and a clearing write of ``DROP_CELLS`` or ``TRUNCATED`` acts in one such cycle: a descriptor at the pins, a request accepted, or an answer at ``deq_rsp_valid`` 16 cycles or more before ``reg_req`` rose is in the value, and a descriptor or request after ``reg_ack`` is seen high, or an answer more than 12 cycles after it, is not. Between these bounds either order is possible.
+
 Register handshake
 ------------------
 
-The register port is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until it sees ``reg_ack`` high. The block raises ``reg_ack`` when the access is done, with ``reg_rdata`` valid for a read, and holds both until the host lowers ``reg_req``. The block then lowers ``reg_ack``, and the host may raise the next request once it sees ``reg_ack`` low. An access takes about 10 ``reg_clk`` cycles.
+The register port is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until it sees ``reg_ack`` high. The block raises ``reg_ack`` when the access is done, with ``reg_rdata`` valid for a read, and holds both until the host lowers ``reg_req``. The block then lowers ``reg_ack``, and the host may raise the next request once it sees ``reg_ack`` low. Outside a reset, ``reg_ack`` rises at the fifth rising edge of ``reg_clk`` after ``reg_req`` rises, or at the sixth when a synchronizer of the crossing resolves late, so an access is acknowledged within 6 ``reg_clk`` cycles of its request. Of that, the core side takes at most 8 ``clk`` cycles, less than one ``reg_clk`` cycle at the rated clocks.
 
 Resets
 ------
@@ -368,6 +370,8 @@ The two clock domains are reset independently.
 ``rst_n`` alone resets all core logic: slice and egress state, queues, free lists, counters, pool and registers, which return to their reset values. The counter memories are not cleared by the reset itself; after the reset each slice writes zero to all their words in 64 cycles. Cells and requests in flight are lost. The ``reg_clk`` side keeps its state. A register request that is pending or arrives while the core is in reset is not acknowledged until the core is out of reset; it is then carried out.
 
 ``reg_rst_n`` alone resets the ``reg_clk`` side of the handshake. ``reg_ack`` goes low. A request that the core side had already taken is completed there but not acknowledged. The core keeps all its state and traffic is not disturbed.
+
+``reg_clk`` must run while ``reg_rst_n`` is asserted. At power-up both resets are asserted, and ``reg_clk`` has at least three rising edges with ``reg_rst_n`` low before ``rst_n`` is released.
 
 Edge 0 below is the first rising edge of the respective clock at which its reset pin is high.
 
@@ -384,7 +388,7 @@ Edge 0 below is the first rising edge of the respective clock at which its reset
      - ``deq_req_ready`` is low.
      - ``deq_req_ready`` is high from cycle 80 after ``rst_n`` rises.
    * - ``reg_req``
-     - ``reg_ack`` is low.
+     - ``reg_ack`` is low from the first ``reg_clk`` edge after ``reg_rst_n`` falls.
      - A request raised in the first ``reg_clk`` cycle after ``reg_rst_n`` rises is acknowledged, once the core is out of reset.
    * - ``xoff``, ``deq_nonempty``, ``deq_rsp_valid``, ``buf_*_valid``
      - Low from at most 3 cycles after ``rst_n`` falls.

@@ -93,7 +93,7 @@ The free pointers in a release's XON compare count the pointer that the release 
      - No, it is not checked and leaves XOFF alone. A later cell with no open packet touches no port-priority.
      - It compares S against the current level like any arrival.
    * - Which pool does a release's XON compare use?
-     - The pool before the release returns its own shared cell.
+     - The pool before the release returns its own shared cell, which is the rule of the *Thika-QM interface* (XOFF and XON).
      - After. A full drain ends at S = H = 0 either way, so no case sees it, and no bits are kept.
 
 Cases

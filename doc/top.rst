@@ -134,7 +134,7 @@ Resets
 
 A core reset clears the pin flops of the valid bits, ``xoff``, ``deq_nonempty`` and ``deq_req_ready`` at the first ``clk`` edge after ``rst_n`` falls, which is within the 3 cycles that the interface allows. It also returns the accountant and the register bus to their reset state. The read data held for the ``reg_clk`` side has no reset, so that it stays stable if the core is reset while the acknowledge is crossing. A request that is pending during a core reset stays high on the ``reg_clk`` side and is carried out when the core leaves reset.
 
-A register port reset clears ``reg_ack``, ``reg_rdata`` and ``core_request``. The core finishes an access that it has already started and drops done when it sees the request low, so the access completes without an acknowledge. The first request after the reset waits until that has happened. The core side relies on the request staying low for at least two ``reg_clk`` cycles after such a reset, which is far longer than any access, so that it always sees the request fall.
+A register port reset clears ``reg_ack``, ``reg_rdata`` and ``core_request``. The core finishes an access that it has already started and drops done when it sees the request low, so the access completes without an acknowledge. The first request after the reset waits until that has happened. The core side relies on ``core_request`` staying low for at least two ``reg_clk`` cycles after such a reset, which is far longer than any access, so that it always sees the request fall. The handshake itself keeps it low for those cycles, whatever the host does: ``core_request`` falls at the first ``reg_clk`` edge of the reset, the reset synchronizer holds it low for two edges after ``reg_rst_n`` rises, and the request then needs one more edge through its pin flop. A host request raised in the first ``reg_clk`` cycle after the reset is therefore acknowledged and carried out.
 
 Scan and clock gates
 --------------------
