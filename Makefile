@@ -188,3 +188,25 @@ signoff-1ghz:
 	$(call measure,build/signoff/memory/handoff-1ghz.txt) \
 	  $(MAKE) --no-print-directory handoff-1ghz || status=1; \
 	exit $$status
+
+# Release bars of the speed grade: `signoff run --release` on its three configurations in the
+# order of make signoff-1ghz (the partitions side by side at 7 cores, then the top on 15), into
+# build/release, after make signoff-1ghz and with its record committed. Each run's peak memory
+# goes to build/release/memory/.
+.PHONY: release-1ghz $(foreach config,$(SIGNOFF_RUNS_1GHZ),release-$(config))
+$(foreach config,$(SIGNOFF_RUNS_1GHZ),release-$(config)):
+	mkdir -p build/release
+	$(call measure,build/release/memory/$(@:release-%=%).txt) \
+	  signoff run signoff/$(@:release-%=%).toml -j $(if $(filter release-thika_qm%,$@),$(TOP_RELEASE_JOBS),$(SIGNOFF_JOBS_1GHZ)) --release --out build/release/$(@:release-%=%) \
+	  > build/release/$(@:release-%=%).log 2>&1; echo $$? > build/release/$(@:release-%=%).status
+	tail -n 1 build/release/$(@:release-%=%).log
+	grep "^peak" build/release/memory/$(@:release-%=%).txt
+release-thika_qm_1ghz: release-qm_slice_1ghz release-qm_egress_1ghz
+
+release-1ghz:
+	status=0; \
+	$(MAKE) --no-print-directory -j 2 $(foreach config,$(SIGNOFF_RUNS_1GHZ),release-$(config)) || status=1; \
+	for config in $(SIGNOFF_RUNS_1GHZ); do \
+	  test "$$(cat build/release/$$config.status)" = 0 || status=1; \
+	done; \
+	exit $$status

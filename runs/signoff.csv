@@ -99,19 +99,19 @@ thika_qm,wire_length_um,160242
 thika_qm_1ghz,bench_cycles,11144
 thika_qm_1ghz,bench_slice_mcells_per_s,928
 thika_qm_1ghz,bench_xoff_latency_cycles,5
-thika_qm_1ghz,cell_area_um2,1066.42
+thika_qm_1ghz,cell_area_um2,1066.25
 thika_qm_1ghz,core_area_um2,154301
 thika_qm_1ghz,die_area_um2,156022
 thika_qm_1ghz,excepted_endpoints,985
 thika_qm_1ghz,exceptions,16
-thika_qm_1ghz,hold_slack_ns,0.012995
+thika_qm_1ghz,hold_slack_ns,0.013009
 thika_qm_1ghz,max_delays_ns,1
 thika_qm_1ghz,period_ns,1
 thika_qm_1ghz,power_mw,485.711
-thika_qm_1ghz,setup_slack_ns,0.087074
+thika_qm_1ghz,setup_slack_ns,0.087096
 thika_qm_1ghz,synth_cells,3134
 thika_qm_1ghz,timed_endpoints,7331
-thika_qm_1ghz,wire_length_um,157687
+thika_qm_1ghz,wire_length_um,157686
 thika_qm_b0,bench_cycles,10795
 thika_qm_b0,bench_slice_mcells_per_s,835
 thika_qm_b0,bench_xoff_latency_cycles,5
