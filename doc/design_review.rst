@@ -168,12 +168,12 @@ The last column names the testbench run (*Thika-QM verification*) or the layout 
      - The speed grade keeps the 900 MHz outlines, and utilization must stay within 49.5% to 50.5% of each core, hold buffers included. That leaves the egress engine about 92 um² of cells and taps over its 8,034 um² (1.1%) and the slice about 155 um². A faster clock costs area in synthesis, in repair and in hold buffers, and the locked bench lets the count update take no extra stage. The first egress engine at 1 GHz routed at 51.11%.
      - serious
      - The egress engine is synthesized against the 900 MHz constraints, which gives the 900 MHz netlist, and layout closes 1 GHz with threshold swaps, which cost no area. Its scan chains keep to clock-gate groups, which took the hold buffers at the tree from 1,445 to 437, and repair on the global routes resizes only failing paths. The slice and top need no such change. The engine routes at 49.80% and the slice at 49.78%.
-     - ``make own-utilization-1ghz`` in run own-checks-1ghz-1; the egress engine's trials egress-1ghz-1 to 9 (run record *Egress engine at 1 GHz on the 900 MHz outline*).
+     - ``make own-utilization-1ghz`` in runs own-checks-1ghz-1 and own-checks-1ghz-2; the egress engine's trials egress-1ghz-1 to 9 (run record *Egress engine at 1 GHz on the 900 MHz outline*).
    * - R32
      - The speed grade must take the 900 MHz grade's place in the chip, so each partition's LEF abstract, its M6 supply pins included, and the top's signal pins, M9 supply straps and bump grid stay as they are. The top's VSS drop at 900 MHz is 1.40% of its 1.5%, and the 1 GHz power puts it over the share unless the grid below M9 changes.
      - serious
      - Every pin of each 1 GHz level is placed from its 900 MHz DEF, scan pins included, and the footprint check compares each 1 GHz abstract with the 900 MHz one in outline, pins, layers and supply pins. The grid change is on the top's M8 alone (*Thika-QM specification*, Speed grade at 1 GHz, Power and IR drop).
-     - ``make footprint-1ghz`` in run footprint-1ghz-1, and the top's IR drop in its whole run (top-1ghz-signoff-1: VDD 0.79%, VSS 1.41%). The footprint check passes for both partitions and fails for the top, whose M9 supply straps end up to 0.67 um away from their 900 MHz ends after the M8 change; the flow now keeps those ends and the check passes (footprint-1ghz-2); the whole runs of that layout are still to come.
+     - ``make footprint-1ghz`` in runs footprint-1ghz-1 (the top's M9 supply straps ended up to 0.67 um away from their 900 MHz ends after the M8 change, and the check failed) and footprint-1ghz-3 (every level equal, with the straps' 900 MHz ends kept), and the top's IR drop in its whole run (top-1ghz-signoff-2: VDD 0.79%, VSS 1.41%).
    * - R33
      - Release 1.0 is out, and a shared flow script changed for the speed grade could change a released layout, or make ``make signoff`` or ``make handoff`` of 1.0 stop passing.
      - moderate

@@ -341,27 +341,27 @@ The 1 GHz speed grade is revision B0's function with ``clk`` at 1.000 ns, built 
      - 1.000 ns; ``reg_clk`` and the shift clock stay at 10 ns
    * - Mean arrival of ``clk`` at the port registers, SS / TT / FF
      - 396.7 / 301.8 / 247.6 ps (b0-top-signoff-1)
-     - 432.5 / 326.0 / 265.4 ps, largest offset from the mean 15.0 ps at SS (top-1ghz-signoff-1)
+     - 432.6 / 326.0 / 265.4 ps, largest offset from the mean 15.0 ps at SS (top-1ghz-signoff-2)
    * - Time left inside the block after the outside's budget and 30 ps of uncertainty
      - ``ing_*`` 581, ``buf_*`` 691, ``deq_*`` 526, ``xoff`` 471 ps
      - ``ing_*`` 470, ``buf_*`` 580, ``deq_*`` 415, ``xoff`` 360 ps; the outside keeps the same 500, 390, 555 and 610 ps, and the register port its 4 ns of 10 ns
    * - Setup and hold slack of the top at SS and FF
      - +143.4 and +13.9 ps
-     - +87.1 and +13.0 ps (top-1ghz-signoff-1)
+     - +87.1 and +13.0 ps (top-1ghz-signoff-2)
    * - Power on the workload at TT
      - 449.9 mW, 109.9 mW a slice
-     - 485.7 mW, 118.6 mW a slice (top-1ghz-signoff-1, slice-1ghz-signoff-1)
+     - 485.7 mW, 118.6 mW a slice (top-1ghz-signoff-2, slice-1ghz-signoff-2)
    * - Static IR drop of the top, VDD and VSS
      - 0.76% and 1.40%
-     - 0.79% and 1.41% (top-1ghz-signoff-1)
+     - 0.79% and 1.41% (top-1ghz-signoff-2)
    * - IR drop stacked through the levels, worst rail
      - 1.83% on VSS at slice 1
-     - 1.88% on VSS at slice 1 (own-checks-1ghz-1)
+     - 1.89% on VSS at slice 1 (own-checks-1ghz-2)
    * - Latency at the pins, in cycles
      - XOFF within 6 cycles of the headroom charge (5 in the bench), a queue's nonempty bit within 6 cycles of an accepted request
      - the same cycles, so 10% less time: XOFF within 6.0 ns against 6.7 ns
 
-The latencies at the pins are counted in ``clk`` cycles and do not change, because the speed grade has B0's RTL. The top's grid has its M8 straps every 6.0 um per rail against 7.2 um, below the unchanged M9 straps, so the chip's bumps must feed the same grid of feed points as at 900 MHz. The packed M8 moved the north ends of the top's M9 straps by up to 0.67 um and one east-arm strap's end by 0.6 um, so the top's abstract differs from the 900 MHz one in those supply pin shapes (run footprint-1ghz-1). The flow now keeps the straps' 900 MHz ends, and the footprint check passes at every level (run footprint-1ghz-2), but that layout has had no whole run yet, and the speed grade is not released. The hand-off of the speed grade (``make handoff-1ghz``) is ``build/handoff/B0-1GHz``, with the same files for each level as B0's, named after the module, and the speed grade's own constraints in ``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``. It has no ``eco`` folder, since it is a new implementation of B0's RTL and not an ECO.
+The latencies at the pins are counted in ``clk`` cycles and do not change, because the speed grade has B0's RTL. The top's grid has its M8 straps every 6.0 um per rail against 7.2 um, from 3.4 um, below M9 straps that keep their 900 MHz positions, widths and ends, so the chip's bumps feed the same grid of feed points as at 900 MHz, and every abstract of the speed grade equals its 900 MHz one (run footprint-1ghz-3). The hand-off of the speed grade (``make handoff-1ghz``) is ``build/handoff/B0-1GHz``, with the same files for each level as B0's, named after the module, and the speed grade's own constraints in ``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``. It has no ``eco`` folder, since it is a new implementation of B0's RTL and not an ECO.
 
 Hand-off
 --------

@@ -858,18 +858,18 @@ Repair uses LVT and SLVT only where a path needs them. The requirement allows 28
    * - Top's own cells
      - 20%
      - 7.1%
-     - 10.0% (1,020 of 10,151)
+     - 10.1% (1,020 of 10,148)
    * - Block
      - 28%
      - 7.4%
-     - 9.0% (18,027 of 200,254)
+     - 9.0% (18,027 of 200,251)
 
-At the allowed shares the block would hold (4 × 30,574 × 12% + 67,807 × 25% + 10,151 × 20%) / 200,254 = 16.8%, well within its 28%. The figures are those of ``make own-vt-1ghz`` on the routed levels, which also holds each level to its share (run own-checks-1ghz-1).
+At the allowed shares the block would hold (4 × 30,574 × 12% + 67,807 × 25% + 10,148 × 20%) / 200,251 = 16.8%, well within its 28%. The figures are those of ``make own-vt-1ghz`` on the routed levels, which also holds each level to its share (run own-checks-1ghz-2).
 
 Hold
 ~~~~
 
-Faster cells make hold harder, and hold is closed at FF. The flow's figures at FF on the routed levels are +7.1 ps in the slice, +8.7 ps in the egress engine and +14.9 ps at the top, against +8.8, +8.7 and +13.9 ps at 900 MHz, and flat timing across the levels reads +8.7 ps. Sign-off reads +9.7 ps in the slice, +8.9 ps in the egress engine and +13.0 ps at the top (runs slice-1ghz-signoff-1, egress-1ghz-signoff-1 and top-1ghz-signoff-1).
+Faster cells make hold harder, and hold is closed at FF. The flow's figures at FF on the routed levels are +7.1 ps in the slice, +8.7 ps in the egress engine and +14.9 ps at the top, against +8.8, +8.7 and +13.9 ps at 900 MHz, and flat timing across the levels reads +8.7 ps. Sign-off reads +9.7 ps in the slice, +8.9 ps in the egress engine and +13.0 ps at the top (runs slice-1ghz-signoff-2, egress-1ghz-signoff-2 and top-1ghz-signoff-2).
 
 Area
 ~~~~
@@ -904,9 +904,9 @@ Power rises with the clock. On the workload a slice draws 118.6 mW at 1 GHz agai
 
 With the 900 MHz grid, the top's VSS drop read 1.51% at the 1 GHz power, over its 1.5% share, and VDD 0.84% (run ir-top-1ghz-2). The M9 straps and the bumps stay, so the change lies below them. M8 is the only layer over the partitions that runs east to west, and it carries the current from the bumps' columns across to the partitions' pins. Its straps are already at the layer's widest (2 um), so they are packed at the wide-metal spacing of 1.0 um, every 6.0 um per rail against 7.2 um. VSS then reads 1.41% and VDD 0.79% (run ir-grid-3), with the router clean and the setup at global route unchanged. Denser M7 straps, every 2.176 um against 2.7 um, were tried on top of that and dropped: the router left 61 markers and setup lost 25 ps at global route, since M7 is the top's only signal layer across the partitions (run ir-grid-4).
 
-The analysis draws each partition's current at one node on each of its supply pins, at the partition's centre, so the figure also depends on how far from that node the top's M7 straps cross the pin. With the denser M7 of run ir-grid-4, VDD read 0.87% where the sparser M7 read 0.79%, although the grid held more metal. The margins above are therefore judged on the grid as built and not moved to suit the analysis. In the whole runs the top read 0.79% on VDD and 1.41% on VSS (run top-1ghz-signoff-1), and stacked through the levels the worst drop is 1.88% on VSS at slice 1 against the 2% (run own-checks-1ghz-1).
+The analysis draws each partition's current at one node on each of its supply pins, at the partition's centre, so the figure also depends on how far from that node the top's M7 straps cross the pin. With the denser M7 of run ir-grid-4, VDD read 0.87% where the sparser M7 read 0.79%, although the grid held more metal. The margins above are therefore judged on the grid as built and not moved to suit the analysis. In the whole runs the top read 0.79% on VDD and 1.41% on VSS (run top-1ghz-signoff-2), and stacked through the levels the worst drop is 1.89% on VSS at slice 1 against the 2% (run own-checks-1ghz-2).
 
-The grid generator ends each M9 strap at the last M8 strap of its net, so the packed M8 moved the north ends of the top's 55 long M9 straps by up to 0.67 um, and one VDD strap in the east arm ends 0.6 um lower. The straps' positions and widths stay, but the top's M9 supply pins are then not those of the 900 MHz abstract, and the footprint check fails on them (run footprint-1ghz-1). The grid script now gives every M9 strap and its pin the ends that it has in the 900 MHz layout, and M8 starts at 3.4 um in place of 4.0 um so that the last VDD strap of M8 ends below the VDD straps' 900 MHz end: a strap is only ever lengthened, since a shorter one could leave a via to M8 outside it. The footprint check then passes at every level (run footprint-1ghz-2), with VDD at 0.79% and VSS at 1.41% on the top (run ir-grid-5, on the partitions' power runs). The whole runs of that layout are still to come.
+The grid generator ends each M9 strap at the last M8 strap of its net, so the packed M8 moved the north ends of the top's 55 long M9 straps by up to 0.67 um, and one VDD strap in the east arm ends 0.6 um lower. The straps' positions and widths stay, but the top's M9 supply pins are then not those of the 900 MHz abstract, and the footprint check fails on them (run footprint-1ghz-1). The grid script now gives every M9 strap and its pin the ends that it has in the 900 MHz layout, and M8 starts at 3.4 um in place of 4.0 um so that the last VDD strap of M8 ends below the VDD straps' 900 MHz end: a strap is only ever lengthened, since a shorter one could leave a via to M8 outside it. The footprint check then passes at every level (runs footprint-1ghz-2 and footprint-1ghz-3), and the whole runs above are of that layout.
 
 Verification
 ------------

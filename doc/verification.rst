@@ -532,7 +532,7 @@ B0's function checks at sign-off (``make eco-b0-function``, run b0-function) pas
 
 The top's bench on B0 (``make eco-bench-top``, ``signoff/thika_qm_b0.toml`` with ``designs/thika_qm_b0.json``) passes the design and bench checks, with the same twelve runs.
 
-The 1 GHz speed grade runs B0's bench unchanged, with ``clk`` at 1.000 ns: the same bench files, cases and plusargs as ``designs/qm_slice_b0.json`` and ``designs/thika_qm_b0.json``, and for the egress engine B0's slice RTL around it. The bench counts in cycles, so its figures scale with the clock: 928 Mcells/s per slice in ``workload`` (835 at 900 MHz) and XOFF within 5 cycles. In the whole runs (slice-1ghz-signoff-1, egress-1ghz-signoff-1 and top-1ghz-signoff-1) the slice caught 27 of 30 mutants and 17 of 20 in control logic, with 98.8% of the lines and 97.6% of the branches covered; the egress engine 27 and 17, with 100% and 98.5%; and the top 28 of 30 and 18 of 20, with 99.2% and 98.4%. The bench is locked while the speed grade is built, so no check was added for their survivors, which stand as listed:
+The 1 GHz speed grade runs B0's bench unchanged, with ``clk`` at 1.000 ns: the same bench files, cases and plusargs as ``designs/qm_slice_b0.json`` and ``designs/thika_qm_b0.json``, and for the egress engine B0's slice RTL around it. The bench counts in cycles, so its figures scale with the clock: 928 Mcells/s per slice in ``workload`` (835 at 900 MHz) and XOFF within 5 cycles. In the whole runs (slice-1ghz-signoff-1, egress-1ghz-signoff-1 and top-1ghz-signoff-1, and again in slice-1ghz-signoff-2, egress-1ghz-signoff-2 and top-1ghz-signoff-2 with the same figures) the slice caught 27 of 30 mutants and 17 of 20 in control logic, with 98.8% of the lines and 97.6% of the branches covered; the egress engine 27 and 17, with 100% and 98.5%; and the top 28 of 30 and 18 of 20, with 99.2% and 98.4%. The bench is locked while the speed grade is built, so no check was added for their survivors, which stand as listed:
 
 - Slice: the same six as B0's at 900 MHz (a link-memory bank's write enable stuck high, the reset of a port's header queue register, the merge compare of a slot's pointer, the releases memory's write enable for releases charged to no allowance, and the two link buffer bank-conflict mutants).
 - Egress engine: the order in which one queue serves its slices (the queue's ``hold`` term with ``answered`` or ``outstanding`` stuck, in three mutants, the head-present scan's start, and the reset value of ``in_packet``), and an inverted gated clock on one group of the counters, as in A0's runs.

@@ -119,3 +119,14 @@ footprint-1ghz-1,2026-12-21,be32d89,all,footprint,,,,,,,,,"make footprint-1ghz i
 footprint-1ghz-2,2026-12-21,14cc002,all,footprint,,,,,,,,,make footprint-1ghz on the top rebuilt with the M9 straps given their 900 MHz ends and M8 from 3.4 um (commit 14cc002): all three abstracts equal the 900 MHz ones; the router clean and flow setup +74.1 ps and hold +14.9 ps; the 900 MHz top rebuilt byte-equal
 ir-grid-5,2026-12-21,14cc002,thika_qm_1ghz,ir,,,,,,,,,"--only power,ir of that top on the partitions' power runs (the development configuration of ir-grid-3): VDD 0.79% and VSS 1.41%; no whole run yet"
 ci-1ghz-1,2026-12-21,14cc002,all,ci,,,,,,,,,"bash .ci/run from a clean clone with an empty HOME and an empty build folder on 15 cores, with the speed grade's lock, design and early runs in make ci; one single-threaded IR analysis still ran at its start; CI passed in 16 min 19 s with 172 min user and 5 min system CPU time in its steps"
+signoff-1ghz-3,2026-12-22,b41a0a9,all,signoff,,,,,,,,,make signoff-1ghz on a clean clone with an empty build folder under scripts/peak_memory.py with nothing else on the machine: exit 0 in 8061 s (2 h 14 min); build 385 s (4.44 GiB); the three whole runs with --record SIGNOFF PASS; own checks and footprint 214 s (1.50 GiB) all passed; hand-off of 33 files (607.2 MB); peak 35.97 GiB (the two partitions side by side); record committed in f84a5d1 (only the top's figures moved)
+slice-1ghz-signoff-2,2026-12-22,b41a0a9,qm_slice_1ghz,signoff,0.0643,0.0,0.0097,0,0,4152.6,30574,49.78,whole run with --record in signoff-1ghz-3 at -j 7 beside the egress engine; 2174 s; peak 14.52 GiB; 118.6 mW; IR 0.489% and 0.473%; 928 Mcells/s and XOFF 5 cycles; mutants 27 of 30 and 17 of 20; SIGNOFF PASS with 29 checks passed; figures equal to slice-1ghz-signoff-1
+egress-1ghz-signoff-2,2026-12-22,b41a0a9,qm_egress_1ghz,signoff,0.0584,0.0,0.0089,0,0,7951.1,67807,49.80,whole run with --record in signoff-1ghz-3 at -j 7 beside the slice; 2922 s; peak 23.44 GiB; 8.0 mW; IR 0.224% and 0.226%; mutants 27 of 30 and 17 of 20; SIGNOFF PASS with 28 checks passed; figures equal to egress-1ghz-signoff-1
+top-1ghz-signoff-2,2026-12-22,b41a0a9,thika_qm_1ghz,signoff,0.0871,0.0,0.0130,0,0,1066.2,10148,,whole run with --record in signoff-1ghz-3 at -j 15 after both partitions; 4526 s; peak 28.67 GiB; 485.7 mW; IR 0.794% (VDD) and 1.413% (VSS over slice 1); levels pass on slice-1ghz-signoff-2 and egress-1ghz-signoff-2; mutants 28 of 30 and 18 of 20; SIGNOFF PASS with 30 checks passed; the layout with the M9 straps at their 900 MHz ends
+flat-1ghz-3,2026-12-22,b41a0a9,all,flat,0.0480,0.0,0.0087,,,,,,flat timing in signoff-1ghz-3: func setup +48.0 ps at SS and hold +8.7 ps at FF; shift +392.0 and +706.7 ps setup and +25.4 and +8.7 ps hold
+own-checks-1ghz-2,2026-12-22,b41a0a9,all,own-checks,,,,,,,,,own checks in signoff-1ghz-3: reset check on the 1 GHz netlists (slices 0 and 3 without error); scan shift through every chain at every stage of every level with the broken chain caught; utilization 49.78% and 49.80%; channels plain; SLVT 6.4% 13.5% 10.1% and 9.0% over the block within the level shares; clock figures; stacked VSS 1.886% at slice 1 and VDD 1.197% at slice 2; all pass
+footprint-1ghz-3,2026-12-22,b41a0a9,all,footprint,,,,,,,,,make footprint-1ghz in signoff-1ghz-3: all three 1 GHz abstracts equal the 900 MHz ones (slice 294 pins and 406 shapes; egress engine 729 and 889; top 1077 and 1168)
+release-1ghz-1,2026-12-22,f84a5d1,all,release,,,,,,,,,"make release-1ghz under scripts/peak_memory.py on the build of signoff-1ghz-3 with the record of f84a5d1, nothing else on the machine: 8542 s (2 h 22 min), exit 2; the slice and the egress engine SIGNOFF PASS side by side at -j 7 (37.05 GiB in use at most), the top SIGNOFF FAIL on its mutant check alone; release 1.1 not made"
+release-1ghz-slice-1,2026-12-22,f84a5d1,qm_slice_1ghz,release,0.0643,0.0,0.0097,0,0,4152.6,30574,49.78,signoff run --release at -j 7 beside the egress engine in release-1ghz-1; 2553 s; peak 13.84 GiB; record check 18 of 18 within 2%; SIGNOFF PASS with 30 checks passed
+release-1ghz-egress-1,2026-12-22,f84a5d1,qm_egress_1ghz,release,0.0584,0.0,0.0089,0,0,7951.1,67807,49.80,signoff run --release at -j 7 beside the slice in release-1ghz-1; 3605 s; peak 24.55 GiB; record check 18 of 18 within 2%; SIGNOFF PASS with 29 checks passed
+release-1ghz-top-1,2026-12-22,f84a5d1,thika_qm_1ghz,release,0.0871,0.0,0.0130,0,0,1066.2,10148,,"signoff run --release at -j 15 after both partitions in release-1ghz-1; 4936 s; peak 26.18 GiB; 30 checks passed, the record check 18 of 18 among them; SIGNOFF FAIL on mutants: its Yosys read of the RTL (read_slang) stopped without an error message 20 s in, during its first opt_clean, and the read_verilog fallback then failed on the SystemVerilog; the same read_slang script run by hand afterwards completed in 41 s with 487 MB (writing its rtl.json into that run's folder), and top-1ghz-signoff-2 read the same RTL in 40 s; cause not known"

@@ -110,7 +110,8 @@ Layouts
 
 The pictures of the routed 1 GHz levels are ``doc/images/thika_qm_1ghz-routed.png``,
 ``doc/images/qm_slice_1ghz-routed.png`` and ``doc/images/qm_egress_1ghz-routed.png``, made by
-``make doc/images/LEVEL-routed.png`` from the layouts of commit 5bbbe58.
+``make doc/images/LEVEL-routed.png``: the partitions' from the layouts of commit 5bbbe58, the
+top's from the layout of b41a0a9 built in run signoff-1ghz-3.
 
 Whole runs
 ----------
@@ -168,4 +169,62 @@ The grid script now lengthens each M9 strap and its pin to the ends of the 900 M
 starts at 3.4 um so that none would have to be shortened. The top's abstract then equals the
 900 MHz one (footprint-1ghz-2), the router is clean, the flow reads +74.1 ps of setup and +14.9 ps
 of hold, and the top reads VDD 0.79% and VSS 1.41% (ir-grid-5). The 900 MHz top still rebuilds
-byte-equal. The three whole runs must run again on one commit with this layout before release 1.1.
+byte-equal. The whole runs of this layout follow.
+
+Whole runs of the layout with the 900 MHz M9 ends
+-------------------------------------------------
+
+``make signoff-1ghz`` ran on a clean clone of b41a0a9 (the grid fix of 14cc002 and later
+documents only) with an empty build folder and nothing else on the machine (run
+signoff-1ghz-3). It exited 0 in 8,061 s (2 hours 14 minutes). The build took 385 s (4.44 GiB),
+the slice and the egress engine ran side by side at ``-j 7`` (2,174 and 2,922 s, peaks 14.52
+and 23.44 GiB, 35.97 GiB together at most), the top at ``-j 15`` (4,526 s, 28.67 GiB), the own
+checks with the footprint check 214 s (1.50 GiB) and the hand-off 10 s. Each whole run took
+about 1.5 times as long as in signoff-1ghz-2; the cause was not looked into.
+
+.. code-block:: text
+
+   SIGNOFF PASS qm_slice_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS qm_egress_1ghz: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS thika_qm_1ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
+   thika_qm VDD: 0.794% (5.56 mV at clkbuf_4_1__f_clk (200.664, 121.77)), share 1.5%, run thika_qm_1ghz (PASS)
+   thika_qm VSS: 1.413% (9.89 mV at u_slice1 (101.736, 287.78)), share 1.5%, run thika_qm_1ghz (PASS)
+   stacked VSS at u_slice1: 1.886% (top 1.413% at its pins and qm_slice 0.473%), limit 2%
+   thika_qm: footprint of build/thika_qm_1ghz/views/thika_qm_1ghz.lef equals build/thika_qm/views/thika_qm.lef: SIZE 339.12 BY 460.08, 1077 pins, 1168 pin shapes; OBS not compared, since its obstructions follow the routing inside
+   flat timing func SS: setup +48.0 ps, hold +25.4 ps
+   flat timing func FF: setup +235.5 ps, hold +8.7 ps
+
+The partitions' recorded figures came out equal to those of signoff-1ghz-2, as their layouts are
+the same. Of the top's, the setup slack moved from +87.07 to +87.10 ps, the hold slack from
++12.99 to +13.01 ps, the cell area from 1,066.42 to 1,066.25 um² and the wire length by 1 um;
+the record of these runs is commit f84a5d1. Every own check passed (run own-checks-1ghz-2),
+the footprint check found all three abstracts equal to the 900 MHz ones (run
+footprint-1ghz-3), and the hand-off ``build/handoff/B0-1GHz`` holds 33 files with their
+manifest.
+
+Release bars
+------------
+
+On commit f84a5d1, the record of those runs, ``make release-1ghz`` ran ``signoff run
+--release`` on the same build, with nothing else on the machine (run release-1ghz-1, 8,542 s).
+The slice and the egress engine ran side by side at ``-j 7`` (2,553 and 3,605 s, peaks 13.84 and
+24.55 GiB), then the top at ``-j 15`` (4,936 s, 26.18 GiB).
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS qm_slice_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS qm_egress_1ghz: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   ERROR mutants      0 of 1 items passed, 109 s
+           error run: Yosys cannot read the RTL: 7. Executing OPT_CLEAN pass (remove unused cells and wires).; see .../release/thika_qm_1ghz/mutants/read_slang.log
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL thika_qm_1ghz (not signed off): 30 passed; failed: mutants; not applicable: antenna, rebuilt, faults
+
+The top's mutant check failed before it made a mutant. Its log of the RTL read (``read_slang``)
+ends 20 s in, at the first ``opt_clean``, with no error, and the check's read with the plain
+Verilog reader then stopped on the SystemVerilog. Run by hand afterwards, the same
+script completed in 41 s with 487 MB, and the record run of the same top
+(top-1ghz-signoff-2) read the same RTL in 40 s and caught 28 of 30 mutants. The machine had
+about 10 GiB in use at that time. The cause is not known, and nothing in the design or the
+configuration was changed for it. Release 1.1 is made once the top's release run passes.

@@ -14,7 +14,9 @@ The release bars (`make release`, which runs `signoff run --release` on every co
 
 `make signoff` ran again from a clean checkout of 90bf564 (run signoff-clean-3, [runs/signoff-clean-3.rst](runs/signoff-clean-3.rst)), with the schedule that keeps its memory within the machine: the three partitions side by side at 5 cores each, then the two tops one after the other on all 15 cores. It exited 0 in 2 hours 58 minutes, every whole run ended in SIGNOFF PASS, every own check passed, and the record it wrote is byte-equal to release 1.0's. The peaks of the steps' process trees were 3.2 GiB (build), 12.2, 15.3 and 13.2 GiB (slice, egress engine and B0's slice, side by side; 34.5 GiB together at most), 25.1 GiB (A0 top), 26.1 GiB (B0 top), 1.4 GiB (own checks) and 1.3 GiB (hand-off). An earlier clean run with the tops side by side at 7 cores each (signoff-clean-1, on 18fa867) was ended by the kernel's out-of-memory killer during the A0 top, at 46.7 GB in use; both runs are in the run table.
 
-**Release 1.1, the speed grade at 1 GHz, is not made yet.** The speed grade is revision B0's function with the core clock at 1.000 ns, built anew on the 900 MHz outlines and pins (*Thika-QM specification*, Speed grade at 1 GHz). On commit be32d89, `make signoff-1ghz` from a clean checkout with an empty build folder (run signoff-1ghz-2, 1 hour 29 minutes) rebuilt its three levels, and their whole runs with `--record` all ended in SIGNOFF PASS: the slice (slice-1ghz-signoff-1), the egress engine (egress-1ghz-signoff-1) and the top (top-1ghz-signoff-1). Flat timing, the four-state reset check, the scan shift through every chain and the own scripts passed (own-checks-1ghz-1), and the hand-off was built. The footprint check failed on the top (footprint-1ghz-1): the M8 straps that the top's grid packs closer for the VSS drop at the 1 GHz power also moved the ends of its M9 supply straps by up to 0.67 um, so the top's abstract is not yet equal to the 900 MHz one. The grid script keeps the M9 straps' 900 MHz ends since commit 14cc002: the footprint check then passes at every level (footprint-1ghz-2) and the top reads VDD 0.79% and VSS 1.41% (ir-grid-5, on the partitions' power runs). The speed grade stays open until the three whole runs pass again on one commit with that layout, and only then are the release bars run. The 1 GHz column of the table below comes from the runs on be32d89 ([runs/speed-grade-1ghz-1.rst](runs/speed-grade-1ghz-1.rst)).
+**Release 1.1, the speed grade at 1 GHz, is signed off at every level on one commit, but not released: the top's run with the release bars stopped on a crash.** The speed grade is revision B0's function with the core clock at 1.000 ns, built anew on the 900 MHz outlines and pins (*Thika-QM specification*, Speed grade at 1 GHz). `make signoff-1ghz` ran on a clean checkout of b41a0a9 with an empty build folder (run signoff-1ghz-3, [runs/speed-grade-1ghz-1.rst](runs/speed-grade-1ghz-1.rst)). In 2 hours 14 minutes it rebuilt the speed grade's three levels and the 900 MHz abstracts, and ran the three whole `signoff` runs with `--record`, the own checks, the footprint check and the hand-off. It exited 0. All three runs ended in SIGNOFF PASS in both modes: the slice (slice-1ghz-signoff-2), the egress engine (egress-1ghz-signoff-2) and the top (top-1ghz-signoff-2). Every own check passed (own-checks-1ghz-2), and each 1 GHz abstract equals its 900 MHz one, supply pins included (footprint-1ghz-3). Their record is commit f84a5d1, which adds to b41a0a9 only the record, documents and the `make release-1ghz` target.
+
+On f84a5d1, `make release-1ghz` (run release-1ghz-1, 2 hours 22 minutes) ran the release bars on that build. The slice (release-1ghz-slice-1) and the egress engine (release-1ghz-egress-1) each ended in SIGNOFF PASS with their record check passed. The top (release-1ghz-top-1) passed 30 checks, the record check among them, but ended in SIGNOFF FAIL on its mutant check. That check's Yosys read of the RTL stopped without an error message 20 s in, during its first `opt_clean`. The same script, run by hand afterwards on the same files, completed in 41 s with 487 MB, and the record run of that top (top-1ghz-signoff-2) read the same RTL in 40 s and caught 28 of 30 mutants. The release of 1.1 waits for the top's release run to pass again. The 1 GHz column of the table below comes from signoff-1ghz-3.
 
 Closed:
 - The specification, the interface, the plan review (R1 to R17), the review of the changes made during RTL design (R18 to R25), and a second review of the plan (R26 to R30), each finding with the test or run that covers it.
@@ -34,11 +36,11 @@ Closed:
 - The hand-off of both revisions (`make handoff`): 33 files for A0 and 44 for B0, each folder with a SHA-256 manifest.
 - `make signoff` from a clean checkout of 90bf564 with the tops one after the other on all 15 cores (signoff-clean-3), every step's peak memory measured, and the run that the out-of-memory killer ended with the tops side by side (signoff-clean-1) in the run table with its cause.
 - The speed grade's plan: every class of path at 900 MHz, on the 900 MHz layouts at 1 GHz and in the speed grade, with its fix; the SLVT share of each level, checked against its own share; the area budget of each partition in its utilization window; the top's grid change (*Thika-QM specification*, Speed grade at 1 GHz). It needs no RTL change. The three review findings on its budgets are R31 to R33.
-- The speed grade's three whole runs on be32d89, each SIGNOFF PASS, and its own checks but the top's footprint (see Open).
+- The speed grade at 1 GHz: three whole runs SIGNOFF PASS on one commit, own checks and footprint check passing, hand-off built (signoff-1ghz-3); the release bars passed for the slice and the egress engine (release-1ghz-slice-1, release-1ghz-egress-1).
 
 Open:
-- The 1 GHz whole runs on be32d89 had a top whose M9 supply straps ended up to 0.67 um away from their 900 MHz ends (footprint-1ghz-1). The flow now keeps those ends and the footprint check passes (footprint-1ghz-2), but that layout has had no whole run yet: the three 1 GHz whole runs must run again on one commit, and release 1.1 (`signoff run --release` on the three 1 GHz configurations) has not been run.
-- The speed grade's margins: the top's VSS drop reads 1.41% of its 1.5% and stacks to 1.88% of 2% at slice 1, and the slice's own drop 0.489% of its 0.5%, at 118.6 mW a slice of which 107.4 mW are the SRAMs at Liberty's power plus the locked 2 mW each.
+- Release 1.1: the top's run with the release bars (release-1ghz-top-1) failed only on its mutant check, whose Yosys read of the RTL stopped without an error message, a failure that the same script did not repeat by hand. `make release-thika_qm_1ghz` must pass before 1.1 is released. The cause of the crash is not known.
+- The speed grade's margins: the top's VSS drop reads 1.41% of its 1.5% and stacks to 1.89% of 2% at slice 1, and the slice's own drop 0.489% of its 0.5%, at 118.6 mW a slice of which 107.4 mW are the SRAMs at Liberty's power plus the locked 2 mW each.
 - `make release` now follows the order of `make signoff` (partitions side by side, then each top on 15 cores); it has not been run in that order, so its wall time is not measured.
 - Sign-off's DRC checks a sample of each die's windows: 320 of 1,598 at the top, 40 of 198 in the slice and 36 of 180 in the egress engine in the release's runs. Other draws (`--seed`) on the release's layouts all passed the DRC check with no marker judged: seeds 2 to 7 of the slice and of the egress engine, 2 to 6 of B0's slice, seed 2 of the A0 top and seed 3 of the B0 top ([runs/drc-seeds-1.rst](runs/drc-seeds-1.rst)). The draws can overlap and the reports do not list their windows, so how much of each die they covered together is not known; no die has been checked whole in one run. A further draw of the A0 top (seed 4) was stopped unfinished and gave no verdict.
 - B0's design descriptions read the bench's patched copy of the RTL (`build/eco-bench/b0`), while its synthesis reads the ECO build's copy. Both copies are made from the same patches, and `make eco-bench-check` (run by `make signoff` after the release commit) finds them equal file by file.
@@ -56,26 +58,26 @@ Each figure comes from the run named in the last column. [runs/runs.csv](runs/ru
 
 | Target | Limit | Revision A0 | Revision B0 | 1 GHz speed grade (B0) | Runs |
 | --- | --- | --- | --- | --- | --- |
-| Verdict: slice / egress engine / top | SIGNOFF PASS | PASS / PASS / PASS | PASS / (A0's) / PASS | PASS / PASS / PASS | slice-signoff-9, egress-signoff-7, top-signoff-5, b0-slice-signoff-1, b0-top-signoff-1; slice-1ghz-signoff-1, egress-1ghz-signoff-1, top-1ghz-signoff-1 |
+| Verdict: slice / egress engine / top | SIGNOFF PASS | PASS / PASS / PASS | PASS / (A0's) / PASS | PASS / PASS / PASS | slice-signoff-9, egress-signoff-7, top-signoff-5, b0-slice-signoff-1, b0-top-signoff-1; slice-1ghz-signoff-2, egress-1ghz-signoff-2, top-1ghz-signoff-2 |
 | Die: slice / egress engine / top | at most 18,880 / 16,780 / 156,100 um² | 18,830 / 16,648 / 156,022 um² | 18,830 / – / 156,022 um² | 18,830 / 16,648 / 156,022 um², the 900 MHz outlines | the sign-off runs |
 | Core clock, setup at SS: slice / egress engine / top | 1.111 ns (1.000 ns for the speed grade), slack at least 0 | +114.2 / +63.3 / +143.4 ps | +112.2 / – / +143.4 ps | 1.000 ns: +64.3 / +58.4 / +87.1 ps | the sign-off runs |
 | Hold at FF: slice / egress engine / top | slack at least 0 | +8.8 / +8.7 / +13.9 ps | +8.8 / – / +13.9 ps | +9.7 / +8.9 / +13.0 ps | the sign-off runs |
-| Flat timing across the levels, setup at SS and hold at FF | slack at least 0 | func +53.7 and +9.1 ps; shift +683.8 and +9.1 ps | func +53.7 and +9.1 ps; shift +683.8 and +9.1 ps | func +48.0 and +8.7 ps; shift +392.1 and +8.7 ps | flat-timing-a0-3, flat-timing-b0-2; flat-1ghz-2 |
+| Flat timing across the levels, setup at SS and hold at FF | slack at least 0 | func +53.7 and +9.1 ps; shift +683.8 and +9.1 ps | func +53.7 and +9.1 ps; shift +683.8 and +9.1 ps | func +48.0 and +8.7 ps; shift +392.0 and +8.7 ps | flat-timing-a0-3, flat-timing-b0-2; flat-1ghz-3 |
 | Lowest slice rate in the workload | at least 722 Mcells/s | 835 Mcells/s | 835 Mcells/s | 928 Mcells/s | testbench `workload` |
 | XOFF latency | at most 6 cycles | 5 cycles | 5 cycles | 5 cycles | testbench, every run that raises XOFF |
-| Utilization: slice / egress engine | 50%, held to 49.5% to 50.5% | 49.65% / 49.93% | 49.66% / – | 49.78% / 49.80% | the sign-off runs, own-checks-5, own-checks-b0-1; own-checks-1ghz-1 |
+| Utilization: slice / egress engine | 50%, held to 49.5% to 50.5% | 49.65% / 49.93% | 49.66% / – | 49.78% / 49.80% | the sign-off runs, own-checks-5, own-checks-b0-1; own-checks-1ghz-2 |
 | Channels between partitions | plain, at most 12 um | 7.3 and 10.8 um, plain | the same top | 7.29 and 10.80 um, plain | own-checks-5 |
-| SLVT share: slice / egress engine / top / block | at most 28% | 6.1% / 9.8% / 7.1% / 7.4% | 6.1% / – / 7.1% / 7.4% | 6.4% / 13.5% / 10.0% / 9.0%, within the level shares of 12% / 25% / 20% | own-checks-5, own-checks-b0-1 |
+| SLVT share: slice / egress engine / top / block | at most 28% | 6.1% / 9.8% / 7.1% / 7.4% | 6.1% / – / 7.1% / 7.4% | 6.4% / 13.5% / 10.1% / 9.0%, within the level shares of 12% / 25% / 20% | own-checks-5, own-checks-b0-1; own-checks-1ghz-2 |
 | Static IR drop, VDD and VSS: slice / egress engine / top | 0.5% / 0.5% / 1.5% | 0.44 and 0.44% / 0.23 and 0.25% / 0.76 and 1.40% | 0.44 and 0.44% / – / 0.76 and 1.40% | 0.49 and 0.47% / 0.22 and 0.23% / 0.79 and 1.41% | the sign-off runs |
-| IR drop stacked through the levels | 2% | 1.84% on VSS at slice 1 | 1.83% on VSS at slice 1 | 1.88% on VSS at slice 1 | own-checks-5, own-checks-b0-1 |
+| IR drop stacked through the levels | 2% | 1.84% on VSS at slice 1 | 1.83% on VSS at slice 1 | 1.89% on VSS at slice 1 | own-checks-5, own-checks-b0-1; own-checks-1ghz-2 |
 | Power on the workload: slice / egress engine / top | | 109.9 / 7.4 / 450.1 mW | 109.9 / – / 449.9 mW | 118.6 / 8.0 / 485.7 mW | the sign-off runs |
 | Router markers, DRC and LVS | none | none at every level | none at either level | none at every level | the sign-off runs; the DRC deck ran on the windows that sign-off samples (320 of 1,598 at the top, 40 of 198 in the slice, 36 of 180 in the engine), and on other draws in drc-seeds-1 |
 | Mutants caught, all and control: slice / egress engine / top | 85% and 70% | 26 of 30 and 15 of 20 / 27 and 17 / 28 and 18 | 27 of 30 and 17 of 20 / – / 28 and 18 | 27 of 30 and 17 of 20 / 27 and 17 / 28 and 18 | the sign-off runs |
 | Line and branch coverage: slice / egress engine / top | 90% | 98.7 and 97.5% / 100 and 98.5% / 99.2 and 98.3% | 98.8 and 97.6% / – / 99.2 and 98.4% | 98.8 and 97.6% / 100 and 98.5% / 99.2 and 98.4% | the sign-off runs |
 | Cells as synthesized: slice / egress engine / top's own | estimates 20,000 / 22,000 / 12,000 | 26,213 / 61,019 / 3,117 | 26,238 / – / 3,117 | 26,468 / 61,019 / 3,134 | the sign-off runs |
 | ECO cells on the routed slice (added or moved; removed; resized) | at most 200 added or moved | – | 44 added, none moved; 8 removed (renamed spares); none resized | – (a new implementation) | b0-slice-signoff-1 |
-| `make signoff` from a clean checkout, wall time | one session with time to spare | 2 h 58 min for both revisions, peak 34.5 GiB of the machine's 47 (3 h 39 min in release-signoff-1, tops side by side) | (with A0) | `make signoff-1ghz`: 1 h 29 min, peak 34.9 GiB; it ends in a failure of the top's footprint check | signoff-clean-3; signoff-1ghz-2 |
-| Release bars (`signoff run --release`): top | SIGNOFF PASS | PASS | PASS | not run (release 1.1 not made) | release-top-1, release-b0-top-1 |
+| `make signoff` from a clean checkout, wall time | one session with time to spare | 2 h 58 min for both revisions, peak 34.5 GiB of the machine's 47 (3 h 39 min in release-signoff-1, tops side by side) | (with A0) | `make signoff-1ghz`: 2 h 14 min, exit 0, peak 36.0 GiB (1 h 29 min in signoff-1ghz-2, which failed the top's footprint) | signoff-clean-3; signoff-1ghz-3 |
+| Release bars (`signoff run --release`): top | SIGNOFF PASS | PASS | PASS | FAIL on a crash of the mutant check's RTL read, every other check passing (the slice and the egress engine PASS) | release-top-1, release-b0-top-1; release-1ghz-top-1, release-1ghz-slice-1, release-1ghz-egress-1 |
 
 ## Building and checking
 
@@ -88,7 +90,8 @@ The flow needs the machine's installed tools: the sign-off command `signoff` and
 | `make -j 6 function` | The function checks alone: lock, design rules, testbench, coverage and mutants at every level |
 | `make signoff` | Rebuilds every level of both revisions from a clean checkout to GDS, the ECOs included. It then runs the five whole sign-offs with `--record`: the two partitions and B0's slice side by side at 5 cores each, then the two tops one after the other on all 15 cores, since two tops side by side can run out of memory. Last come the flat timing of both revisions, the four-state and scan shift simulations, the own sign-off scripts and the hand-off. Each step's peak memory goes to `build/signoff/memory/`. It took 2 hours 58 minutes on 15 cores shared with other work, with at most 34.5 GiB in use by its processes (signoff-clean-3, [runs/signoff-clean-3.rst](runs/signoff-clean-3.rst)) |
 | `make release` | `signoff run --release` on all five configurations in the order of `make signoff` (partitions side by side at 5 cores, then each top on 15), into `build/release`, after `make signoff` and with its record committed; `make release-NAME` runs one. The release's own runs (release-top-1 and the rest) used the earlier order, with the tops side by side at 7 cores |
-| `make signoff-1ghz` | The 1 GHz speed grade from a clean checkout: its three levels and the 900 MHz abstracts, the two partitions' whole sign-offs with `--record` side by side at 7 cores, then the top's on 15, the speed grade's own checks (`own-checks-1ghz`), the footprint check (`footprint-1ghz`) and `make handoff-1ghz`, with each step's peak memory. 1 hour 29 minutes in signoff-1ghz-2 |
+| `make signoff-1ghz` | The 1 GHz speed grade from a clean checkout: its three levels and the 900 MHz abstracts, the two partitions' whole sign-offs with `--record` side by side at 7 cores, then the top's on 15, the speed grade's own checks (`own-checks-1ghz`), the footprint check (`footprint-1ghz`) and `make handoff-1ghz`, with each step's peak memory. 2 hours 14 minutes in signoff-1ghz-3 |
+| `make release-1ghz` | `signoff run --release` on the speed grade's three configurations in the order of `make signoff-1ghz` (partitions side by side at 7 cores, then the top on 15), into `build/release`, after `make signoff-1ghz` and with its record committed; `make release-NAME` runs one. 2 hours 22 minutes in release-1ghz-1 |
 | `make footprint-1ghz` | Each 1 GHz LEF abstract against its 900 MHz one: outline, every pin with its layer and shapes, supply pins included |
 | `make own-checks-1ghz` | The speed grade's flat timing, reset check on its netlists, scan shift through every chain, and own scripts (utilization, channels, threshold mix with each level's share, clocks, stacked IR drop) |
 | `make flat-timing-plan-1ghz` | B0's 900 MHz layouts timed flat with the 1 GHz constraints, with the worst slack of each class of path: the starting point of the speed grade's plan |
