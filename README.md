@@ -50,7 +50,7 @@ Open:
 - Power and IR drop rest on the SRAMs' typical-only views. Sign-off adds the locked 2 mW per SRAM to each macro's Liberty power (about 6.7 mW), where the specification takes 2 mW in all. The slice's 109.9 mW and every drop figure are therefore pessimistic.
 - The design is above the requirement's estimate of 114,000 cells (about 169,000 synthesized and 201,000 routed). Most of the excess is the egress engine's per-queue state and count update; the specification derives why.
 - The mutant survivors of each level are listed with their causes in the verification note.
-- CI met its 20-minute aim (18 minutes) only on a machine with no other work. On a loaded machine it took 39 minutes (see below).
+- CI aims at 20 minutes. With the speed grade's runs added it took 20 minutes 14 seconds on this machine with no other work (ci-1ghz-2), just over the aim; an earlier rehearsal without them took 18 minutes, and one on a loaded machine 39 minutes (see below).
 
 ## Targets and results
 
@@ -108,7 +108,7 @@ The flow needs the machine's installed tools: the sign-off command `signoff` and
 
 CI aims at 20 minutes. Its steps run side by side under `make -j`, and `.ci/run` shares the machine's cores out between them: on 15 cores, 7 go to the top's mutants, 4 to each partition's, 3 to each level's other function checks and 2 to each early run. The mutants decide the length. Every mutant gets its own proof from the sign-off command before the bench runs on it, and the bench's runs (58 s a pass at the top, 21 s of it in `model`, whose 545 register accesses cannot be cut without dropping cases) are less than half of that time.
 
-The latest rehearsal (run ci-1ghz-1) ran `bash .ci/run` from a clean clone of 14cc002 with an empty HOME and an empty build folder, on all 15 cores, with the speed grade's lock, design and early runs (`function-1ghz`, `early-1ghz`) now part of `make ci`. One single-threaded IR analysis was still running on the machine at its start. It passed in 16 minutes 19 seconds, its steps taking 177 minutes of CPU time. Its steps were not timed one by one; the table below is from the rehearsal before it, which passed in 18 minutes 2 seconds on commit 0b069b9 with no other work on the machine:
+The latest rehearsal (run ci-1ghz-2) ran `bash .ci/run` from a clean clone of d87eb53 with an empty HOME and an empty build folder, on all 15 cores, with the speed grade's lock, design and early runs (`function-1ghz`, `early-1ghz`) part of `make ci` and no other work on the machine. It passed in 20 minutes 14 seconds, its steps taking 246 minutes of CPU time, against 16 minutes 19 seconds and 177 minutes on 14cc002 (ci-1ghz-1); the sign-off runs of this machine took about 1.5 times as long as before as well (signoff-1ghz-3). Its steps were not timed one by one; the table below is from the rehearsal of commit 0b069b9, which passed in 18 minutes 2 seconds with no other work on the machine:
 
 | Step | Cores | Minutes from the start |
 | --- | --- | --- |
