@@ -360,7 +360,7 @@ A read of ``DROP_CELLS``, ``TRUNCATED``, ``FREE_POINTERS``, ``XOFF_STATE``, ``HE
 Register handshake
 ------------------
 
-The register port is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until it sees ``reg_ack`` high. The block raises ``reg_ack`` when the access is done, with ``reg_rdata`` valid for a read, and holds both until the host lowers ``reg_req``. The block then lowers ``reg_ack``, and the host may raise the next request once it sees ``reg_ack`` low. Outside a reset, ``reg_ack`` rises at the fifth rising edge of ``reg_clk`` after ``reg_req`` rises, or at the sixth when a synchronizer of the crossing resolves late, so an access is acknowledged within 6 ``reg_clk`` cycles of its request. Of that, the core side takes at most 8 ``clk`` cycles, less than one ``reg_clk`` cycle at the rated clocks.
+The register port is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until it sees ``reg_ack`` high. The block raises ``reg_ack`` when the access is done, with ``reg_rdata`` valid for a read, and holds both until the host lowers ``reg_req``. The block then lowers ``reg_ack``, and the host may raise the next request once it sees ``reg_ack`` low. Outside a reset, ``reg_ack`` rises at the fifth rising edge of ``reg_clk`` after ``reg_req`` rises, or at the sixth when a synchronizer of the crossing resolves late. A request raised in the first two ``reg_clk`` cycles after ``reg_rst_n`` rises counts from the second rising edge after ``reg_rst_n`` rises. So an access is acknowledged within 6 ``reg_clk`` cycles of its request, or of that edge. Of that, the core side takes at most 8 ``clk`` cycles, less than one ``reg_clk`` cycle at the rated clocks.
 
 Resets
 ------
