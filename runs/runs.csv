@@ -131,3 +131,9 @@ release-1ghz-slice-1,2026-12-22,f84a5d1,qm_slice_1ghz,release,0.0643,0.0,0.0097,
 release-1ghz-egress-1,2026-12-22,f84a5d1,qm_egress_1ghz,release,0.0584,0.0,0.0089,0,0,7951.1,67807,49.80,signoff run --release at -j 7 beside the slice in release-1ghz-1; 3605 s; peak 24.55 GiB; record check 18 of 18 within 2%; SIGNOFF PASS with 29 checks passed
 release-1ghz-top-1,2026-12-22,f84a5d1,thika_qm_1ghz,release,0.0871,0.0,0.0130,0,0,1066.2,10148,,"signoff run --release at -j 15 after both partitions in release-1ghz-1; 4936 s; peak 26.18 GiB; 30 checks passed, the record check 18 of 18 among them; SIGNOFF FAIL on mutants: its Yosys read of the RTL (read_slang) stopped without an error message 20 s in, during its first opt_clean, and the read_verilog fallback then failed on the SystemVerilog; the same read_slang script run by hand afterwards completed in 41 s with 487 MB (writing its rtl.json into that run's folder), and top-1ghz-signoff-2 read the same RTL in 40 s; cause not known"
 ci-1ghz-2,2026-12-22,d87eb53,all,ci,,,,,,,,,"bash .ci/run from a clean clone with an empty HOME and an empty build folder on 15 cores with nothing else on the machine: CI passed in 20 min 14 s with 246 min user and 6 min system CPU time in its steps"
+release-1ghz-2,2026-12-22,889993e,all,release,,,,,,,,,"release 1.1 on a clean clone of 889993e with an empty build folder and nothing else on the machine: the build of make signoff-1ghz (497 s, 4.00 GiB), the two partitions' whole runs with --record side by side at -j 7 (4,297 s for both), then make release-1ghz under scripts/peak_memory.py (8,829 s, exit 0, 35.19 GiB in use at most); all three SIGNOFF PASS with their record checks passed; 13,623 s (3 h 47 min) in all; runs/signoff.csv unchanged. An earlier try on the same commit ended unfinished when its machine was shut down, and its logs are lost"
+slice-1ghz-signoff-3,2026-12-22,889993e,qm_slice_1ghz,signoff,0.0643,0.0,0.0097,0,0,4152.6,30574,49.78,"whole run with --record in release-1ghz-2 at -j 7 beside the egress engine; 2,300 s; peak 13.31 GiB; figures equal to slice-1ghz-signoff-2; mutants 27 of 30 and 17 of 20; SIGNOFF PASS with 29 checks passed"
+egress-1ghz-signoff-3,2026-12-22,889993e,qm_egress_1ghz,signoff,0.0584,0.0,0.0089,0,0,7951.1,67807,49.80,"whole run with --record in release-1ghz-2 at -j 7 beside the slice; 4,297 s; peak 23.60 GiB; figures equal to egress-1ghz-signoff-2; mutants 27 of 30 and 17 of 20; SIGNOFF PASS with 28 checks passed"
+release-1ghz-slice-2,2026-12-22,889993e,qm_slice_1ghz,release,0.0643,0.0,0.0097,0,0,4152.6,30574,49.78,"signoff run --release at -j 7 beside the egress engine in release-1ghz-2; 2,245 s; peak 13.37 GiB; record check 18 of 18 within 2%; mutants 27 of 30 and 17 of 20; SIGNOFF PASS with 30 checks passed"
+release-1ghz-egress-2,2026-12-22,889993e,qm_egress_1ghz,release,0.0584,0.0,0.0089,0,0,7951.1,67807,49.80,"signoff run --release at -j 7 beside the slice in release-1ghz-2; 3,082 s; peak 24.10 GiB; record check 18 of 18 within 2%; mutants 27 of 30 and 17 of 20; SIGNOFF PASS with 29 checks passed"
+release-1ghz-top-2,2026-12-22,889993e,thika_qm_1ghz,release,0.0871,0.0,0.0130,0,0,1066.2,10148,,"signoff run --release at -j 15 after both partitions in release-1ghz-2; 5,747 s; peak 25.31 GiB; record check 18 of 18 within 2%; mutants 28 of 30 and 18 of 20 (the check passed at 2,383 s); levels pass on slice-1ghz-signoff-3 and egress-1ghz-signoff-3; SIGNOFF PASS with 31 checks passed"

@@ -227,4 +227,37 @@ Verilog reader then stopped on the SystemVerilog. Run by hand afterwards, the sa
 script completed in 41 s with 487 MB, and the record run of the same top
 (top-1ghz-signoff-2) read the same RTL in 40 s and caught 28 of 30 mutants. The machine had
 about 10 GiB in use at that time. The cause is not known, and nothing in the design or the
-configuration was changed for it. Release 1.1 is made once the top's release run passes.
+configuration was changed for it.
+
+Release 1.1
+-----------
+
+Commit 889993e adds only documents to f84a5d1. On a clean clone of it, with an empty build
+folder and nothing else on the machine, the build step of ``make signoff-1ghz`` ran (497 s,
+4.00 GiB), then the two partitions' whole runs with ``--record`` side by side at ``-j 7``, which
+the top's levels check reads (slice-1ghz-signoff-3 in 2,300 s and egress-1ghz-signoff-3 in
+4,297 s, peaks 13.31 and 23.60 GiB). Their figures came out equal to the record, and
+``runs/signoff.csv`` was left unchanged. The top's run with ``--record`` was not repeated: its
+record of f84a5d1 stands. ``make release-1ghz`` then ran on that build (run release-1ghz-2,
+8,829 s, exit 0): the slice and the egress engine side by side at ``-j 7`` (2,245 and 3,082 s,
+peaks 13.37 and 24.10 GiB, 35.19 GiB in use at most), then the top at ``-j 15`` (5,747 s,
+25.31 GiB). The whole took 13,623 s (3 hours 47 minutes).
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2231 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS qm_slice_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  mutants      2 of 2 items passed, 2797 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS qm_egress_1ghz: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   PASS  mutants      2 of 2 items passed, 2383 s
+   PASS  drc          3 of 3 items passed, 5729 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS thika_qm_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+
+The top's mutant check read the RTL and caught 28 of 30 mutants and 18 of 20 on control, as in
+top-1ghz-signoff-2; the slice and the egress engine caught 27 of 30 and 17 of 20 each. The
+stop of release-1ghz-1's RTL read did not come again. Its cause is still not known. Release
+1.1 is commit 889993e.

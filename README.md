@@ -14,9 +14,11 @@ The release bars (`make release`, which runs `signoff run --release` on every co
 
 `make signoff` ran again from a clean checkout of 90bf564 (run signoff-clean-3, [runs/signoff-clean-3.rst](runs/signoff-clean-3.rst)), with the schedule that keeps its memory within the machine: the three partitions side by side at 5 cores each, then the two tops one after the other on all 15 cores. It exited 0 in 2 hours 58 minutes, every whole run ended in SIGNOFF PASS, every own check passed, and the record it wrote is byte-equal to release 1.0's. The peaks of the steps' process trees were 3.2 GiB (build), 12.2, 15.3 and 13.2 GiB (slice, egress engine and B0's slice, side by side; 34.5 GiB together at most), 25.1 GiB (A0 top), 26.1 GiB (B0 top), 1.4 GiB (own checks) and 1.3 GiB (hand-off). An earlier clean run with the tops side by side at 7 cores each (signoff-clean-1, on 18fa867) was ended by the kernel's out-of-memory killer during the A0 top, at 46.7 GB in use; both runs are in the run table.
 
-**Release 1.1, the speed grade at 1 GHz, is signed off at every level on one commit, but not released: the top's run with the release bars stopped on a crash.** The speed grade is revision B0's function with the core clock at 1.000 ns, built anew on the 900 MHz outlines and pins (*Thika-QM specification*, Speed grade at 1 GHz). `make signoff-1ghz` ran on a clean checkout of b41a0a9 with an empty build folder (run signoff-1ghz-3, [runs/speed-grade-1ghz-1.rst](runs/speed-grade-1ghz-1.rst)). In 2 hours 14 minutes it rebuilt the speed grade's three levels and the 900 MHz abstracts, and ran the three whole `signoff` runs with `--record`, the own checks, the footprint check and the hand-off. It exited 0. All three runs ended in SIGNOFF PASS in both modes: the slice (slice-1ghz-signoff-2), the egress engine (egress-1ghz-signoff-2) and the top (top-1ghz-signoff-2). Every own check passed (own-checks-1ghz-2), and each 1 GHz abstract equals its 900 MHz one, supply pins included (footprint-1ghz-3). Their record is commit f84a5d1, which adds to b41a0a9 only the record, documents and the `make release-1ghz` target.
+**Release 1.1, the speed grade at 1 GHz, is commit 889993e. It is signed off at every level, and the release bars have passed at every level.** The speed grade is revision B0's function with the core clock at 1.000 ns, built anew on the 900 MHz outlines and pins (*Thika-QM specification*, Speed grade at 1 GHz). `make signoff-1ghz` ran on a clean checkout of b41a0a9 with an empty build folder (run signoff-1ghz-3, [runs/speed-grade-1ghz-1.rst](runs/speed-grade-1ghz-1.rst)). In 2 hours 14 minutes it rebuilt the speed grade's three levels and the 900 MHz abstracts, and ran the three whole `signoff` runs with `--record`, the own checks, the footprint check and the hand-off. It exited 0. All three runs ended in SIGNOFF PASS in both modes: the slice (slice-1ghz-signoff-2), the egress engine (egress-1ghz-signoff-2) and the top (top-1ghz-signoff-2). Every own check passed (own-checks-1ghz-2), and each 1 GHz abstract equals its 900 MHz one, supply pins included (footprint-1ghz-3). Their record is commit f84a5d1, which adds to b41a0a9 only the record, documents and the `make release-1ghz` target.
 
-On f84a5d1, `make release-1ghz` (run release-1ghz-1, 2 hours 22 minutes) ran the release bars on that build. The slice (release-1ghz-slice-1) and the egress engine (release-1ghz-egress-1) each ended in SIGNOFF PASS with their record check passed. The top (release-1ghz-top-1) passed 30 checks, the record check among them, but ended in SIGNOFF FAIL on its mutant check. That check's Yosys read of the RTL stopped without an error message 20 s in, during its first `opt_clean`. The same script, run by hand afterwards on the same files, completed in 41 s with 487 MB, and the record run of that top (top-1ghz-signoff-2) read the same RTL in 40 s and caught 28 of 30 mutants. The release of 1.1 waits for the top's release run to pass again. The 1 GHz column of the table below comes from signoff-1ghz-3.
+On f84a5d1, `make release-1ghz` (run release-1ghz-1, 2 hours 22 minutes) ran the release bars on that build. The slice (release-1ghz-slice-1) and the egress engine (release-1ghz-egress-1) each ended in SIGNOFF PASS with their record check passed. The top (release-1ghz-top-1) passed 30 checks, the record check among them, but ended in SIGNOFF FAIL on its mutant check. That check's Yosys read of the RTL stopped without an error message 20 s in, during its first `opt_clean`. The same script, run by hand afterwards on the same files, completed in 41 s with 487 MB, and the record run of that top (top-1ghz-signoff-2) read the same RTL in 40 s and caught 28 of 30 mutants. The cause of that stop is not known.
+
+Release 1.1 is commit 889993e, which adds only documents to f84a5d1. On a clean clone of it with an empty build folder (run release-1ghz-2, 3 hours 47 minutes), the build step of `make signoff-1ghz` ran, then the two partitions' whole runs with `--record` (slice-1ghz-signoff-3 and egress-1ghz-signoff-3, both SIGNOFF PASS with figures equal to the record, which stayed unchanged), then `make release-1ghz`, which exited 0. All three configurations ended in SIGNOFF PASS with their record checks passed: the slice (release-1ghz-slice-2), the egress engine (release-1ghz-egress-2) and the top (release-1ghz-top-2), whose mutant check caught 28 of 30 mutants and 18 of 20 on control. The stop of release-1ghz-1 did not come again. The 1 GHz column of the table below comes from signoff-1ghz-3, whose figures the runs of release-1ghz-2 repeated ([runs/speed-grade-1ghz-1.rst](runs/speed-grade-1ghz-1.rst), Release 1.1).
 
 Closed:
 - The specification, the interface, the plan review (R1 to R17), the review of the changes made during RTL design (R18 to R25), and a second review of the plan (R26 to R30), each finding with the test or run that covers it.
@@ -36,10 +38,10 @@ Closed:
 - The hand-off of both revisions (`make handoff`): 33 files for A0 and 44 for B0, each folder with a SHA-256 manifest.
 - `make signoff` from a clean checkout of 90bf564 with the tops one after the other on all 15 cores (signoff-clean-3), every step's peak memory measured, and the run that the out-of-memory killer ended with the tops side by side (signoff-clean-1) in the run table with its cause.
 - The speed grade's plan: every class of path at 900 MHz, on the 900 MHz layouts at 1 GHz and in the speed grade, with its fix; the SLVT share of each level, checked against its own share; the area budget of each partition in its utilization window; the top's grid change (*Thika-QM specification*, Speed grade at 1 GHz). It needs no RTL change. The three review findings on its budgets are R31 to R33.
-- The speed grade at 1 GHz: three whole runs SIGNOFF PASS on one commit, own checks and footprint check passing, hand-off built (signoff-1ghz-3); the release bars passed for the slice and the egress engine (release-1ghz-slice-1, release-1ghz-egress-1).
+- The speed grade at 1 GHz: three whole runs SIGNOFF PASS on one commit, own checks and footprint check passing, hand-off built (signoff-1ghz-3); the release bars passed at every level on commit 889993e, which is release 1.1 (release-1ghz-2: release-1ghz-slice-2, release-1ghz-egress-2, release-1ghz-top-2).
 
 Open:
-- Release 1.1: the top's run with the release bars (release-1ghz-top-1) failed only on its mutant check, whose Yosys read of the RTL stopped without an error message, a failure that the same script did not repeat by hand. `make release-thika_qm_1ghz` must pass before 1.1 is released. The cause of the crash is not known.
+- The stop of the top's mutant check in release-1ghz-1 (its Yosys read of the RTL ended without an error message) has no known cause. It did not come again in release-1ghz-top-2 or in any other run.
 - The speed grade's margins: the top's VSS drop reads 1.41% of its 1.5% and stacks to 1.89% of 2% at slice 1, and the slice's own drop 0.489% of its 0.5%, at 118.6 mW a slice of which 107.4 mW are the SRAMs at Liberty's power plus the locked 2 mW each.
 - `make release` now follows the order of `make signoff` (partitions side by side, then each top on 15 cores); it has not been run in that order, so its wall time is not measured.
 - Sign-off's DRC checks a sample of each die's windows: 320 of 1,598 at the top, 40 of 198 in the slice and 36 of 180 in the egress engine in the release's runs. Other draws (`--seed`) on the release's layouts all passed the DRC check with no marker judged: seeds 2 to 7 of the slice and of the egress engine, 2 to 6 of B0's slice, seed 2 of the A0 top and seed 3 of the B0 top ([runs/drc-seeds-1.rst](runs/drc-seeds-1.rst)). The draws can overlap and the reports do not list their windows, so how much of each die they covered together is not known; no die has been checked whole in one run. A further draw of the A0 top (seed 4) was stopped unfinished and gave no verdict.
@@ -77,7 +79,7 @@ Each figure comes from the run named in the last column. [runs/runs.csv](runs/ru
 | Cells as synthesized: slice / egress engine / top's own | estimates 20,000 / 22,000 / 12,000 | 26,213 / 61,019 / 3,117 | 26,238 / – / 3,117 | 26,468 / 61,019 / 3,134 | the sign-off runs |
 | ECO cells on the routed slice (added or moved; removed; resized) | at most 200 added or moved | – | 44 added, none moved; 8 removed (renamed spares); none resized | – (a new implementation) | b0-slice-signoff-1 |
 | `make signoff` from a clean checkout, wall time | one session with time to spare | 2 h 58 min for both revisions, peak 34.5 GiB of the machine's 47 (3 h 39 min in release-signoff-1, tops side by side) | (with A0) | `make signoff-1ghz`: 2 h 14 min, exit 0, peak 36.0 GiB (1 h 29 min in signoff-1ghz-2, which failed the top's footprint) | signoff-clean-3; signoff-1ghz-3 |
-| Release bars (`signoff run --release`): top | SIGNOFF PASS | PASS | PASS | FAIL on a crash of the mutant check's RTL read, every other check passing (the slice and the egress engine PASS) | release-top-1, release-b0-top-1; release-1ghz-top-1, release-1ghz-slice-1, release-1ghz-egress-1 |
+| Release bars (`signoff run --release`): top | SIGNOFF PASS | PASS | PASS | PASS on 889993e (the slice and the egress engine PASS); FAIL in release-1ghz-top-1 on a stop of the mutant check's RTL read | release-top-1, release-b0-top-1; release-1ghz-top-2, release-1ghz-slice-2, release-1ghz-egress-2, release-1ghz-top-1 |
 
 ## Building and checking
 
@@ -91,7 +93,7 @@ The flow needs the machine's installed tools: the sign-off command `signoff` and
 | `make signoff` | Rebuilds every level of both revisions from a clean checkout to GDS, the ECOs included. It then runs the five whole sign-offs with `--record`: the two partitions and B0's slice side by side at 5 cores each, then the two tops one after the other on all 15 cores, since two tops side by side can run out of memory. Last come the flat timing of both revisions, the four-state and scan shift simulations, the own sign-off scripts and the hand-off. Each step's peak memory goes to `build/signoff/memory/`. It took 2 hours 58 minutes on 15 cores shared with other work, with at most 34.5 GiB in use by its processes (signoff-clean-3, [runs/signoff-clean-3.rst](runs/signoff-clean-3.rst)) |
 | `make release` | `signoff run --release` on all five configurations in the order of `make signoff` (partitions side by side at 5 cores, then each top on 15), into `build/release`, after `make signoff` and with its record committed; `make release-NAME` runs one. The release's own runs (release-top-1 and the rest) used the earlier order, with the tops side by side at 7 cores |
 | `make signoff-1ghz` | The 1 GHz speed grade from a clean checkout: its three levels and the 900 MHz abstracts, the two partitions' whole sign-offs with `--record` side by side at 7 cores, then the top's on 15, the speed grade's own checks (`own-checks-1ghz`), the footprint check (`footprint-1ghz`) and `make handoff-1ghz`, with each step's peak memory. 2 hours 14 minutes in signoff-1ghz-3 |
-| `make release-1ghz` | `signoff run --release` on the speed grade's three configurations in the order of `make signoff-1ghz` (partitions side by side at 7 cores, then the top on 15), into `build/release`, after `make signoff-1ghz` and with its record committed; `make release-NAME` runs one. 2 hours 22 minutes in release-1ghz-1 |
+| `make release-1ghz` | `signoff run --release` on the speed grade's three configurations in the order of `make signoff-1ghz` (partitions side by side at 7 cores, then the top on 15), into `build/release`, after `make signoff-1ghz` and with its record committed; `make release-NAME` runs one. 2 hours 22 minutes in release-1ghz-1, 2 hours 27 minutes in release-1ghz-2 |
 | `make footprint-1ghz` | Each 1 GHz LEF abstract against its 900 MHz one: outline, every pin with its layer and shapes, supply pins included |
 | `make own-checks-1ghz` | The speed grade's flat timing, reset check on its netlists, scan shift through every chain, and own scripts (utilization, channels, threshold mix with each level's share, clocks, stacked IR drop) |
 | `make flat-timing-plan-1ghz` | B0's 900 MHz layouts timed flat with the 1 GHz constraints, with the worst slack of each class of path: the starting point of the speed grade's plan |
