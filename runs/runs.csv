@@ -137,3 +137,4 @@ egress-1ghz-signoff-3,2026-12-22,889993e,qm_egress_1ghz,signoff,0.0584,0.0,0.008
 release-1ghz-slice-2,2026-12-22,889993e,qm_slice_1ghz,release,0.0643,0.0,0.0097,0,0,4152.6,30574,49.78,"signoff run --release at -j 7 beside the egress engine in release-1ghz-2; 2,245 s; peak 13.37 GiB; record check 18 of 18 within 2%; mutants 27 of 30 and 17 of 20; SIGNOFF PASS with 30 checks passed"
 release-1ghz-egress-2,2026-12-22,889993e,qm_egress_1ghz,release,0.0584,0.0,0.0089,0,0,7951.1,67807,49.80,"signoff run --release at -j 7 beside the slice in release-1ghz-2; 3,082 s; peak 24.10 GiB; record check 18 of 18 within 2%; mutants 27 of 30 and 17 of 20; SIGNOFF PASS with 29 checks passed"
 release-1ghz-top-2,2026-12-22,889993e,thika_qm_1ghz,release,0.0871,0.0,0.0130,0,0,1066.2,10148,,"signoff run --release at -j 15 after both partitions in release-1ghz-2; 5,747 s; peak 25.31 GiB; record check 18 of 18 within 2%; mutants 28 of 30 and 18 of 20 (the check passed at 2,383 s); levels pass on slice-1ghz-signoff-3 and egress-1ghz-signoff-3; SIGNOFF PASS with 31 checks passed"
+ci-1ghz-3,2026-12-22,889993e,all,ci,,,,,,,,,"bash .ci/run from a clean clone with an empty HOME and an empty build folder on 15 cores with nothing else on the machine: CI passed in 1,048 s (17 min 28 s) with 201 min user and 5 min system CPU time in its steps"

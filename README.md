@@ -52,7 +52,7 @@ Open:
 - Power and IR drop rest on the SRAMs' typical-only views. Sign-off adds the locked 2 mW per SRAM to each macro's Liberty power (about 6.7 mW), where the specification takes 2 mW in all. The slice's 109.9 mW and every drop figure are therefore pessimistic.
 - The design is above the requirement's estimate of 114,000 cells (about 169,000 synthesized and 201,000 routed). Most of the excess is the egress engine's per-queue state and count update; the specification derives why.
 - The mutant survivors of each level are listed with their causes in the verification note.
-- CI aims at 20 minutes. With the speed grade's runs added it took 20 minutes 14 seconds on this machine with no other work (ci-1ghz-2), just over the aim; an earlier rehearsal without them took 18 minutes, and one on a loaded machine 39 minutes (see below).
+- CI aims at 20 minutes. With the speed grade's runs added it took 17 minutes 28 seconds on commit 889993e with no other work on the machine (ci-1ghz-3), and 20 minutes 14 seconds on d87eb53 (ci-1ghz-2), just over the aim; an earlier rehearsal without them took 18 minutes, and one on a loaded machine 39 minutes (see below).
 
 ## Targets and results
 
