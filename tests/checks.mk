@@ -22,7 +22,9 @@ $(CHECKS)/cells/models.f:
 	  echo "-v $(KIT_VERILOG)/empty.v"; } > $@
 
 # Reset check: four states on every slice, a random two-state start, and each planted fault
-# (a counter memory left uncleared) caught by the bench alone
+# (a counter memory left uncleared, or the ports' packet state left without its reset) caught by
+# the bench alone; the packet state's fault also from a zero start, where only the core reset in
+# mid-packet shows it
 xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl:
@@ -36,7 +38,7 @@ xcheck-rtl:
 	  || { grep -m 20 -E "ERROR|FATAL|error" $(CHECKS)/xcheck/rtl_random.log; exit 1; }
 	grep "^xcheck: slice" $(CHECKS)/xcheck/rtl_random.log
 	python3 tests/xcheck/plant_faults.py --files tests/xcheck/files.f --out $(CHECKS)/xcheck/faults > /dev/null
-	for fault in admissions_clear releases_clear; do \
+	for fault in admissions_clear releases_clear packet_state_reset; do \
 	  log=$(CHECKS)/xcheck/fault_$$fault.log; \
 	  if $(call xcheck_bench_only_simulation,$(CHECKS)/xcheck/faults/$$fault/files.f,1,$$log); then \
 	    echo "xcheck: fault $$fault was not caught"; exit 1; \
@@ -44,6 +46,13 @@ xcheck-rtl:
 	  grep -q "cycle [0-9]*: unknown" $$log || { echo "xcheck: fault $$fault failed for another reason"; tail -5 $$log; exit 1; }; \
 	  echo "xcheck: fault $$fault caught: $$(grep -m 1 -o 'cycle [0-9]*: unknown [a-z_]*' $$log)"; \
 	done
+	log=$(CHECKS)/xcheck/fault_packet_state_reset_zero.log; \
+	if $(call xcheck_zero_start_simulation,$(CHECKS)/xcheck/faults/packet_state_reset/files.f,1,$$log); then \
+	  echo "xcheck: fault packet_state_reset from a zero start was not caught"; exit 1; \
+	fi; \
+	grep -q "after a core reset: [0-9]* of [0-9]* later cells without an open packet were written" $$log \
+	  || { echo "xcheck: fault packet_state_reset from a zero start failed for another reason"; tail -5 $$log; exit 1; }; \
+	echo "xcheck: fault packet_state_reset from a zero start caught: $$(grep -m 1 -o 'cycle [0-9]*: after a core reset: [0-9]* of [0-9]* later cells' $$log)"
 
 # The same bench with both partitions as synthesized netlists
 xcheck-netlist: build/qm_slice/synth/qm_slice.v build/qm_egress/synth/qm_egress.v $(CHECKS)/cells/models.f

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies the RTL with one counter clear skipped per copy, for the four-state check to catch."""
+"""Copies the RTL with one clear or reset skipped per copy, for the four-state check to catch."""
 import argparse
 import pathlib
 import shutil
@@ -7,7 +7,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent.parent
 
-# Name, file, text of the clear, text without it
+# Name, file, text of the clear or reset, text without it
 FAULTS = [
     ("admissions_clear", "rtl/slice/qm_slice_arrival.sv",
      "    if (clearing) begin\n      admitted_write_enable = 1'b1;",
@@ -15,6 +15,9 @@ FAULTS = [
     ("releases_clear", "rtl/slice/qm_arrival_counts_release.sv",
      "    if (clearing) begin\n      write_enable = 1'b1;",
      "    if (clearing) begin\n      write_enable = 1'b0;"),
+    ("packet_state_reset", "rtl/slice/qm_slice_arrival.sv",
+     "    if (!rst_n) begin\n      packet_state <= '0;",
+     "    if (!rst_n) begin\n      ;"),
 ]
 
 

@@ -1,4 +1,5 @@
-// Four-state reset check of thika_qm: no control output unknown after reset or under traffic
+// Four-state reset check of thika_qm: no control output unknown after reset or under traffic, and
+// later cells on ports with no open packet dropped after power-on and after a core reset
 `timescale 1ns/1ps
 
 module qm_xcheck_tb;
@@ -329,6 +330,69 @@ module qm_xcheck_tb;
     repeat (40) @(negedge clk);
   endtask
 
+  // Later cells on ports with no open packet (Thika-QM interface, Descriptors): every port of the
+  // slice under test sends the third and the last cell of a four-cell packet whose first cells
+  // it never sent, or whose packet a core reset lost (Resets). Each must be dropped without a
+  // buffer write and counted in DROP_CELLS. A port state that reset left unknown makes the
+  // write enable unknown, and one that reset left open lets the cells be written.
+  localparam logic [15:0] DROP_CELLS_WORD = 16'h02A;
+  localparam int OPEN_PRIORITY = 1;
+  bit first_read_done = 0;
+  int lost_writes = 0;
+
+  function automatic logic [DESC_WIDTH-1:0] packet_cell(int port, int priority_index, bit first, bit last);
+    return {5'(slice * PORTS_PER_SLICE + port), 3'(priority_index), 3'(port), first, last, 9'd256, 2'd0};
+  endfunction
+
+  task automatic later_cells(input int priority_index, input string when);
+    automatic int writes_before = writes;
+    logic [31:0] data;
+    for (int index = 0; index < 2 * PORTS_PER_SLICE; index++) begin
+      ing_valid[slice] = 1'b1;
+      ing_desc[slice*DESC_WIDTH +: DESC_WIDTH] = packet_cell(index / 2, priority_index, 1'b0, 1'(index % 2));
+      @(negedge clk);
+    end
+    ing_valid = '0;
+    ing_desc = 'x;
+    repeat (20) @(negedge clk);
+    if (writes != writes_before) begin
+      fail($sformatf("%s: %0d of %0d later cells without an open packet were written", when, writes - writes_before,
+                     2 * PORTS_PER_SLICE));
+    end
+    wait (first_read_done);
+    register_read(16'(slice << 12) | DROP_CELLS_WORD, data);
+    if (data !== 32'(2 * PORTS_PER_SLICE)) begin
+      fail($sformatf("%s: DROP_CELLS of slice %0d reads %h after %0d later cells", when, slice, data,
+                     2 * PORTS_PER_SLICE));
+    end
+  endtask
+
+  // Packets left open across a core reset: every port of the slice under test sends the first
+  // two cells of a four-cell packet, all admitted within the guarantee of 4, and rst_n then falls
+  // for 20 cycles. The cells are never requested, and the reset loses them.
+  task automatic open_packets_and_reset();
+    automatic int writes_before = writes;
+    for (int index = 0; index < 2 * PORTS_PER_SLICE; index++) begin
+      ing_valid[slice] = 1'b1;
+      ing_desc[slice*DESC_WIDTH +: DESC_WIDTH] = packet_cell(index % PORTS_PER_SLICE, OPEN_PRIORITY,
+                                                             1'(index < PORTS_PER_SLICE), 1'b0);
+      @(negedge clk);
+    end
+    ing_valid = '0;
+    ing_desc = 'x;
+    repeat (20) @(negedge clk);
+    lost_writes = writes - writes_before;
+    if (lost_writes != 2 * PORTS_PER_SLICE) begin
+      fail($sformatf("%0d of the %0d cells that open packets before the core reset were written", lost_writes,
+                     2 * PORTS_PER_SLICE));
+    end
+    rst_n = 1'b0;
+    repeat (20) @(negedge clk);
+    rst_n = 1'b1;
+    burst_xoff_allowed = 0;
+    wait_cycle(ACCEPT_CYCLE);
+  endtask
+
   // Stimulus. Descriptor and queue fields are unknown whenever their valid is low.
   initial begin
     logic [31:0] data;
@@ -357,10 +421,12 @@ module qm_xcheck_tb;
         if (data !== 32'(LOSSLESS_RESET)) begin
           fail($sformatf("LOSSLESS of slice %0d reads %h", slice, data));
         end
+        first_read_done = 1;
       end
     join_none
 
     wait_cycle(ACCEPT_CYCLE);
+    later_cells(BURST_PRIORITY, "after power-on");
     run_phase(0);
 
     burst_xoff_allowed = 1;
@@ -373,16 +439,23 @@ module qm_xcheck_tb;
     $display("xcheck: FREE_POINTERS of slice %0d reads %0d", slice, data);
     repeat (20) @(negedge clk);
 
-    // Totals
-    if (writes != answers || reads != answers || expected_answers.size() != 0) begin
-      fail($sformatf("%0d buffer writes, %0d reads, %0d answers, %0d cells unanswered",
-                     writes, reads, answers, expected_answers.size()));
+    // A core reset with packets open, their later cells, then one cell per lossless
+    // port-priority again
+    open_packets_and_reset();
+    later_cells(OPEN_PRIORITY, "after a core reset");
+    run_phase(0);
+    repeat (20) @(negedge clk);
+
+    // Totals. The cells that the core reset lost were written and never read.
+    if (writes - lost_writes != answers || reads != answers || expected_answers.size() != 0) begin
+      fail($sformatf("%0d buffer writes (%0d lost to the core reset), %0d reads, %0d answers, %0d cells unanswered",
+                     writes, lost_writes, reads, answers, expected_answers.size()));
     end
     if (xoff !== '0 || deq_nonempty !== '0) begin
       fail("xoff or deq_nonempty not low after every cell was answered");
     end
-    $display("xcheck: slice %0d, %0d cycles checked after reset, %0d cells written, read and answered, %0d errors",
-             slice, checked_cycles, answers, errors);
+    $display("xcheck: slice %0d, %0d cycles checked after reset, %0d cells written, read and answered, %0d written and lost to the core reset, %0d errors",
+             slice, checked_cycles, answers, lost_writes, errors);
     if (errors != 0) begin
       $fatal(1, "xcheck: FAIL");
     end
