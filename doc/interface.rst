@@ -367,7 +367,7 @@ Resets
 
 The two clock domains are reset independently.
 
-``rst_n`` alone resets all core logic: slice and egress state, queues, free lists, counters, pool and registers, which return to their reset values. The counter memories are not cleared by the reset itself; after the reset each slice writes zero to all their words in 64 cycles. Cells and requests in flight are lost. The ``reg_clk`` side keeps its state. A register request that is pending or arrives while the core is in reset is not acknowledged until the core is out of reset; it is then carried out.
+``rst_n`` alone resets all core logic: slice and egress state, queues, free lists, counters, pool and registers, which return to their reset values. The counter memories are not cleared by the reset itself; after the reset each slice writes zero to all their words in 64 cycles. Cells and requests in flight are lost, and so are the packets that ports had open: after the reset no port has an open packet, so a later cell of such a packet is dropped and counted in ``DROP_CELLS`` as a later cell on a port with no open packet (Descriptors). The ``reg_clk`` side keeps its state. A register request that is pending or arrives while the core is in reset is not acknowledged until the core is out of reset; it is then carried out.
 
 ``reg_rst_n`` alone resets the ``reg_clk`` side of the handshake. ``reg_ack`` goes low. A request that the core side had already taken is completed there but not acknowledged. The core keeps all its state and traffic is not disturbed.
 

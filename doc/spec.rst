@@ -612,7 +612,7 @@ Resets
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer in each partition and in the top. Every other flop has a synchronous reset, since no ASAP7 scan flop has an asynchronous one. In ``test_mode`` the synchronizer passes the pin straight through, which keeps the reset controllable during test.
 
-A core reset alone returns all core logic to its reset values and loses the cells and requests in flight. The ``reg_clk`` side keeps its state, and a register request that is pending holds its acknowledge until the core is out of reset. After the reset each slice clears its counter memories and its link banks. Edge 0 is the first rising edge with ``rst_n`` high. The synchronizer releases after edge 1, and the counter clear writes word n at edge n + 2 and ends at edge 65. Descriptors are accepted from cycle 80 at the pins (*Thika-QM interface*, Resets), and the first of them reads the counters at edge 82, 17 cycles after the clear. The link clear pass starts at the same edge and stays ahead of the pointers, which are handed out from edge 84. The egress engine raises ``deq_req_ready`` from the same cycle, and the testbench sees one first accepting cycle for both. Until then, descriptors are ignored and ``deq_req_ready`` is low. Output pin registers of ``xoff``, ``deq_nonempty``, ``deq_rsp_valid`` and ``buf_*_valid`` are low within 3 cycles of ``rst_n`` falling, since the synchronizer drops its output at once and the pin registers clear at the next edge.
+A core reset alone returns all core logic to its reset values and loses the cells and requests in flight. Every port's packet state returns to idle, so the later cells of a packet that was open before the reset are dropped as cells on a port with no open packet. The ``reg_clk`` side keeps its state, and a register request that is pending holds its acknowledge until the core is out of reset. After the reset each slice clears its counter memories and its link banks. Edge 0 is the first rising edge with ``rst_n`` high. The synchronizer releases after edge 1, and the counter clear writes word n at edge n + 2 and ends at edge 65. Descriptors are accepted from cycle 80 at the pins (*Thika-QM interface*, Resets), and the first of them reads the counters at edge 82, 17 cycles after the clear. The link clear pass starts at the same edge and stays ahead of the pointers, which are handed out from edge 84. The egress engine raises ``deq_req_ready`` from the same cycle, and the testbench sees one first accepting cycle for both. Until then, descriptors are ignored and ``deq_req_ready`` is low. Output pin registers of ``xoff``, ``deq_nonempty``, ``deq_rsp_valid`` and ``buf_*_valid`` are low within 3 cycles of ``rst_n`` falling, since the synchronizer drops its output at once and the pin registers clear at the next edge.
 
 ``reg_rst_n`` alone resets the ``reg_clk`` side of the handshake. ``reg_ack`` goes low, a request that the core side already took is completed there without an acknowledge, and traffic is not disturbed.
 

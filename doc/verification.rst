@@ -317,6 +317,18 @@ These survivors remain:
 
 The survivors of the egress engine and the top, from their last runs, are the order in which one queue serves its slices (the egress queue's ``hold`` and ``~answered`` terms, and the head-present scan that starts one slice late), which the interface leaves free, an inverted gated clock on one group of the egress counters and an inverted constant address bit of a lane buffer write, which changed no output that the runs observe, and in the top's draw one bit of the egress arbiter's last group, which was not analysed further.
 
+Packet state across a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fault that leaves out the reset of the slice's per-port packet state (``packet_state <= '0`` in ``qm_slice_arrival``, replaced by an empty statement) passes all twelve runs of the bench, in sign-off's bench check. A port's state is read only for a later cell, and a first cell sets it whatever it held. The later cells that ``registers`` sends on port 2 of slice 1 with no open packet may be the first cells on that port since power-on, but sign-off's bench check starts every flop at zero (Verilator's default), which is the state's reset value. The core reset of ``reset_core`` comes with the bench's sources closing their packets, so every port's next cell is a first cell. The bench is locked, so no run of it was added for this fault, and it stays a fault that the bench and sign-off's mutant check cannot see.
+
+The reset check (``make xcheck-rtl``, ``tests/xcheck/qm_xcheck_tb.sv``), which CI and ``make signoff`` run, now carries the missing test at the ports of ``thika_qm``, in two parts:
+
+- At the first accepting cycle after power-on, every port of the slice under test sends the third and the last cell of a four-cell packet whose first cells never came. None may be written and ``DROP_CELLS`` must read 16. In four states a state that reset left unknown makes ``buf_wr_valid`` unknown.
+- After the cells of the check's other phases are answered, every port of the slice opens a four-cell packet with its first two cells, all 16 of which must be written, and ``rst_n`` falls for 20 cycles. The reset loses the packets (*Thika-QM interface*, Resets), so the third and last cells that follow it must be dropped in the same way, and ``DROP_CELLS`` must read 16 again. One cell on each lossless port-priority must then be written, read and answered, and ``deq_req_ready`` must be high in cycle 80 after this reset too.
+
+The fault is one of the check's planted faults (``packet_state_reset`` in ``tests/xcheck/plant_faults.py``), run with the design's assertions off. In four states the check stops it with ``cycle 86: unknown control`` at the later cells after power-on. From every register at zero, where those cells find the state at its reset value and pass, it fails with ``cycle 116: after a core reset: 16 of 16 later cells without an open packet were written`` and ``DROP_CELLS`` at zero; the check runs this too and fails if that message is missing. From a random two-state start it fails at both parts (``after power-on: 4 of 16 later cells without an open packet were written`` from the check's seed 7). The check as it stood before these parts passed on the fault in four states. On the RTL as it stands the check passes on every slice and from the random start, and on slices 1 and 2 of B0's RTL, with 1,423 cycles checked after reset where it checked 950.
+
 Coverage passed at all three levels in the whole runs of A0 on the current bench: 98.7% of the lines and 97.5% of the branches in the slice (slice-signoff-8), 100% and 98.5% in the egress engine (egress-signoff-6), with only the test-mode arm of the reset synchronizer unreached, and 99.2% and 98.3% at the top (top-signoff-4).
 
 Revision B0
