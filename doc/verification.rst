@@ -320,7 +320,7 @@ The survivors of the egress engine and the top, from their last runs, are the or
 Packet state across a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A fault that leaves out the reset of the slice's per-port packet state (``packet_state <= '0`` in ``qm_slice_arrival``, replaced by an empty statement) passes all twelve runs of the bench, in sign-off's bench check. A port's state is read only for a later cell, and a first cell sets it whatever it held. The later cells that ``registers`` sends on port 2 of slice 1 with no open packet may be the first cells on that port since power-on, but sign-off's bench check starts every flop at zero (Verilator's default), which is the state's reset value. The core reset of ``reset_core`` comes with the bench's sources closing their packets, so every port's next cell is a first cell. The bench is locked, so no run of it was added for this fault, and it stays a fault that the bench and sign-off's mutant check cannot see.
+A fault that leaves out the reset of the slice's per-port packet state (``packet_state <= '0`` in ``qm_slice_arrival``, replaced by an empty statement) passes all twelve runs of the bench, in sign-off's bench check. A port's state is read only for a later cell, and a first cell sets it whatever it held. The later cells that ``registers`` sends on port 2 of slice 1 with no open packet may be the first cells on that port since power-on, but sign-off's bench check starts every flop at zero (Verilator's default), which is the state's reset value. The core reset of ``reset_core`` comes with the bench's sources closing their packets, so every port's next cell is a first cell. The bench is locked, so no run of it was added for this fault, and the bench still passes on it.
 
 The reset check (``make xcheck-rtl``, ``tests/xcheck/qm_xcheck_tb.sv``), which CI and ``make signoff`` run, now carries the missing test at the ports of ``thika_qm``, in two parts:
 

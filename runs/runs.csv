@@ -138,3 +138,7 @@ release-1ghz-slice-2,2026-12-22,889993e,qm_slice_1ghz,release,0.0643,0.0,0.0097,
 release-1ghz-egress-2,2026-12-22,889993e,qm_egress_1ghz,release,0.0584,0.0,0.0089,0,0,7951.1,67807,49.80,"signoff run --release at -j 7 beside the slice in release-1ghz-2; 3,082 s; peak 24.10 GiB; record check 18 of 18 within 2%; mutants 27 of 30 and 17 of 20; SIGNOFF PASS with 29 checks passed"
 release-1ghz-top-2,2026-12-22,889993e,thika_qm_1ghz,release,0.0871,0.0,0.0130,0,0,1066.2,10148,,"signoff run --release at -j 15 after both partitions in release-1ghz-2; 5,747 s; peak 25.31 GiB; record check 18 of 18 within 2%; mutants 28 of 30 and 18 of 20 (the check passed at 2,383 s); levels pass on slice-1ghz-signoff-3 and egress-1ghz-signoff-3; SIGNOFF PASS with 31 checks passed"
 ci-1ghz-3,2026-12-22,889993e,all,ci,,,,,,,,,"bash .ci/run from a clean clone with an empty HOME and an empty build folder on 15 cores with nothing else on the machine: CI passed in 1,048 s (17 min 28 s) with 201 min user and 5 min system CPU time in its steps"
+packet-state-fault-1,2026-12-23,e408aef,thika_qm,probe,,,,,,,,,"a scratch copy of the RTL without the reset of the slice's per-port packet state: sign-off's bench check (design and bench) passed all twelve runs of the bench on it (16 of 16 items), and the reset check of e408aef passed on it in four states with the design's assertions off (950 cycles checked, 0 errors)"
+xcheck-1,2026-12-23,69a6130,all,xcheck,,,,,,,,,"make xcheck (RTL on every slice, a random two-state start, the synthesized partitions on slices 0 and 3, planted faults) with the reset check's later cells after power-on and after a core reset in mid-packet: passed, 1,423 cycles checked per run with 104 cells answered and 16 lost to the core reset; planted faults caught: admissions_clear and releases_clear (cycle 188: unknown xoff), packet_state_reset (cycle 86: unknown control) and packet_state_reset from a zero start (cycle 116: after a core reset: 16 of 16 later cells without an open packet were written)"
+xcheck-b0-2,2026-12-23,69a6130,qm_slice_b0,xcheck,,,,,,,,,"make xcheck-b0 beside xcheck-1 (make -j 3, 3 min 43 s with the A0 slice's layout and the ECOs built first): the reset check with its new parts on B0's RTL at every slice and from a random start, and on B0's routed slice netlist on slices 0 and 3; passed"
+ci-packet-state-1,2026-12-23,69a6130,all,ci,,,,,,,,,"bash .ci/run from a clean clone with an empty HOME and an empty build folder on 15 cores with nothing else on the machine: CI passed in 795 s (13 min 15 s) with 137 min user and 4 min system CPU time in its steps; mutants, coverage and the reset check with its new parts and planted faults passed"
