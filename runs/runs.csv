@@ -142,3 +142,4 @@ packet-state-fault-1,2026-12-23,e408aef,thika_qm,probe,,,,,,,,,"a scratch copy o
 xcheck-1,2026-12-23,69a6130,all,xcheck,,,,,,,,,"make xcheck (RTL on every slice, a random two-state start, the synthesized partitions on slices 0 and 3, planted faults) with the reset check's later cells after power-on and after a core reset in mid-packet: passed, 1,423 cycles checked per run with 104 cells answered and 16 lost to the core reset; planted faults caught: admissions_clear and releases_clear (cycle 188: unknown xoff), packet_state_reset (cycle 86: unknown control) and packet_state_reset from a zero start (cycle 116: after a core reset: 16 of 16 later cells without an open packet were written)"
 xcheck-b0-2,2026-12-23,69a6130,qm_slice_b0,xcheck,,,,,,,,,"make xcheck-b0 beside xcheck-1 (make -j 3, 3 min 43 s with the A0 slice's layout and the ECOs built first): the reset check with its new parts on B0's RTL at every slice and from a random start, and on B0's routed slice netlist on slices 0 and 3; passed"
 ci-packet-state-1,2026-12-23,69a6130,all,ci,,,,,,,,,"bash .ci/run from a clean clone with an empty HOME and an empty build folder on 15 cores with nothing else on the machine: CI passed in 795 s (13 min 15 s) with 137 min user and 4 min system CPU time in its steps; mutants, coverage and the reset check with its new parts and planted faults passed"
+xcheck-1ghz-1,2026-12-23,b6b235b,thika_qm_1ghz,xcheck,,,,,,,,,"make xcheck-1ghz with the reset check's new parts, with the 1 GHz slice's layout and the 1 GHz egress engine's synthesis built first (1 min 5 s): the speed grade's routed slice and synthesized engine on B0's top RTL on slices 0 and 3; passed, 1,423 cycles checked per run with 16 cells lost to the core reset"

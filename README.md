@@ -20,7 +20,7 @@ On f84a5d1, `make release-1ghz` (run release-1ghz-1, 2 hours 22 minutes) ran the
 
 Release 1.1 is commit 889993e, which adds only documents to f84a5d1. On a clean clone of it with an empty build folder (run release-1ghz-2, 3 hours 47 minutes), the build step of `make signoff-1ghz` ran, then the two partitions' whole runs with `--record` (slice-1ghz-signoff-3 and egress-1ghz-signoff-3, both SIGNOFF PASS with figures equal to the record, which stayed unchanged), then `make release-1ghz`, which exited 0. All three configurations ended in SIGNOFF PASS with their record checks passed: the slice (release-1ghz-slice-2), the egress engine (release-1ghz-egress-2) and the top (release-1ghz-top-2), whose mutant check caught 28 of 30 mutants and 18 of 20 on control. The stop of release-1ghz-1 did not come again. The 1 GHz column of the table below comes from signoff-1ghz-3, whose figures the runs of release-1ghz-2 repeated ([runs/speed-grade-1ghz-1.rst](runs/speed-grade-1ghz-1.rst), Release 1.1).
 
-After release 1.1 the project's four-state reset check gained later cells on ports with no open packet, after power-on and after a core reset in mid-packet, and with them a planted fault that leaves out the reset of the slice's per-port packet state, which the testbench does not see (commits 9f46521 and a0a105e; *Thika-QM verification*, Packet state across a reset). The interface and the specification now say that a core reset loses the packets that ports had open. The RTL, the testbench, the constraints, the flow, the design descriptions and the sign-off configurations are byte-equal to release 1.1's, so the sign-off runs and release bars above stand as they are; they were not repeated. `make xcheck xcheck-b0` passed on commit 69a6130 (runs xcheck-1 and xcheck-b0-2), and CI passed on it from a clean clone with an empty HOME in 13 minutes 15 seconds (ci-packet-state-1).
+After release 1.1 the project's four-state reset check gained later cells on ports with no open packet, after power-on and after a core reset in mid-packet, and with them a planted fault that leaves out the reset of the slice's per-port packet state, which the testbench does not see (commits 9f46521 and a0a105e; *Thika-QM verification*, Packet state across a reset). The interface and the specification now say that a core reset loses the packets that ports had open. The RTL, the testbench, the constraints, the flow, the design descriptions and the sign-off configurations are byte-equal to release 1.1's, so the sign-off runs and release bars above stand as they are; they were not repeated. `make xcheck xcheck-b0` passed on commit 69a6130 and `make xcheck-1ghz` on the speed grade's netlists (runs xcheck-1, xcheck-b0-2 and xcheck-1ghz-1), and CI passed on it from a clean clone with an empty HOME in 13 minutes 15 seconds (ci-packet-state-1).
 
 Closed:
 - The specification, the interface, the plan review (R1 to R17), the review of the changes made during RTL design (R18 to R25), and a second review of the plan (R26 to R30), each finding with the test or run that covers it.
@@ -37,7 +37,7 @@ Closed:
 - B0's own scripts for utilization, threshold mix and stacked IR drop (`make own-scripts-b0`), run on the release's layouts and B0's runs with the target's commands (run own-checks-b0-1). The target was added after the release commit.
 - The patch script's final comparison, tried at each ECO stage on a planted gate of the wrong function (`make eco-patch-faults`, added after the release): it stopped all three with 64, 7 and 14 points differing.
 - B0's four-state reset check (`make xcheck-b0`): the bench on B0's RTL at every slice and from a random start, and on B0's routed slice netlist. It passed on the layouts of the release (run xcheck-b0-1, commit 640a69d). It was added after the release commit, so release-signoff-1 did not run it.
-- The reset check's later cells on ports with no open packet, after power-on and after a core reset in mid-packet, on the RTL of both revisions, from a random start and on the synthesized partitions and B0's routed slice (xcheck-1, xcheck-b0-2). A missing reset of the slice's per-port packet state is one of its planted faults, caught in four states and from a zero start; the testbench and the reset check before these parts passed on that fault (packet-state-fault-1).
+- The reset check's later cells on ports with no open packet, after power-on and after a core reset in mid-packet, on the RTL of both revisions, from a random start and on the synthesized partitions, B0's routed slice and the speed grade's netlists (xcheck-1, xcheck-b0-2, xcheck-1ghz-1). A missing reset of the slice's per-port packet state is one of its planted faults, caught in four states and from a zero start; the testbench and the reset check before these parts passed on that fault (packet-state-fault-1).
 - The hand-off of both revisions (`make handoff`): 33 files for A0 and 44 for B0, each folder with a SHA-256 manifest.
 - `make signoff` from a clean checkout of 90bf564 with the tops one after the other on all 15 cores (signoff-clean-3), every step's peak memory measured, and the run that the out-of-memory killer ended with the tops side by side (signoff-clean-1) in the run table with its cause.
 - The speed grade's plan: every class of path at 900 MHz, on the 900 MHz layouts at 1 GHz and in the speed grade, with its fix; the SLVT share of each level, checked against its own share; the area budget of each partition in its utilization window; the top's grid change (*Thika-QM specification*, Speed grade at 1 GHz). It needs no RTL change. The three review findings on its budgets are R31 to R33.
