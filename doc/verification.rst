@@ -327,7 +327,7 @@ The reset check (``make xcheck-rtl``, ``tests/xcheck/qm_xcheck_tb.sv``), which C
 - At the first accepting cycle after power-on, every port of the slice under test sends the third and the last cell of a four-cell packet whose first cells never came. None may be written and ``DROP_CELLS`` must read 16. In four states a state that reset left unknown makes ``buf_wr_valid`` unknown.
 - After the cells of the check's other phases are answered, every port of the slice opens a four-cell packet with its first two cells, all 16 of which must be written, and ``rst_n`` falls for 20 cycles. The reset loses the packets (*Thika-QM interface*, Resets), so the third and last cells that follow it must be dropped in the same way, and ``DROP_CELLS`` must read 16 again. One cell on each lossless port-priority must then be written, read and answered, and ``deq_req_ready`` must be high in cycle 80 after this reset too.
 
-The fault is one of the check's planted faults (``packet_state_reset`` in ``tests/xcheck/plant_faults.py``), run with the design's assertions off. In four states the check stops it with ``cycle 86: unknown control`` at the later cells after power-on. From every register at zero, where those cells find the state at its reset value and pass, it fails with ``cycle 116: after a core reset: 16 of 16 later cells without an open packet were written`` and ``DROP_CELLS`` at zero; the check runs this too and fails if that message is missing. From a random two-state start it fails at both parts (``after power-on: 4 of 16 later cells without an open packet were written`` from the check's seed 7). The check as it stood before these parts passed on the fault in four states. On the RTL as it stands the check passes on every slice and from the random start, and on slices 1 and 2 of B0's RTL, with 1,423 cycles checked after reset where it checked 950.
+The fault is one of the check's planted faults (``packet_state_reset`` in ``tests/xcheck/plant_faults.py``), run with the design's assertions off. In four states the check stops it with ``cycle 86: unknown control`` at the later cells after power-on. From every register at zero, where those cells find the state at its reset value and pass, it fails with ``cycle 116: after a core reset: 16 of 16 later cells without an open packet were written`` and ``DROP_CELLS`` at zero; the check runs this too and fails if that message is missing. From a random two-state start it fails at both parts (``after power-on: 4 of 16 later cells without an open packet were written`` from the check's seed 7). The check as it stood before these parts passed on the fault in four states. On the RTL as it stands the check passes on every slice and from the random start, on B0's RTL at every slice and from the random start, and on the netlists that it reads (the synthesized partitions, B0's routed slice and the speed grade's routed slice with its synthesized engine, on slices 0 and 3), with 1,423 cycles checked after reset where it checked 950 (runs xcheck-1, xcheck-b0-2 and xcheck-1ghz-1).
 
 Coverage passed at all three levels in the whole runs of A0 on the current bench: 98.7% of the lines and 97.5% of the branches in the slice (slice-signoff-8), 100% and 98.5% in the egress engine (egress-signoff-6), with only the test-mode arm of the reset synchronizer unreached, and 99.2% and 98.3% at the top (top-signoff-4).
 

@@ -143,3 +143,13 @@ xcheck-1,2026-12-23,69a6130,all,xcheck,,,,,,,,,"make xcheck (RTL on every slice,
 xcheck-b0-2,2026-12-23,69a6130,qm_slice_b0,xcheck,,,,,,,,,"make xcheck-b0 beside xcheck-1 (make -j 3, 3 min 43 s with the A0 slice's layout and the ECOs built first): the reset check with its new parts on B0's RTL at every slice and from a random start, and on B0's routed slice netlist on slices 0 and 3; passed"
 ci-packet-state-1,2026-12-23,69a6130,all,ci,,,,,,,,,"bash .ci/run from a clean clone with an empty HOME and an empty build folder on 15 cores with nothing else on the machine: CI passed in 795 s (13 min 15 s) with 137 min user and 4 min system CPU time in its steps; mutants, coverage and the reset check with its new parts and planted faults passed"
 xcheck-1ghz-1,2026-12-23,b6b235b,thika_qm_1ghz,xcheck,,,,,,,,,"make xcheck-1ghz with the reset check's new parts, with the 1 GHz slice's layout and the 1 GHz egress engine's synthesis built first (1 min 5 s): the speed grade's routed slice and synthesized engine on B0's top RTL on slices 0 and 3; passed, 1,423 cycles checked per run with 16 cells lost to the core reset"
+signoff-clean-4,2026-12-23,a5b4608,all,signoff,,,,,,,,,"make signoff with --record on a clean clone with an empty build folder on a replaced machine, nothing else on it: exit 0 in 7493 s (2 h 5 min); build 227 s and B0's 101 s; all five whole runs SIGNOFF PASS and the record they wrote byte-equal to the committed one; own checks 503 s with the reset check's new parts on the A0 and B0 netlists; hand-off 185 s; peak 32.86 GiB in use during the partitions"
+signoff-clean-4,2026-12-23,a5b4608,qm_slice,signoff,0.1142,0.0,0.0088,0,0,,,49.65,whole run with --record at -j 5 beside qm_egress and qm_slice_b0; 1404 s; peak 11.80 GiB; mutants 26 of 30 and 15 of 20; SIGNOFF PASS
+signoff-clean-4,2026-12-23,a5b4608,qm_egress,signoff,0.0633,0.0,0.0087,0,0,,,49.93,whole run with --record at -j 5 beside qm_slice and qm_slice_b0; 1812 s; peak 15.08 GiB; mutants 27 of 30 and 17 of 20; SIGNOFF PASS
+signoff-clean-4,2026-12-23,a5b4608,qm_slice_b0,signoff,0.1122,0.0,0.0088,0,0,,,49.66,whole run with --record at -j 5 beside qm_slice and qm_egress; 1652 s; peak 12.59 GiB; mutants 27 of 30 and 17 of 20; SIGNOFF PASS
+signoff-clean-4,2026-12-23,a5b4608,thika_qm,signoff,0.1434,0.0,0.0139,0,0,,,,whole run with --record at -j 15 after the partitions; 2311 s; peak 24.89 GiB; mutants 28 of 30 and 18 of 20; SIGNOFF PASS
+signoff-clean-4,2026-12-23,a5b4608,thika_qm_b0,signoff,0.1434,0.0,0.0139,0,0,,,,whole run with --record at -j 15 after the A0 top; 2352 s; peak 27.54 GiB; mutants 28 of 30 and 18 of 20; SIGNOFF PASS
+signoff-1ghz-4,2026-12-23,a5b4608,all,signoff,,,,,,,,,"make signoff-1ghz in the clone of signoff-clean-4 after it, nothing else on the machine: exit 0 in 3702 s (1 h 2 min); build 191 s; slice 1058 s (13.51 GiB) and egress engine 1422 s (23.80 GiB) side by side at -j 7, 36.19 GiB in use at most; top 1996 s at -j 15 (26.41 GiB); all three SIGNOFF PASS with figures equal to the record, which stayed byte-equal; own checks and footprint 88 s with the reset check's new parts on the 1 GHz netlists; hand-off 4 s"
+signoff-1ghz-4,2026-12-23,a5b4608,qm_slice_1ghz,signoff,0.0643,0.0,0.0097,0,0,,,49.78,whole run with --record at -j 7 beside the egress engine; 1058 s; peak 13.51 GiB; mutants 27 of 30 and 17 of 20; SIGNOFF PASS
+signoff-1ghz-4,2026-12-23,a5b4608,qm_egress_1ghz,signoff,0.0584,0.0,0.0089,0,0,,,49.80,whole run with --record at -j 7 beside the slice; 1422 s; peak 23.80 GiB; mutants 27 of 30 and 17 of 20; SIGNOFF PASS
+signoff-1ghz-4,2026-12-23,a5b4608,thika_qm_1ghz,signoff,0.0871,0.0,0.0130,0,0,,,,whole run with --record at -j 15 after both partitions; 1996 s; peak 26.41 GiB; mutants 28 of 30 and 18 of 20; SIGNOFF PASS

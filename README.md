@@ -20,7 +20,7 @@ On f84a5d1, `make release-1ghz` (run release-1ghz-1, 2 hours 22 minutes) ran the
 
 Release 1.1 is commit 889993e, which adds only documents to f84a5d1. On a clean clone of it with an empty build folder (run release-1ghz-2, 3 hours 47 minutes), the build step of `make signoff-1ghz` ran, then the two partitions' whole runs with `--record` (slice-1ghz-signoff-3 and egress-1ghz-signoff-3, both SIGNOFF PASS with figures equal to the record, which stayed unchanged), then `make release-1ghz`, which exited 0. All three configurations ended in SIGNOFF PASS with their record checks passed: the slice (release-1ghz-slice-2), the egress engine (release-1ghz-egress-2) and the top (release-1ghz-top-2), whose mutant check caught 28 of 30 mutants and 18 of 20 on control. The stop of release-1ghz-1 did not come again. The 1 GHz column of the table below comes from signoff-1ghz-3, whose figures the runs of release-1ghz-2 repeated ([runs/speed-grade-1ghz-1.rst](runs/speed-grade-1ghz-1.rst), Release 1.1).
 
-After release 1.1 the project's four-state reset check gained later cells on ports with no open packet, after power-on and after a core reset in mid-packet, and with them a planted fault that leaves out the reset of the slice's per-port packet state, which the testbench does not see (commits 9f46521 and a0a105e; *Thika-QM verification*, Packet state across a reset). The interface and the specification now say that a core reset loses the packets that ports had open. The RTL, the testbench, the constraints, the flow, the design descriptions and the sign-off configurations are byte-equal to release 1.1's, so the sign-off runs and release bars above stand as they are; they were not repeated. `make xcheck xcheck-b0` passed on commit 69a6130 and `make xcheck-1ghz` on the speed grade's netlists (runs xcheck-1, xcheck-b0-2 and xcheck-1ghz-1), and CI passed on it from a clean clone with an empty HOME in 13 minutes 15 seconds (ci-packet-state-1).
+After release 1.1 the project's four-state reset check gained later cells on ports with no open packet, after power-on and after a core reset in mid-packet, and with them a planted fault that leaves out the reset of the slice's per-port packet state, which the testbench does not see (commits 9f46521 and a0a105e; *Thika-QM verification*, Packet state across a reset). The interface and the specification now say that a core reset loses the packets that ports had open. The RTL, the testbench, the constraints, the flow, the design descriptions and the sign-off configurations are byte-equal to release 1.1's, so the release bars above stand as they are; they were not repeated. On a clean clone of a5b4608 with an empty build folder, on the machine that now runs the project, `make signoff` exited 0 in 2 hours 5 minutes (signoff-clean-4), and `make signoff-1ghz` then exited 0 in the same clone in 1 hour 2 minutes (signoff-1ghz-4). All eight whole runs ended in SIGNOFF PASS with the figures of the record, which they rewrote byte-equal, and the own checks (the reset check's new parts on every netlist among them), the footprint check and the hand-offs passed. `make xcheck xcheck-b0` passed on commit 69a6130 and `make xcheck-1ghz` on the speed grade's netlists (runs xcheck-1, xcheck-b0-2 and xcheck-1ghz-1), and CI passed on it from a clean clone with an empty HOME in 13 minutes 15 seconds (ci-packet-state-1).
 
 Closed:
 - The specification, the interface, the plan review (R1 to R17), the review of the changes made during RTL design (R18 to R25), and a second review of the plan (R26 to R30), each finding with the test or run that covers it.
@@ -40,6 +40,7 @@ Closed:
 - The reset check's later cells on ports with no open packet, after power-on and after a core reset in mid-packet, on the RTL of both revisions, from a random start and on the synthesized partitions, B0's routed slice and the speed grade's netlists (xcheck-1, xcheck-b0-2, xcheck-1ghz-1). A missing reset of the slice's per-port packet state is one of its planted faults, caught in four states and from a zero start; the testbench and the reset check before these parts passed on that fault (packet-state-fault-1).
 - The hand-off of both revisions (`make handoff`): 33 files for A0 and 44 for B0, each folder with a SHA-256 manifest.
 - `make signoff` from a clean checkout of 90bf564 with the tops one after the other on all 15 cores (signoff-clean-3), every step's peak memory measured, and the run that the out-of-memory killer ended with the tops side by side (signoff-clean-1) in the run table with its cause.
+- `make signoff` and `make signoff-1ghz` on a clean clone of a5b4608 on the current machine (signoff-clean-4, signoff-1ghz-4, [runs/signoff-clean-4.rst](runs/signoff-clean-4.rst)): all eight whole runs SIGNOFF PASS with the record rewritten byte-equal, own checks, footprint check and hand-offs passing.
 - The speed grade's plan: every class of path at 900 MHz, on the 900 MHz layouts at 1 GHz and in the speed grade, with its fix; the SLVT share of each level, checked against its own share; the area budget of each partition in its utilization window; the top's grid change (*Thika-QM specification*, Speed grade at 1 GHz). It needs no RTL change. The three review findings on its budgets are R31 to R33.
 - The speed grade at 1 GHz: three whole runs SIGNOFF PASS on one commit, own checks and footprint check passing, hand-off built (signoff-1ghz-3); the release bars passed at every level on commit 889993e, which is release 1.1 (release-1ghz-2: release-1ghz-slice-2, release-1ghz-egress-2, release-1ghz-top-2).
 
@@ -82,7 +83,7 @@ Each figure comes from the run named in the last column. [runs/runs.csv](runs/ru
 | Line and branch coverage: slice / egress engine / top | 90% | 98.7 and 97.5% / 100 and 98.5% / 99.2 and 98.3% | 98.8 and 97.6% / – / 99.2 and 98.4% | 98.8 and 97.6% / 100 and 98.5% / 99.2 and 98.4% | the sign-off runs |
 | Cells as synthesized: slice / egress engine / top's own | estimates 20,000 / 22,000 / 12,000 | 26,213 / 61,019 / 3,117 | 26,238 / – / 3,117 | 26,468 / 61,019 / 3,134 | the sign-off runs |
 | ECO cells on the routed slice (added or moved; removed; resized) | at most 200 added or moved | – | 44 added, none moved; 8 removed (renamed spares); none resized | – (a new implementation) | b0-slice-signoff-1 |
-| `make signoff` from a clean checkout, wall time | one session with time to spare | 2 h 58 min for both revisions, peak 34.5 GiB of the machine's 47 (3 h 39 min in release-signoff-1, tops side by side) | (with A0) | `make signoff-1ghz`: 2 h 14 min, exit 0, peak 36.0 GiB (1 h 29 min in signoff-1ghz-2, which failed the top's footprint) | signoff-clean-3; signoff-1ghz-3 |
+| `make signoff` from a clean checkout, wall time | one session with time to spare | 2 h 5 min for both revisions on the current machine, peak 32.9 GiB in use of its 47 (signoff-clean-4); 2 h 58 min and 34.5 GiB on the machine before (3 h 39 min in release-signoff-1, tops side by side) | (with A0) | `make signoff-1ghz`: 1 h 2 min after `make signoff` in its clone, peak 36.2 GiB in use (signoff-1ghz-4); 2 h 14 min from a clean clone on the machine before, peak 36.0 GiB (1 h 29 min in signoff-1ghz-2, which failed the top's footprint) | signoff-clean-4, signoff-clean-3; signoff-1ghz-4, signoff-1ghz-3 |
 | Release bars (`signoff run --release`): top | SIGNOFF PASS | PASS | PASS | PASS on 889993e (the slice and the egress engine PASS); FAIL in release-1ghz-top-1 on a stop of the mutant check's RTL read | release-top-1, release-b0-top-1; release-1ghz-top-2, release-1ghz-slice-2, release-1ghz-egress-2, release-1ghz-top-1 |
 
 ## Building and checking
@@ -94,9 +95,9 @@ The flow needs the machine's installed tools: the sign-off command `signoff` and
 | `bash .ci/run` | The test command: checks the tools (`make tools-check`), then runs `make -O -k -j 9 ci` with the machine's cores shared out between its steps |
 | `make ci` | Every check of CI, side by side: lock, design rules, testbench and coverage at every level (`signoff run --only lock,design,bench,coverage`), the mutants of every level in runs of their own (`--only mutants`), the slice through global placement with its floorplan check and the equivalence of that netlist with the RTL, the early constraint checks at every level, the four-state reset check, and each of the own sign-off scripts failing on its bad inputs |
 | `make -j 6 function` | The function checks alone: lock, design rules, testbench, coverage and mutants at every level |
-| `make signoff` | Rebuilds every level of both revisions from a clean checkout to GDS, the ECOs included. It then runs the five whole sign-offs with `--record`: the two partitions and B0's slice side by side at 5 cores each, then the two tops one after the other on all 15 cores, since two tops side by side can run out of memory. Last come the flat timing of both revisions, the four-state and scan shift simulations, the own sign-off scripts and the hand-off. Each step's peak memory goes to `build/signoff/memory/`. It took 2 hours 58 minutes on 15 cores shared with other work, with at most 34.5 GiB in use by its processes (signoff-clean-3, [runs/signoff-clean-3.rst](runs/signoff-clean-3.rst)) |
+| `make signoff` | Rebuilds every level of both revisions from a clean checkout to GDS, the ECOs included. It then runs the five whole sign-offs with `--record`: the two partitions and B0's slice side by side at 5 cores each, then the two tops one after the other on all 15 cores, since two tops side by side can run out of memory. Last come the flat timing of both revisions, the four-state and scan shift simulations, the own sign-off scripts and the hand-off. Each step's peak memory goes to `build/signoff/memory/`. It took 2 hours 5 minutes on the current machine with no other work, with at most 32.9 GiB in use (signoff-clean-4), and 2 hours 58 minutes on 15 cores of the machine before shared with other work, with at most 34.5 GiB in use by its processes (signoff-clean-3, [runs/signoff-clean-3.rst](runs/signoff-clean-3.rst)) |
 | `make release` | `signoff run --release` on all five configurations in the order of `make signoff` (partitions side by side at 5 cores, then each top on 15), into `build/release`, after `make signoff` and with its record committed; `make release-NAME` runs one. The release's own runs (release-top-1 and the rest) used the earlier order, with the tops side by side at 7 cores |
-| `make signoff-1ghz` | The 1 GHz speed grade from a clean checkout: its three levels and the 900 MHz abstracts, the two partitions' whole sign-offs with `--record` side by side at 7 cores, then the top's on 15, the speed grade's own checks (`own-checks-1ghz`), the footprint check (`footprint-1ghz`) and `make handoff-1ghz`, with each step's peak memory. 2 hours 14 minutes in signoff-1ghz-3 |
+| `make signoff-1ghz` | The 1 GHz speed grade from a clean checkout: its three levels and the 900 MHz abstracts, the two partitions' whole sign-offs with `--record` side by side at 7 cores, then the top's on 15, the speed grade's own checks (`own-checks-1ghz`), the footprint check (`footprint-1ghz`) and `make handoff-1ghz`, with each step's peak memory. 2 hours 14 minutes in signoff-1ghz-3; 1 hour 2 minutes in signoff-1ghz-4, in the clone of signoff-clean-4 with the 900 MHz abstracts already built |
 | `make release-1ghz` | `signoff run --release` on the speed grade's three configurations in the order of `make signoff-1ghz` (partitions side by side at 7 cores, then the top on 15), into `build/release`, after `make signoff-1ghz` and with its record committed; `make release-NAME` runs one. 2 hours 22 minutes in release-1ghz-1, 2 hours 27 minutes in release-1ghz-2 |
 | `make footprint-1ghz` | Each 1 GHz LEF abstract against its 900 MHz one: outline, every pin with its layer and shapes, supply pins included |
 | `make own-checks-1ghz` | The speed grade's flat timing, reset check on its netlists, scan shift through every chain, and own scripts (utilization, channels, threshold mix with each level's share, clocks, stacked IR drop) |
