@@ -20,7 +20,7 @@ On f84a5d1, `make release-1ghz` (run release-1ghz-1, 2 hours 22 minutes) ran the
 
 Release 1.1 is commit 889993e, which adds only documents to f84a5d1. On a clean clone of it with an empty build folder (run release-1ghz-2, 3 hours 47 minutes), the build step of `make signoff-1ghz` ran, then the two partitions' whole runs with `--record` (slice-1ghz-signoff-3 and egress-1ghz-signoff-3, both SIGNOFF PASS with figures equal to the record, which stayed unchanged), then `make release-1ghz`, which exited 0. All three configurations ended in SIGNOFF PASS with their record checks passed: the slice (release-1ghz-slice-2), the egress engine (release-1ghz-egress-2) and the top (release-1ghz-top-2), whose mutant check caught 28 of 30 mutants and 18 of 20 on control. The stop of release-1ghz-1 did not come again. The 1 GHz column of the table below comes from signoff-1ghz-3, whose figures the runs of release-1ghz-2 repeated ([runs/speed-grade-1ghz-1.rst](runs/speed-grade-1ghz-1.rst), Release 1.1).
 
-After release 1.1 the project's four-state reset check gained later cells on ports with no open packet, after power-on and after a core reset in mid-packet, and with them a planted fault that leaves out the reset of the slice's per-port packet state, which the testbench does not see (commits 9f46521 and a0a105e; *Thika-QM verification*, Packet state across a reset). The interface and the specification now say that a core reset loses the packets that ports had open. The RTL, the testbench, the constraints, the flow, the design descriptions and the sign-off configurations are byte-equal to release 1.1's, so the release bars above stand as they are; they were not repeated. On a clean clone of a5b4608 with an empty build folder, on the machine that now runs the project, `make signoff` exited 0 in 2 hours 5 minutes (signoff-clean-4), and `make signoff-1ghz` then exited 0 in the same clone in 1 hour 2 minutes (signoff-1ghz-4). All eight whole runs ended in SIGNOFF PASS with the figures of the record, which they rewrote byte-equal, and the own checks (the reset check's new parts on every netlist among them), the footprint check and the hand-offs passed. `make xcheck xcheck-b0` passed on commit 69a6130 and `make xcheck-1ghz` on the speed grade's netlists (runs xcheck-1, xcheck-b0-2 and xcheck-1ghz-1), and CI passed on it from a clean clone with an empty HOME in 13 minutes 15 seconds (ci-packet-state-1).
+After release 1.1 the project's four-state reset check gained later cells on ports with no open packet, after power-on and after a core reset in mid-packet, and with them a planted fault that leaves out the reset of the slice's per-port packet state, which the testbench does not see (commits 9f46521 and a0a105e; *Thika-QM verification*, Packet state across a reset). The interface and the specification now say that a core reset loses the packets that ports had open. The RTL, the testbench, the constraints, the flow, the design descriptions and the sign-off configurations are byte-equal to release 1.1's, so the release bars above stand as they are; they were not repeated. On a clean clone of a5b4608 with an empty build folder, on the machine that now runs the project, `make signoff` exited 0 in 2 hours 5 minutes (signoff-clean-4), and `make signoff-1ghz` then exited 0 in the same clone in 1 hour 2 minutes (signoff-1ghz-4). All eight whole runs ended in SIGNOFF PASS with the figures of the record, which they rewrote byte-equal, and the own checks (the reset check's new parts on every netlist among them), the footprint check and the hand-offs passed. Before them, `make xcheck xcheck-b0` passed on commit 69a6130 (runs xcheck-1 and xcheck-b0-2), `make xcheck-1ghz` on b6b235b (xcheck-1ghz-1), and CI on 69a6130 from a clean clone with an empty HOME in 13 minutes 15 seconds (ci-packet-state-1).
 
 Closed:
 - The specification, the interface, the plan review (R1 to R17), the review of the changes made during RTL design (R18 to R25), and a second review of the plan (R26 to R30), each finding with the test or run that covers it.
